@@ -1,0 +1,476 @@
+Sifaka-EVM interface
+====================
+
+This is what a user of ``sifaka_evm`` sees at its ports and in its
+registers. The behaviour behind it is in the specification (*Sifaka-EVM
+specification*). Every number here is the one the testbench checks.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_a
+     - in
+     - 1
+     -
+     - west
+     - digitizer plan A clock, 1.000 GHz
+   * - clk_b
+     - in
+     - 1
+     -
+     - west
+     - digitizer plan B clock, 800 MHz
+   * - smp_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - the digitizer has a sample this cycle
+   * - smp_i, smp_q
+     - in
+     - 12 each
+     - clk_core
+     - west
+     - matched-filtered baseband, two samples per symbol
+   * - mrk_frame
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse at the first symbol of every frame while locked
+   * - mrk_dwell
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse at the first symbol of every dwell
+   * - mrk_trigger
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse when a capture triggers
+   * - clk_host
+     - in
+     - 1
+     -
+     - east
+     - host link clock, 500 MHz
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tready
+     - in, in, in, out
+     - 64, 1, 1, 1
+     - clk_host
+     - east
+     - AXI4-Stream ingress (commands)
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tready
+     - out, out, out, in
+     - 64, 1, 1, 1
+     - clk_host
+     - east
+     - AXI4-Stream egress (responses, results, readouts)
+   * - clk_scan
+     - in
+     - 1
+     -
+     - south
+     - scan shift clock, 100 MHz, shift mode only
+   * - scan_mode, scan_en
+     - in
+     - 1 each
+     -
+     - south
+     - test mode and scan enable, 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - clk_scan
+     - south
+     - scan chains (seven clk_core chains, then one clk_host chain)
+   * - rst_clock_n, rst_core_n, rst_host_n
+     - in
+     - 1 each
+     - asynchronous
+     - south
+     - active-low resets (specification, *Resets*)
+
+clk_core is clk_a in plan A and clk_b in plan B, switched inside the block.
+Every data port has a register at the boundary. The egress follows AXI4-Stream:
+m_axis_tvalid never waits for m_axis_tready, and data holds while it is
+stalled. s_axis_tready is low only while the host side is in reset; the
+ingress never waits for the core.
+
+Ingress commands
+----------------
+
+Every command is a packet of one 64-bit word with s_axis_tlast set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - opcode
+   * - 55:48
+     - tag, returned in the answer
+   * - 47:32
+     - address
+   * - 31:0
+     - data
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - answer
+   * - 0x01
+     - WRITE data to the register at address
+     - ACK
+   * - 0x02
+     - READ the register at address
+     - DATA, or ACK with an error status
+   * - 0x03
+     - PLAN: select plan data[0] (0 = A, 1 = B)
+     - ACK, always OK
+   * - 0x10
+     - CAPTURE_READ: read out the capture buffer
+     - a capture packet, or ACK with an error status
+   * - 0x11
+     - DWELL_LOG_READ: read out the dwell log
+     - a dwell-log packet, or ACK with an error status
+
+A packet of more than one word is consumed whole and answered once, at its
+last word, with ACK BAD_COMMAND, as is an unknown opcode. Commands are carried
+out in arrival order. A queue of eight commands waits for the core side; a
+core-bound command that finds the queue full is consumed and answered with
+ACK OVERFLOW.
+
+Status codes: 0 OK, 1 CORE_DOWN (the core is in reset or has no clock),
+2 BAD_COMMAND, 3 BAD_ADDRESS, 4 BUSY, 5 OVERFLOW.
+
+Plan commands never enter the queue. A plan command during a clock switch is
+held in a one-deep pending register and applied when the switch is done; a
+later plan command replaces a pending one.
+
+Egress packets
+--------------
+
+Every egress packet starts with a header word. Packets are never
+interleaved, and the order between answers and core packets (results and
+readouts) is free: each is sent whole, in the order it becomes ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type (63:56)
+     - packet
+     - 55:48
+     - 47:32
+     - 31:0
+     - payload words
+   * - 0x81
+     - ACK
+     - tag
+     - address
+     - status in 7:0
+     - 0
+   * - 0x82
+     - DATA
+     - tag
+     - address
+     - register value
+     - 0
+   * - 0x90
+     - result
+     - 0
+     - payload count (4 + rings)
+     - frame_seq in 31:16, dwell_id in 15:8, frame_in_dwell in 7:0
+     - 4 + rings
+   * - 0x91
+     - capture
+     - tag
+     - payload count
+     - bit 31 triggered, 9:0 payload index of the trigger word
+     - 0 to 1,024
+   * - 0x92
+     - dwell log
+     - tag
+     - payload count
+     - 0
+     - 0 to 256
+   * - 0xEE
+     - error trailer
+     - 0
+     - 0
+     - 0
+     - 0
+
+m_axis_tlast is set on the last word of each packet (on the header when there
+is no payload). The error trailer is a single word that ends a packet cut
+short by a reset of either side of the result FIFO.
+
+Result packet
+-------------
+
+One result packet follows each reduced frame of a running schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 63:59, 58:54, 53:51
+     - beam, hop-schedule entry, modulation
+   * - 0
+     - 50
+     - the reduction became the next ring references
+   * - 0
+     - 31:0
+     - number of data symbols added
+   * - 1
+     - 47:0
+     - sum of err_pow (error power against the ideal points)
+   * - 2
+     - 47:0
+     - sum of the ideal ring powers of the decided points
+   * - 3
+     - 15:0
+     - EVM, rms, as a 16-bit fraction (65536 = 100%)
+   * - 4 + i
+     - 63:48
+     - ring i: mean power P_meas (1.0 = 1024), AM/AM
+   * - 4 + i
+     - 47:32
+     - ring i: mean phase offset from the ideal, signed binary angle
+       (65536 to the turn), AM/PM
+   * - 4 + i
+     - 31:0
+     - ring i: number of symbols
+
+Unused bits are 0. A ring with no symbols reports 0 power and 0 offset.
+
+Capture packet
+--------------
+
+Each payload word holds two equalized symbols, the earlier one in the low
+half: I in 15:0 and Q in 31:16, then I in 47:32 and Q in 63:48, each
+sign-extended from 14 bits. The payload holds the words written since the last
+arm, at most 1,024, oldest first.
+
+Dwell log
+---------
+
+One 64-bit record is written at the end of each dwell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:59
+     - beam
+   * - 58:54
+     - hop-schedule entry
+   * - 53
+     - superframe marker confirmed
+   * - 52
+     - dwell ended by loss of lock or by CTRL.run = 0
+   * - 51:44
+     - frames seen in the dwell
+   * - 43:36
+     - dwell_id
+   * - 31:0
+     - SYMBOL_COUNT at the dwell's first symbol
+
+The payload of a dwell-log packet holds the records written since reset, at
+most 256, oldest first.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits at byte addresses. Addresses below 0x8000 are in the
+core and are reached over the clock crossing; 0x8000 and up are on the host
+side and answer while the core is down. Unlisted bits read 0 and ignore
+writes. A READ or WRITE to an unlisted address, or a WRITE to a read-only
+register, is answered with ACK BAD_ADDRESS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x51FA0100
+     - block identifier
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0x00000002
+     - 0 run, 1 dd_enable, 2 eq_freeze, 3 eq_reset (write 1 to reset the
+       taps, reads 0)
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0
+     - 0 frame lock, 1 schedule running, 2 pilot lock, 3 banks clearing,
+       4 capture armed, 5 capture done, 12:8 hop-schedule entry,
+       20:16 beam, 31:24 dwell_id
+   * - 0x000C
+     - SYMBOL_COUNT
+     - RO
+     - 0
+     - symbols handled since the core reset (one per two core cycles)
+   * - 0x0010
+     - ACQ
+     - RW
+     - 0x02011014
+     - 7:0 ACQ_THRESHOLD, 15:8 MARKER_THRESHOLD, 21:16 SF_ROW0,
+       29:24 SF_ROW1
+   * - 0x0014
+     - LOOP
+     - RW
+     - 0x00100A04
+     - 4:0 KP_SHIFT, 12:8 KI_SHIFT, 20:16 EQ_MU_SHIFT
+   * - 0x0018
+     - LOCK_THRESHOLD
+     - RW
+     - 0x00004000
+     - 21:0 LOCK_THRESHOLD
+   * - 0x001C
+     - SCHED_LEN
+     - RW
+     - 0x00000001
+     - 5:0 number of hop-schedule entries, 1 to 32 (0 reads back as 1)
+   * - 0x0020
+     - CAPTURE_CTRL
+     - RW
+     - 0
+     - 0 arm (write 1), 1 force trigger (write 1), 3:2 trigger source
+       (0 at arm, 1 next frame, 2 next dwell, 3 force only),
+       25:16 POST_COUNT in words
+   * - 0x0024
+     - CAPTURE_STATUS
+     - RO
+     - 0
+     - 0 armed, 1 triggered, 2 done, 26:16 words written since arm
+       (at most 1,024)
+   * - 0x0028
+     - RESULT_DROPS
+     - RO
+     - 0
+     - result packets dropped for lack of FIFO room
+   * - 0x002C
+     - DWELL_COUNT
+     - RO
+     - 0
+     - dwell records written since reset
+   * - 0x0030
+     - FRAME_COUNT
+     - RO
+     - 0
+     - frames reduced since reset
+   * - 0x0100 + 4 b
+     - BEAM[b], b = 0 to 31
+     - RW
+     - 0x00100004
+     - 2:0 modulation, 15:8 slots S (4 to 255), 20:16 pilot spacing P
+       (1 to 16), 24 pilots on
+   * - 0x0200 + 4 i
+     - SCHED[i], i = 0 to 31
+     - RW
+     - 0x00000100
+     - 4:0 beam, 15:8 frames per dwell (1 to 255)
+   * - 0x8000
+     - PLAN_STATUS
+     - RO
+     - 0
+     - 0 plan select, 1 plan pending, 2 pending plan, 3 leg A on,
+       4 leg B on, 5 switch in progress
+   * - 0x8004
+     - HOST_STATUS
+     - RO
+     - 0
+     - 15:0 answers dropped for lack of response-queue room,
+       31:16 commands answered OVERFLOW
+
+A value outside a field's stated range is stored as written; slots below 4
+and a pilot spacing of 0 act as 4 and 16.
+
+Hop schedule
+------------
+
+The schedule is a cyclic list of SCHED_LEN entries. Entry i names a beam and
+the number of frames of its dwell. The schedule starts when CTRL.run is 1 and
+a frame carrying the SF_ROW0 superframe marker is found: that frame is frame
+0 of entry 0. From then on each dwell lasts exactly its stated number of
+frames, counted by the frame flywheel, so a missed SOF or marker never shifts
+the schedule. Every result names its beam and entry.
+
+Writing CTRL.run = 0 stops the schedule at once: the acquisition returns to
+its search and the dwell is logged as ended.
+
+Capture
+-------
+
+Writing CAPTURE_CTRL with arm = 1 clears the word count and starts writing
+equalized symbols, two a word, one word every four core cycles. The trigger
+fires at arm (source 0), at the next frame's first symbol (1), at the next
+dwell's first symbol (2), or when force trigger is written (any source). The
+buffer then takes POST_COUNT more words and stops (done), keeping the last
+1,024 words. mrk_trigger pulses once when the trigger fires.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a WRITE to a beam or schedule entry in use, in the cycle of a dwell
+     - the dwell start takes the entry as it was before the write; the new
+       value applies from the next dwell that uses the entry
+   * - CAPTURE_READ while the capture is armed and not done
+     - ACK BUSY, no data
+   * - a WRITE that arms the capture during a capture readout
+     - ACK BUSY, not armed
+   * - DWELL_LOG_READ while a record is written
+     - the record waits in a holding register and is written when the readout
+       ends; the readout holds the records present when it started
+   * - a second readout while one is in progress
+     - ACK BUSY
+   * - PLAN during a clock switch
+     - held as pending and applied when the switch is done; a later PLAN
+       replaces it
+   * - a core-bound command while the core is in reset or has no clock
+     - consumed, ACK CORE_DOWN
+   * - a reduction ending at a dwell start
+     - its result packet is sent, naming its own dwell; it does not become the
+       new dwell's ring references
+   * - consecutive symbols on one statistics entry
+     - the second takes the first's sum by forwarding; both are counted
+   * - the last symbol of a frame and the first of the next on one point
+     - each goes to its own bank; no forwarding across the swap
+   * - results and a readout competing for a full egress FIFO
+     - a readout in progress finishes first; a result waits for room for its
+       whole packet until the next reduction completes, and is then dropped
+       and counted in RESULT_DROPS
+   * - answers and core packets ready together
+     - either order; each packet is sent whole

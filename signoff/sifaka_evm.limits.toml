@@ -1,0 +1,97 @@
+# Sifaka-EVM analyzer: the specification's limits for the block sifaka_evm.
+# Modes: func_a (clk_core from clk_a), func_b (clk_core from clk_b), shift (clk_scan).
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000 instances
+
+[limits]
+ir_drop_pct = 3.0              # static drop per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0  # estimated power of each SRAM for the drop analysis
+macro_mw.fakeram_256x128 = 3.0
+
+# Clocks: setup uncertainty 3% of the period, hold uncertainty 8 ps.
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func_a"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func_b"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.0375]
+
+[[timing.clock]]
+name = ["clk_a"]
+modes = ["func_a", "func_b", "shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk_b"]
+modes = ["func_a", "func_b", "shift"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.0375]
+
+[[timing.clock]]
+name = ["clk_host"]
+modes = ["func_a", "func_b", "shift"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Sample bus from the digitizer, timed against clk_core: 45% of the period.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func_a", "func_b"]
+input_pct = [0.0, 45.0]
+
+# Trigger, dwell and frame markers to the timing block: 50% of the period.
+[[timing.port]]
+name = ["mrk_*"]
+modes = ["func_a", "func_b"]
+output_pct = [0.0, 50.0]
+
+# Host link, AXI4-Stream ingress and egress on clk_host: 50% each way.
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["func_a", "func_b"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Any other timed port of a functional mode (scan ports while they are idle).
+[[timing.port]]
+name = ["*"]
+modes = ["func_a", "func_b"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Scan shift at 100 MHz: tester timing at half the clk_scan period.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads of every port, clocks included.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Sustained workload: one symbol per two core cycles.
+[[goal]]
+figure = "bench_symbols_per_kcycle"
+min = 499.5
