@@ -235,16 +235,17 @@ One result packet follows each reduced frame of a running schedule.
      - beam, hop-schedule entry, modulation
    * - 0
      - 50
-     - the reduction became the next ring references
+     - the reduction entered the waiting reference set
    * - 0
      - 31:0
      - number of data symbols added
    * - 1
      - 47:0
-     - sum of err_pow (error power against the ideal points)
+     - sum of err_pow (error power against the ideal points, 1.0 = 2^20)
    * - 2
      - 47:0
-     - sum of the ideal ring powers of the decided points
+     - sum of the ideal ring powers of the decided points, in the scale of
+       word 1 (1.0 = 2^20)
    * - 3
      - 15:0
      - EVM, rms, as a 16-bit fraction (65536 = 100%)
@@ -266,8 +267,11 @@ Capture packet
 
 Each payload word holds two equalized symbols, the earlier one in the low
 half: I in 15:0 and Q in 31:16, then I in 47:32 and Q in 63:48, each
-sign-extended from 14 bits. The payload holds the words written since the last
-arm, at most 1,024, oldest first.
+sign-extended from 14 bits. The low half holds an even frame position (frame
+starts, pilot blocks and data all start at even positions) and the high half
+the following odd one; a symbol at an odd position right after arm is not
+written. Outside lock the pairs follow the symbol strobe. The payload holds the
+words written since the last arm, at most 1,024, oldest first.
 
 Dwell log
 ---------
@@ -346,7 +350,7 @@ register, is answered with ACK BAD_ADDRESS.
    * - 0x0014
      - LOOP
      - RW
-     - 0x00100A04
+     - 0x000B1204
      - 4:0 KP_SHIFT, 12:8 KI_SHIFT, 20:16 EQ_MU_SHIFT
    * - 0x0018
      - LOCK_THRESHOLD
@@ -389,7 +393,7 @@ register, is answered with ACK BAD_ADDRESS.
    * - 0x0100 + 4 b
      - BEAM[b], b = 0 to 31
      - RW
-     - 0x00100004
+     - 0x00100400
      - 2:0 modulation, 15:8 slots S (4 to 255), 20:16 pilot spacing P
        (1 to 16), 24 pilots on
    * - 0x0200 + 4 i
@@ -431,10 +435,12 @@ Capture
 
 Writing CAPTURE_CTRL with arm = 1 clears the word count and starts writing
 equalized symbols, two a word, one word every four core cycles. The trigger
-fires at arm (source 0), at the next frame's first symbol (1), at the next
-dwell's first symbol (2), or when force trigger is written (any source). The
+fires at arm (source 0), at the next frame's first symbol (1, frame position
+0), at the next dwell's first symbol (2), or when force trigger is written
+(any source). The trigger word is the word that holds the trigger symbol. The
 buffer then takes POST_COUNT more words and stops (done), keeping the last
-1,024 words. mrk_trigger pulses once when the trigger fires.
+1,024 words, so a full buffer holds the trigger word at index 1023 -
+POST_COUNT. mrk_trigger pulses once when the trigger fires.
 
 Where requests meet
 -------------------

@@ -65,8 +65,15 @@ running leg back to clk_host through two-flop synchronizers. A plan write that
 arrives while a switch is in progress is held in a one-deep pending register
 and applied when the running leg equals the current select. A later plan
 write replaces a pending one. The outgoing clock must keep running until the
-switch reports done. This is a requirement on the digitizer, and rst_clock_n
-recovers a switch left waiting on a stopped clock.
+switch reports done, and a clock that the digitizer stops must stop low.
+These are requirements on the digitizer. rst_clock_n recovers a switch left
+waiting on a clock stopped low; a clock stopped high leaves its clock gate's
+latch open until that clock falls, which no reset can force.
+
+After rst_clock_n the host side treats the start of leg A as a switch in
+progress: a plan write waits as pending until leg A is seen on or 16 clk_host
+cycles have passed (clk_a absent), so a plan B select never overlaps leg A's
+start.
 
 Modes
 -----
@@ -280,8 +287,8 @@ of header symbols 27 to 89 of the frame, one term per symbol:
 G = sum over j = 1..63 of tau_j D_j, where D_j is d at the centre sample of
 header symbol 26 + j, tau_j = (1 - 2 w_j)(1 - 2 w_(j-1)) for odd 26 + j and
 its negative for even 26 + j, and w_j is marker bit j. The marker is
-confirmed when 32 (abs(G_I) + abs(G_Q)) >= MARKER_THRESHOLD F, with F the sum
-of abs(D_I) + abs(D_Q) over the same 63 symbols.
+confirmed when F > 0 and 32 (abs(G_I) + abs(G_Q)) >= MARKER_THRESHOLD F, with
+F the sum of abs(D_I) + abs(D_Q) over the same 63 symbols.
 
 States:
 
@@ -389,6 +396,10 @@ Pilot lock is judged on each known block, over its first 26 symbols: the sum
 of abs(e) is below LOCK_THRESHOLD for a pass. Two consecutive passes set pilot
 lock, two consecutive failures or the loss of frame lock clear it.
 
+No bench case exercises the one-sample re-centring, and the order in which
+a symbol is repeated or skipped when the offset wraps is left to the
+implementation.
+
 Ring references are double-buffered: active and waiting, each with P_r and
 phi_r for eight rings. At each dwell start (dwell_first) the active buffer is
 loaded with the ideal geometry of the new dwell's modulation and the waiting
@@ -403,8 +414,10 @@ ideal point: alpha = (PHI_IDEAL_r + m RECIP_r) mod 65536,
 delta = ((theta - alpha + 32768) mod 65536) - 32768,
 a = ((alpha + 32) >> 6) mod 1024, d_I = (R_IDEAL_r cos_tab[a]) >> 11,
 d_Q = (R_IDEAL_r sin_tab[a]) >> 11, and
-err_pow = ((z_I - d_I)^2 + (z_Q - d_Q)^2) >> 12. The statistics unit gets p,
-r, z, y_pow, delta, err_pow and P_IDEAL_r with each data symbol.
+err_pow = ((z_I - d_I)^2 + (z_Q - d_Q)^2) >> 2, 30 bits with 1.0 = 2^20. The
+fine scale keeps an EVM of a fraction of a percent from being lost to
+truncation. The statistics unit gets p, r, z, y_pow, delta, err_pow,
+P_IDEAL_r and the pilot lock that applied to the symbol with each symbol.
 
 Ring geometry
 -------------
@@ -488,8 +501,8 @@ carries its bank number, so a symbol of a new frame never forwards from the
 last symbol of the old one.
 
 The unit also keeps per frame, in registers: the sum of delta for each ring
-(32 bits), the sum of err_pow (48 bits), the sum of P_IDEAL of the decided
-rings (48 bits) and the data-symbol count.
+(32 bits), the sum of err_pow (48 bits), the sum of P_IDEAL << 10 of the
+decided rings (48 bits, the scale of err_pow) and the data-symbol count.
 
 At each first_data the banks swap. The reducer starts on the idle bank after
 that bank's last write (four cycles after the swap). It reads each entry
@@ -503,8 +516,10 @@ fraction (0 when ref_sum is 0). The reducer finishes well inside a frame
 
 The result goes to the host unit as a result packet (interface document,
 *Result packet*). The reduction becomes the carrier unit's waiting reference
-set only if its dwell_id is the current dwell's and every ring of the
-modulation has a nonzero count.
+set only if its dwell_id is the current dwell's, every ring of the modulation
+has a nonzero count, and pilot lock applied to the frame's first data symbol.
+Without the last condition a frame sliced before the carrier had locked would
+replace good references with smeared ones.
 
 After the core reset the unit clears both banks in parallel (256 writes) and
 adds no symbol until that is done.

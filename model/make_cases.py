@@ -1,0 +1,539 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases/ and the model traces in build/model/."""
+
+import argparse
+import csv
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from frames import Beam, Channel, Stream, schedule_frames, KIND_DATA  # noqa: E402
+from geometry import GEOMETRY  # noqa: E402
+import sifaka_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+COMMAND_LINE = "python3 model/make_cases.py"
+COMMAND_DELAYS = (10, 30, 150)
+
+# Cycles from a frame's first symbol to its first data symbol's strobe
+FIRST_DATA_CYCLES = 2 * 90 + model.STROBE_LAG
+
+
+def command(opcode, tag, address, data=0):
+    return opcode << 56 | tag << 48 | address << 32 | (data & model.MASK32)
+
+
+class Commands:
+    """Host commands of one case, each with the stream cycle it is sent at."""
+
+    def __init__(self):
+        self.items = []
+        self.tag = 0
+
+    def add(self, cycle, opcode, address=0, data=0):
+        self.tag = (self.tag + 1) & 0xFF
+        self.items.append((cycle, command(opcode, self.tag, address, data)))
+
+    def write(self, cycle, address, data):
+        self.add(cycle, model.OP_WRITE, address, data)
+
+    def read(self, cycle, address):
+        self.add(cycle, model.OP_READ, address)
+
+
+def setup(commands, beams, schedule, loop, lock_threshold=0x4000):
+    for beam, word in sorted(beams.items()):
+        commands.write(0, model.BEAM_BASE + 4 * beam, word)
+    for entry, (beam, frames) in enumerate(schedule):
+        commands.write(0, model.SCHED_BASE + 4 * entry, beam | frames << 8)
+    commands.write(0, model.SCHED_LEN, len(schedule))
+    commands.write(0, model.LOOP, loop)
+    commands.write(0, model.LOCK_THRESHOLD, lock_threshold)
+    commands.write(0, model.CTRL, 0x3)
+
+
+def quiet_cycle(stream, wanted, frames, span=(60, 260)):
+    """Nearest cycle to wanted at which no frame event is near a register read."""
+    events = []
+    for start in stream.frame_start[:frames + 1]:
+        events += [start, start + FIRST_DATA_CYCLES, start + FIRST_DATA_CYCLES + model.REDUCE_CYCLES]
+    for shift in range(0, 4000, 10):
+        for cycle in (wanted + shift, wanted - shift):
+            if all(not (cycle - span[0] <= event <= cycle + span[1]) for event in events):
+                return cycle
+    raise RuntimeError("no quiet cycle near %d" % wanted)
+
+
+def stream_end(stream, frame):
+    """End early in frame's data, so that the frames before it are all reduced."""
+    return stream.frame_start[frame] + FIRST_DATA_CYCLES + 200
+
+
+# Cases
+
+def case_workload(es_n0_db=26.0):
+    rng = np.random.default_rng(20240601)
+    beams = {3: Beam.word_of(2, 8, 4, 1)}
+    schedule = [(3, 4)]
+    frames = schedule_frames(schedule, beams, 0, 3, rng)
+    tail = schedule_frames(schedule, beams, 0, 1, rng)[-1]
+    channel = Channel(es_n0_db=es_n0_db, phase_deg=31.0, frequency=4e-6,
+                      isi=[0.03 - 0.02j, 1.0, 0.06 + 0.04j],
+                      compression=(1.0, 0.05, 0.05, 0.1))
+    stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=1)
+    stream.cut(stream_end(stream, 10))
+
+    commands = Commands()
+    commands.read(0, model.ID)
+    commands.write(0, model.ID, 0)
+    commands.read(0, 0x0034)
+    commands.add(0, 0x7F, 0, 0)
+    setup(commands, beams, schedule, loop=0x000B1204)
+    commands.read(0, model.CTRL)
+    first = quiet_cycle(stream, 3000, 10)
+    second = quiet_cycle(stream, first + 11000, 10)
+    commands.read(first, model.SYMBOL_COUNT)
+    commands.read(quiet_cycle(stream, 7000, 10), model.STATUS)
+    commands.read(quiet_cycle(stream, 9000, 10), model.FRAME_COUNT)
+    commands.read(quiet_cycle(stream, 12000, 10), model.DWELL_COUNT)
+    commands.read(second, model.SYMBOL_COUNT)
+    notes = ["SYMBOL_COUNT is read at cycles %d and %d, %d cycles apart, so the two "
+             "values should differ by about %d symbols." % (first, second, second - first,
+                                                            (second - first) // 2)]
+    description = ("Sustained workload: one 16APSK beam (beam 3, S = 8, P = 4, pilots on), "
+                   "a one-entry schedule of 4-frame dwells, Es/N0 26 dB, 31 degrees of phase, "
+                   "a frequency offset of 4e-6 cycles per sample, a short ISI filter and mild "
+                   "AM/AM and AM/PM compression. Register reads in mid-traffic and a few bad "
+                   "commands.")
+    return stream, commands, description, notes
+
+
+def case_modulations():
+    rng = np.random.default_rng(20240602)
+    beams = {code: Beam.word_of(code, 4, 2, 1) for code in range(7)}
+    schedule = [(code, 2) for code in range(7)]
+    frames = schedule_frames(schedule, beams, 0, 8, rng)
+    tail = schedule_frames(schedule, beams, 6, 1, rng)[-1]
+    channel = Channel(es_n0_db=34.0, phase_deg=-17.0, frequency=1e-6)
+    stream = Stream(frames, channel, rng, tail_symbols=150, tail_frame=tail, offset=0)
+    stream.cut(stream_end(stream, 15))
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    commands.read(quiet_cycle(stream, 14000, 15), model.DWELL_COUNT)
+    description = ("Seven-entry hop schedule, entry i on beam i with modulation code i "
+                   "(QPSK to 256APSK), 2 frames per dwell, S = 4, P = 2, pilots on, back to "
+                   "back, then entry 0 again. Es/N0 34 dB, -17 degrees of phase and a "
+                   "frequency offset of 1e-6 cycles per sample. Each dwell's first frame "
+                   "must be sliced with its own geometry.")
+    return stream, commands, description, []
+
+
+def stat_pattern_points(points, data_count, rng, frame_number):
+    """Data points made of runs, alternations and neighbour pairs, rest random."""
+    sequence = []
+    for point in range(points):
+        sequence += [point] * (3 + point % 5)
+    sequence += [5] * 40
+    for first, second in ((0, 1), (4, 9), (15, 3), (7, 8), (2, 14)):
+        sequence += [first, second] * 6
+    sequence += list(range(points)) + list(range(points - 2, -1, -1))
+    for point in range(points):
+        following = (point + 1) % points
+        sequence += [point, following, following, point]
+    rotation = (3 * frame_number) % points
+    sequence = [(point + rotation) % points for point in sequence]
+    sequence += list(rng.integers(0, points, max(0, data_count - len(sequence) - 1)))
+    # Last data symbol on the point that the next frame starts with
+    sequence = sequence[:data_count - 1]
+    sequence.append((3 * (frame_number + 1)) % points)
+    return sequence
+
+
+def case_stat_patterns():
+    rng = np.random.default_rng(20240603)
+    beams = {1: Beam.word_of(2, 6, 3, 1)}
+    schedule = [(1, 3)]
+
+    def data_source(frame_number, beam):
+        geometry = GEOMETRY[beam.modulation]
+        data_count = beam.layout()[0].count(KIND_DATA)
+        return stat_pattern_points(geometry.points, data_count, rng, frame_number)
+
+    frames = schedule_frames(schedule, beams, 0, 4, rng, data_source=data_source)
+    tail = schedule_frames(schedule, beams, 0, 1, rng)[-1]
+    channel = Channel()
+    stream = Stream(frames, channel, rng, tail_symbols=100, tail_frame=tail, offset=1)
+    stream.cut(stream_end(stream, 11))
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    commands.read(quiet_cycle(stream, 12000, 11), model.FRAME_COUNT)
+    description = ("Statistics patterns on a clean channel (no noise, offset or distortion): "
+                   "one 16APSK beam (beam 1, S = 6, P = 3, pilots on), 3-frame dwells. Each "
+                   "frame's data holds runs of 3 to 7 symbols on every point, a run of 40, "
+                   "alternations of two points, a sweep over all points up and down, every "
+                   "pair of neighbouring points in both orders, and ends on the point that "
+                   "the next frame's data starts with.")
+    return stream, commands, description, []
+
+
+def case_capture():
+    rng = np.random.default_rng(20240604)
+    beams = {0: Beam.word_of(2, 24, 8, 1), 1: Beam.word_of(0, 24, 8, 1),
+             2: Beam.word_of(1, 24, 8, 1)}
+    schedule = [(0, 1), (1, 1), (2, 1)]
+    frames = schedule_frames(schedule, beams, 0, 4, rng)
+    tail = schedule_frames(schedule, beams, 2, 1, rng)[-1]
+    channel = Channel(es_n0_db=27.0, phase_deg=12.0, frequency=2e-6)
+    stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=0)
+    starts = stream.frame_start
+    stream.cut(starts[3] + 2600)
+
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    arm = starts[0] + 420
+    commands.write(arm, model.CAPTURE_CTRL, 100 << 16 | 1 << 2 | 1)
+    commands.add(starts[0] + 2400, model.OP_CAPTURE_READ)
+    commands.read(starts[1] + 900, model.CAPTURE_STATUS)
+    commands.add(starts[1] + 1000, model.OP_CAPTURE_READ)
+    commands.add(starts[3] + 1500, model.OP_DWELL_LOG_READ)
+    notes = ["The capture is armed at cycle %d with trigger source 1 and POST_COUNT 100, "
+             "and triggers on the first symbol of frame 1 (cycle %d). The first "
+             "CAPTURE_READ comes while it is armed and is answered BUSY. The capture "
+             "readout (1,025 words) is asked for at cycle %d and ends before the next "
+             "result, so no result may be dropped while m_axis_tready stays high."
+             % (arm, starts[1], starts[1] + 1000)]
+    description = ("Capture and dwell log: a three-entry schedule of one-frame dwells "
+                   "(16APSK, QPSK, 8PSK beams, S = 24, P = 8, pilots on), Es/N0 27 dB. "
+                   "Arm with trigger source 1, a CAPTURE_READ while armed, CAPTURE_STATUS "
+                   "and a CAPTURE_READ after done, and a DWELL_LOG_READ after three dwells.")
+    return stream, commands, description, notes
+
+
+CASES = {
+    "workload": case_workload,
+    "modulations": case_modulations,
+    "stat_patterns": case_stat_patterns,
+    "capture": case_capture,
+}
+
+
+# Output
+
+def simulate(stream, commands, eq_taps, delay, trace=False, forwarding=True):
+    analyzer = model.Analyzer(eq_taps=eq_taps, command_delay=delay, forwarding=forwarding)
+    return analyzer.run(stream.valid, stream.i, stream.q, commands.items, trace=trace)
+
+
+def expected(analyzer):
+    def masked(entries):
+        return [[(data & mask, mask) for data, mask in words] for _, words in entries]
+    return {
+        "results": masked(analyzer.results),
+        "readouts": masked(analyzer.readouts),
+        "answers": masked(analyzer.answers),
+    }
+
+
+def describe(words):
+    kind = words[0][0] >> 56
+    tag = (words[0][0] >> 48) & 0xFF
+    if kind == model.RESULT:
+        header = words[0][0]
+        return "result frame_seq %d dwell_id %d frame_in_dwell %d" % (
+            (header >> 16) & 0xFFFF, (header >> 8) & 0xFF, header & 0xFF)
+    if kind == model.CAPTURE:
+        return "capture readout, tag %d, %d payload words" % (tag, len(words) - 1)
+    if kind == model.DWELL_LOG:
+        return "dwell log readout, tag %d, %d records" % (tag, len(words) - 1)
+    if kind == model.ACK:
+        return "ACK tag %d address 0x%04x" % (tag, (words[0][0] >> 32) & 0xFFFF)
+    return "DATA tag %d address 0x%04x" % (tag, (words[0][0] >> 32) & 0xFFFF)
+
+
+def write_packets(path, header, packet_list):
+    with open(path, "w") as handle:
+        handle.write(header)
+        for words in packet_list:
+            handle.write("# %s\n" % describe(words))
+            for data, mask in words:
+                handle.write("%016x %016x\n" % (data, mask))
+
+
+def write_case(directory, name, stream, commands, analyzer, description, notes, eq_taps):
+    os.makedirs(directory, exist_ok=True)
+    header = "# Generated by %s (case %s); do not edit.\n" % (COMMAND_LINE, name)
+
+    with open(os.path.join(directory, "samples.hex"), "w") as handle:
+        handle.write(header)
+        handle.write("\n".join("%07x" % word for word in stream.words()))
+        handle.write("\n")
+
+    with open(os.path.join(directory, "commands.txt"), "w") as handle:
+        handle.write(header)
+        for cycle, word in commands.items:
+            handle.write("%d %016x\n" % (cycle, word))
+
+    result = expected(analyzer)
+    write_packets(os.path.join(directory, "expected_results.txt"), header, result["results"])
+    write_packets(os.path.join(directory, "expected_readouts.txt"), header, result["readouts"])
+    write_packets(os.path.join(directory, "expected_answers.txt"), header, result["answers"])
+
+    acquisition = analyzer.acquisition
+    frames = len(analyzer.reductions)
+    lock_sample = acquisition.lock_detection
+    dwell_starts = [number for number, frame in enumerate(stream.frames)
+                    if frame.frame_in_dwell == 0 and stream.frame_start[number] < len(stream)]
+    first_data = [time for kind, time, _ in analyzer.events if kind == "first_data"]
+    next_first_data = stream.next_first_data
+    lines = [
+        header.rstrip("\n"),
+        description,
+        "",
+        "EQ_TAPS %d. Sample stream: %d core cycles (one sample per line, smp_valid low "
+        "for the first %d). Drive smp_valid low before and after the stream."
+        % (eq_taps, len(stream), stream.first_centre),
+        "Frame starts (centre sample of SOF symbol 0): %s."
+        % ", ".join(str(start) for start in stream.frame_start if start < len(stream)),
+        "Lock on the SOF ending at sample %d, first locked symbol at sample %d."
+        % (lock_sample, lock_sample + 130),
+        "Frames transmitted in the stream: %d; dwells started: %d; frames reduced: %d."
+        % (sum(1 for start in stream.frame_start if start < len(stream)), len(dwell_starts), frames),
+        "Expected packets: %d results, %d readouts, %d answers."
+        % (len(result["results"]), len(result["readouts"]), len(result["answers"])),
+        "Locked traffic: %d core cycles from the first locked symbol to the end of the stream."
+        % (len(stream) - lock_sample - 130),
+        "After the last sample the flywheel goes on with zero input, and the next first data "
+        "symbol falls at cycle %d. Results of zero-filled frames can therefore leave from "
+        "about cycle %d on, and the bench must stop before then or ignore them."
+        % (next_first_data, next_first_data + 512),
+        "Commands (cycle 0 = setup): %d." % len(commands.items),
+    ]
+    lines += notes
+    lines.append("First data symbols at cycles: %s." % ", ".join(str(t) for t in first_data))
+    with open(os.path.join(directory, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_trace(path, analyzer):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(model.TRACE_COLUMNS)
+        writer.writerows(analyzer.trace)
+
+
+# Self-checks
+
+class CheckFailure(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CheckFailure(message)
+
+
+def check_lock(name, stream, analyzer):
+    acquisition = analyzer.acquisition
+    first = stream.frame_start[0] + 50
+    require(acquisition.lock_detection == first,
+            "%s: locked on sample %s, expected %d" % (name, acquisition.lock_detection, first))
+    require(acquisition.lost == 0, "%s: lock lost" % name)
+    require(acquisition.recentres == 0, "%s: symbol phase moved" % name)
+    early = [n for n in acquisition.search_detections if n != first and abs(n - first) <= 128]
+    require(not early, "%s: detections %s overlap the locking marker check" % (name, early))
+    registers = analyzer.registers
+    for number, frame in enumerate(stream.frames):
+        sof_end = stream.frame_start[number] + 50
+        if sof_end + 130 >= len(stream):
+            break
+        row0 = acquisition.marker_check(sof_end, registers.sf_row0)
+        row1 = acquisition.marker_check(sof_end, registers.sf_row1)
+        first = frame.frame_in_dwell == 0
+        require(row0 == (first and frame.entry == 0) and row1 == (first and frame.entry != 0),
+                "%s: frame %d marker check against rows 0 and 1 gives %s, %s"
+                % (name, number, row0, row1))
+    for record in analyzer.dwell_log:
+        require(record.marker == 1, "%s: dwell %d marker not confirmed" % (name, record.dwell_id))
+        require(record.ended == 0, "%s: dwell %d ended early" % (name, record.dwell_id))
+
+
+def sent_symbols(stream):
+    """Map from centre sample to (frame number, position, point)."""
+    table = {}
+    for number, frame in enumerate(stream.frames):
+        start = stream.frame_start[number]
+        for position, point in enumerate(frame.points):
+            table[start + 2 * position] = (number, position, int(point))
+    return table
+
+
+def decision_rate(stream, analyzer, frame_filter=None):
+    table = sent_symbols(stream)
+    columns = model.TRACE_COLUMNS
+    centre_column = columns.index("centre")
+    point_column = columns.index("point")
+    kind_column = columns.index("kind")
+    right = total = 0
+    for row in analyzer.trace:
+        if row[kind_column] != KIND_DATA:
+            continue
+        number, _, point = table[row[centre_column]]
+        if frame_filter is not None and not frame_filter(number):
+            continue
+        total += 1
+        right += point == row[point_column]
+    return right, total
+
+
+def check_statistics(name, analyzer):
+    """Per-point sums of every reduced bank against numpy over the trace."""
+    columns = model.TRACE_COLUMNS
+    trace = np.array(analyzer.trace, dtype=np.int64)
+    data = trace[(trace[:, columns.index("kind")] == KIND_DATA)
+                 & (trace[:, columns.index("locked")] == 1)]
+    for frame, snapshot in analyzer.statistics.snapshots:
+        frame_seq = frame[5]
+        rows = data[data[:, columns.index("frame_seq")] == frame_seq]
+        points = rows[:, columns.index("point")]
+        for point in range(256):
+            hit = rows[points == point]
+            expected_entry = [
+                int(hit[:, columns.index("z_i")].sum()) & model.MASK32,
+                int(hit[:, columns.index("z_q")].sum()) & model.MASK32,
+                int(hit[:, columns.index("y_pow")].sum()) & model.MASK32,
+                len(hit),
+            ]
+            require(snapshot[point] == expected_entry,
+                    "%s: frame %d point %d bank %s, numpy %s"
+                    % (name, frame_seq, point, snapshot[point], expected_entry))
+
+
+def check_references(name, analyzer):
+    """Bit 50 only for frames whose first data symbol had pilot lock."""
+    columns = model.TRACE_COLUMNS
+    first_lock = {}
+    for row in analyzer.trace:
+        if row[columns.index("locked")] and row[columns.index("first_data")]:
+            first_lock[row[columns.index("frame_seq")]] = row[columns.index("pilot_lock")]
+    for result in analyzer.reductions:
+        if result["accepted"]:
+            require(first_lock[result["frame_seq"]] == 1,
+                    "%s: frame %d entered the waiting set without pilot lock"
+                    % (name, result["frame_seq"]))
+    require(not analyzer.reductions or not analyzer.reductions[0]["accepted"],
+            "%s: the locking frame entered the waiting set" % name)
+
+
+def evm_percent(analyzer, skip=2):
+    values = [result["evm"] for result in analyzer.reductions[skip:]]
+    return 100.0 * float(np.mean(values)) / 65536
+
+
+def run_case(name, builder, output, eq_taps, trace_root):
+    stream, commands, description, notes = builder()
+    runs = [simulate(stream, commands, eq_taps, delay, trace=(delay == 30))
+            for delay in COMMAND_DELAYS]
+    reference = expected(runs[1])
+    for delay, analyzer in zip(COMMAND_DELAYS, runs):
+        require(expected(analyzer) == reference,
+                "%s: expected packets change with a command delay of %d cycles" % (name, delay))
+    analyzer = runs[1]
+    cycles = [cycle for cycle, _ in commands.items]
+    require(cycles == sorted(cycles), "%s: commands out of cycle order" % name)
+    check_lock(name, stream, analyzer)
+    require(len(stream) < 20000, "%s: %d cycles, above 20,000" % (name, len(stream)))
+    check_statistics(name, analyzer)
+    check_references(name, analyzer)
+
+    summary = "%-14s %6d cycles, %2d frames reduced, %2d dwell records, EVM %.2f%%" % (
+        name, len(stream), len(analyzer.reductions), len(analyzer.dwell_log),
+        evm_percent(analyzer))
+
+    if name == "workload":
+        require(len(stream) - analyzer.acquisition.lock_detection - 130 >= 12000,
+                "workload: less than 12,000 cycles of locked traffic")
+        others = []
+        for es_n0_db in (32.0, 20.0):
+            other_stream, other_commands, _, _ = case_workload(es_n0_db)
+            others.append(simulate(other_stream, other_commands, eq_taps, 30))
+        low, high = evm_percent(others[0]), evm_percent(others[1])
+        require(low < evm_percent(analyzer) < high,
+                "workload: EVM %.2f%% (32 dB), %.2f%% (26 dB), %.2f%% (20 dB) do not rise with noise"
+                % (low, evm_percent(analyzer), high))
+        summary += ", EVM at 32 / 20 dB %.2f%% / %.2f%%" % (low, high)
+
+    if name == "stat_patterns":
+        right, total = decision_rate(stream, analyzer)
+        require(right == total, "stat_patterns: %d of %d points decided wrong" % (total - right, total))
+        evm = [result["evm"] for result in analyzer.reductions]
+        require(all(evm) and evm_percent(analyzer, skip=2) < 1.0,
+                "stat_patterns: EVM %s not small and nonzero on a clean channel" % evm)
+        require(analyzer.statistics.forwards > 100, "stat_patterns: forwarding hardly exercised")
+        broken = simulate(stream, commands, eq_taps, 30, trace=True, forwarding=False)
+        try:
+            check_statistics(name, broken)
+        except CheckFailure:
+            pass
+        else:
+            raise CheckFailure("stat_patterns: the statistics check misses a lost forward")
+        summary += ", %d forwards, all %d points right" % (analyzer.statistics.forwards, total)
+
+    if name == "modulations":
+        for result in analyzer.reductions:
+            require(result["modulation"] == result["entry"],
+                    "modulations: frame %d reports modulation %d"
+                    % (result["frame_seq"], result["modulation"]))
+        for entry in range(7):
+            dwell_frames = [number for number, frame in enumerate(stream.frames)
+                            if frame.entry == entry and frame.frame_in_dwell == 0 and number > 1]
+            right, total = decision_rate(stream, analyzer, lambda number: number in dwell_frames)
+            if total:
+                require(right >= 0.98 * total, "modulations: entry %d first frames %d of %d right"
+                        % (entry, right, total))
+
+    if name == "capture":
+        readouts = reference["readouts"]
+        require(len(readouts) == 2, "capture: expected a capture and a dwell-log readout")
+        header = readouts[0][0][0]
+        require((header >> 32) & 0xFFFF == 1024 and header & 0x3FF == 923 and header >> 31 & 1,
+                "capture: header %016x" % header)
+        columns = model.TRACE_COLUMNS
+        by_centre = {row[columns.index("centre")]: row for row in analyzer.trace}
+        row = by_centre[stream.frame_start[1]]
+        low = (row[columns.index("y_q")] & 0xFFFF) << 16 | (row[columns.index("y_i")] & 0xFFFF)
+        require(readouts[0][1 + 923][0] & model.MASK32 == low,
+                "capture: trigger word does not start with frame 1's first symbol")
+
+    os.makedirs(output, exist_ok=True)
+    write_case(os.path.join(output, name), name, stream, commands, analyzer, description, notes,
+               eq_taps)
+    if trace_root:
+        write_trace(os.path.join(trace_root, name, "trace.csv"), analyzer)
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--eq-taps", type=int, default=6)
+    parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--trace-dir", default=os.path.join(ROOT, "build", "model"))
+    parser.add_argument("--no-trace", action="store_true")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    failed = False
+    for name in arguments.cases:
+        try:
+            print(run_case(name, CASES[name], arguments.output, arguments.eq_taps,
+                           None if arguments.no_trace else arguments.trace_dir))
+        except CheckFailure as failure:
+            print("FAIL %s" % failure)
+            failed = True
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
