@@ -405,7 +405,10 @@ phi_r for eight rings. At each dwell start (dwell_first) the active buffer is
 loaded with the ideal geometry of the new dwell's modulation and the waiting
 buffer is emptied. At each other frame start (first_data) the waiting buffer,
 if full, becomes active and is emptied. A reduction from the statistics unit
-enters the waiting buffer only when its dwell_id equals the current dwell's.
+enters the waiting buffer only when it meets the conditions under
+*Statistics*. A measured set therefore takes effect two frames after the frame
+it was measured on, so dwells of one or two frames are sliced with the ideal
+geometry throughout.
 Both happen between symbols: every symbol of a frame's data is sliced against
 one reference set.
 
@@ -416,7 +419,8 @@ a = ((alpha + 32) >> 6) mod 1024, d_I = (R_IDEAL_r cos_tab[a]) >> 11,
 d_Q = (R_IDEAL_r sin_tab[a]) >> 11, and
 err_pow = ((z_I - d_I)^2 + (z_Q - d_Q)^2) >> 2, 30 bits with 1.0 = 2^20. The
 fine scale keeps an EVM of a fraction of a percent from being lost to
-truncation. The statistics unit gets p, r, z, y_pow, delta, err_pow,
+truncation. The 1024-entry angle table of the ideal points sets a floor of
+about 0.17% on 16APSK and 128APSK and 0.05% or less on the others. The statistics unit gets p, r, z, y_pow, delta, err_pow,
 P_IDEAL_r and the pilot lock that applied to the symbol with each symbol.
 
 Ring geometry
