@@ -180,8 +180,9 @@ module sifaka_evm
   logic [13:0]  s_z_q;
   logic [15:0]  s_y_pow;
   logic [15:0]  s_delta;
-  logic [19:0]  s_err_pow;
+  logic [29:0]  s_err_pow;
   logic [15:0]  s_ideal_pow;
+  logic         s_pilot_lock;
 
   logic         ref_load_valid;
   ring_ref_t    ref_load;
@@ -271,7 +272,8 @@ module sifaka_evm
     .s_y_pow           (s_y_pow),
     .s_delta           (s_delta),
     .s_err_pow         (s_err_pow),
-    .s_ideal_pow       (s_ideal_pow)
+    .s_ideal_pow       (s_ideal_pow),
+    .s_pilot_lock      (s_pilot_lock)
   );
 
   stat u_stat (
@@ -288,6 +290,7 @@ module sifaka_evm
     .s_delta           (s_delta),
     .s_err_pow         (s_err_pow),
     .s_ideal_pow       (s_ideal_pow),
+    .s_pilot_lock      (s_pilot_lock),
     .ref_load_valid    (ref_load_valid),
     .ref_load          (ref_load),
     .ref_load_dwell_id (ref_load_dwell_id),

@@ -1,0 +1,340 @@
+// T/2-spaced complex equalizer. Each tap slice holds its own filter and
+// update multipliers. The error is constant-modulus until pilot lock and
+// radius-directed after it, against the ideal power of the ring that the
+// carrier unit decided. The update reaches the taps exactly eight symbols
+// after the output it was computed from, so the stage count below is fixed.
+module eq
+  import sifaka_pkg::*;
+#(
+  parameter int EQ_TAPS = 6
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [11:0] x_i,
+  input  logic [11:0] x_q,
+  input  logic        sym_strobe,
+  input  logic        sym_offset,
+  input  sym_tag_t    sym_tag,
+  input  cfg_t        cfg,
+  input  logic        pilot_lock,
+  input  logic        dec_valid,
+  input  logic [15:0] dec_ideal_pow,
+  output logic        y_valid,
+  output logic [13:0] y_i,
+  output logic [13:0] y_q,
+  output logic [15:0] y_pow,
+  output sym_tag_t    y_tag
+);
+
+  localparam int CENTRE = EQ_TAPS / 2 - 1;
+  localparam int PAIRS = (EQ_TAPS + 1) / 2;
+  localparam int BRANCHES = (EQ_TAPS + 1) / 2;
+
+  function automatic logic signed [13:0] clip_14(input logic signed [21:0] value);
+    if (value > 22'sd8191) begin
+      return 14'sd8191;
+    end
+    if (value < -22'sd8192) begin
+      return -14'sd8192;
+    end
+    return value[13:0];
+  endfunction
+
+  // Sample line and strobe
+  logic signed [11:0] line_i [EQ_TAPS + 1];
+  logic signed [11:0] line_q [EQ_TAPS + 1];
+  logic               strobe;
+  logic               offset;
+  sym_tag_t           tag_in;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int j = 0; j <= EQ_TAPS; j++) begin
+        line_i[j] <= '0;
+        line_q[j] <= '0;
+      end
+      strobe <= 1'b0;
+    end else begin
+      line_i[0] <= x_i;
+      line_q[0] <= x_q;
+      for (int j = 1; j <= EQ_TAPS; j++) begin
+        line_i[j] <= line_i[j - 1];
+        line_q[j] <= line_q[j - 1];
+      end
+      strobe <= sym_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sym_strobe) begin
+      offset <= sym_offset;
+      tag_in <= sym_tag;
+    end
+  end
+
+  // Stage valids, index = cycles after the tap inputs are captured
+  logic [9:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[8:0], strobe};
+    end
+  end
+
+  // Tag, held one symbol per two stages
+  sym_tag_t tag_capture;
+  sym_tag_t tag_sum;
+  sym_tag_t tag_square;
+
+  always_ff @(posedge clk) begin
+    if (strobe) begin
+      tag_capture <= tag_in;
+    end
+    if (valid[1]) begin
+      tag_sum <= tag_capture;
+    end
+    if (valid[3]) begin
+      tag_square <= tag_sum;
+    end
+    if (valid[5]) begin
+      y_tag <= tag_square;
+    end
+  end
+
+  // Error tree, first level
+  logic signed [13:0] err_i;
+  logic signed [13:0] err_q;
+  logic               err_valid;
+  logic signed [13:0] branch_err_i [BRANCHES];
+  logic signed [13:0] branch_err_q [BRANCHES];
+  logic               branch_valid [BRANCHES];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      branch_err_i[b] <= err_i;
+      branch_err_q[b] <= err_q;
+      if (rst || cfg.eq_reset) begin
+        branch_valid[b] <= 1'b0;
+      end else begin
+        branch_valid[b] <= err_valid;
+      end
+    end
+  end
+
+  // Tap slices
+  logic signed [28:0] product_i [EQ_TAPS];
+  logic signed [28:0] product_q [EQ_TAPS];
+
+  for (genvar t = 0; t < EQ_TAPS; t++) begin : g_tap
+    eq_tap #(
+      .INIT_I (t == CENTRE ? 24'sd2097152 : 24'sd0)
+    ) u_tap (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .near_i    (line_i[t]),
+      .near_q    (line_q[t]),
+      .far_i     (line_i[t + 1]),
+      .far_q     (line_q[t + 1]),
+      .capture   (strobe),
+      .offset    (offset),
+      .product_i (product_i[t]),
+      .product_q (product_q[t]),
+      .err_i     (branch_err_i[t / 2]),
+      .err_q     (branch_err_q[t / 2]),
+      .err_valid (branch_valid[t / 2]),
+      .mu_shift  (cfg.eq_mu_shift),
+      .freeze    (cfg.eq_freeze),
+      .tap_reset (cfg.eq_reset)
+    );
+  end
+
+  // Sum over the taps in two steps
+  logic signed [29:0] pair_i [PAIRS];
+  logic signed [29:0] pair_q [PAIRS];
+  logic signed [31:0] total_i;
+  logic signed [31:0] total_q;
+
+  for (genvar g = 0; g < PAIRS; g++) begin : g_pair
+    if (2 * g + 1 < EQ_TAPS) begin : g_two
+      always_ff @(posedge clk) begin
+        pair_i[g] <= 30'(product_i[2 * g]) + 30'(product_i[2 * g + 1]);
+        pair_q[g] <= 30'(product_q[2 * g]) + 30'(product_q[2 * g + 1]);
+      end
+    end else begin : g_one
+      always_ff @(posedge clk) begin
+        pair_i[g] <= 30'(product_i[2 * g]);
+        pair_q[g] <= 30'(product_q[2 * g]);
+      end
+    end
+  end
+
+  always_comb begin
+    total_i = '0;
+    total_q = '0;
+    for (int g = 0; g < PAIRS; g++) begin
+      total_i = total_i + 32'(pair_i[g]);
+      total_q = total_q + 32'(pair_q[g]);
+    end
+  end
+
+  logic signed [13:0] sum_i;
+  logic signed [13:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    sum_i <= clip_14(22'(total_i >>> 11));
+    sum_q <= clip_14(22'(total_q >>> 11));
+  end
+
+  // Symbol power, squares split into signed high and unsigned low halves
+  logic signed [20:0] square_i_high;
+  logic signed [20:0] square_i_low;
+  logic signed [20:0] square_q_high;
+  logic signed [20:0] square_q_low;
+  logic signed [13:0] square_y_i;
+  logic signed [13:0] square_y_q;
+  logic        [27:0] power_sum;
+
+  always_ff @(posedge clk) begin
+    square_i_high <= 21'(sum_i) * 21'($signed(sum_i[13:7]));
+    square_i_low <= 21'(sum_i) * 21'(signed'({1'b0, sum_i[6:0]}));
+    square_q_high <= 21'(sum_q) * 21'($signed(sum_q[13:7]));
+    square_q_low <= 21'(sum_q) * 21'(signed'({1'b0, sum_q[6:0]}));
+    square_y_i <= sum_i;
+    square_y_q <= sum_q;
+  end
+
+  assign power_sum = 28'((29'(square_i_high) <<< 7) + 29'(square_i_low) + (29'(square_q_high) <<< 7) + 29'(square_q_low));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      y_valid <= 1'b0;
+    end else begin
+      y_valid <= valid[5];
+    end
+    y_i <= square_y_i;
+    y_q <= square_y_q;
+    // y_pow cannot exceed 32768 (both components at -8192), so the clip at 65535 is left out.
+    y_pow <= power_sum[27:12];
+  end
+
+  // Constant-modulus power of the symbol's modulation
+  logic [15:0] cma_pow;
+  logic [15:0] cma_hold;
+
+  ring_geometry u_cma (
+    .modulation   (y_tag.modulation),
+    .ring         (3'd0),
+    .nrings       (),
+    .points       (),
+    .base         (),
+    .ideal_pow    (),
+    .ideal_radius (),
+    .ideal_phase  (),
+    .recip        (),
+    .cma_pow      (cma_pow)
+  );
+
+  // y times y_pow
+  logic signed [13:0] hold_y_i;
+  logic signed [13:0] hold_y_q;
+  logic signed [8:0]  pow_high;
+  logic signed [8:0]  pow_low;
+  logic signed [22:0] yp_i_high;
+  logic signed [22:0] yp_i_low;
+  logic signed [22:0] yp_q_high;
+  logic signed [22:0] yp_q_low;
+  logic signed [30:0] yp_i;
+  logic signed [30:0] yp_q;
+  logic signed [30:0] yp_late_i;
+  logic signed [30:0] yp_late_q;
+
+  assign pow_high = signed'({1'b0, y_pow[15:8]});
+  assign pow_low = signed'({1'b0, y_pow[7:0]});
+
+  always_ff @(posedge clk) begin
+    if (y_valid) begin
+      hold_y_i <= y_i;
+      hold_y_q <= y_q;
+      cma_hold <= cma_pow;
+      hold_locked <= y_tag.locked;
+      hold_data <= y_tag.kind == KIND_DATA;
+    end
+    yp_i_high <= 23'($signed(y_i)) * 23'(pow_high);
+    yp_i_low <= 23'($signed(y_i)) * 23'(pow_low);
+    yp_q_high <= 23'($signed(y_q)) * 23'(pow_high);
+    yp_q_low <= 23'($signed(y_q)) * 23'(pow_low);
+    yp_i <= (31'(yp_i_high) <<< 8) + 31'(yp_i_low);
+    yp_q <= (31'(yp_q_high) <<< 8) + 31'(yp_q_low);
+    yp_late_i <= yp_i;
+    yp_late_q <= yp_q;
+  end
+
+  // y times the reference power R. The pilot lock of a symbol follows the
+  // carrier's lock detector at data symbols and holds between them.
+  logic               hold_locked;
+  logic               hold_data;
+  logic               lock_held;
+  logic               symbol_lock;
+  logic [15:0]        reference;
+  logic signed [8:0]  reference_high;
+  logic signed [8:0]  reference_low;
+  logic signed [22:0] yr_i_high;
+  logic signed [22:0] yr_i_low;
+  logic signed [22:0] yr_q_high;
+  logic signed [22:0] yr_q_low;
+
+  assign symbol_lock = hold_data ? pilot_lock : lock_held;
+  assign reference = (symbol_lock && dec_valid) ? dec_ideal_pow : cma_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_held <= 1'b0;
+    end else if (valid[8]) begin
+      if (!hold_locked) begin
+        lock_held <= 1'b0;
+      end else if (hold_data) begin
+        lock_held <= pilot_lock;
+      end
+    end
+  end
+  assign reference_high = signed'({1'b0, reference[15:8]});
+  assign reference_low = signed'({1'b0, reference[7:0]});
+
+  always_ff @(posedge clk) begin
+    yr_i_high <= 23'(hold_y_i) * 23'(reference_high);
+    yr_i_low <= 23'(hold_y_i) * 23'(reference_low);
+    yr_q_high <= 23'(hold_y_q) * 23'(reference_high);
+    yr_q_low <= 23'(hold_y_q) * 23'(reference_low);
+  end
+
+  // Error e = y (R - y_pow) >> 10. It is dropped for symbols outside frame
+  // lock and while the taps are frozen, and a tap reset drops every error
+  // still on its way to the taps.
+  logic signed [31:0] gain_i;
+  logic signed [31:0] gain_q;
+  logic               error_locked;
+
+  always_ff @(posedge clk) begin
+    if (valid[8]) begin
+      error_locked <= hold_locked;
+    end
+  end
+
+  assign gain_i = (32'(yr_i_high) <<< 8) + 32'(yr_i_low) - 32'(yp_late_i);
+  assign gain_q = (32'(yr_q_high) <<< 8) + 32'(yr_q_low) - 32'(yp_late_q);
+
+  always_ff @(posedge clk) begin
+    err_i <= clip_14(22'(gain_i >>> 10));
+    err_q <= clip_14(22'(gain_q >>> 10));
+    if (rst || cfg.eq_reset) begin
+      err_valid <= 1'b0;
+    end else begin
+      err_valid <= valid[9] && error_locked && !cfg.eq_freeze;
+    end
+  end
+
+endmodule

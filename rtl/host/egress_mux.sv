@@ -1,0 +1,116 @@
+// Shares the egress between answers and FIFO packets, each sent whole in the order it became
+// ready. A FIFO packet counts as ready when its header reaches the FIFO output, and the answers
+// queued before that go first. A FIFO packet cut by a FIFO reset is ended with one error trailer
+// word, and so is a packet left open at the port by a host reset, which the port_open flag
+// remembers across that reset.
+module egress_mux (
+  input  logic        clk_host,
+  input  logic        rst_host,
+  input  logic        rst_plan,
+  input  logic        fifo_rst_host,
+
+  input  logic        answer_valid,
+  input  logic [56:0] answer_word,
+  input  logic [3:0]  answer_count,
+  output logic        answer_pop,
+
+  input  logic        fifo_valid,
+  input  logic [64:0] fifo_word,
+  output logic        fifo_pop,
+
+  output logic        up_valid,
+  output logic [63:0] up_data,
+  output logic        up_last,
+  input  logic        up_ready,
+  input  logic        slice_empty,
+
+  input  logic        port_valid,
+  input  logic        port_ready,
+  input  logic        port_last
+);
+
+  localparam logic [63:0] TRAILER = 64'hEE00_0000_0000_0000;
+
+  logic in_packet_q;
+  logic cut_q;
+  logic port_open_q;
+  logic noted_q;
+  logic [3:0] ahead_q;
+  logic trailer_due;
+  logic start_fifo;
+  logic send_answer;
+  logic send_trailer;
+  logic forward;
+  logic [63:0] answer_data;
+
+  assign trailer_due = cut_q | (port_open_q & slice_empty);
+  assign start_fifo = ~in_packet_q
+                    & ~trailer_due
+                    & fifo_valid
+                    & (noted_q ? (ahead_q == 4'd0) : ~answer_valid);
+  assign send_answer = ~in_packet_q & ~trailer_due & answer_valid & ~start_fifo;
+  assign send_trailer = ~in_packet_q & trailer_due;
+  assign forward = in_packet_q & fifo_valid & ~fifo_rst_host;
+
+  assign answer_data = {answer_word[56] ? 8'h82 : 8'h81, answer_word[55:0]};
+
+  always_comb begin
+    up_valid = 1'b0;
+    up_data = answer_data;
+    up_last = 1'b1;
+    if (send_trailer) begin
+      up_valid = 1'b1;
+      up_data = TRAILER;
+    end else if (start_fifo | forward) begin
+      up_valid = 1'b1;
+      up_data = fifo_word[63:0];
+      up_last = fifo_word[64];
+    end else if (send_answer) begin
+      up_valid = 1'b1;
+    end
+  end
+
+  assign answer_pop = send_answer & up_ready;
+  assign fifo_pop = (start_fifo | forward) & up_ready;
+
+  // Packet state
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      in_packet_q <= 1'b0;
+      cut_q <= 1'b0;
+    end else if (in_packet_q & fifo_rst_host) begin
+      in_packet_q <= 1'b0;
+      cut_q <= 1'b1;
+    end else if (fifo_pop) begin
+      in_packet_q <= ~fifo_word[64];
+    end else if (send_trailer & up_ready) begin
+      cut_q <= 1'b0;
+    end
+  end
+
+  // Arrival order of the next FIFO packet against the queued answers
+  always_ff @(posedge clk_host) begin
+    if (rst_host | fifo_rst_host) begin
+      noted_q <= 1'b0;
+      ahead_q <= '0;
+    end else if (start_fifo & up_ready) begin
+      noted_q <= 1'b0;
+    end else if (~in_packet_q & fifo_valid & ~noted_q) begin
+      noted_q <= 1'b1;
+      ahead_q <= answer_count - {3'd0, answer_pop};
+    end else if (noted_q & answer_pop & (ahead_q != 4'd0)) begin
+      ahead_q <= ahead_q - 4'd1;
+    end
+  end
+
+  // Packet open at the port. Only a host reset together with the plan reset, as at power-up,
+  // clears it, because after a host reset alone it decides the trailer.
+  always_ff @(posedge clk_host) begin
+    if (rst_host & rst_plan) begin
+      port_open_q <= 1'b0;
+    end else if (port_valid & port_ready) begin
+      port_open_q <= ~port_last;
+    end
+  end
+
+endmodule
