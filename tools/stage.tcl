@@ -1,0 +1,14 @@
+# Runs one layout stage in laypnr under --no-guess: names the checks by which the stage ends, then sources it
+set stage $::env(STAGE)
+set checks [dict create \
+    floorplan {clocked timed} \
+    macros {} \
+    pins {} \
+    tapcell {} \
+    pdn {power_grid} \
+    scan_swap {} \
+    place_global {clocked timed} \
+    scan_stitch {} \
+    place_detail {placement power_grid clocked timed}]
+check_run [dict get $checks $stage]
+source flow/$stage.tcl
