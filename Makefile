@@ -1,0 +1,79 @@
+# Sifaka-EVM block build. Tool invocations live in tools/flow.mk.
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+TOP := sifaka_evm
+PYTHON ?= python3
+
+include tools/flow.mk
+
+json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+RTL_FILES := $(call json_list,files)
+RTL_INCLUDES := $(addprefix -I,$(call json_list,inc))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/stage.tcl tools/flow.mk
+
+STAGES := floorplan macros pins tapcell pdn scan_swap place_global scan_stitch place_detail
+checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(1)).odb
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
+# and the file is rewritten only when they differ.
+define update_hash
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth/inputs.sha256: FORCE
+	$(call update_hash,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) /opt/signoff/sdc.tcl)
+
+$(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.sha256
+	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
+	$(call synthesize,$(FLOW_DIR)/synth,$(TOP),$(RTL_INCLUDES) $(RTL_FILES))
+
+synth: $(FLOW_DIR)/synth/$(TOP).v
+
+# Layout stages, each from the checkpoint of the one before
+define stage_rule
+$(FLOW_DIR)/$(1).sha256: FORCE | $(2)
+	$$(call update_hash,$$@,flow/$(1).tcl $(FLOW_COMMON) $(CONSTRAINTS) $(2))
+
+$(call checkpoint,$(1)): $(FLOW_DIR)/$(1).sha256
+	$$(call run_stage,$(1))
+endef
+$(eval $(call stage_rule,floorplan,$(FLOW_DIR)/synth/$(TOP).v))
+$(eval $(call stage_rule,macros,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call stage_rule,pins,$(FLOW_DIR)/macros.odb))
+$(eval $(call stage_rule,tapcell,$(FLOW_DIR)/pins.odb))
+$(eval $(call stage_rule,pdn,$(FLOW_DIR)/tapcell.odb))
+$(eval $(call stage_rule,scan_swap,$(FLOW_DIR)/pdn.odb))
+$(eval $(call stage_rule,place_global,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call stage_rule,scan_stitch,$(FLOW_DIR)/place_global.odb))
+$(eval $(call stage_rule,place_detail,$(FLOW_DIR)/scan_stitch.odb))
+
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/placed.odb
+
+# Layout picture
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture: $(FLOW_DIR)/placed.png
+
+# Floorplan and scan rules on the placed design
+check-floorplan: $(FLOW_DIR)/placed.odb
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on settings that break the rules must fail
+check-floorplan-bad: $(FLOW_DIR)/placed.odb
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan-bad: the check passed settings that break the rules"; exit 1; \
+	else echo "check-floorplan-bad: failed as it should"; fi
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,38 @@
+# Clocks of func_a and func_b; the mode file sets plan to a or b
+set idle [expr {$plan eq "a" ? "b" : "a"}]
+
+# Port clocks
+create_clock -name clk_a -period 1000 [get_ports clk_a]
+create_clock -name clk_b -period 1250 [get_ports clk_b]
+create_clock -name clk_host -period 2000 [get_ports clk_host]
+
+# clk_core is made at the OR3 that joins the switch legs, so that the timer never has to pass
+# an edge through a clock gate whose enable it cannot see.
+create_generated_clock -name clk_core -combinational -source [get_ports clk_$plan] -master_clock clk_$plan \
+    [get_pins u_clock_switch?u_or/Y]
+
+# The idle plan leg is stopped at its gate output. Its enable register is held low by the
+# switch handshake, which no constant can express without holding a gate enable.
+set_case_analysis 0 [get_pins u_clock_switch?u_gate_$idle/GCLK]
+
+# clk_scan is stopped outside shift; held low, it needs no clock and no input delay
+set_case_analysis 0 [get_ports clk_scan]
+
+# Uncertainty
+set_clock_uncertainty -setup 30 [get_clocks clk_a]
+set_clock_uncertainty -setup 37.5 [get_clocks clk_b]
+set_clock_uncertainty -setup 60 [get_clocks clk_host]
+set_clock_uncertainty -setup [expr {$plan eq "a" ? 30 : 37.5}] [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set core_period [expr {$plan eq "a" ? 1000 : 1250}]
+set host_clock clk_host
+set host_period 2000
+array set period [list clk_a 1000 clk_b 1250 clk_host 2000 clk_core $core_period]
+
+# Groups of clocks that never time against each other, for the crossing bounds
+set clock_groups [list [list clk_core clk_$plan] [list clk_$idle] [list clk_host]]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}

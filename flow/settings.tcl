@@ -1,0 +1,99 @@
+# Layout settings, by stage
+
+set top sifaka_evm
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries: slow corner of the three flavours, SRAM views last
+set lib_files {}
+foreach flavour {LVT RVT SLVT} {
+    foreach name [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+                      OA_${flavour}_SS_nldm_211120.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+                      SEQ_${flavour}_SS_nldm_220123.lib] {
+        lappend lib_files $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+}
+set macro_masters {fakeram_256x64 fakeram_256x128}
+foreach master $macro_masters {
+    lappend lib_files $platform/lib/NLDM/$master.lib
+}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set lef_files [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach master $macro_masters {
+    lappend lef_files $platform/lef/$master.lef
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set constraints constraints/flow.sdc
+set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.2
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_height_step 2.16
+set core_width_step 0.432
+set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Macros
+set macro_halo 2.0
+set macro_keepout 2.0
+set statistics_channel 35.0
+set macro_row_gap 15.0
+set macro_edge_gap 16.0
+set macro_grid_x 0.432
+set macro_grid_y 0.048
+
+# Pins
+set pin_sides {
+    left   {clk_a clk_b smp_valid smp_i* smp_q*}
+    top    {mrk_trigger mrk_dwell mrk_frame}
+    right  {clk_host s_axis_* m_axis_*}
+    bottom {clk_scan scan_mode scan_en scan_in* scan_out* rst_clock_n rst_core_n rst_host_n}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 5.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 2.0
+set m7_pitch 10.8
+set m7_offset 2.0
+set macro_m5_pitch 2.7
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Scan
+set scan_flop SDFHx1_ASAP7_75t_R
+set scan_swap_masters {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
+set scan_exclude {*u_clock_switch* *u_rst_sync* *u_rst_hold*}
+set scan_core_chains 7
+set scan_host_chain 7
+set scan_first_stage *stage1_q*
+set core_clock_root u_clock_switch?u_or
+set host_clock_root u_host_clock_mux?u_ao
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set detail_max_displacement 40

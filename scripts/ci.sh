@@ -1,0 +1,37 @@
+#!/bin/bash
+# Runs each CI step in turn, keeps going after a failure so every result is seen, and closes
+# with one summary line. A step that cannot run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+step lock_design_bench signoff run signoff/sifaka_evm.toml --only lock,design,bench,mutants --out build/signoff-ci -j 8
+step place make place
+step floorplan_rules make check-floorplan
+step floorplan_rules_bad make check-floorplan-bad
+step equivalence make equiv
+step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 8
+
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
