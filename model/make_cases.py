@@ -518,7 +518,7 @@ def run_case(name, builder, output, eq_taps, trace_root):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--eq-taps", type=int, default=6)
+    parser.add_argument("--eq-taps", type=int, default=4)
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--trace-dir", default=os.path.join(ROOT, "build", "model"))
     parser.add_argument("--no-trace", action="store_true")

@@ -4,7 +4,7 @@
 module sifaka_evm
   import sifaka_pkg::*;
 #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   // digitizer, west
   input  logic        clk_a,
