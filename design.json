@@ -86,7 +86,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sifaka_evm_tb",
+    "files": [
+      "tb/sifaka_evm_tb_pkg.sv",
+      "tb/axis_command_source.sv",
+      "tb/axis_egress_monitor.sv",
+      "tb/sifaka_evm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=modulations",
+      "+test=plan_b",
+      "+test=capture",
+      "+test=stat_patterns",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_min",
+      "+test=clk_a_stopped",
+      "+test=contention",
+      "+test=reset_transfer",
+      "+test=plan_switch"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/sifaka_model.py",
   "macros": [

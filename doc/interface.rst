@@ -151,7 +151,9 @@ Every command is a packet of one 64-bit word with s_axis_tlast set.
 
 A packet of more than one word is consumed whole and answered once, at its
 last word, with ACK BAD_COMMAND, as is an unknown opcode. Commands are carried
-out in arrival order. A queue of eight commands waits for the core side; a
+out in arrival order, and answers from the core leave in that order. An answer
+that the host side gives alone (host registers, PLAN, BAD_COMMAND, OVERFLOW,
+CORE_DOWN) can overtake them, so a host matches answers by their tags. A queue of eight commands waits for the core side; a
 core-bound command that finds the queue full is consumed and answered with
 ACK OVERFLOW.
 

@@ -55,14 +55,22 @@ def setup(commands, beams, schedule, loop, lock_threshold=0x4000):
     commands.write(0, model.CTRL, 0x3)
 
 
-def quiet_cycle(stream, wanted, frames, span=(60, 260)):
+def quiet_cycle(stream, wanted, frames, span=(60, 260), reduction=False):
     """Nearest cycle to wanted at which no frame event is near a register read."""
     events = []
     for start in stream.frame_start[:frames + 1]:
         events += [start, start + FIRST_DATA_CYCLES, start + FIRST_DATA_CYCLES + model.REDUCE_CYCLES]
+    # For a read of FRAME_COUNT the whole reduction is kept clear too, since the
+    # RTL's reducer need not take exactly the model's REDUCE_CYCLES.
+    busy = [(start + FIRST_DATA_CYCLES, start + FIRST_DATA_CYCLES + model.REDUCE_CYCLES + 100)
+            for start in stream.frame_start[:frames + 1]]
     for shift in range(0, 4000, 10):
         for cycle in (wanted + shift, wanted - shift):
-            if all(not (cycle - span[0] <= event <= cycle + span[1]) for event in events):
+            if cycle > len(stream) - 300:
+                continue
+            if all(not (cycle - span[0] <= event <= cycle + span[1]) for event in events) \
+                    and (not reduction
+                         or all(not (low - span[0] <= cycle <= high + span[1]) for low, high in busy)):
                 return cycle
     raise RuntimeError("no quiet cycle near %d" % wanted)
 
@@ -97,7 +105,7 @@ def case_workload(es_n0_db=26.0):
     second = quiet_cycle(stream, first + 11000, 10)
     commands.read(first, model.SYMBOL_COUNT)
     commands.read(quiet_cycle(stream, 7000, 10), model.STATUS)
-    commands.read(quiet_cycle(stream, 9000, 10), model.FRAME_COUNT)
+    commands.read(quiet_cycle(stream, 9000, 10, reduction=True), model.FRAME_COUNT)
     commands.read(quiet_cycle(stream, 12000, 10), model.DWELL_COUNT)
     commands.read(second, model.SYMBOL_COUNT)
     notes = ["SYMBOL_COUNT is read at cycles %d and %d, %d cycles apart, so the two "
@@ -212,11 +220,30 @@ def case_capture():
     return stream, commands, description, notes
 
 
+def case_plan_switch():
+    rng = np.random.default_rng(20240605)
+    beams = {0: Beam.word_of(2, 4, 2, 1)}
+    schedule = [(0, 1)]
+    frames = schedule_frames(schedule, beams, 0, 30, rng)
+    tail = schedule_frames(schedule, beams, 0, 1, rng)[-1]
+    channel = Channel(es_n0_db=28.0, phase_deg=8.0, frequency=1e-6)
+    stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=0)
+    stream.cut(stream_end(stream, 29))
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    description = ("Plan-switch traffic: one 16APSK beam (S = 4, P = 2, pilots on) in a "
+                   "one-entry schedule of one-frame dwells, so that every frame carries the "
+                   "entry-0 superframe marker and the analyzer can lock again on any frame "
+                   "after a clock switch. Es/N0 28 dB.")
+    return stream, commands, description, []
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
     "stat_patterns": case_stat_patterns,
     "capture": case_capture,
+    "plan_switch": case_plan_switch,
 }
 
 
@@ -445,7 +472,8 @@ def run_case(name, builder, output, eq_taps, trace_root):
     cycles = [cycle for cycle, _ in commands.items]
     require(cycles == sorted(cycles), "%s: commands out of cycle order" % name)
     check_lock(name, stream, analyzer)
-    require(len(stream) < 20000, "%s: %d cycles, above 20,000" % (name, len(stream)))
+    limit = 32000 if name == "plan_switch" else 20000
+    require(len(stream) < limit, "%s: %d cycles, above %d" % (name, len(stream), limit))
     check_statistics(name, analyzer)
     check_references(name, analyzer)
 

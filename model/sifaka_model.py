@@ -842,6 +842,7 @@ class Analyzer:
         self.dwell_log = []
         self.dwell_times = []
         self.frame_count = 0
+        self.reduction_ends = []
         self.symbol_count = 0
         self.results = []
         self.readouts = []
@@ -951,7 +952,9 @@ class Analyzer:
         if address == DWELL_COUNT:
             return OK, len(self.dwell_log) & MASK32
         if address == FRAME_COUNT:
-            return OK, self.frame_count & MASK32
+            # A frame counts once its reduction has ended
+            ended = sum(1 for done in self.reduction_ends if done <= self.current_time)
+            return OK, ended & MASK32
         if BEAM_BASE <= address < BEAM_BASE + 128 and address % 4 == 0:
             return OK, registers.beam[(address - BEAM_BASE) // 4]
         if SCHED_BASE <= address < SCHED_BASE + 128 and address % 4 == 0:
@@ -1031,6 +1034,7 @@ class Analyzer:
                                                   result["dwell_id"], tag.dwell_id)
                 self.frame_count += 1
                 done = strobe.time + REDUCE_CYCLES
+                self.reduction_ends.append(done)
                 self.results.append((done, [(word, MASK64) for word in result_packet(result, accepted)]))
                 self.events.append(("reduced", done, result["frame_seq"]))
                 result["accepted"] = accepted
