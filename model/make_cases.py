@@ -122,17 +122,19 @@ def case_workload(es_n0_db=26.0):
 def case_modulations():
     rng = np.random.default_rng(20240602)
     beams = {code: Beam.word_of(code, 4, 2, 1) for code in range(7)}
-    schedule = [(code, 2) for code in range(7)]
+    # Three-frame dwells take a measured set into the waiting buffer in their last
+    # frame, which the next dwell start must discard (review case S2).
+    schedule = [(code, 3 if code % 2 == 0 else 2) for code in range(7)]
     frames = schedule_frames(schedule, beams, 0, 8, rng)
     tail = schedule_frames(schedule, beams, 6, 1, rng)[-1]
     channel = Channel(es_n0_db=34.0, phase_deg=-17.0, frequency=1e-6)
     stream = Stream(frames, channel, rng, tail_symbols=150, tail_frame=tail, offset=0)
-    stream.cut(stream_end(stream, 15))
+    stream.cut(stream_end(stream, 19))
     commands = Commands()
     setup(commands, beams, schedule, loop=0x000B1204)
-    commands.read(quiet_cycle(stream, 14000, 15), model.DWELL_COUNT)
+    commands.read(quiet_cycle(stream, 18000, 19), model.DWELL_COUNT)
     description = ("Seven-entry hop schedule, entry i on beam i with modulation code i "
-                   "(QPSK to 256APSK), 2 frames per dwell, S = 4, P = 2, pilots on, back to "
+                   "(QPSK to 256APSK), 3 and 2 frames per dwell in turn, S = 4, P = 2, pilots on, back to "
                    "back, then entry 0 again. Es/N0 34 dB, -17 degrees of phase and a "
                    "frequency offset of 1e-6 cycles per sample. Each dwell's first frame "
                    "must be sliced with its own geometry.")
