@@ -294,7 +294,7 @@ One 64-bit record is written at the end of each dwell.
    * - 52
      - dwell ended by loss of lock or by CTRL.run = 0
    * - 51:44
-     - frames seen in the dwell
+     - frames of the dwell whose SOF was found, the locking frame included
    * - 43:36
      - dwell_id
    * - 31:0

@@ -265,10 +265,13 @@ The sample registers stand at the port. A sample with smp_valid low enters as
 zero and, while the unit is locked, counts as a missed SOF check if it falls
 within the SOF.
 
-Differential products are formed on every sample:
-d[n] = sat_13((x[n] conj(x[n-2])) >> 8), that is
-d_I = sat_13((x_I[n] x_I[n-2] + x_Q[n] x_Q[n-2]) >> 8) and
-d_Q = sat_13((x_Q[n] x_I[n-2] - x_I[n] x_Q[n-2]) >> 8).
+Differential products are formed on every sample, rounded to nearest:
+d[n] = sat_13((x[n] conj(x[n-2]) + 128) >> 8), that is
+d_I = sat_13((x_I[n] x_I[n-2] + x_Q[n] x_Q[n-2] + 128) >> 8) and
+d_Q = sat_13((x_Q[n] x_I[n-2] - x_I[n] x_Q[n-2] + 128) >> 8). A floor shift
+would leave d at -1 on near-silent input, and a marker row whose differential
+pattern is constant (row 2, for one) would then read that offset as a
+confirmed marker.
 
 For SOF bits b_0 (most significant) to b_25, the differential of symbol k
 (k = 1 to 25) is j sigma_k with sigma_k = (1 - 2 b_k)(1 - 2 b_(k-1)) for odd k

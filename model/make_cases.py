@@ -200,6 +200,13 @@ def case_capture():
     stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=0)
     starts = stream.frame_start
     stream.cut(starts[3] + 2600)
+    # A fade over the header of frame 2, the first frame of entry 2's dwell: its SOF
+    # and superframe marker are lost, and the dwell must still start on frame count
+    # and be logged with its marker unconfirmed (review case S3).
+    fade = slice(starts[2] - 60, starts[2] + 190)
+    stream.i[fade] = rng.integers(-3, 4, fade.stop - fade.start)
+    stream.q[fade] = rng.integers(-3, 4, fade.stop - fade.start)
+    stream.faded = {2}
 
     commands = Commands()
     setup(commands, beams, schedule, loop=0x000B1204)
@@ -216,7 +223,8 @@ def case_capture():
              "result, so no result may be dropped while m_axis_tready stays high."
              % (arm, starts[1], starts[1] + 1000)]
     description = ("Capture and dwell log: a three-entry schedule of one-frame dwells "
-                   "(16APSK, QPSK, 8PSK beams, S = 24, P = 8, pilots on), Es/N0 27 dB. "
+                   "(16APSK, QPSK, 8PSK beams, S = 24, P = 8, pilots on), Es/N0 27 dB, "
+                   "with a fade over the header of entry 2's frame. "
                    "Arm with trigger source 1, a CAPTURE_READ while armed, CAPTURE_STATUS "
                    "and a CAPTURE_READ after done, and a DWELL_LOG_READ after three dwells.")
     return stream, commands, description, notes
@@ -379,14 +387,20 @@ def check_lock(name, stream, analyzer):
         sof_end = stream.frame_start[number] + 50
         if sof_end + 130 >= len(stream):
             break
+        if number in getattr(stream, "faded", ()):
+            continue
         row0 = acquisition.marker_check(sof_end, registers.sf_row0)
         row1 = acquisition.marker_check(sof_end, registers.sf_row1)
         first = frame.frame_in_dwell == 0
         require(row0 == (first and frame.entry == 0) and row1 == (first and frame.entry != 0),
                 "%s: frame %d marker check against rows 0 and 1 gives %s, %s"
                 % (name, number, row0, row1))
+    # A faded dwell's marker is lost; the cases fade no entry that repeats
+    faded_entries = {stream.frames[number].entry for number in getattr(stream, "faded", ())}
     for record in analyzer.dwell_log:
-        require(record.marker == 1, "%s: dwell %d marker not confirmed" % (name, record.dwell_id))
+        expected = 0 if record.entry in faded_entries else 1
+        require(record.marker == expected, "%s: dwell %d marker %d, expected %d"
+                % (name, record.dwell_id, record.marker, expected))
         require(record.ended == 0, "%s: dwell %d ended early" % (name, record.dwell_id))
 
 

@@ -196,11 +196,11 @@ class Acquisition:
         self.x_i = x_i
         self.x_q = x_q
 
-        # Differential products d[n] = sat_13((x[n] conj(x[n-2])) >> 8)
+        # Differential products d[n] = sat_13((x[n] conj(x[n-2]) + 128) >> 8)
         old_i = np.concatenate(([0, 0], x_i[:-2]))
         old_q = np.concatenate(([0, 0], x_q[:-2]))
-        self.d_i = np.clip((x_i * old_i + x_q * old_q) >> 8, -4096, 4095)
-        self.d_q = np.clip((x_q * old_i - x_i * old_q) >> 8, -4096, 4095)
+        self.d_i = np.clip((x_i * old_i + x_q * old_q + 128) >> 8, -4096, 4095)
+        self.d_q = np.clip((x_q * old_i - x_i * old_q + 128) >> 8, -4096, 4095)
 
         # SOF correlator, n the centre sample of SOF symbol 25
         a_sum = np.zeros(length + pad, dtype=np.int64)

@@ -171,6 +171,7 @@ module acq
   logic        lock_start;
   logic        frame_end;
   logic        lose;
+  logic        sof_found;
   logic        marker_due;
   logic [2:0]  modulation;
   logic [7:0]  frame_in_dwell;
@@ -198,6 +199,7 @@ module acq
     .lock_start        (lock_start),
     .frame_end         (frame_end),
     .lose              (lose),
+    .sof_found         (sof_found),
     .marker_due        (marker_due),
     .marker_clear      (marker_clear),
     .marker_accumulate (marker_accumulate),
@@ -213,6 +215,7 @@ module acq
     .lock_start       (lock_start),
     .frame_end        (frame_end),
     .lose             (lose),
+    .sof_found        (sof_found),
     .marker_due       (marker_due),
     .confirm          (confirm),
     .first_count      (first_count),

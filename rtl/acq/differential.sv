@@ -1,4 +1,4 @@
-// Differential product d[n] = sat_13((x[n] conj(x[n-2])) >> 8), three cycles
+// Differential product d[n] = sat_13((x[n] conj(x[n-2]) + 128) >> 8), three cycles
 module differential (
   input  logic               clk,
   input  logic               rst,
@@ -63,8 +63,8 @@ module differential (
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      sum_i <= 17'((((25'(ii_high) + 25'(qq_high)) <<< 6) + 25'(ii_low) + 25'(qq_low)) >>> 8);
-      sum_q <= 17'((((25'(qi_high) - 25'(iq_high)) <<< 6) + 25'(qi_low) - 25'(iq_low)) >>> 8);
+      sum_i <= 17'((((25'(ii_high) + 25'(qq_high)) <<< 6) + 25'(ii_low) + 25'(qq_low) + 25'sd128) >>> 8);
+      sum_q <= 17'((((25'(qi_high) - 25'(iq_high)) <<< 6) + 25'(qi_low) - 25'(iq_low) + 25'sd128) >>> 8);
     end
   end
 

@@ -26,6 +26,7 @@ module frame_flywheel (
   output logic       lock_start,
   output logic       frame_end,
   output logic       lose,
+  output logic       sof_found,
   output logic       marker_due,
   output logic       marker_clear,
   output logic       marker_accumulate,
@@ -70,6 +71,7 @@ module frame_flywheel (
   assign move_late   = window && found && !detect_1 && !detect_2;
   assign miss        = window && !found;
   assign lose        = locked && (!run || (miss && misses == 2'd3));
+  assign sof_found   = window && found;
   assign header_done = !centre_next && region == REGION_DATA && slot == 8'd0 && slot_symbol == 7'd0;
   assign lock_start  = !locked && candidate && header_done && confirm && run;
   assign restart     = !locked && detect && !lock_start;

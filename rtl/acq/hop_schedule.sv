@@ -7,6 +7,7 @@ module hop_schedule (
   input  logic                     lock_start,
   input  logic                     frame_end,
   input  logic                     lose,
+  input  logic                     sof_found,
   input  logic                     marker_due,
   input  logic                     confirm,
   input  logic [31:0]              first_count,
@@ -30,6 +31,7 @@ module hop_schedule (
   logic       marker_ok;
   logic       dwell_end;
   logic [5:0] following;
+  logic [7:0] frames_seen;
 
   assign dwell_end = frame_end && frame_in_dwell == frames - 8'd1;
   assign following = 6'(sched_index) + 6'd1;
@@ -80,6 +82,19 @@ module hop_schedule (
     end
   end
 
+  // Frames of the dwell whose SOF was found, the locking frame included
+  always_ff @(posedge clk) begin
+    if (rst || lose) begin
+      frames_seen <= '0;
+    end else if (lock_start) begin
+      frames_seen <= 8'd1;
+    end else if (dwell_end) begin
+      frames_seen <= '0;
+    end else if (sof_found) begin
+      frames_seen <= frames_seen + 8'd1;
+    end
+  end
+
   // Dwell log record at each dwell end
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +103,7 @@ module hop_schedule (
     end else begin
       dlog_valid <= lose || dwell_end;
       if (lose || dwell_end) begin
-        dlog_record <= {beam, sched_index, marker_ok, lose, frame_in_dwell + 8'd1, dwell_id, 4'd0, first_count};
+        dlog_record <= {beam, sched_index, marker_ok, lose, frames_seen, dwell_id, 4'd0, first_count};
       end
     end
   end
