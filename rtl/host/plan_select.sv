@@ -25,6 +25,7 @@ module plan_select (
   logic apply;
   logic apply_value;
   logic [3:0] startup_count_q;
+  logic starting_q;
   logic startup_timeout;
 
   sync_bit #(
@@ -39,7 +40,7 @@ module plan_select (
   assign leg_a_sync = leg_sync[0];
   assign leg_b_sync = leg_sync[1];
   assign leg_matches = select_q ? (leg_b_sync & ~leg_a_sync) : (leg_a_sync & ~leg_b_sync);
-  assign startup_timeout = (startup_count_q == 4'd15);
+  assign startup_timeout = starting_q & (startup_count_q == 4'd15);
   assign done = switching_q & (leg_matches | startup_timeout);
 
   // A plan write in the cycle the switch is done is newer than the pending plan
@@ -66,12 +67,18 @@ module plan_select (
     end
   end
 
-  // Start-up count, held at its end once reached
+  // Start-up count; the start-up ends at the first done
   always_ff @(posedge clk_host) begin
     if (rst_plan) begin
       startup_count_q <= '0;
-    end else if (~startup_timeout) begin
-      startup_count_q <= startup_count_q + 4'd1;
+      starting_q <= 1'b1;
+    end else begin
+      if (done) begin
+        starting_q <= 1'b0;
+      end
+      if (startup_count_q != 4'd15) begin
+        startup_count_q <= startup_count_q + 4'd1;
+      end
     end
   end
 
