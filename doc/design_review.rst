@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases S1 to S6. Items D1 and D2 came
 up while the specification was written; they change the plan's equalizer error
-and EVM computation and have not yet had an independent review.
+and EVM computation and have not yet had an independent review. R2b and D3
+were found by the project's own checks.
 
 The last column names the test or run that covers each item. Where that test
 does not exist yet or does not pass yet, the row says so.
@@ -36,8 +37,16 @@ does not exist yet or does not pass yet, the row says so.
      - high
      - The select reaches the switch by request and acknowledge; a later plan
        write is held as pending until the switch is done.
-     - bench run plan_switch (back-to-back PLAN commands); plan-switch
-       simulation with the pulse-width checker (not written yet)
+     - bench run plan_switch (back-to-back PLAN commands); the plan-switch
+       check (``make plan-switch``) with its pulse-width checker on clk_core,
+       which found the start-up timeout fault listed under R2b
+   * - R2b
+     - Found by the plan-switch check: the plan select's start-up timeout
+       stayed asserted after start-up, so a second plan write was applied at
+       once; legs overlapped and clk_core carried 5 ps and 255 ps low pulses.
+     - high
+     - The start-up allowance ends at the first switch done.
+     - plan-switch check (passes since commit 0f9958f)
    * - R3
      - A core reset cleared the switch enables, so clk_core stopped and no
        synchronous reset acted.
@@ -45,8 +54,8 @@ does not exist yet or does not pass yet, the row says so.
      - rst_core_n no longer touches the switch; rst_clock_n resets it. While
        the core reset is held clk_core runs and every clock gate is forced
        open.
-     - bench runs reset_core and reset_min; four-state reset simulation (not
-       written yet)
+     - bench runs reset_core and reset_min; four-state reset check
+       (``make reset-x``)
    * - R4
      - A: at power-up without clk_a the core never leaves reset and
        s_axis_tready stays low, so plan B can never be selected. B: rst_host_n
@@ -62,7 +71,7 @@ does not exist yet or does not pass yet, the row says so.
      - medium
      - The digitizer must keep the outgoing clock until the switch is done;
        rst_clock_n recovers a switch left waiting.
-     - plan-switch simulation with a stopped outgoing clock (not written yet)
+     - plan-switch check: clk_a stopped low, rst_clock_n, then plan B
    * - R6
      - Frame N of a 256APSK beam is reduced in N + 1 and swapped in at N + 2,
        which belongs to the next (QPSK) dwell, so two frames of each dwell are
@@ -132,7 +141,9 @@ does not exist yet or does not pass yet, the row says so.
      - A host-loaded hop schedule (beam and frames per dwell) started by the
        SF_ROW0 marker and advanced by frame count alone; every result names
        its beam and entry.
-     - bench run modulations; a blanked-SOF case is not in the bench yet
+     - bench runs modulations and capture (a fade over one dwell's header:
+       the dwell still starts on frame count and is logged with its marker
+       unconfirmed)
    * - S4
      - Resetting one side of the result FIFO alone replays stale words or
        re-sends delivered ones, and a cut packet joins the next.
@@ -155,6 +166,14 @@ does not exist yet or does not pass yet, the row says so.
      - Each symbol carries its bank; forwarding needs bank and point to
        match; the reducer starts after the old bank's last write.
      - bench run stat_patterns (point across a frame boundary)
+   * - D3
+     - Found by the capture case's fade: a floor shift left the differential
+       products at -1 on near-silent input, and marker row 2 (the default
+       SF_ROW1), whose differential pattern is constant, read that offset as
+       a confirmed marker.
+     - medium
+     - Differential products are rounded to nearest.
+     - bench run capture
    * - D1
      - A decision-directed equalizer error against the measured ring
        references lets the gain drift, because the references are themselves
