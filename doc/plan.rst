@@ -359,8 +359,11 @@ Carrier recovery (u_car)
 Each symbol passes derotation, a CORDIC angle, ring and sector decisions and
 the phase error. The phase error drives a PI loop filter and an NCO whose sine
 table feeds the derotator. From derotator input to applied correction the loop
-takes 16 cycles (derotate 2, angle 7, sector 1, phase error 1, filter 2,
-NCO 1, sine table 2), against a limit of 17. In symbols: symbol k is derotated
+takes 16 cycles against a limit of 17. The plan split them as derotate 2,
+angle 7, sector 1, phase error 1, filter 2, NCO 1 and sine table 2; the RTL
+spends derotation 3, angle 7, sector, point and phase error 3, loop filter
+and NCO 2, and sine table 1, because the table folds the angle as the NCO
+loads it. In symbols: symbol k is derotated
 with the NCO phase Phi(k - 8).
 
 Derotation, with a = ((Phi(k - 8) + 2^21) >> 22) mod 1024, c = cos_tab[a],

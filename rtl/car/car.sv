@@ -3,7 +3,8 @@
 // active references. The phase error of known symbols, or of data symbols
 // once pilots lock, drives a PI loop filter and the oscillator. The loop is
 // exactly 16 cycles long, so symbol k is derotated with the phase after
-// symbol k - 8. Stage numbers below count cycles from the input register.
+// symbol k - 8. Stage numbers below count cycles from the input register,
+// which the derotator's multipliers share with it.
 module car
   import sifaka_pkg::*;
 (
@@ -62,8 +63,6 @@ module car
 
   // Stage 0, input register
   logic               in_valid;
-  logic signed [13:0] in_y_i;
-  logic signed [13:0] in_y_q;
   logic [15:0]        in_pow;
   sym_tag_t           in_tag;
   logic [17:1]        valid;
@@ -77,8 +76,6 @@ module car
       valid <= {valid[16:1], in_valid};
     end
     if (y_valid) begin
-      in_y_i <= y_i;
-      in_y_q <= y_q;
       in_pow <= y_pow;
       in_tag <= y_tag;
     end
@@ -108,23 +105,27 @@ module car
   assign dec_valid = valid[1];
   assign dec_ideal_pow = slice_ideal_pow;
 
-  // Stages 1 and 2, derotation by the oscillator
+  // Stages 0 to 2, derotation by the oscillator. The products are taken
+  // straight from the equalizer's output register, and the sum is clipped
+  // a cycle later.
   logic signed [11:0] nco_cos;
   logic signed [11:0] nco_sin;
   logic signed [5:0]  cos_high;
   logic signed [6:0]  cos_low;
   logic signed [5:0]  sin_high;
   logic signed [6:0]  sin_low;
-  logic signed [20:0] ic_high;
-  logic signed [20:0] ic_low;
-  logic signed [20:0] qs_high;
-  logic signed [20:0] qs_low;
-  logic signed [20:0] qc_high;
-  logic signed [20:0] qc_low;
-  logic signed [20:0] is_high;
-  logic signed [20:0] is_low;
-  logic signed [27:0] rotated_i;
-  logic signed [27:0] rotated_q;
+  logic signed [19:0] ic_high;
+  logic signed [19:0] ic_low;
+  logic signed [19:0] qs_high;
+  logic signed [19:0] qs_low;
+  logic signed [19:0] qc_high;
+  logic signed [19:0] qc_low;
+  logic signed [19:0] is_high;
+  logic signed [19:0] is_low;
+  logic signed [26:0] rotated_i;
+  logic signed [26:0] rotated_q;
+  logic signed [15:0] scaled_i;
+  logic signed [15:0] scaled_q;
   logic signed [13:0] z_i;
   logic signed [13:0] z_q;
 
@@ -134,22 +135,24 @@ module car
   assign sin_low = signed'({1'b0, nco_sin[5:0]});
 
   always_ff @(posedge clk) begin
-    ic_high <= 21'(in_y_i) * 21'(cos_high);
-    ic_low <= 21'(in_y_i) * 21'(cos_low);
-    qs_high <= 21'(in_y_q) * 21'(sin_high);
-    qs_low <= 21'(in_y_q) * 21'(sin_low);
-    qc_high <= 21'(in_y_q) * 21'(cos_high);
-    qc_low <= 21'(in_y_q) * 21'(cos_low);
-    is_high <= 21'(in_y_i) * 21'(sin_high);
-    is_low <= 21'(in_y_i) * 21'(sin_low);
+    ic_high <= 20'($signed(y_i)) * 20'(cos_high);
+    ic_low <= 20'($signed(y_i)) * 20'(cos_low);
+    qs_high <= 20'($signed(y_q)) * 20'(sin_high);
+    qs_low <= 20'($signed(y_q)) * 20'(sin_low);
+    qc_high <= 20'($signed(y_q)) * 20'(cos_high);
+    qc_low <= 20'($signed(y_q)) * 20'(cos_low);
+    is_high <= 20'($signed(y_i)) * 20'(sin_high);
+    is_low <= 20'($signed(y_i)) * 20'(sin_low);
   end
 
-  assign rotated_i = (28'(ic_high) <<< 6) + 28'(ic_low) + (28'(qs_high) <<< 6) + 28'(qs_low);
-  assign rotated_q = (28'(qc_high) <<< 6) + 28'(qc_low) - (28'(is_high) <<< 6) - 28'(is_low);
+  assign rotated_i = (27'(ic_high) <<< 6) + 27'(ic_low) + (27'(qs_high) <<< 6) + 27'(qs_low);
+  assign rotated_q = (27'(qc_high) <<< 6) + 27'(qc_low) - (27'(is_high) <<< 6) - 27'(is_low);
 
   always_ff @(posedge clk) begin
-    z_i <= clip_14(17'(rotated_i >>> 11));
-    z_q <= clip_14(17'(rotated_q >>> 11));
+    scaled_i <= 16'(rotated_i >>> 11);
+    scaled_q <= 16'(rotated_q >>> 11);
+    z_i <= clip_14(17'(scaled_i));
+    z_q <= clip_14(17'(scaled_q));
   end
 
   // Stage 2, constants of the decided ring
@@ -304,7 +307,8 @@ module car
   end
 
   // Stages 13 and 14, loop filter and oscillator phase
-  logic [31:0] nco_phase;
+  logic [9:0]  nco_angle;
+  logic        nco_step;
 
   loop_filter u_loop_filter (
     .clk         (clk),
@@ -313,10 +317,19 @@ module car
     .error       (phase_error),
     .ki_shift    (cfg.ki_shift),
     .kp_shift    (cfg.kp_shift),
-    .phase       (nco_phase)
+    .angle_load  (nco_step),
+    .angle       (nco_angle)
   );
 
-  // Stage 13, pilot lock
+  // Stage 13, pilot lock. Only known symbols count towards it, and their
+  // phase error is the known-symbol error, so its magnitude is taken a cycle
+  // early to keep the sum and the judgement in one cycle.
+  logic [16:0] known_magnitude;
+
+  always_ff @(posedge clk) begin
+    known_magnitude <= known_error[15] ? 17'd0 - 17'(known_error) : 17'(known_error);
+  end
+
   lock_detector u_lock (
     .clk          (clk),
     .rst          (rst),
@@ -324,19 +337,18 @@ module car
     .locked       (tag_slot[6].locked),
     .known        (tag_slot[6].known),
     .block_start  (tag_slot[6].block_start),
-    .error        (phase_error),
+    .magnitude    (known_magnitude),
     .threshold    (cfg.lock_threshold),
     .lock         (pilot_lock)
   );
 
-  // Stages 15 and 16, sine table, rounded to 1024 steps
-  logic [10:0] nco_round;
-
-  assign nco_round = nco_phase[31:21] + 11'd1;
-
+  // Stages 14 and 15, sine table. The table folds the new angle as the
+  // oscillator takes it, so the derotator has it a cycle before stage 16.
   sine_table u_nco_table (
     .clk    (clk),
-    .angle  (nco_round[10:1]),
+    .rst    (rst),
+    .load   (nco_step),
+    .angle  (nco_angle),
     .cosine (nco_cos),
     .sine   (nco_sin)
   );
@@ -365,6 +377,8 @@ module car
   // Stages 13 and 14, ideal point's cosine and sine
   sine_table u_ideal_table (
     .clk    (clk),
+    .rst    (1'b0),
+    .load   (1'b1),
     .angle  (ideal_angle),
     .cosine (ideal_cos),
     .sine   (ideal_sin)

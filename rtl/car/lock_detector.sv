@@ -6,7 +6,7 @@ module lock_detector (
   input  logic               locked,
   input  logic               known,
   input  logic               block_start,
-  input  logic signed [15:0] error,
+  input  logic        [16:0] magnitude,
   input  logic        [21:0] threshold,
   output logic               lock
 );
@@ -15,7 +15,6 @@ module lock_detector (
 
   logic [20:0] sum;
   logic [4:0]  count;
-  logic [16:0] magnitude;
   logic [20:0] next_sum;
   logic [4:0]  next_count;
   logic        counting;
@@ -27,7 +26,6 @@ module lock_detector (
   // The counter rests at 26 after a judgement. Loss of frame lock leaves it
   // at 0 with the old sum, so known symbols that follow before a block start
   // are counted on top of it.
-  assign magnitude = error[15] ? 17'd0 - 17'(error) : 17'(error);
   assign next_sum = (block_start ? 21'd0 : sum) + 21'(magnitude);
   assign next_count = (block_start ? 5'd0 : count) + 5'd1;
   assign counting = known && (block_start || count != BLOCK);

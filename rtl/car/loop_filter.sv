@@ -6,37 +6,51 @@ module loop_filter (
   input  logic signed [15:0] error,
   input  logic        [4:0]  ki_shift,
   input  logic        [4:0]  kp_shift,
-  output logic        [31:0] phase
+  output logic               angle_load,
+  output logic        [9:0]  angle
 );
 
   logic signed [31:0] scaled;
+  logic signed [31:0] integral;
   logic signed [31:0] frequency;
-  logic signed [31:0] proportional;
+  logic signed [31:0] step;
   logic               step_valid;
 
   assign scaled = {error, 16'd0};
+  assign integral = frequency + (scaled >>> ki_shift);
 
-  // Integral path
+  // Integral path, and the phase step F + P summed with it
   always_ff @(posedge clk) begin
     if (rst) begin
       frequency <= '0;
       step_valid <= 1'b0;
     end else begin
       if (error_valid) begin
-        frequency <= frequency + (scaled >>> ki_shift);
+        frequency <= integral;
       end
       step_valid <= error_valid;
     end
-    proportional <= scaled >>> kp_shift;
+    step <= integral + (scaled >>> kp_shift);
   end
 
-  // Phase accumulator
+  // Phase accumulator. It holds the phase plus half a table step, so the
+  // table angle, rounded to 1024 steps, is its top ten bits.
+  localparam logic [31:0] HALF_STEP = 32'h0020_0000;
+
+  logic [31:0] rounded;
+  logic [31:0] rounded_next;
+
+  assign rounded_next = rounded + step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= '0;
+      rounded <= HALF_STEP;
     end else if (step_valid) begin
-      phase <= phase + frequency + proportional;
+      rounded <= rounded_next;
     end
   end
+
+  assign angle_load = step_valid;
+  assign angle = rounded_next[31:22];
 
 endmodule

@@ -3,6 +3,7 @@
 // radius-directed after it, against the ideal power of the ring that the
 // carrier unit decided. The update reaches the taps exactly eight symbols
 // after the output it was computed from, so the stage count below is fixed.
+// The taps share one sample line, long enough to serve the update inputs.
 module eq
   import sifaka_pkg::*;
 #(
@@ -28,8 +29,11 @@ module eq
 );
 
   localparam int CENTRE = EQ_TAPS / 2 - 1;
-  localparam int PAIRS = (EQ_TAPS + 1) / 2;
   localparam int BRANCHES = (EQ_TAPS + 1) / 2;
+
+  // The update of a symbol reads its tap inputs again 12 cycles after the filter did
+  localparam int UPDATE_LAG = 12;
+  localparam int LINE = EQ_TAPS + UPDATE_LAG + 1;
 
   function automatic logic signed [13:0] clip_14(input logic signed [21:0] value);
     if (value > 22'sd8191) begin
@@ -41,14 +45,23 @@ module eq
     return value[13:0];
   endfunction
 
-  // Sample line and strobe
-  logic signed [11:0] line_i [EQ_TAPS + 1];
-  logic signed [11:0] line_q [EQ_TAPS + 1];
+  // Sample line and strobe. Only the filter's part of the line is reset,
+  // because every sample that reaches the rest has passed through it.
+  logic signed [11:0] line_i [LINE];
+  logic signed [11:0] line_q [LINE];
   logic               strobe;
   logic               offset;
+  logic [UPDATE_LAG - 1:0] offset_delay;
   sym_tag_t           tag_in;
 
+  // The filter's part of the line is reset; the older part, which only the
+  // delayed update reads, is not.
   always_ff @(posedge clk) begin
+    for (int j = EQ_TAPS + 1; j < LINE; j++) begin
+      line_i[j] <= line_i[j - 1];
+      line_q[j] <= line_q[j - 1];
+    end
+    offset_delay <= {offset_delay[UPDATE_LAG - 2:0], offset};
     if (rst) begin
       for (int j = 0; j <= EQ_TAPS; j++) begin
         line_i[j] <= '0;
@@ -84,22 +97,19 @@ module eq
     end
   end
 
-  // Tag, held one symbol per two stages
-  sym_tag_t tag_capture;
+  // Tag, held one symbol per two cycles. y_tag changes a cycle ahead of
+  // y_valid, which no user of it minds because they all sample it on y_valid.
   sym_tag_t tag_sum;
   sym_tag_t tag_square;
 
   always_ff @(posedge clk) begin
-    if (strobe) begin
-      tag_capture <= tag_in;
+    if (valid[0]) begin
+      tag_sum <= tag_in;
     end
-    if (valid[1]) begin
-      tag_sum <= tag_capture;
-    end
-    if (valid[3]) begin
+    if (valid[2]) begin
       tag_square <= tag_sum;
     end
-    if (valid[5]) begin
+    if (valid[4]) begin
       y_tag <= tag_square;
     end
   end
@@ -139,8 +149,12 @@ module eq
       .near_q    (line_q[t]),
       .far_i     (line_i[t + 1]),
       .far_q     (line_q[t + 1]),
-      .capture   (strobe),
       .offset    (offset),
+      .old_near_i (line_i[t + UPDATE_LAG]),
+      .old_near_q (line_q[t + UPDATE_LAG]),
+      .old_far_i  (line_i[t + UPDATE_LAG + 1]),
+      .old_far_q  (line_q[t + UPDATE_LAG + 1]),
+      .old_offset (offset_delay[UPDATE_LAG - 1]),
       .product_i (product_i[t]),
       .product_q (product_q[t]),
       .err_i     (branch_err_i[t / 2]),
@@ -152,33 +166,24 @@ module eq
     );
   end
 
-  // Sum over the taps in two steps
-  logic signed [29:0] pair_i [PAIRS];
-  logic signed [29:0] pair_q [PAIRS];
+  // Sum over the taps
+  logic signed [31:0] product_sum_i;
+  logic signed [31:0] product_sum_q;
   logic signed [31:0] total_i;
   logic signed [31:0] total_q;
 
-  for (genvar g = 0; g < PAIRS; g++) begin : g_pair
-    if (2 * g + 1 < EQ_TAPS) begin : g_two
-      always_ff @(posedge clk) begin
-        pair_i[g] <= 30'(product_i[2 * g]) + 30'(product_i[2 * g + 1]);
-        pair_q[g] <= 30'(product_q[2 * g]) + 30'(product_q[2 * g + 1]);
-      end
-    end else begin : g_one
-      always_ff @(posedge clk) begin
-        pair_i[g] <= 30'(product_i[2 * g]);
-        pair_q[g] <= 30'(product_q[2 * g]);
-      end
+  always_comb begin
+    product_sum_i = '0;
+    product_sum_q = '0;
+    for (int t = 0; t < EQ_TAPS; t++) begin
+      product_sum_i = product_sum_i + 32'(product_i[t]);
+      product_sum_q = product_sum_q + 32'(product_q[t]);
     end
   end
 
-  always_comb begin
-    total_i = '0;
-    total_q = '0;
-    for (int g = 0; g < PAIRS; g++) begin
-      total_i = total_i + 32'(pair_i[g]);
-      total_q = total_q + 32'(pair_q[g]);
-    end
+  always_ff @(posedge clk) begin
+    total_i <= product_sum_i;
+    total_q <= product_sum_q;
   end
 
   logic signed [13:0] sum_i;
@@ -243,14 +248,14 @@ module eq
   logic signed [13:0] hold_y_q;
   logic signed [8:0]  pow_high;
   logic signed [8:0]  pow_low;
-  logic signed [22:0] yp_i_high;
-  logic signed [22:0] yp_i_low;
-  logic signed [22:0] yp_q_high;
-  logic signed [22:0] yp_q_low;
-  logic signed [30:0] yp_i;
-  logic signed [30:0] yp_q;
-  logic signed [30:0] yp_late_i;
-  logic signed [30:0] yp_late_q;
+  logic signed [21:0] yp_i_high;
+  logic signed [21:0] yp_i_low;
+  logic signed [21:0] yp_q_high;
+  logic signed [21:0] yp_q_low;
+  logic signed [29:0] yp_i;
+  logic signed [29:0] yp_q;
+  logic signed [29:0] yp_late_i;
+  logic signed [29:0] yp_late_q;
 
   assign pow_high = signed'({1'b0, y_pow[15:8]});
   assign pow_low = signed'({1'b0, y_pow[7:0]});
@@ -263,12 +268,12 @@ module eq
       hold_locked <= y_tag.locked;
       hold_data <= y_tag.kind == KIND_DATA;
     end
-    yp_i_high <= 23'($signed(y_i)) * 23'(pow_high);
-    yp_i_low <= 23'($signed(y_i)) * 23'(pow_low);
-    yp_q_high <= 23'($signed(y_q)) * 23'(pow_high);
-    yp_q_low <= 23'($signed(y_q)) * 23'(pow_low);
-    yp_i <= (31'(yp_i_high) <<< 8) + 31'(yp_i_low);
-    yp_q <= (31'(yp_q_high) <<< 8) + 31'(yp_q_low);
+    yp_i_high <= 22'($signed(y_i)) * 22'(pow_high);
+    yp_i_low <= 22'($signed(y_i)) * 22'(pow_low);
+    yp_q_high <= 22'($signed(y_q)) * 22'(pow_high);
+    yp_q_low <= 22'($signed(y_q)) * 22'(pow_low);
+    yp_i <= (30'(yp_i_high) <<< 8) + 30'(yp_i_low);
+    yp_q <= (30'(yp_q_high) <<< 8) + 30'(yp_q_low);
     yp_late_i <= yp_i;
     yp_late_q <= yp_q;
   end
@@ -282,10 +287,10 @@ module eq
   logic [15:0]        reference;
   logic signed [8:0]  reference_high;
   logic signed [8:0]  reference_low;
-  logic signed [22:0] yr_i_high;
-  logic signed [22:0] yr_i_low;
-  logic signed [22:0] yr_q_high;
-  logic signed [22:0] yr_q_low;
+  logic signed [21:0] yr_i_high;
+  logic signed [21:0] yr_i_low;
+  logic signed [21:0] yr_q_high;
+  logic signed [21:0] yr_q_low;
 
   assign symbol_lock = hold_data ? pilot_lock : lock_held;
   assign reference = (symbol_lock && dec_valid) ? dec_ideal_pow : cma_hold;
@@ -305,10 +310,10 @@ module eq
   assign reference_low = signed'({1'b0, reference[7:0]});
 
   always_ff @(posedge clk) begin
-    yr_i_high <= 23'(hold_y_i) * 23'(reference_high);
-    yr_i_low <= 23'(hold_y_i) * 23'(reference_low);
-    yr_q_high <= 23'(hold_y_q) * 23'(reference_high);
-    yr_q_low <= 23'(hold_y_q) * 23'(reference_low);
+    yr_i_high <= 22'(hold_y_i) * 22'(reference_high);
+    yr_i_low <= 22'(hold_y_i) * 22'(reference_low);
+    yr_q_high <= 22'(hold_y_q) * 22'(reference_high);
+    yr_q_low <= 22'(hold_y_q) * 22'(reference_low);
   end
 
   // Error e = y (R - y_pow) >> 10. It is dropped for symbols outside frame

@@ -9,8 +9,12 @@ module eq_tap #(
   input  logic signed [11:0] near_q,
   input  logic signed [11:0] far_i,
   input  logic signed [11:0] far_q,
-  input  logic               capture,
   input  logic               offset,
+  input  logic signed [11:0] old_near_i,
+  input  logic signed [11:0] old_near_q,
+  input  logic signed [11:0] old_far_i,
+  input  logic signed [11:0] old_far_q,
+  input  logic               old_offset,
   output logic signed [28:0] product_i,
   output logic signed [28:0] product_q,
   input  logic signed [13:0] err_i,
@@ -20,9 +24,6 @@ module eq_tap #(
   input  logic               freeze,
   input  logic               tap_reset
 );
-
-  // Six symbols separate the tap input from the error that updates with it.
-  localparam int HISTORY = 6;
 
   function automatic logic signed [23:0] clip_24(input logic signed [27:0] value);
     if (value > 28'sd8388607) begin
@@ -36,23 +37,18 @@ module eq_tap #(
 
   logic signed [11:0] x_i;
   logic signed [11:0] x_q;
-  logic signed [11:0] history_i [HISTORY];
-  logic signed [11:0] history_q [HISTORY];
+  logic signed [11:0] old_i;
+  logic signed [11:0] old_q;
   logic signed [23:0] w_i;
   logic signed [23:0] w_q;
 
-  // Tap input and its history
+  // Tap inputs of the filter and, 12 cycles later, of the update. Both are
+  // taken every cycle, and only the capture after a strobe is used.
   always_ff @(posedge clk) begin
-    if (capture) begin
-      x_i <= offset ? far_i : near_i;
-      x_q <= offset ? far_q : near_q;
-      history_i[0] <= x_i;
-      history_q[0] <= x_q;
-      for (int j = 1; j < HISTORY; j++) begin
-        history_i[j] <= history_i[j - 1];
-        history_q[j] <= history_q[j - 1];
-      end
-    end
+    x_i <= offset ? far_i : near_i;
+    x_q <= offset ? far_q : near_q;
+    old_i <= old_offset ? old_far_i : old_near_i;
+    old_q <= old_offset ? old_far_q : old_near_q;
   end
 
   // Filter partial products, the coefficient split into signed high and unsigned low bytes
@@ -121,37 +117,33 @@ module eq_tap #(
   );
 
   // Update partial products, e conj(X) with X split into signed high and unsigned low bits
-  logic signed [11:0] old_i;
-  logic signed [11:0] old_q;
   logic signed [5:0]  old_i_high;
   logic signed [5:0]  old_q_high;
   logic signed [6:0]  old_i_low;
   logic signed [6:0]  old_q_low;
-  logic signed [20:0] ei_xi_high;
-  logic signed [20:0] ei_xi_low;
-  logic signed [20:0] eq_xq_high;
-  logic signed [20:0] eq_xq_low;
-  logic signed [20:0] eq_xi_high;
-  logic signed [20:0] eq_xi_low;
-  logic signed [20:0] ei_xq_high;
-  logic signed [20:0] ei_xq_low;
+  logic signed [19:0] ei_xi_high;
+  logic signed [19:0] ei_xi_low;
+  logic signed [19:0] eq_xq_high;
+  logic signed [19:0] eq_xq_low;
+  logic signed [19:0] eq_xi_high;
+  logic signed [19:0] eq_xi_low;
+  logic signed [19:0] ei_xq_high;
+  logic signed [19:0] ei_xq_low;
 
-  assign old_i = history_i[HISTORY - 1];
-  assign old_q = history_q[HISTORY - 1];
   assign old_i_high = old_i[11:6];
   assign old_q_high = old_q[11:6];
   assign old_i_low = signed'({1'b0, old_i[5:0]});
   assign old_q_low = signed'({1'b0, old_q[5:0]});
 
   always_ff @(posedge update_clk) begin
-    ei_xi_high <= 21'(tap_err_i) * 21'(old_i_high);
-    ei_xi_low <= 21'(tap_err_i) * 21'(old_i_low);
-    eq_xq_high <= 21'(tap_err_q) * 21'(old_q_high);
-    eq_xq_low <= 21'(tap_err_q) * 21'(old_q_low);
-    eq_xi_high <= 21'(tap_err_q) * 21'(old_i_high);
-    eq_xi_low <= 21'(tap_err_q) * 21'(old_i_low);
-    ei_xq_high <= 21'(tap_err_i) * 21'(old_q_high);
-    ei_xq_low <= 21'(tap_err_i) * 21'(old_q_low);
+    ei_xi_high <= 20'(tap_err_i) * 20'(old_i_high);
+    ei_xi_low <= 20'(tap_err_i) * 20'(old_i_low);
+    eq_xq_high <= 20'(tap_err_q) * 20'(old_q_high);
+    eq_xq_low <= 20'(tap_err_q) * 20'(old_q_low);
+    eq_xi_high <= 20'(tap_err_q) * 20'(old_i_high);
+    eq_xi_low <= 20'(tap_err_q) * 20'(old_i_low);
+    ei_xq_high <= 20'(tap_err_i) * 20'(old_q_high);
+    ei_xq_low <= 20'(tap_err_i) * 20'(old_q_low);
   end
 
   // Correlation sums
