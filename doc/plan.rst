@@ -504,15 +504,18 @@ Each bank entry is 128 bits: sum I [127:96], sum Q [95:64], sum of y_pow
 of a running schedule are added. Bank 0 accumulates first after reset.
 
 Port schedule. Symbol k is read at edge 2k, its read data registered at
-2k + 1, its sum registered at 2k + 2 and written at 2k + 3, so reads take even
-edges and writes odd ones. Symbol k + 1 reads at 2k + 2 and takes k's sum from
-the write register when it hits the same point of the same bank. Every symbol
+2k + 1, and its sum, formed from that register, written at 2k + 3, so reads
+take even edges and writes odd ones. The plan had a separate sum register at
+2k + 2; the sum has two cycles from the read-data register, so the register
+was dropped. Symbol k + 1 reads at 2k + 2 and takes k's sum in place of its
+read data when it hits the same point of the same bank. Every symbol
 carries its bank number, so a symbol of a new frame never forwards from the
 last symbol of the old one.
 
 The unit also keeps per frame, in registers: the sum of delta for each ring
-(32 bits), the sum of err_pow (48 bits), the sum of P_IDEAL << 10 of the
-decided rings (48 bits, the scale of err_pow) and the data-symbol count.
+(32 bits), the sum of err_pow (48 bits) and the sum of P_IDEAL << 10 of the
+decided rings (48 bits, the scale of err_pow). The frame's data-symbol count
+is the sum of the entry counts, which the reducer adds during its sweep.
 
 At each first_data the banks swap. The reducer starts on the idle bank after
 that bank's last write (four cycles after the swap). It reads each entry

@@ -1,8 +1,8 @@
-// Result packet of a reduced frame, offered word by word to the host unit's
-// packet writer. The header word and the payload fields are copied from the
-// reducer and the done frame when a result is loaded. A result that is still waiting when the next one
-// arrives is replaced and counted as dropped, while one whose header has been
-// taken is finished first and the new result is copied after its last word.
+// Result packet of a reduced frame, offered word by word to the host unit's packet writer.
+// The fields are copied from the reducer and the done frame when a result is loaded, and each
+// word is selected from that copy. A result that is still waiting when the next one arrives is
+// replaced and counted as dropped, while one whose header has been taken is finished first and
+// the new result is copied after its last word.
 module result_packer (
   input  logic             clk,
   input  logic             rst,
@@ -19,9 +19,8 @@ module result_packer (
   input  logic [47:0]      err_sum,
   input  logic [47:0]      ideal_sum,
   input  logic [15:0]      evm,
-  input  logic [3:0]       nrings,
   input  logic [7:0][15:0] ring_power,
-  input  logic [7:0][15:0] ring_offset,
+  input  logic [7:0][15:0] ring_phase,
   input  logic [7:0][31:0] ring_count,
 
   output logic             res_valid,
@@ -36,15 +35,37 @@ module result_packer (
   logic [4:0]       held_beam;
   logic [4:0]       held_sched_index;
   logic [2:0]       held_modulation;
+  logic [7:0]       held_dwell_id;
+  logic [7:0]       held_frame_in_dwell;
+  logic [15:0]      held_frame_seq;
   logic             held_loaded;
   logic [31:0]      held_symbols;
   logic [47:0]      held_err_sum;
   logic [47:0]      held_ideal_sum;
   logic [15:0]      held_evm;
-  logic [3:0]       held_nrings;
   logic [7:0][15:0] held_power;
-  logic [7:0][15:0] held_offset;
+  logic [7:0][15:0] held_phase;
   logic [7:0][31:0] held_count;
+
+  // Geometry of the held modulation
+  logic [3:0]  held_nrings;
+  logic [2:0]  word_ring;
+  logic [15:0] word_ideal_phase;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  ring_geometry u_geometry (
+    .modulation   (held_modulation),
+    .ring         (word_ring),
+    .nrings       (held_nrings),
+    .points       (),
+    .base         (),
+    .ideal_pow    (),
+    .ideal_radius (),
+    .ideal_phase  (word_ideal_phase),
+    .recip        (),
+    .cma_pow      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Sequencing
   logic       sending;
@@ -54,20 +75,15 @@ module result_packer (
   logic [3:0] word_index;
   logic [3:0] next_index;
   logic [3:0] last_index;
-  logic [3:0] load_last_index;
-  logic [63:0] next_word;
-  logic [63:0] header_word;
 
   assign take = res_valid & res_ready;
   assign next_index = word_index + 4'd1;
   assign last_index = held_nrings + 4'd4;
-  assign load_last_index = nrings + 4'd4;
+  assign res_len = {4'd0, last_index} + 8'd1;
 
-  // A new result is copied at once unless a packet is on its way out, and a
-  // deferred one as soon as that packet's last word is taken.
+  // A new result is copied at once unless a packet is on its way out, and a deferred one as
+  // soon as that packet's last word is taken.
   assign load = (result_new & ~sending & ~take) | (pending & ~res_valid);
-
-  assign header_word = {8'h90, 8'h00, 12'd0, load_last_index, frame_seq, dwell_id, frame_in_dwell};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,30 +117,24 @@ module result_packer (
   end
 
   // Output word
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_data <= header_word;
-      res_len <= {4'd0, load_last_index} + 8'd1;
-    end else if (take) begin
-      res_data <= next_word;
-    end
-  end
+  // The packet carries the ring's offset from the ideal phase, which the reducer keeps as the
+  // phase itself for the reference set.
+  logic [15:0] word_offset;
+
+  assign word_ring = word_index[2:0] - 3'd5;
+  assign word_offset = held_phase[word_ring] - word_ideal_phase;
 
   always_comb begin
-    case (next_index)
-      4'd1: next_word = {held_beam, held_sched_index, held_modulation, held_loaded, 18'd0, held_symbols};
-      4'd2: next_word = {16'd0, held_err_sum};
-      4'd3: next_word = {16'd0, held_ideal_sum};
-      4'd4: next_word = {48'd0, held_evm};
-      4'd5: next_word = {held_power[0], held_offset[0], held_count[0]};
-      4'd6: next_word = {held_power[1], held_offset[1], held_count[1]};
-      4'd7: next_word = {held_power[2], held_offset[2], held_count[2]};
-      4'd8: next_word = {held_power[3], held_offset[3], held_count[3]};
-      4'd9: next_word = {held_power[4], held_offset[4], held_count[4]};
-      4'd10: next_word = {held_power[5], held_offset[5], held_count[5]};
-      4'd11: next_word = {held_power[6], held_offset[6], held_count[6]};
-      4'd12: next_word = {held_power[7], held_offset[7], held_count[7]};
-      default: next_word = '0;
+    case (word_index)
+      4'd0: res_data = {8'h90, 8'h00, 12'd0, last_index, held_frame_seq, held_dwell_id, held_frame_in_dwell};
+      4'd1: res_data = {held_beam, held_sched_index, held_modulation, held_loaded, 18'd0, held_symbols};
+      4'd2: res_data = {16'd0, held_err_sum};
+      4'd3: res_data = {16'd0, held_ideal_sum};
+      4'd4: res_data = {48'd0, held_evm};
+      4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
+        res_data = {held_power[word_ring], word_offset, held_count[word_ring]};
+      end
+      default: res_data = '0;
     endcase
   end
 
@@ -134,14 +144,16 @@ module result_packer (
       held_beam <= beam;
       held_sched_index <= sched_index;
       held_modulation <= modulation;
+      held_dwell_id <= dwell_id;
+      held_frame_in_dwell <= frame_in_dwell;
+      held_frame_seq <= frame_seq;
       held_loaded <= loaded;
       held_symbols <= symbols;
       held_err_sum <= err_sum;
       held_ideal_sum <= ideal_sum;
       held_evm <= evm;
-      held_nrings <= nrings;
       held_power <= ring_power;
-      held_offset <= ring_offset;
+      held_phase <= ring_phase;
       held_count <= ring_count;
     end
   end

@@ -81,21 +81,9 @@ module stat
   logic        in_swap;
   logic        in_bank;
   logic [7:0]  in_point;
-  logic [2:0]  in_ring;
   logic [13:0] in_z_i;
   logic [13:0] in_z_q;
   logic [15:0] in_y_pow;
-  logic [15:0] in_delta;
-  logic [29:0] in_err_pow;
-  logic [15:0] in_ideal_pow;
-  logic        in_running;
-  logic        in_pilot_lock;
-  logic [4:0]  in_beam;
-  logic [4:0]  in_sched_index;
-  logic [2:0]  in_modulation;
-  logic [7:0]  in_dwell_id;
-  logic [7:0]  in_frame_in_dwell;
-  logic [15:0] in_frame_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,21 +106,9 @@ module stat
   always_ff @(posedge clk) begin
     if (s_valid) begin
       in_point <= s_point;
-      in_ring <= s_ring;
       in_z_i <= s_z_i;
       in_z_q <= s_z_q;
       in_y_pow <= s_y_pow;
-      in_delta <= s_delta;
-      in_err_pow <= s_err_pow;
-      in_ideal_pow <= s_ideal_pow;
-      in_running <= s_tag.running;
-      in_pilot_lock <= s_pilot_lock;
-      in_beam <= s_tag.beam;
-      in_sched_index <= s_tag.sched_index;
-      in_modulation <= s_tag.modulation;
-      in_dwell_id <= s_tag.dwell_id;
-      in_frame_in_dwell <= s_tag.frame_in_dwell;
-      in_frame_seq <= s_tag.frame_seq;
     end
   end
 
@@ -172,40 +148,38 @@ module stat
   logic [7:0]       frame_dwell_id;
   logic [7:0]       frame_in_dwell;
   logic [15:0]      frame_seq;
-  logic [31:0]      frame_symbols;
   logic [47:0]      frame_err_sum;
   logic [47:0]      frame_ideal_sum;
-  logic [7:0][31:0] frame_delta_sum;
+  logic [7:0][31:0] fill_delta_sum;
 
   stat_frame u_frame (
-    .clk               (clk),
-    .rst               (rst),
-    .in_add            (in_add),
-    .in_swap           (in_swap),
-    .in_ring           (in_ring),
-    .in_delta          (in_delta),
-    .in_err_pow        (in_err_pow),
-    .in_ideal_pow      (in_ideal_pow),
-    .in_running        (in_running),
-    .in_pilot_lock     (in_pilot_lock),
-    .in_beam           (in_beam),
-    .in_sched_index    (in_sched_index),
-    .in_modulation     (in_modulation),
-    .in_dwell_id       (in_dwell_id),
-    .in_frame_in_dwell (in_frame_in_dwell),
-    .in_frame_seq      (in_frame_seq),
-    .done_running      (frame_running),
-    .done_pilot_lock   (frame_pilot_lock),
-    .done_beam         (frame_beam),
-    .done_sched_index  (frame_sched_index),
-    .done_modulation   (frame_modulation),
-    .done_dwell_id     (frame_dwell_id),
+    .clk                 (clk),
+    .rst                 (rst),
+    .take_add            (take_add),
+    .take_swap           (take_swap),
+    .s_ring              (s_ring),
+    .s_delta             (s_delta),
+    .s_err_pow           (s_err_pow),
+    .s_ideal_pow         (s_ideal_pow),
+    .s_running           (s_tag.running),
+    .s_pilot_lock        (s_pilot_lock),
+    .s_beam              (s_tag.beam),
+    .s_sched_index       (s_tag.sched_index),
+    .s_modulation        (s_tag.modulation),
+    .s_dwell_id          (s_tag.dwell_id),
+    .s_frame_in_dwell    (s_tag.frame_in_dwell),
+    .s_frame_seq         (s_tag.frame_seq),
+    .fill_delta_sum      (fill_delta_sum),
+    .done_running        (frame_running),
+    .done_pilot_lock     (frame_pilot_lock),
+    .done_beam           (frame_beam),
+    .done_sched_index    (frame_sched_index),
+    .done_modulation     (frame_modulation),
+    .done_dwell_id       (frame_dwell_id),
     .done_frame_in_dwell (frame_in_dwell),
-    .done_frame_seq    (frame_seq),
-    .done_symbols      (frame_symbols),
-    .done_err_sum      (frame_err_sum),
-    .done_ideal_sum    (frame_ideal_sum),
-    .done_delta_sum    (frame_delta_sum)
+    .done_frame_seq      (frame_seq),
+    .done_err_sum        (frame_err_sum),
+    .done_ideal_sum      (frame_ideal_sum)
   );
 
   // Reducer start
@@ -231,22 +205,23 @@ module stat
   end
 
   // Reducer behind its clock gate
+  // The gate also opens for the swap symbol, whose edge moves the delta sums into the ring
+  // slots.
   logic             reducer_clk;
   logic             reducer_busy;
   logic [1:0]       reducer_select;
   logic             reducer_write;
   logic [7:0]       reducer_addr;
-  logic [3:0]       reducer_nrings;
   logic [7:0][15:0] ring_power;
-  logic [7:0][15:0] ring_offset;
   logic [7:0][15:0] ring_phase;
   logic [7:0][31:0] ring_count;
   logic [15:0]      reducer_evm;
+  logic [31:0]      reducer_symbols;
   logic             reducer_rings_counted;
 
   clock_gate u_reducer_clock_gate (
     .clk_in     (clk),
-    .enable     (reduce_start | reducer_busy),
+    .enable     (take_swap | reduce_start | reducer_busy),
     .force_open (rst),
     .scan_en    (scan_en),
     .clk_out    (reducer_clk)
@@ -257,8 +232,9 @@ module stat
     .rst            (rst),
     .start          (reduce_start),
     .bank           (reduce_bank),
+    .load           (take_swap),
     .modulation     (frame_modulation),
-    .delta_sum      (frame_delta_sum),
+    .delta_sum      (fill_delta_sum),
     .err_sum        (frame_err_sum),
     .ideal_sum      (frame_ideal_sum),
     .bank0_rdata    (bank0_rdata[63:0]),
@@ -267,12 +243,11 @@ module stat
     .ram_select     (reducer_select),
     .ram_write      (reducer_write),
     .ram_addr       (reducer_addr),
-    .nrings         (reducer_nrings),
     .ring_power     (ring_power),
-    .ring_offset    (ring_offset),
     .ring_phase     (ring_phase),
     .ring_count     (ring_count),
     .evm            (reducer_evm),
+    .symbols        (reducer_symbols),
     .rings_counted  (reducer_rings_counted)
   );
 
@@ -320,13 +295,12 @@ module stat
     .frame_in_dwell (frame_in_dwell),
     .frame_seq      (frame_seq),
     .loaded         (result_loaded),
-    .symbols        (frame_symbols),
+    .symbols        (reducer_symbols),
     .err_sum        (frame_err_sum),
     .ideal_sum      (frame_ideal_sum),
     .evm            (reducer_evm),
-    .nrings         (reducer_nrings),
     .ring_power     (ring_power),
-    .ring_offset    (ring_offset),
+    .ring_phase     (ring_phase),
     .ring_count     (ring_count),
     .res_valid      (res_valid),
     .res_data       (res_data),

@@ -1,8 +1,8 @@
-// Read-modify-write of one bank entry per symbol. The symbol in the intake
-// registers reads its entry on the next edge, the read data is registered on
-// the edge after, the new sum on the third and written on the fourth. When a
-// symbol follows one on the same point of the same bank, the sum still in the
-// write register is registered in place of the stale read data.
+// Read-modify-write of one bank entry per symbol. The symbol in the intake registers reads its
+// entry on the next edge and the read data is registered on the edge after. The new sum is
+// formed from that register in the following cycle and written on the next edge, and a symbol
+// that follows on the same point of the same bank registers that sum in place of the stale
+// read data.
 module stat_accumulate (
   input  logic         clk,
   input  logic         rst,
@@ -29,64 +29,47 @@ module stat_accumulate (
   assign read[1] = in_add & in_bank;
   assign read_addr = in_point;
 
-  // Read edge
-  logic         read_valid;
-  logic         read_bank;
-  logic [7:0]   read_point;
-  logic         read_forward;
-  logic [13:0]  read_z_i;
-  logic [13:0]  read_z_q;
-  logic [15:0]  read_y_pow;
+  // Pipeline valids
+  logic read_valid;
+  logic read_forward;
+  logic data_valid;
+  logic sum_valid;
 
-  logic         data_valid;
   logic         data_bank;
   logic [7:0]   data_point;
+  logic [13:0]  data_z_i;
+  logic [13:0]  data_z_q;
+  logic [15:0]  data_y_pow;
+  logic [127:0] data_entry;
   logic [127:0] sum_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       read_forward <= 1'b0;
+      data_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       read_valid <= in_add;
       read_forward <= in_add & data_valid & (in_point == data_point) & (in_bank == data_bank);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_add) begin
-      read_bank <= in_bank;
-      read_point <= in_point;
-      read_z_i <= in_z_i;
-      read_z_q <= in_z_q;
-      read_y_pow <= in_y_pow;
+      data_valid <= read_valid;
+      sum_valid <= data_valid;
     end
   end
 
   // Read data registered
-  logic [127:0] data_entry;
-  logic [13:0]  data_z_i;
-  logic [13:0]  data_z_q;
-  logic [15:0]  data_y_pow;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      data_valid <= 1'b0;
-    end else begin
-      data_valid <= read_valid;
-    end
-  end
-
+  // The symbol is taken from the intake registers, which the next symbol replaces on this
+  // same edge at the earliest, because symbols are at least two cycles apart.
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      data_bank <= read_bank;
-      data_point <= read_point;
-      data_z_i <= read_z_i;
-      data_z_q <= read_z_q;
-      data_y_pow <= read_y_pow;
+      data_bank <= in_bank;
+      data_point <= in_point;
+      data_z_i <= in_z_i;
+      data_z_q <= in_z_q;
+      data_y_pow <= in_y_pow;
       if (read_forward) begin
         data_entry <= sum_entry;
-      end else if (read_bank) begin
+      end else if (in_bank) begin
         data_entry <= bank1_rdata;
       end else begin
         data_entry <= bank0_rdata;
@@ -94,34 +77,16 @@ module stat_accumulate (
     end
   end
 
-  // Sum registered
-  logic         sum_valid;
-  logic         sum_bank;
-  logic [7:0]   sum_point;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= data_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      sum_bank <= data_bank;
-      sum_point <= data_point;
-      sum_entry[127:96] <= data_entry[127:96] + {{18{data_z_i[13]}}, data_z_i};
-      sum_entry[95:64] <= data_entry[95:64] + {{18{data_z_q[13]}}, data_z_q};
-      sum_entry[63:32] <= data_entry[63:32] + {16'd0, data_y_pow};
-      sum_entry[31:0] <= data_entry[31:0] + 32'd1;
-    end
-  end
+  // New sum
+  assign sum_entry[127:96] = data_entry[127:96] + {{18{data_z_i[13]}}, data_z_i};
+  assign sum_entry[95:64] = data_entry[95:64] + {{18{data_z_q[13]}}, data_z_q};
+  assign sum_entry[63:32] = data_entry[63:32] + {16'd0, data_y_pow};
+  assign sum_entry[31:0] = data_entry[31:0] + 32'd1;
 
   // Write request
-  assign write[0] = sum_valid & ~sum_bank;
-  assign write[1] = sum_valid & sum_bank;
-  assign write_addr = sum_point;
+  assign write[0] = sum_valid & ~data_bank;
+  assign write[1] = sum_valid & data_bank;
+  assign write_addr = data_point;
   assign write_data = sum_entry;
 
 endmodule

@@ -1,13 +1,14 @@
-// Reducer of the idle statistics bank, on its own gated clock. It sweeps the
-// bank in entry order, writing each entry back as zero, and sums power and
-// count per ring of the frame's modulation. Each ring is divided as soon as
-// its last point is in, while the EVM ratio and its square root run from the
-// start, and busy falls once every result is final.
+// Reducer of the idle statistics bank, on its own gated clock. It sweeps the bank in entry
+// order, writing each entry back as zero, and sums power and count per ring of the frame's
+// modulation. Each ring's slot holds the frame's delta sum until the ring is divided and then
+// its mean power and phase, which are the reference set and the packet's ring fields. The EVM
+// runs from the start, and busy falls once every result is final.
 module stat_reducer (
   input  logic             clk,
   input  logic             rst,
   input  logic             start,
   input  logic             bank,
+  input  logic             load,
   input  logic [2:0]       modulation,
   input  logic [7:0][31:0] delta_sum,
   input  logic [47:0]      err_sum,
@@ -20,16 +21,16 @@ module stat_reducer (
   output logic             ram_write,
   output logic [7:0]       ram_addr,
 
-  output logic [3:0]       nrings,
   output logic [7:0][15:0] ring_power,
-  output logic [7:0][15:0] ring_offset,
   output logic [7:0][15:0] ring_phase,
   output logic [7:0][31:0] ring_count,
   output logic [15:0]      evm,
+  output logic [31:0]      symbols,
   output logic             rings_counted
 );
 
   // Sweep geometry
+  logic [3:0]  nrings;
   logic [2:0]  sweep_ring;
   logic [8:0]  sweep_points;
   logic [7:0]  sweep_base;
@@ -50,8 +51,8 @@ module stat_reducer (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Sweep
-  // Even steps read an entry and odd steps write it back as zero. ring_last
-  // follows sweep_ring one edge later, which the two steps per entry allow.
+  // Even steps read an entry and odd steps write it back as zero. ring_last follows sweep_ring
+  // one edge later, which the two steps per entry allow.
   logic       setup;
   logic       sweep_active;
   logic       sweep_done;
@@ -133,23 +134,20 @@ module stat_reducer (
   end
 
   // Read data
+  // The sums add the macro's read data in the cycle it arrives.
   logic        fetch_read;
   logic        fetch_in_mod;
   logic        fetch_last;
   logic [2:0]  fetch_ring;
-  logic        capture_valid;
-  logic        capture_last;
-  logic [2:0]  capture_ring;
-  logic [31:0] capture_power;
-  logic [31:0] capture_count;
+  logic        fetch_valid;
+  logic [31:0] fetch_power;
+  logic [31:0] fetch_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_read <= 1'b0;
-      capture_valid <= 1'b0;
     end else begin
       fetch_read <= issue_read;
-      capture_valid <= fetch_read & fetch_in_mod;
     end
   end
 
@@ -161,51 +159,46 @@ module stat_reducer (
     end
   end
 
+  assign fetch_valid = fetch_read & fetch_in_mod;
+  assign fetch_power = bank ? bank1_rdata[63:32] : bank0_rdata[63:32];
+  assign fetch_count = bank ? bank1_rdata[31:0] : bank0_rdata[31:0];
+
+  // Frame's symbol count
+  // Every added symbol is counted in exactly one entry of the bank, so the counts of all 256
+  // entries add up to the frame's data-symbol count.
   always_ff @(posedge clk) begin
-    if (fetch_read) begin
-      capture_last <= fetch_last;
-      capture_ring <= fetch_ring;
-      if (bank) begin
-        capture_power <= bank1_rdata[63:32];
-        capture_count <= bank1_rdata[31:0];
-      end else begin
-        capture_power <= bank0_rdata[63:32];
-        capture_count <= bank0_rdata[31:0];
-      end
+    if (rst | start) begin
+      symbols <= '0;
+    end else if (fetch_read) begin
+      symbols <= symbols + fetch_count;
     end
   end
 
   // Ring sums
-  logic             store_pending;
-  logic [2:0]       store_ring;
-  logic [31:0]      ring_power_acc;
-  logic [31:0]      ring_count_acc;
-  logic [7:0][31:0] ring_sum;
-  logic [3:0]       rings_done;
-  logic             result_write;
-  logic [2:0]       result_ring;
-  logic [31:0]      result_value;
+  // A finished ring's power sum waits in ring_power_sum, and its count in count entry 7,
+  // until the dividers take them. With the ring sizes and sweep order of every modulation the
+  // next ring cannot finish before that, so one waiting place is enough.
+  logic        store_pending;
+  logic [2:0]  store_ring;
+  logic [31:0] ring_power_acc;
+  logic [31:0] ring_count_acc;
+  logic [31:0] ring_power_sum;
+  logic [3:0]  rings_done;
+  logic        count_shift;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
       store_pending <= 1'b0;
       ring_power_acc <= '0;
       ring_count_acc <= '0;
-      ring_sum <= '0;
-      ring_count <= '0;
       rings_done <= '0;
     end else begin
-      if (result_write) begin
-        ring_sum[result_ring] <= result_value;
-      end
-      store_pending <= capture_valid & capture_last;
-      if (capture_valid) begin
-        ring_power_acc <= ring_power_acc + capture_power;
-        ring_count_acc <= ring_count_acc + capture_count;
+      store_pending <= fetch_valid & fetch_last;
+      if (fetch_valid) begin
+        ring_power_acc <= ring_power_acc + fetch_power;
+        ring_count_acc <= ring_count_acc + fetch_count;
       end
       if (store_pending) begin
-        ring_sum[store_ring] <= ring_power_acc;
-        ring_count[store_ring] <= ring_count_acc;
         ring_power_acc <= '0;
         ring_count_acc <= '0;
         rings_done <= {1'b0, store_ring} + 4'd1;
@@ -214,43 +207,59 @@ module stat_reducer (
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      store_ring <= capture_ring;
+    if (fetch_valid) begin
+      store_ring <= fetch_ring;
+    end
+    if (store_pending) begin
+      ring_power_sum <= ring_power_acc;
+    end
+  end
+
+  // Counts enter at entry 7 and move down one entry per ring. Rings beyond the modulation move
+  // them on as well, so that entry r holds ring r at the end.
+  always_ff @(posedge clk) begin
+    if (count_shift) begin
+      ring_count <= {ring_count_acc, ring_count[7:1]};
     end
   end
 
   // Ring division
-  // Both quotients share the count as divisor. The delta sum is divided by
-  // magnitude and the sign put back, so the offset truncates toward zero.
+  // Both quotients share the count as divisor. The delta sum is divided by magnitude and the
+  // sign put back, so the offset truncates toward zero. Rings beyond the modulation and rings
+  // without symbols skip the division and end with zero power and offset. The slots rotate by
+  // one entry per ring, so the ring in hand is always in entry 0 and its result enters at
+  // entry 7. A ring takes 37 cycles from its start to the next ring's, because the last ring
+  // of 256APSK is divided after the sweep and so sets the completion time.
   localparam logic [1:0] DIV_IDLE = 2'd0;
-  localparam logic [1:0] DIV_START = 2'd1;
-  localparam logic [1:0] DIV_RUN = 2'd2;
-  localparam logic [1:0] DIV_FINISH = 2'd3;
+  localparam logic [1:0] DIV_RUN = 2'd1;
+  localparam logic [1:0] DIV_FINISH = 2'd2;
 
-  logic [1:0]  div_state;
-  logic [3:0]  div_index;
-  logic [2:0]  div_ring;
-  logic [31:0] div_power;
-  logic [31:0] div_delta;
-  logic        div_negative;
-  logic [31:0] div_count;
-  logic [15:0] div_offset;
-  logic [15:0] div_offset_q;
-  logic [31:0] ring_delta;
-  logic        div_ready;
-  logic        power_busy;
-  logic        delta_busy;
-  // Only the low 16 quotient bits are reported. The dividers still run all
-  // 32 steps, so the division is exact for any count.
+  logic [1:0]       div_state;
+  logic [3:0]       div_index;
+  logic [2:0]       div_ring;
+  logic [5:0]       div_steps;
+  logic             div_negative;
+  logic             div_skip;
+  logic             div_beyond;
+  logic             div_ready;
+  logic [31:0]      div_count;
+  logic [31:0]      div_delta;
+  logic [31:0]      div_magnitude;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] power_quotient;
-  logic [31:0] delta_quotient;
+  logic [31:0]      power_quotient;
+  logic [31:0]      delta_quotient;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] div_ideal_phase;
+  logic [15:0]      div_offset;
+  logic [15:0]      div_ideal_phase;
+  logic [31:0]      div_result;
+  logic [7:0][31:0] ring_slot;
 
   assign div_ring = div_index[2:0];
-  assign ring_delta = delta_sum[div_ring];
-  assign div_ready = (div_index < nrings) & (div_index < rings_done);
+  assign div_beyond = div_index >= nrings;
+  assign div_ready = ~div_index[3] & (div_beyond | (div_index < rings_done));
+  assign div_delta = ring_slot[0];
+  assign div_magnitude = div_delta[31] ? -div_delta : div_delta;
+  assign count_shift = store_pending | ((div_state == DIV_FINISH) & div_beyond);
 
   /* verilator lint_off PINCONNECTEMPTY */
   ring_geometry u_divide_geometry (
@@ -272,40 +281,32 @@ module stat_reducer (
       div_state <= DIV_IDLE;
       div_index <= '0;
       rings_counted <= 1'b1;
-      ring_phase <= '0;
     end else begin
       case (div_state)
         DIV_IDLE: begin
           if (div_ready) begin
-            div_power <= ring_sum[div_ring];
-            div_negative <= ring_delta[31];
-            if (ring_delta[31]) begin
-              div_delta <= -ring_delta;
+            div_negative <= div_delta[31];
+            div_count <= ring_count[7];
+            div_state <= DIV_RUN;
+            if (div_beyond | (ring_count[7] == 32'd0)) begin
+              div_skip <= 1'b1;
+              div_steps <= 6'd34;
+              if (~div_beyond) begin
+                rings_counted <= 1'b0;
+              end
             end else begin
-              div_delta <= ring_delta;
-            end
-            div_count <= ring_count[div_ring];
-            if (ring_count[div_ring] == 32'd0) begin
-              rings_counted <= 1'b0;
-              div_state <= DIV_FINISH;
-            end else begin
-              div_state <= DIV_START;
+              div_skip <= 1'b0;
+              div_steps <= '0;
             end
           end
         end
-        DIV_START: begin
-          div_state <= DIV_RUN;
-        end
         DIV_RUN: begin
-          if (~power_busy & ~delta_busy) begin
-            div_offset_q <= div_offset;
+          div_steps <= div_steps + 6'd1;
+          if (div_steps == 6'd34) begin
             div_state <= DIV_FINISH;
           end
         end
         default: begin
-          if (div_count != 32'd0) begin
-            ring_phase[div_ring] <= div_ideal_phase + div_offset_q;
-          end
           div_index <= div_index + 4'd1;
           div_state <= DIV_IDLE;
         end
@@ -313,25 +314,14 @@ module stat_reducer (
     end
   end
 
-  assign div_offset = div_negative ? -delta_quotient[15:0] : delta_quotient[15:0];
-  assign result_write = (div_state == DIV_RUN) & ~power_busy & ~delta_busy;
-  assign result_ring = div_ring;
-  assign result_value = {power_quotient[15:0], div_offset};
-
-  for (genvar r = 0; r < 8; r++) begin : g_ring_result
-    assign ring_power[r] = ring_sum[r][31:16];
-    assign ring_offset[r] = ring_sum[r][15:0];
-  end
-
   stat_divider #(
     .WIDTH (32)
   ) u_power_divider (
     .clk      (clk),
-    .rst      (rst),
-    .start    (div_state == DIV_START),
-    .dividend (div_power),
+    .load     (div_state == DIV_IDLE),
+    .step     ((div_state == DIV_RUN) & ~div_steps[5]),
+    .dividend (ring_power_sum),
     .divisor  (div_count),
-    .busy     (power_busy),
     .quotient (power_quotient)
   );
 
@@ -339,13 +329,38 @@ module stat_reducer (
     .WIDTH (32)
   ) u_delta_divider (
     .clk      (clk),
-    .rst      (rst),
-    .start    (div_state == DIV_START),
-    .dividend (div_delta),
+    .load     (div_state == DIV_IDLE),
+    .step     ((div_state == DIV_RUN) & ~div_steps[5]),
+    .dividend (div_magnitude),
     .divisor  (div_count),
-    .busy     (delta_busy),
     .quotient (delta_quotient)
   );
+
+  // Only the low 16 quotient bits are kept. The dividers still run all 32 steps, so the
+  // result is exact for any count.
+  assign div_offset = div_negative ? -delta_quotient[15:0] : delta_quotient[15:0];
+
+  always_comb begin
+    if (div_skip) begin
+      div_result = {16'd0, div_ideal_phase};
+    end else begin
+      div_result = {power_quotient[15:0], div_ideal_phase + div_offset};
+    end
+  end
+
+  // Ring slots
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ring_slot <= delta_sum;
+    end else if (div_state == DIV_FINISH) begin
+      ring_slot <= {div_result, ring_slot[7:1]};
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_ring_result
+    assign ring_power[r] = ring_slot[r][31:16];
+    assign ring_phase[r] = ring_slot[r][15:0];
+  end
 
   // EVM
   logic evm_busy;
@@ -366,7 +381,7 @@ module stat_reducer (
       busy <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-    end else if (~setup & sweep_done & (ram_select == 2'b00) & (div_state == DIV_IDLE) & (div_index == nrings) & ~evm_busy) begin
+    end else if (~setup & sweep_done & (ram_select == 2'b00) & (div_state == DIV_IDLE) & div_index[3] & ~evm_busy) begin
       busy <= 1'b0;
     end
   end
