@@ -392,6 +392,11 @@ register, is answered with ACK BAD_ADDRESS.
      - RO
      - 0
      - frames reduced since reset
+   * - 0x0034
+     - SCRATCH
+     - RW
+     - 0
+     - 31:0 any value, for testing the host link
    * - 0x0100 + 4 b
      - BEAM[b], b = 0 to 31
      - RW

@@ -50,6 +50,7 @@ CAPTURE_STATUS = 0x0024
 RESULT_DROPS = 0x0028
 DWELL_COUNT = 0x002C
 FRAME_COUNT = 0x0030
+SCRATCH = 0x0034
 BEAM_BASE = 0x0100
 SCHED_BASE = 0x0200
 PLAN_STATUS = 0x8000
@@ -97,6 +98,7 @@ class Registers:
         self.lock_threshold = 0x00004000
         self.sched_len = 0x00000001
         self.capture_ctrl = 0
+        self.scratch = 0
         self.beam = [0x00100400] * 32
         self.sched = [0x00000100] * 32
 
@@ -910,6 +912,8 @@ class Analyzer:
                 self.capture.arm(data)
             if data & 2:
                 self.capture.force_trigger()
+        elif address == SCRATCH:
+            registers.scratch = data & MASK32
         elif BEAM_BASE <= address < BEAM_BASE + 128 and address % 4 == 0:
             registers.beam[(address - BEAM_BASE) // 4] = data & 0x011FFF07
         elif SCHED_BASE <= address < SCHED_BASE + 128 and address % 4 == 0:
@@ -951,6 +955,8 @@ class Analyzer:
             return OK, 0
         if address == DWELL_COUNT:
             return OK, len(self.dwell_log) & MASK32
+        if address == SCRATCH:
+            return OK, registers.scratch
         if address == FRAME_COUNT:
             # A frame counts once its reduction has ended
             ended = sum(1 for done in self.reduction_ends if done <= self.current_time)

@@ -1607,7 +1607,7 @@ module sifaka_evm_tb;
     if (count_private(tag) != 0)
       fail("two-word packet answered more than once");
     check_answer(8'h7F, REG_ID, 0, STATUS_BAD_COMMAND, "unknown opcode");
-    check_answer(OP_READ, 16'h0034, 0, STATUS_BAD_ADDRESS, "unlisted core address");
+    check_answer(OP_READ, 16'h003C, 0, STATUS_BAD_ADDRESS, "unlisted core address");
     check_answer(OP_READ, 16'h0300, 0, STATUS_BAD_ADDRESS, "address past the schedule");
     check_answer(OP_WRITE, REG_ID, 32'h1234, STATUS_BAD_ADDRESS, "WRITE to ID");
     check_answer(OP_WRITE, REG_FRAME_COUNT, 32'h1234, STATUS_BAD_ADDRESS, "WRITE to FRAME_COUNT");

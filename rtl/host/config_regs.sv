@@ -76,6 +76,7 @@ module config_regs
   localparam logic [3:0] REG_RESULT_DROPS = 4'd10;
   localparam logic [3:0] REG_DWELL_COUNT = 4'd11;
   localparam logic [3:0] REG_FRAME_COUNT = 4'd12;
+  localparam logic [3:0] REG_SCRATCH = 4'd13;
 
   localparam logic [31:0] ID_VALUE = 32'h51FA0100;
 
@@ -95,16 +96,14 @@ module config_regs
   logic [5:0] sched_len_q;
   logic [1:0] capture_source_q;
   logic [9:0] capture_post_q;
+  logic [31:0] scratch_q;
   beam_cfg_t beam_q [32];
   sched_entry_t sched_q [32];
 
   // Decode stage
   logic decoded_q;
   logic [1:0] kind_q;
-  // Bits 31:30 belong to no register
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] data_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic reg_hit_q;
   logic beam_hit_q;
   logic sched_hit_q;
@@ -148,7 +147,7 @@ module config_regs
       kind_q <= req_kind;
       data_q <= req_data;
       read_tag_q <= req_tag;
-      reg_hit_q <= (req_addr[15:6] == 10'd0) & (req_addr[5:2] <= REG_FRAME_COUNT) & (req_addr[1:0] == 2'd0);
+      reg_hit_q <= (req_addr[15:6] == 10'd0) & (req_addr[5:2] <= REG_SCRATCH) & (req_addr[1:0] == 2'd0);
       beam_hit_q <= (req_addr[15:7] == 9'd2) & (req_addr[1:0] == 2'd0);
       sched_hit_q <= (req_addr[15:7] == 9'd4) & (req_addr[1:0] == 2'd0);
       reg_number_q <= req_addr[5:2];
@@ -174,7 +173,8 @@ module config_regs
       REG_CAPTURE_STATUS: reg_value = {5'd0, capture_words, 13'd0, capture_done, capture_triggered, capture_armed};
       REG_RESULT_DROPS: reg_value = result_drops;
       REG_DWELL_COUNT: reg_value = dwell_count;
-      default: reg_value = frame_count;
+      REG_FRAME_COUNT: reg_value = frame_count;
+      default: reg_value = scratch_q;
     endcase
   end
 
@@ -192,7 +192,8 @@ module config_regs
   assign writable = beam_hit_q
                   | sched_hit_q
                   | (reg_hit_q & (reg_number_q == REG_CTRL))
-                  | (reg_hit_q & (reg_number_q >= REG_ACQ) & (reg_number_q <= REG_CAPTURE_CTRL));
+                  | (reg_hit_q & (reg_number_q >= REG_ACQ) & (reg_number_q <= REG_CAPTURE_CTRL))
+                  | (reg_hit_q & (reg_number_q == REG_SCRATCH));
   assign bad_address = (kind_q == KIND_WRITE) ? ~writable : ~(reg_hit_q | beam_hit_q | sched_hit_q);
   assign arm_refused = (kind_q == KIND_WRITE)
                      & reg_hit_q
@@ -260,6 +261,7 @@ module config_regs
       sched_len_q <= 6'd1;
       capture_source_q <= 2'd0;
       capture_post_q <= 10'd0;
+      scratch_q <= 32'd0;
       capture_arm_q <= 1'b0;
       capture_force_q <= 1'b0;
     end else begin
@@ -293,6 +295,9 @@ module config_regs
           REG_CAPTURE_CTRL: begin
             capture_source_q <= data_q[3:2];
             capture_post_q <= data_q[25:16];
+          end
+          REG_SCRATCH: begin
+            scratch_q <= data_q;
           end
           default: begin
           end
