@@ -12,8 +12,16 @@ gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.l
 endef
 
 # Messages that may pass where the router stops at guesses: the per-mode reports of the
-# placed stage start a mode of their own, which drops the flow constraints on purpose.
+# placed stage, and every stage from the clock tree on, start modes of their own, which drops
+# the flow constraints on purpose. From the clock tree on, both corners are loaded: the SRAMs'
+# one view is read for each (STA-1140), the first mode reads its constraints with both scenes
+# (STA-1556), and the fast RVT XOR2 and XNOR2 cells carry arcs that the slow ones lack (STA-1122).
+# The tree builder is told to leave the hand-built clock trunks alone (CTS-9354).
 ROUTER_ALLOW_place_detail := STA-3451
+ROUTER_ALLOW_CORNERS := STA-3451,STA-1140,STA-1556,STA-1122
+ROUTER_ALLOW_cts := $(ROUTER_ALLOW_CORNERS),CTS-9354
+ROUTER_ALLOW_route_global := $(ROUTER_ALLOW_CORNERS)
+ROUTER_ALLOW_route_detail := $(ROUTER_ALLOW_CORNERS)
 
 # run_stage STAGE: runs flow/STAGE.tcl under the checks of tools/stage.tcl
 define run_stage

@@ -9,6 +9,9 @@ set checks [dict create \
     scan_swap {} \
     place_global {clocked timed} \
     scan_stitch {} \
-    place_detail {placement power_grid clocked timed}]
+    place_detail {placement power_grid clocked timed} \
+    cts {placement power_grid clocked} \
+    route_global {placement clocked} \
+    route_detail {placement power_grid routed route_violations clocked}]
 check_run [dict get $checks $stage]
 source flow/$stage.tcl
