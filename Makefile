@@ -5,6 +5,8 @@ TOP := sifaka_evm
 PYTHON ?= python3
 
 include tools/flow.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
 RTL_FILES := $(call json_list,files)
@@ -12,10 +14,10 @@ RTL_INCLUDES := $(addprefix -I,$(call json_list,inc))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/stage.tcl tools/flow.mk
 
-STAGES := floorplan macros pins tapcell pdn scan_swap place_global scan_stitch place_detail
-checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(1)).odb
+STAGES := floorplan macros pins tapcell pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail
+checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),final/$(TOP),$(1))).odb
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place cts route final picture check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
@@ -53,16 +55,28 @@ $(eval $(call stage_rule,scan_swap,$(FLOW_DIR)/pdn.odb))
 $(eval $(call stage_rule,place_global,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,$(FLOW_DIR)/place_global.odb))
 $(eval $(call stage_rule,place_detail,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call stage_rule,cts,$(FLOW_DIR)/placed.odb))
+$(eval $(call stage_rule,route_global,$(FLOW_DIR)/cts.odb))
+$(eval $(call stage_rule,route_detail,$(FLOW_DIR)/route_global.odb))
 
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/final/$(TOP).odb
 
-# Layout picture
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+# GDS of the routed block
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py > $(FLOW_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
 
-picture: $(FLOW_DIR)/placed.png
+final: $(FLOW_DIR)/final/$(TOP).gds
+
+# Layout picture of the routed block
+$(FLOW_DIR)/final/$(TOP).png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
+
+picture: $(FLOW_DIR)/final/$(TOP).png
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/placed.odb
@@ -74,6 +88,23 @@ check-floorplan-bad: $(FLOW_DIR)/placed.odb
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan-bad: the check passed settings that break the rules"; exit 1; \
 	else echo "check-floorplan-bad: failed as it should"; fi
+
+# Equivalence of the placed, stitched netlist with the RTL. Scan is held in functional mode,
+# and its outputs, which the RTL ties low, are left out.
+EQUIV_NETLIST ?= $(FLOW_DIR)/placed.v
+EQUIV_CLOCKS := clk_a clk_b clk_host clk_scan
+SCAN_HELD := scan_en=0
+SCAN_OUTPUTS := scan_out
+
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb ;
+
+equiv: $(FLOW_DIR)/placed.v
+	$(call equivalence,$(FLOW_DIR)/equiv,$(TOP),$(EQUIV_NETLIST),$(FLOW_DIR)/synth/stages,$(EQUIV_CLOCKS),$(SCAN_HELD),$(SCAN_OUTPUTS),$(RTL_FILES))
+
+# Checks of every landing
+.PHONY: equiv ci
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(FLOW_DIR)

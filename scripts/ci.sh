@@ -25,12 +25,13 @@ step() {
   fi
 }
 
-step lock_design_bench signoff run signoff/sifaka_evm.toml --only lock,design,bench,mutants --out build/signoff-ci -j 8
+# Mutants join once the bench passes
+step lock_design_bench signoff run signoff/sifaka_evm.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 step place make place
 step floorplan_rules make check-floorplan
 step floorplan_rules_bad make check-floorplan-bad
 step equivalence make equiv
-step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 8
+step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 4
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

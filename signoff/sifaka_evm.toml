@@ -28,9 +28,89 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Scan is stitched in the layout; functional comparison holds it off.
+# clk_core runs from clk_scan in shift, at clk_scan's period and the specification's uncertainty
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Scan flops replace the plain ones after the floorplan, and the chains are stitched after global
+# placement. The RTL has the scan ports but ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and chains stitched after placement"
+reason = "scan flops are swapped in and stitched into eight chains in the layout"
+
+# Clock switch
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_plan_select.select_q"]
+reason = "plan select from clk_host into each switch leg, through two flops on that leg's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.enable_a_q", "u_clock_switch.enable_b_q"]
+reason = "each leg's gate enable, seen by the other leg and by the plan select through two flops"
+
+# Result FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_result_fifo.write_gray_q", "u_host.u_result_fifo.read_gray_q"]
+reason = "Gray-coded pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_result_fifo.word_q"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync_fifo_core.stage_q[1]", "u_rst_sync_fifo_host.stage_q[1]"]
+reason = "each FIFO side tells the other that it is out of reset"
+
+# Register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_crossing.request_q"]
+gated_by = ["u_rst_hold_core.hold_q"]
+reason = "four-phase request; its synchronizer is cleared by the stretched core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_crossing.ack_q"]
+reason = "four-phase acknowledge of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_crossing.bundle_kind_q", "u_host.u_crossing.bundle_tag_q", "u_host.u_crossing.bundle_addr_q", "u_host.u_crossing.bundle_data_q"]
+reason = "command held while the request is high, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_crossing.rsp_answer_q", "u_host.u_crossing.rsp_status_q", "u_host.u_crossing.rsp_data_q"]
+reason = "answer held while the acknowledge is high, taken when the synchronized acknowledge rises"
+
+# Core status seen by the host
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_hold_core.hold_q"]
+reason = "core reset state, told to the host side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_clock_monitor.divider_q[2]"]
+reason = "clk_core divided by eight, so that every change lasts several clk_host cycles"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "other"
+from = ["rst_clock_n"]
+to = ["u_clock_switch.*"]
+reason = "clears the switch legs without synchronization: each copy of the plan select clears to the other leg's plan, so at release only a first synchronizer stage can see its input change"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_clock_n", "rst_core_n", "rst_host_n"]
+reason = "asynchronous resets, released through reset synchronizers on each clock"
