@@ -1,14 +1,16 @@
-# Picture of the placed block, read from its DEF
+# Picture of the routed block for the README, read from its DEF
 source flow/settings.tcl
 
 read_lef $tech_lef
 foreach file $lef_files {
     read_lef $file
 }
-read_def $flow_dir/placed.def
+read_def $flow_dir/final/$top.def
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M7" visible true
-save_image -resolution 0.1 $flow_dir/placed.png
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -width $picture_width $flow_dir/final/$top.png

@@ -85,6 +85,33 @@ proc output_net {flop} {
     return $net
 }
 
+# An unread net goes, and with it a driving tie cell or buffer that drives nothing else
+proc remove_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        if {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]] \
+                && ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set input "NULL"
+        if {$driver ne ""} {
+            set pin [$driver findITerm A]
+            if {$pin ne "NULL"} {
+                set input [$pin getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # Scan flops by tree
 set core_flops {}
 set host_flops {}
@@ -123,19 +150,12 @@ dict for {index chain} $chains {
         $input connect $previous
         set previous [output_net $flop]
     }
-    # The RTL ties scan_out low until stitching, so its tie cell goes with the tie net
+    # The RTL ties scan_out low until stitching, so the tie cell and the port buffer that
+    # synthesis put behind it go with the tie net
     set bterm [$block findBTerm scan_out\[$index\]]
     set tied [$bterm getNet]
     $bterm disconnect
-    if {$tied ne "NULL"} {
-        set ties [lmap iterm [$tied getITerms] {$iterm getInst}]
-        if {[llength [$tied getBTerms]] == 0 && [lsearch -not -glob [lmap tie $ties {[$tie getMaster] getName}] TIE*] < 0} {
-            foreach tie $ties {
-                odb::dbInst_destroy $tie
-            }
-            odb::dbNet_destroy $tied
-        }
-    }
+    remove_unread $tied
     $bterm connect $previous
     puts "scan chain $index: [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }

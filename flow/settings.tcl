@@ -17,6 +17,19 @@ set macro_masters {fakeram_256x64 fakeram_256x128}
 foreach master $macro_masters {
     lappend lib_files $platform/lib/NLDM/$master.lib
 }
+
+# Fast corner for hold. The SRAMs have one view only, so both corners share it.
+set fast_lib_files {}
+foreach flavour {LVT RVT SLVT} {
+    foreach name [list AO_${flavour}_FF_nldm_211120.lib.gz INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+                      OA_${flavour}_FF_nldm_211120.lib.gz SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+                      SEQ_${flavour}_FF_nldm_220123.lib] {
+        lappend fast_lib_files $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+}
+foreach master $macro_masters {
+    lappend fast_lib_files $platform/lib/NLDM/$master.lib
+}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set lef_files [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -39,7 +52,7 @@ set core_height_step 2.16
 set core_width_step 0.432
 set routing_layers {M1 M2 M3 M4 M5 M6 M7}
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Macros
 set macro_halo 2.0
@@ -97,3 +110,19 @@ set host_clock_root u_host_clock_mux?u_ao
 set place_density 0.62
 set place_seed 1
 set detail_max_displacement 40
+
+# Clock trees
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 50
+set clock_switch u_clock_switch?*
+set host_clock_mux u_host_clock_mux?*
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_pin_offset 3.0
+set trunk_spacing *2
+set hold_margin 5
+
+# Routing
+set route_slack_floor -20
+set picture_width 600
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

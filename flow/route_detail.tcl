@@ -1,0 +1,32 @@
+# Detailed route, fill, the final database, DEF and netlist, and timing of every mode on extracted wires
+source flow/common.tcl
+open_stage_corners route_global
+read_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Detailed routing only starts on a design whose timing is nearly met on its global routes
+estimate_parasitics -global_routing
+foreach {mode file} $mode_constraints {
+    foreach corner {slow fast} {
+        set setup [worst_slack -max -scene ${mode}_$corner]
+        set hold [worst_slack -min -scene ${mode}_$corner]
+        if {min($setup, $hold) < $route_slack_floor} {
+            error [format "route_detail: %s_%s misses by %.1f ps setup, %.1f ps hold on global routes" $mode $corner $setup $hold]
+        }
+    }
+}
+
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches
+file mkdir $flow_dir/final
+write_db $flow_dir/final/$top.odb
+write_def $flow_dir/final/$top.def
+write_verilog $flow_dir/final/$top.v
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_modes final
