@@ -205,13 +205,17 @@ foreach net {VDD VSS} {
     }
 }
 
-# Scan chains: follow each from scan_in through buffers to scan_out
+# Scan chains: follow each from scan_in through buffers and inverters (repair and hold
+# fixing insert both) to scan_out
+proc passes {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[passes $inst]} {
             set found [concat $found [loads [[$inst findITerm Y] getNet]]]
         } else {
             lappend found $iterm
@@ -223,7 +227,7 @@ proc reaches_port {net} {
     set ports [lmap bterm [$net getBTerms] {$bterm getName}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {![$iterm isOutputSignal] && [passes $inst]} {
             set ports [concat $ports [reaches_port [[$inst findITerm Y] getNet]]]
         }
     }
