@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is at SS (0.63 V, 100 C) with
+estimated wire parasitics until routing, in ps. Area is the standard-cell area
+in um2 without the SRAMs (6,320 um2). A record of each run that decided
+something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS func_a / func_b / shift
+     - TNS func_a
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - r01 (record: r01_first_synthesis.rst)
+     - b87ba89
+     - detailed placement
+     - -82.0 / +160.5 / +759.3
+     - -1,190
+     - +32.1
+     - not run
+     - not run
+     - 100,928 (synthesis), EQ_TAPS 6
+     - 16,512
+   * - r02 (record: r02_repair_and_clock_tree.rst)
+     - 57b4d74 RTL, flow of 3574a32
+     - placement with repair
+     - +5.8 / +246.9 / +760.7
+     - 0
+     - +32.0
+     - not run
+     - not run
+     - 89,460 (synthesis)
+     - not recorded
+   * - r03 (record: r02_repair_and_clock_tree.rst)
+     - RTL before 57b4d74, flow of 3574a32
+     - clock tree
+     - +2.8 / +128.3 / +552.9
+     - 0
+     - +5.4 (shift, FF)
+     - not run
+     - not run
+     - about 97,000 placed
+     - not recorded
