@@ -49,3 +49,13 @@ something stands beside this table.
      - not run
      - about 97,000 placed
      - not recorded
+   * - r04 (record: r04_smaller_units.rst)
+     - 3574a32
+     - detailed placement (CI flow)
+     - +6.3 / +248.8 / +759.6
+     - 0
+     - +32.1
+     - not run
+     - not run
+     - 84,678 (synthesis), 95,247 placed
+     - not recorded
