@@ -634,7 +634,13 @@ M1 and M2 followpins, M5 vertical and M6 horizontal straps, and M7 vertical
 straps that are the block's supply pins, where the chip's M8 grid lands. M5
 straps run over each macro to reach its M4 supply pins. The drop analysis
 feeds the grid at the M7 straps under the chip's M8 straps and adds 3 mW to
-each SRAM. The limit is 3% of the supply per rail.
+each SRAM. The limit is 3% of the supply per rail. The chip's M8 straps run
+horizontally, alternating VDD and VSS every 20 um, so each rail has a strap
+every 40 um, VDD 10 um and VSS 30 um above the die's lower edge; a feed point
+stands wherever a rail's M7 strap crosses an M8 strap of the same rail
+(``scripts/power_sources.py`` writes them into the sign-off configuration).
+The block's own share of the 3% is not split from the chip's here, because
+the chip's drop is not known to this block.
 
 Clock structure
 ---------------

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block; the limits come from the specification's locked file.
-include = "signoff/sifaka_evm.limits.toml"
+include = ["signoff/sifaka_evm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 2
 
