@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from frames import Beam, Channel, Stream, schedule_frames, KIND_DATA  # noqa: E402
+from frames import Beam, Channel, Stream, schedule_frames, marker_bits, KIND_DATA  # noqa: E402
 from geometry import GEOMETRY  # noqa: E402
 import sifaka_model as model  # noqa: E402
 
@@ -191,6 +191,118 @@ def case_stat_patterns():
     return stream, commands, description, []
 
 
+def differential(x_i, x_q, n):
+    """d[n] of the acquisition, as integers."""
+    d_i = (x_i[n] * x_i[n - 2] + x_q[n] * x_q[n - 2] + 128) >> 8
+    d_q = (x_q[n] * x_i[n - 2] - x_i[n] * x_q[n - 2] + 128) >> 8
+    return np.clip(d_i, -4096, 4095), np.clip(d_q, -4096, 4095)
+
+
+def marker_terms(stream, start, row):
+    """Signed marker terms tau_j D_j of the frame starting at sample start."""
+    bits = marker_bits(row)
+    x_i = stream.i.astype(np.int64)
+    x_q = stream.q.astype(np.int64)
+    terms = []
+    for j in range(1, 64):
+        tau = (1 - 2 * bits[j]) * (1 - 2 * bits[j - 1])
+        if (26 + j) % 2 == 0:
+            tau = -tau
+        d_i, d_q = differential(x_i, x_q, start + 2 * (26 + j))
+        terms.append((tau, int(d_i), int(d_q)))
+    return terms
+
+
+def magnitude_bit5(value):
+    """Bit 5 of the one's complement magnitude that the correlator adds."""
+    return ((value if value >= 0 else -value - 1) >> 5) & 1
+
+
+def marginal_marker(stream, frame, row, threshold):
+    """Put a frame's marker exactly at MARKER_THRESHOLD.
+
+    Eight header symbols are sent inverted, which brings the correlation down to
+    about half of F. One symbol pair is then raised to 2.7 times its amplitude so
+    that its differential saturates at +4095, and one more header sample is
+    moved until 32 (|G_I| + |G_Q|) - threshold F is 0 or 16 with bit 5 of |G_I|
+    set. A correlator that loses 2 in one saturated term or 32 in |G_I| then
+    misses the marker.
+    """
+    start = stream.frame_start[frame]
+
+    def centre(symbol):
+        return start + 2 * symbol
+
+    for symbol in (31, 35, 39, 43, 47, 55, 63, 71):
+        stream.i[centre(symbol)] = -stream.i[centre(symbol)]
+        stream.q[centre(symbol)] = -stream.q[centre(symbol)]
+
+    # Saturating pair, on a term that adds to |G_Q| with a positive D_Q
+    terms = marker_terms(stream, start, row)
+    g_q = sum(tau * d_q for tau, _, d_q in terms)
+    saturated = None
+    for symbol in range(84, 89):
+        tau, _, d_q = terms[symbol - 27]
+        if d_q > 0 and tau * d_q * g_q > 0:
+            saturated = symbol
+            break
+    require(saturated is not None, "capture: no header term to saturate")
+    for symbol in (saturated - 1, saturated):
+        stream.i[centre(symbol)] = int(round(2.7 * stream.i[centre(symbol)]))
+        stream.q[centre(symbol)] = int(round(2.7 * stream.q[centre(symbol)]))
+    terms = marker_terms(stream, start, row)
+    require(terms[saturated - 27][2] == 4095, "capture: marker term does not saturate")
+
+    # One sample moved: it enters the terms of its own symbol and the next
+    tuned = 78
+    n = centre(tuned)
+    x_i = stream.i.astype(np.int64)
+    x_q = stream.q.astype(np.int64)
+    rest = [term for index, term in enumerate(terms) if index + 27 not in (tuned, tuned + 1)]
+    base_i = sum(tau * d_i for tau, d_i, _ in rest)
+    base_q = sum(tau * d_q for tau, _, d_q in rest)
+    base_f = sum(abs(d_i) + abs(d_q) for _, d_i, d_q in rest)
+    span = np.arange(-900, 901, dtype=np.int64)
+    v_i, v_q = np.meshgrid(span, span, indexing="ij")
+    g_i = np.full(v_i.shape, base_i, dtype=np.int64)
+    g_q = np.full(v_i.shape, base_q, dtype=np.int64)
+    f = np.full(v_i.shape, base_f, dtype=np.int64)
+    for symbol, (a_i, a_q, b_i, b_q) in ((tuned, (v_i, v_q, x_i[n - 2], x_q[n - 2])),
+                                        (tuned + 1, (x_i[n + 2], x_q[n + 2], v_i, v_q))):
+        tau = terms[symbol - 27][0]
+        d_i = np.clip((a_i * b_i + a_q * b_q + 128) >> 8, -4096, 4095)
+        d_q = np.clip((a_q * b_i - a_i * b_q + 128) >> 8, -4096, 4095)
+        g_i = g_i + tau * d_i
+        g_q = g_q + tau * d_q
+        f = f + np.abs(d_i) + np.abs(d_q)
+    margin = 32 * (np.abs(g_i) + np.abs(g_q)) - threshold * f
+    magnitude = np.where(g_i >= 0, g_i, -g_i - 1)
+    good = (margin >= 0) & (margin < 32) & (((magnitude >> 5) & 1) == 1)
+    require(good.any(), "capture: no sample value puts the marker at the threshold")
+    distance = (v_i - x_i[n]) ** 2 + (v_q - x_q[n]) ** 2
+    best = np.unravel_index(np.argmin(np.where(good, distance, np.iinfo(np.int64).max)), good.shape)
+    stream.i[n] = int(v_i[best])
+    stream.q[n] = int(v_q[best])
+
+    terms = marker_terms(stream, start, row)
+    g_i = sum(tau * d_i for tau, d_i, _ in terms)
+    g_q = sum(tau * d_q for tau, _, d_q in terms)
+    f = sum(abs(d_i) + abs(d_q) for _, d_i, d_q in terms)
+    return 32 * (abs(g_i) + abs(g_q)) - threshold * f, g_i, g_q, f
+
+
+def full_scale_symbols(stream, frame, positions, amplitude=1800.0):
+    """Raise the centre samples of some symbols to a fixed amplitude, phase kept."""
+    centres = []
+    for position in positions:
+        n = stream.frame_start[frame] + 2 * position
+        scale = amplitude / abs(complex(stream.i[n], stream.q[n]))
+        stream.i[n] = int(round(stream.i[n] * scale))
+        stream.q[n] = int(round(stream.q[n] * scale))
+        centres.append(n)
+    return centres
+
+
 def case_capture():
     rng = np.random.default_rng(20240604)
     beams = {0: Beam.word_of(2, 24, 8, 1), 1: Beam.word_of(0, 24, 8, 1),
@@ -209,6 +321,10 @@ def case_capture():
     stream.i[fade] = rng.integers(-3, 4, fade.stop - fade.start)
     stream.q[fade] = rng.integers(-3, 4, fade.stop - fade.start)
     stream.faded = {2}
+    # Entry 1's marker right at the default MARKER_THRESHOLD, one of its terms
+    # saturated, and four full-scale data symbols in frame 2
+    stream.marker_margin = marginal_marker(stream, 1, 2, 16)
+    stream.full_scale = full_scale_symbols(stream, 2, (550, 553, 556, 559))
 
     commands = Commands()
     setup(commands, beams, schedule, loop=0x000B1204)
@@ -226,7 +342,10 @@ def case_capture():
              % (arm, starts[1], starts[1] + 1000)]
     description = ("Capture and dwell log: a three-entry schedule of one-frame dwells "
                    "(16APSK, QPSK, 8PSK beams, S = 24, P = 8, pilots on), Es/N0 27 dB, "
-                   "with a fade over the header of entry 2's frame. "
+                   "with a fade over the header of entry 2's frame, entry 1's marker sent with "
+                   "eight symbol errors and one saturating term so that it is confirmed exactly "
+                   "at MARKER_THRESHOLD, and four full-scale data symbols (power above 8.0) in "
+                   "frame 2. "
                    "Arm with trigger source 1, a CAPTURE_READ while armed, CAPTURE_STATUS "
                    "and a CAPTURE_READ after done, and a DWELL_LOG_READ after three dwells.")
     return stream, commands, description, notes
@@ -553,6 +672,16 @@ def run_case(name, builder, output, eq_taps, trace_root):
         low = (row[columns.index("y_q")] & 0xFFFF) << 16 | (row[columns.index("y_i")] & 0xFFFF)
         require(readouts[0][1 + 923][0] & model.MASK32 == low,
                 "capture: trigger word does not start with frame 1's first symbol")
+        margin, g_i, g_q, f = stream.marker_margin
+        require(0 <= margin < 32 and magnitude_bit5(g_i),
+                "capture: entry 1's marker margin %d (G %d %d, F %d)" % (margin, g_i, g_q, f))
+        for centre in stream.full_scale:
+            row = by_centre[centre]
+            require(row[columns.index("locked")] and row[columns.index("kind")] == KIND_DATA
+                    and row[columns.index("y_pow")] & 0x2000,
+                    "capture: symbol at sample %d has y_pow %d" % (centre, row[columns.index("y_pow")]))
+        summary += ", marker margin %d, full-scale y_pow %s" % (
+            margin, " ".join(str(by_centre[centre][columns.index("y_pow")]) for centre in stream.full_scale))
 
     os.makedirs(output, exist_ok=True)
     write_case(os.path.join(output, name), name, stream, commands, analyzer, description, notes,

@@ -84,6 +84,7 @@ module sifaka_evm_tb;
   realtime host_reset_min;
   realtime reset_normal;
   bit clk_a_enable = 1;
+  bit clk_b_enable = 1;
 
   string test_name = "workload";
   string case_root = "tests/cases";
@@ -140,6 +141,7 @@ module sifaka_evm_tb;
   int readouts_triggered = 0;
   longint last_result_cycle = -1;
   logic [15:0] last_result_evm;
+  realtime last_result_start = 0;
   egress_packet private_packets[$];
   logic [63:0] case_answer_word[256];
 
@@ -203,6 +205,8 @@ module sifaka_evm_tb;
     clk_b = 1'b0;
     #(0.77 * period_a);
     forever begin
+      if (!clk_b_enable)
+        wait (clk_b_enable);
       #(period_b / 2 - sample_skew);
       if (drive_plan == 1)
         core_pre_edge();
@@ -457,9 +461,10 @@ module sifaka_evm_tb;
       TYPE_RESULT: begin
         results_seen++;
         last_result_cycle = core_cycles;
+        last_result_start = packet.start;
         last_result_evm = packet.words[4][15:0];
         if (compare_results != 0) begin
-          if (active_case.results.done() && !streaming) begin
+          if (active_case.results.done() && (!streaming || stream_loops > 0)) begin
             late_results++;
           end else begin
             if (check_stream(active_case.results, packet, compare_results == 2))
@@ -1391,8 +1396,82 @@ module sifaka_evm_tb;
       watchdog_ns = $realtime + (test_case.samples.size() + 20000) * period_b * 2;
       replay_prefix(test_case, 2);
     end
+
+    clk_b_stops();
+    plan_after_clock_reset();
     if (clk_a !== 1'b0)
       fail("clk_a ran");
+  endtask
+
+  // clk_b stopped low under plan B, once on each half of any divide-by-eight of
+  // clk_core, then run again
+  task automatic clk_b_stops();
+    for (int phase = 0; phase < 8; phase += 4) begin
+      check_write(REG_LOCK_THRESHOLD, 32'h0000_5A00 + phase, "before clk_b stops");
+      while (u_source.pending() > 0 || u_source.in_flight() > 0)
+        @(posedge clk_host);
+      @(posedge clk_b);
+      while (core_cycles % 8 != phase)
+        @(posedge clk_b);
+      clk_b_enable = 0;
+      markers_restart();
+      host_wait(64);
+      check_answer(OP_READ, REG_LOCK_THRESHOLD, 0, STATUS_CORE_DOWN,
+                   $sformatf("READ with clk_b stopped at cycle %0d", core_cycles));
+      check_answer(OP_WRITE, REG_LOCK_THRESHOLD, 32'h0000_1234, STATUS_CORE_DOWN,
+                   $sformatf("WRITE with clk_b stopped at cycle %0d", core_cycles));
+      check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "PLAN_STATUS with clk_b stopped");
+      clk_b_enable = 1;
+      wait_core_up();
+      check_read(REG_LOCK_THRESHOLD, 32'h0000_5A00 + phase, 32'hFFFF_FFFF, "after clk_b ran again");
+    end
+  endtask
+
+  // rst_clock_n with clk_a still stopped. A PLAN 1 right after the release
+  // waits as pending for 16 clk_host cycles, then applies.
+  task automatic plan_after_clock_reset();
+    logic [7:0] plan_tag;
+    logic [7:0] tags[$];
+    egress_packet answer;
+    realtime released;
+    int early;
+
+    host_phase();
+    pulse_resets(clock_reset_min, 0, 0);
+    released = $realtime;
+    markers_restart();
+    u_source.limit = 100;
+    host_wait(3);
+    plan_tag = next_tag();
+    u_source.push(command(OP_PLAN, plan_tag, 16'h0000, 1));
+    for (int i = 0; i < 12; i++) begin
+      tags.push_back(next_tag());
+      u_source.push(command(OP_READ, tags[i], REG_PLAN_STATUS, 0));
+    end
+    wait_private(plan_tag, answer, 400);
+    if (answer_status(answer, OP_PLAN, 16'h0000) != 0)
+      fail($sformatf("PLAN after rst_clock_n answered %s", status_text(answer_status(answer, OP_PLAN, 16'h0000))));
+    early = 0;
+    foreach (tags[i]) begin
+      wait_private(tags[i], answer, 400);
+      if (answer_status(answer, OP_READ, REG_PLAN_STATUS) != 0) begin
+        fail($sformatf("READ PLAN_STATUS after rst_clock_n got %s", status_text(answer_status(answer, OP_READ, REG_PLAN_STATUS))));
+      end else if (answer.start <= released + 16 * period_host) begin
+        early++;
+        if (answer.words[0][2:0] != 3'b110)
+          fail($sformatf("PLAN_STATUS %08h %0.1f ns after rst_clock_n with clk_a stopped, plan B pending expected",
+                         answer.words[0][31:0], answer.start - released));
+      end
+    end
+    u_source.limit = 6;
+    note($sformatf("%0d PLAN_STATUS answers within 16 clk_host cycles of rst_clock_n", early));
+    if (early < 3)
+      fail($sformatf("only %0d PLAN_STATUS answers within 16 clk_host cycles of rst_clock_n", early));
+    wait_plan(1);
+    drive_plan = 1;
+    markers_restart();
+    wait_core_up();
+    check_core_reset_values("core up on plan B after rst_clock_n");
   endtask
 
   // Distance from a frame start of the stream to the mrk_frame pulse that
@@ -1497,6 +1576,155 @@ module sifaka_evm_tb;
     check_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("core after a PLAN burst with gap %0d", gap));
   endtask
 
+  // Push a command so that it is taken at the clk_host edge nearest to a moment
+  task automatic push_at(realtime moment, logic [63:0] word);
+    while ($realtime < moment - 1.5 * period_host)
+      @(posedge clk_host);
+    u_source.push(word);
+  endtask
+
+  task automatic wait_until(realtime moment);
+    while ($realtime < moment)
+      @(posedge clk_host);
+  endtask
+
+  // A header-only CAPTURE_READ placed ahead of a result by a whole number of
+  // clk_host cycles. Returns 1 when its packet left the egress first.
+  task automatic capture_before_result(realtime result_at, int ahead, output bit first);
+    logic [7:0] tag;
+    egress_packet answer;
+    int seen;
+    tag = next_tag();
+    push_at(result_at - ahead * period_host, command(OP_CAPTURE, tag, 16'h0000, 0));
+    seen = results_seen;
+    while (results_seen == seen && $realtime < result_at + 200 * period_host)
+      @(posedge clk_host);
+    wait_private(tag, answer, 200);
+    first = 0;
+    if (results_seen == seen)
+      fail($sformatf("no result near %0.1f ns", result_at));
+    else if (answer == null || answer.words[0][63:56] != TYPE_CAPTURE)
+      fail("CAPTURE_READ near a result gave no capture packet");
+    else
+      first = answer.start < last_result_start;
+  endtask
+
+  // With the egress stalled and the FIFO held by a readout, a result waits for
+  // room. The egress runs again a number of clk_host cycles before the next
+  // result is due. Returns 1 when the waiting result was sent.
+  task automatic release_before_result(realtime waiting_at, realtime frame_ns, int ahead,
+                                       output bit sent);
+    logic [7:0] tag;
+    egress_packet answer;
+    int seen;
+    wait_until(waiting_at - frame_ns + 40 * period_host);
+    seen = results_seen;
+    u_monitor.ready_mode = 2;
+    tag = next_tag();
+    u_source.push(command(OP_CAPTURE, tag, 16'h0000, 0));
+    wait_until(waiting_at + frame_ns - ahead * period_host);
+    u_monitor.ready_mode = 0;
+    wait_until(waiting_at + frame_ns + 120 * period_host);
+    wait_private(tag, answer, 10);
+    if (answer == null || answer.words[0][63:56] != TYPE_CAPTURE)
+      fail("CAPTURE_READ on a stalled egress gave no capture packet");
+    sent = results_seen - seen == 2;
+    if (results_seen - seen < 1 || results_seen - seen > 2)
+      fail($sformatf("%0d results around a stalled egress, 1 or 2 expected", results_seen - seen));
+  endtask
+
+  // Requests that meet a result packet on its way into the result FIFO. Each
+  // search halves an interval of placements per frame, and ends on the
+  // placement nearest to the point where the outcome turns.
+  task automatic results_meet_requests(sifaka_case test_case);
+    realtime frame_ns;
+    realtime base;
+    int frames;
+    int low;
+    int high;
+    int middle;
+    int waiting_dropped;
+    bit outcome;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    int status;
+
+    frame_ns = (test_case.frame_starts[1] - test_case.frame_starts[0]) * period_a;
+    compare_results = 2;
+    read_register(REG_RESULT_DROPS, drops_before, status);
+    wait_results(results_seen + 1, "before the searches");
+    base = last_result_start;
+    frames = 1;
+
+    // A CAPTURE_READ that starts while a result is written into the FIFO
+    low = -4;
+    high = 28;
+    capture_before_result(base + frames++ * frame_ns, high, outcome);
+    if (!outcome)
+      fail($sformatf("CAPTURE_READ %0d clk_host cycles ahead of a result did not leave first", high));
+    capture_before_result(base + frames++ * frame_ns, low, outcome);
+    if (outcome)
+      fail($sformatf("CAPTURE_READ %0d clk_host cycles ahead of a result left first", low));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      capture_before_result(base + frames++ * frame_ns, middle, outcome);
+      if (outcome)
+        high = middle;
+      else
+        low = middle;
+    end
+    note($sformatf("a CAPTURE_READ taken %0d clk_host cycles ahead of a result's header leaves after it", low));
+    capture_before_result(base + frames++ * frame_ns, low, outcome);
+
+    // A result admitted as the next one is due. The capture buffer holds 31
+    // words, so that a readout on a stalled egress fills the FIFO.
+    check_write(REG_CAPTURE_CTRL, (30 << 16) | 1, "arm for the FIFO fill");
+    core_wait(600);
+    check_read(REG_CAPTURE_STATUS, (31 << 16) | 32'h6, 32'h07FF_0007, "capture of 31 words");
+    wait_until(base + frames * frame_ns + 40 * period_host);
+    frames++;
+    low = 8;
+    high = 72;
+    waiting_dropped = 0;
+    release_before_result(base + frames * frame_ns, frame_ns, high, outcome);
+    frames += 2;
+    if (!outcome) begin
+      fail($sformatf("a waiting result dropped with the egress running %0d clk_host cycles ahead", high));
+      waiting_dropped++;
+    end
+    release_before_result(base + frames * frame_ns, frame_ns, low, outcome);
+    frames += 2;
+    if (outcome)
+      fail("a waiting result sent with the egress stalled until the next was due");
+    else
+      waiting_dropped++;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      release_before_result(base + frames * frame_ns, frame_ns, middle, outcome);
+      frames += 2;
+      if (outcome) begin
+        high = middle;
+      end else begin
+        low = middle;
+        waiting_dropped++;
+      end
+    end
+    note($sformatf("a waiting result is sent when the egress runs %0d clk_host cycles before the next is due", high));
+    release_before_result(base + frames * frame_ns, frame_ns, high, outcome);
+    frames += 2;
+    if (!outcome)
+      waiting_dropped++;
+
+    read_register(REG_RESULT_DROPS, drops, status);
+    if (drops - drops_before != waiting_dropped)
+      fail($sformatf("RESULT_DROPS rose by %0d, %0d waiting results were not sent", drops - drops_before,
+                     waiting_dropped));
+    if (stream_loops == 0 && test_case.results.skipped != waiting_dropped)
+      fail($sformatf("%0d expected results missing, %0d waiting results were not sent",
+                     test_case.results.skipped, waiting_dropped));
+    compare_results = 0;
+  endtask
+
   task automatic run_plan_switch();
     sifaka_case test_case;
     sifaka_case cases[$];
@@ -1537,6 +1765,8 @@ module sifaka_evm_tb;
       fail("mrk_frame before the switch is at no frame start");
       return;
     end
+
+    results_meet_requests(test_case);
 
     switch_under_traffic(test_case, 1, good_evm, latency, relocked);
     if (relocked)
@@ -1579,6 +1809,7 @@ module sifaka_evm_tb;
     logic [31:0] value;
     logic [31:0] drops;
     logic [31:0] host_status;
+    logic [31:0] records;
     int post;
 
     test_case = load_case("workload");
@@ -1685,7 +1916,13 @@ module sifaka_evm_tb;
     u_source.push(command(OP_DWELL_LOG, tags[1], 16'h0000, 0));
     u_source.push(command(OP_CAPTURE, tags[2], 16'h0000, 0));
     u_source.push(command(OP_WRITE, tags[3], REG_CAPTURE_CTRL, (post << 16) | (3 << 2) | 1));
-    wait_private(tags[0], answer, 4000);
+
+    // The readout backs up behind a stalled egress and then goes on
+    host_wait(200);
+    u_monitor.ready_mode = 2;
+    host_wait(300);
+    u_monitor.ready_mode = 1;
+    wait_private(tags[0], answer, 6000);
     if (answer == null || answer.words[0][63:56] != TYPE_CAPTURE)
       fail("CAPTURE_READ gave no capture packet");
     else if (answer.cut || answer.words.size() != 1025 || answer.words[0][47:32] != 1024 || !answer.words[0][31]
@@ -1701,6 +1938,26 @@ module sifaka_evm_tb;
     end
     u_monitor.ready_mode = 0;
     check_read(REG_CAPTURE_STATUS, 32'h4, 32'h5, "capture not armed by a WRITE during a readout");
+
+    // A dwell-log readout behind a stalled egress, every record in order
+    read_register(REG_DWELL_COUNT, records, status);
+    u_monitor.ready_mode = 2;
+    tag = next_tag();
+    u_source.push(command(OP_DWELL_LOG, tag, 16'h0000, 0));
+    host_wait(300);
+    u_monitor.ready_mode = 0;
+    wait_private(tag, answer, 1000);
+    read_register(REG_DWELL_COUNT, value, status);
+    if (answer == null || answer.cut || answer.words[0][63:56] != TYPE_DWELL) begin
+      fail("DWELL_LOG_READ on a stalled egress gave no dwell-log packet");
+    end else begin
+      note($sformatf("dwell log of %0d records read on a stalled egress", answer.words[0][47:32]));
+      if (records == 0 || (value == records && answer.words[0][47:32] != records))
+        fail($sformatf("dwell-log packet of %0d records, DWELL_COUNT %0d", answer.words[0][47:32], records));
+      for (int i = 1; i < answer.words.size(); i++)
+        if (answer.words[i][43:36] != i - 1 || answer.words[i][53] != 1'b1 || answer.words[i][52] != 1'b0)
+          fail($sformatf("dwell-log record %0d reads %016h", i - 1, answer.words[i]));
+    end
 
     // A stalled egress for three frames: answers and results dropped and counted
     u_monitor.ready_mode = 2;
