@@ -16,12 +16,14 @@ endef
 # the flow constraints on purpose. From the clock tree on, both corners are loaded: the SRAMs'
 # one view is read for each (STA-1140), the first mode reads its constraints with both scenes
 # (STA-1556), and the fast RVT XOR2 and XNOR2 cells carry arcs that the slow ones lack (STA-1122).
-# The tree builder is told to leave the hand-built clock trunks alone (CTS-9354).
+# The tree builder is told to leave the hand-built clock trunks alone (CTS-9354). The detailed
+# router notes that no step of the flow meets the technology LEF's metal density rules on M5 and
+# Pad (DRT-9890): the flow adds no metal fill.
 ROUTER_ALLOW_place_detail := STA-3451
 ROUTER_ALLOW_CORNERS := STA-3451,STA-1140,STA-1556,STA-1122
 ROUTER_ALLOW_cts := $(ROUTER_ALLOW_CORNERS),CTS-9354
 ROUTER_ALLOW_route_global := $(ROUTER_ALLOW_CORNERS)
-ROUTER_ALLOW_route_detail := $(ROUTER_ALLOW_CORNERS)
+ROUTER_ALLOW_route_detail := $(ROUTER_ALLOW_CORNERS),DRT-9890
 
 # run_stage STAGE: runs flow/STAGE.tcl under the checks of tools/stage.tcl
 define run_stage
