@@ -17,7 +17,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/stage.tcl tools/flow.mk
 STAGES := floorplan macros pins tapcell pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail
 checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),final/$(TOP),$(1))).odb
 
-.PHONY: all synth floorplan place cts route final picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place cts route final picture readme-picture check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
@@ -69,7 +69,7 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py
 	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py > $(FLOW_DIR)/final/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
 
-final: $(FLOW_DIR)/final/$(TOP).gds
+final: $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).png
 
 # Layout picture of the routed block
 $(FLOW_DIR)/final/$(TOP).png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
@@ -77,6 +77,15 @@ $(FLOW_DIR)/final/$(TOP).png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl flow
 	    || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
 picture: $(FLOW_DIR)/final/$(TOP).png
+
+# Small picture for the README
+README_PICTURE_WIDTH := 480
+doc/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE=$@ PICTURE_WIDTH=$(README_PICTURE_WIDTH) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/readme_picture.log; exit 1; }
+
+readme-picture: doc/layout.png
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/placed.odb

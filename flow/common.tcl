@@ -97,3 +97,53 @@ proc report_modes {stage} {
         report_checks -scenes ${mode}_fast -path_delay min >> $::flow_dir/reports/${stage}_timing.rpt
     }
 }
+
+# Late arrival of a clock's rising edge at a pin
+proc clock_arrival {pin scene clock} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    return $late
+}
+
+# Insertion delay from the pin through the switch to every clk_core register and SRAM, with the
+# split into trunk, switch and tree, and the spread of each tree with its SRAMs, at both corners
+proc report_clock_insertion {stage} {
+    set report [open $::flow_dir/reports/${stage}_clock.rpt w]
+    foreach {mode clock leg} {func_a clk_core a func_b clk_core b shift clk_core scan func_a clk_host {}} {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            set registers {}
+            set macros {}
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set time [clock_arrival $pin $scene $clock]
+                if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} {
+                    dict set macros [get_full_name $pin] $time
+                } else {
+                    lappend registers $time
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+            set first [tcl::mathfunc::min {*}$registers]
+            set last [tcl::mathfunc::max {*}$registers]
+            set all [concat $registers [dict values $macros]]
+            set line [format "%s %s %s: insertion %.1f to %.1f ps (mean %.1f) over %d registers, spread %.1f ps, with SRAMs %.1f ps" \
+                $stage $scene $clock $first $last $mean [llength $registers] [expr {$last - $first}] \
+                [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+            if {$leg ne ""} {
+                set source [expr {$leg eq "scan" ? "clk_scan" : "clk_$leg"}]
+                set trunk [clock_arrival [get_pins u_clock_switch?u_gate_$leg/CLK] $scene $source]
+                set switch_out [clock_arrival [get_pins $::core_clock_root/Y] $scene $clock]
+                append line [format ", trunk %.1f ps, switch %.1f ps, tree %.1f to %.1f ps" $trunk \
+                    [expr {$switch_out - $trunk}] [expr {$first - $switch_out}] [expr {$last - $switch_out}]]
+            }
+            puts $report $line
+            puts $line
+            dict for {pin time} $macros {
+                puts $report [format "%s %s: %s at %.1f ps, %.1f ps ahead of the register mean" $stage $scene $pin $time [expr {$mean - $time}]]
+            }
+        }
+    }
+    close $report
+}

@@ -47,7 +47,7 @@ place_at_centre $host_clock_mux clk_host
 detailed_placement -max_displacement $detail_max_displacement
 
 # Trunks for the plan clocks: a buffer at the west pin drives the long run on M6 and M7 to a
-# buffer beside the switch, which clocks the leg's gate and enable registers. Both stay out
+# small buffer beside the switch, which clocks the leg's gate and enable registers. Both stay out
 # of the tree builder's hands, so that it builds the core tree from the switch output alone.
 set dbu [$block getDefUnits]
 set switch_centre {}
@@ -56,17 +56,17 @@ foreach inst [$block getInsts] {
         set switch_centre [lmap value [centre $inst] {expr {double($value) / $dbu}}]
     }
 }
-set trunk_nets {}
+set trunk_runs {}
 foreach port {clk_a clk_b} {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     set pin_x [expr {[$pin_box xMax] / double($dbu) + $trunk_pin_offset}]
-    insert_buffer -net $port -buffer_cell $trunk_buffer -location [list $pin_x $pin_y] \
-        -buffer_name ${port}_trunk_head -net_name ${port}_leg
-    set head [get_cells ${port}_trunk_head*]
-    insert_buffer -net [get_name [get_nets -of_objects [get_pins -of_objects $head -filter "direction == output"]]] \
-        -buffer_cell $trunk_buffer -location $switch_centre -buffer_name ${port}_trunk_tail -net_name ${port}_trunk
-    dict set trunk_nets $port [get_name [get_nets -of_objects [get_pins -of_objects $head -filter "direction == output"]]]
+    insert_buffer -net $port -buffer_cell $trunk_head_buffer -location [list $pin_x $pin_y] \
+        -buffer_name ${port}_trunk_head -net_name ${port}_trunk_run
+    set run [get_name [get_nets -of_objects [get_pins -of_objects [get_cells ${port}_trunk_head*] -filter "direction == output"]]]
+    insert_buffer -net $run -buffer_cell $trunk_tail_buffer -location $switch_centre \
+        -buffer_name ${port}_trunk_tail -net_name ${port}_trunk_leg
+    dict set trunk_runs $port $run
 }
 detailed_placement -max_displacement $detail_max_displacement
 
@@ -81,68 +81,132 @@ set trunk_cells [get_cells *_trunk_*]
 set_dont_touch $trunk_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]]
 
+# The long runs of the trunks get double width and spacing
+create_ndr -name clock_trunk -spacing $trunk_spacing -width $trunk_width
+dict for {port net} $trunk_runs {
+    assign_ndr -ndr clock_trunk -net $net
+}
+
+# The clock-gate wrappers instantiate LVT gates. They are swapped to their SLVT twins here, so
+# that the gated branches do not set the latest arrival of the tree.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG*_ASAP7_75t_L $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $master]]
+    }
+}
+
 # The SRAMs stay off the tree while it is built, which would give them a tree of their own
 # that arrives far from their registers
 set held {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend held $pin [$pin getNet]
+    lappend held $pin
     $pin disconnect
 }
 
-# The switch's OR3 must stay one cell, since clk_core is defined at its output
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none -no_gate_clones
+# The switch's OR3 must stay one cell, since clk_core is defined at its output. Strong leaf
+# buffers over wide clusters keep the leaves few, so that no upper net spans half the block.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -apply_ndr none -no_gate_clones
 
+# Nets of the core tree that no clock gate stands behind
 set clock_buffer_masters [lmap name $clock_buffers {[ord::get_db] findMaster $name}]
-
-# Leaf buffers of the core tree that no clock gate stands behind, with their input nets
 foreach inst [$block getInsts] {
     if {[string match $core_clock_root [$inst getName]]} {
         set front [list [[$inst findITerm Y] getNet]]
     }
 }
-set leaves {}
+set tree_nets {}
 while {[llength $front]} {
     set next {}
     foreach net $front {
+        lappend tree_nets $net
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [$inst getMaster] ni $clock_buffer_masters} continue
-            set output [[$inst findITerm Y] getNet]
-            foreach load [$output getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && $master ni $clock_buffer_masters && ![string match ICG* [$master getName]]} {
-                    lappend leaves $inst $net
-                    break
-                }
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] in $clock_buffer_masters} {
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
             }
-            lappend next $output
         }
     }
     set front $next
 }
 
-# SRAMs on the input net of the nearest such leaf, so that they lead its registers by one buffer
-foreach {pin net} $held {
-    set place [centre [$pin getInst]]
-    set best ""
-    foreach {leaf input} $leaves {
-        set gap [distance $place [centre $leaf]]
-        if {$best eq "" || $gap < $best} {
-            set best $gap
-            set chosen $input
+# SRAMs by arrival. An SRAM clock pin loads as much as a whole leaf cluster, so each SRAM gets
+# a buffer of its own beside the pin. The buffer's input net and size are chosen so that the pin
+# lands closest to sram_clock_lead ahead of the register mean at the slow corner, with a sharp
+# edge. The lead helps the read paths into the accumulators and the hold of the SRAM inputs,
+# and keeps the pins inside the registers' skew band.
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    lappend arrivals [clock_arrival $pin func_a_slow clk_core]
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
+set sram_buffers {}
+foreach pin $held {
+    set sram [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    set side [expr {2 * $pin_x < [$box xMin] + [$box xMax] ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    set buffer_x [expr {double($edge) / $dbu + $side * $sram_buffer_offset}]
+    set buffer_y [expr {double($pin_y) / $dbu}]
+    set candidates {}
+    foreach tree_net $tree_nets {
+        set gap ""
+        set driven ""
+        foreach iterm [$tree_net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set here [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$gap eq "" || $here < $gap} {
+                set gap $here
+            }
+            if {[$iterm isOutputSignal]} {
+                set driven [clock_arrival [get_pins [$iterm getName /]] func_a_slow clk_core]
+            }
+        }
+        if {$gap <= $sram_clock_reach && $driven < $target && $driven > $target - $sram_clock_window} {
+            lappend candidates $tree_net
         }
     }
-    $pin connect $chosen
-    puts "[[$pin getInst] getName] clocked from [$chosen getName]"
+    if {![llength $candidates]} {
+        error "no tree net within $sram_clock_reach um of [$sram getName] arrives in time"
+    }
+    $pin connect [lindex $candidates 0]
+    insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [get_pins [$pin getName /]] \
+        -location [list $buffer_x $buffer_y] -buffer_name sram_clock -net_name sram_clock
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set best ""
+    foreach tree_net $candidates {
+        $input disconnect
+        $input connect $tree_net
+        foreach name $sram_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            estimate_parasitics -placement
+            set sram_pin [get_pins [$pin getName /]]
+            if {[get_property $sram_pin slew_max_rise] > $sram_clock_slew} continue
+            set miss [expr {abs([clock_arrival $sram_pin func_a_slow clk_core] - $target)}]
+            if {$best eq "" || $miss < $best} {
+                set best $miss
+                set chosen [list $tree_net $name]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net and buffer clock [$sram getName] within a slew of $sram_clock_slew ps"
+    }
+    lassign $chosen tree_net name
+    $input disconnect
+    $input connect $tree_net
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+    lappend sram_buffers [$buffer getName]
+    puts [format "%s clocked through %s (%s) from %s, %.1f ps off the aim of %.1f ps" [$sram getName] \
+        [$buffer getName] $name [$tree_net getName] $best $target]
 }
-
-# The long runs of the trunks keep double spacing
-create_ndr -name clock_trunk -spacing $trunk_spacing -width *1
-dict for {port net} $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
-}
+set_dont_touch [get_cells $sram_buffers]
 
 # Timing of every mode from here on, with the port budgets against the built trees
 estimate_parasitics -placement
@@ -159,48 +223,4 @@ save_stage cts
 
 estimate_parasitics -placement
 report_modes cts
-
-# Insertion delay from the pin through the switch to every core register, late arrivals at the
-# slow corner, and the lead of the SRAMs over the registers' mean at both corners
-proc late_arrival {pin scene clock} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
-    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-        error "no arrival of $clock at [get_full_name $pin] in $scene"
-    }
-    return $late
-}
-
-set report [open $flow_dir/reports/cts_clock.rpt w]
-foreach {mode plan} {func_a a func_b b} {
-    set scene ${mode}_slow
-    set trunk [late_arrival [get_pins u_clock_switch?u_gate_$plan/CLK] $scene clk_$plan]
-    set switch_out [late_arrival [get_pins $core_clock_root/Y] $scene clk_core]
-    foreach corner {slow fast} {
-        set registers {}
-        set macros {}
-        foreach pin [all_registers -clock clk_core -clock_pins] {
-            set time [late_arrival $pin ${mode}_$corner clk_core]
-            if {[get_property [get_property $pin instance] ref_name] in $macro_masters} {
-                dict set macros [get_full_name $pin] $time
-            } else {
-                lappend registers $time
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-        set first [tcl::mathfunc::min {*}$registers]
-        set last [tcl::mathfunc::max {*}$registers]
-        if {$corner eq "slow"} {
-            puts $report [format "%s: trunk %.1f ps, switch %.1f ps, tree %.1f to %.1f ps, insertion %.1f to %.1f ps (mean %.1f), spread %.1f ps over %d registers" \
-                $mode $trunk [expr {$switch_out - $trunk}] [expr {$first - $switch_out}] [expr {$last - $switch_out}] \
-                $first $last $mean [expr {$last - $first}] [llength $registers]]
-        }
-        dict for {pin time} $macros {
-            puts $report [format "%s %s: %s at %.1f ps, %.1f ps ahead of the register mean, %.1f ps from the farthest register" \
-                $mode $corner $pin $time [expr {$mean - $time}] [expr {max($last - $time, $time - $first)}]]
-        }
-    }
-}
-close $report
-report_clock_skew >> $flow_dir/reports/cts_clock.rpt
-report_clock_skew -hold >> $flow_dir/reports/cts_clock.rpt
-report_clock_latency >> $flow_dir/reports/cts_clock.rpt
+report_clock_insertion cts

@@ -16,11 +16,12 @@ foreach {mode file} $mode_constraints {
     }
 }
 
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-
+# Fill goes in ahead of the router, which then keeps clear of the decap cells' metal
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 
 # The database and DEF are written before extraction, which drops the router's patches
 file mkdir $flow_dir/final
@@ -30,3 +31,4 @@ write_verilog $flow_dir/final/$top.v
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_modes final
+report_clock_insertion final

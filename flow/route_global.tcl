@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The route ends in an error while overflow is left, so that no detailed route starts on it
 file mkdir $flow_dir/reports
-global_route -congestion_report_file $flow_dir/reports/congestion.rpt
+global_route -verbose -congestion_report_file $flow_dir/reports/congestion.rpt
 
 # Repair on the global routes, with the routes of changed nets made again
 estimate_parasitics -global_routing
@@ -24,3 +24,4 @@ save_stage route_global
 
 estimate_parasitics -global_routing
 report_modes route_global
+report_clock_insertion route_global

@@ -114,15 +114,30 @@ set detail_max_displacement 40
 # Clock trees
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 30
 set clock_max_skew 50
 set clock_switch u_clock_switch?*
 set host_clock_mux u_host_clock_mux?*
-set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_head_buffer BUFx12f_ASAP7_75t_SL
+set trunk_tail_buffer BUFx6f_ASAP7_75t_SL
 set trunk_pin_offset 3.0
 set trunk_spacing *2
+set trunk_width *2
+set sram_clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set sram_buffer_offset 4.0
+set sram_clock_lead 20
+set sram_clock_reach 65
+set sram_clock_window 100
+set sram_clock_slew 45
 set hold_margin 5
 
 # Routing
 set route_slack_floor -20
-set picture_width 600
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+}

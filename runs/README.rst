@@ -59,3 +59,33 @@ something stands beside this table.
      - not run
      - 84,678 (synthesis), 95,247 placed
      - not recorded
+   * - r05 (record: r05_clock_insertion.rst)
+     - 244499e RTL, flow of 3574a32 with the trunk rule moved
+     - global route
+     - +13.0 / +167.9 / +459.1 (global route)
+     - 0
+     - +10.4 (shift, FF)
+     - 0
+     - not run
+     - about 99,000 placed
+     - not recorded
+   * - r06 (record: r05_clock_insertion.rst)
+     - 244499e RTL, strong leaves, SRAM buffers
+     - global route
+     - +20.6 / +186.6 / +458.3 (global route)
+     - 0
+     - +10.5 (shift, FF)
+     - 0
+     - not run
+     - about 99,000 placed
+     - not recorded
+   * - r07 (record: r05_clock_insertion.rst)
+     - 244499e RTL, SRAM clocks from the third level
+     - GDS
+     - +21.6 / +207.7 / +502.0 (extracted)
+     - 0
+     - +10.3 (func_a, FF)
+     - 0
+     - 0
+     - 91,372 logic, 122,137 fill and taps
+     - 14,526

@@ -3,10 +3,14 @@ include = ["signoff/sifaka_evm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 2
 
+# The layout's build folder; -D flow=DIR judges another one
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/sifaka_evm.v"
-def = "build/flow/final/sifaka_evm.def"
-gds = "build/flow/final/sifaka_evm.gds"
+synth = "$flow/synth/sifaka_evm.v"
+def = "$flow/final/sifaka_evm.def"
+gds = "$flow/final/sifaka_evm.gds"
 
 [[mode]]
 name = "func_a"
