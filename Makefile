@@ -7,6 +7,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include scripts/own_checks.mk
 
 json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
 RTL_FILES := $(call json_list,files)
@@ -114,6 +115,13 @@ equiv: $(FLOW_DIR)/placed.v
 .PHONY: equiv ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off: the block rebuilt to GDS, the sign-off command's whole run, and the project's own
+# checks of what the command does not measure. The verdict is the command's last line.
+.PHONY: signoff
+signoff: final
+	signoff run signoff/sifaka_evm.toml -j 4 -D flow=$(FLOW_DIR) --out build/signoff/sifaka_evm; \
+	    status=$$?; $(MAKE) sim-checks own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -1,0 +1,82 @@
+# Targets that the sign-off command does not measure: clock insertion and skew, SLVT share, utilization and outline.
+# They read the routed DEF by default. OWN_LAYOUT=build/flow/cts.def runs them on the clock tree instead.
+OWN_DIR ?= build/own_checks
+OWN_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).def
+OWN_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
+OWN_SCAN ?= $(FLOW_DIR)/scan_swap.def
+OWN_OUT = $(OWN_DIR)/$(notdir $(basename $(OWN_LAYOUT)))
+CLOCK_MODES := func_a func_b
+CLOCK_CORNERS := slow fast
+
+# The routed layout is timed on its extracted parasitics, any other on wires estimated from placement
+OWN_SPEF ?= $(if $(filter %/final/$(TOP).def,$(OWN_LAYOUT)),$(OWN_OUT)/$(TOP).spef)
+
+.PHONY: own-checks own-checks-bad check-clock-insertion check-clock-skew check-cell-mix check-outline \
+    check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad own-layout
+
+own-checks: check-clock-insertion check-clock-skew check-cell-mix check-outline
+own-checks-bad: check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad
+
+own-layout:
+	@test -f $(OWN_LAYOUT) || { echo "$(OWN_LAYOUT) is missing: route the block, or set OWN_LAYOUT"; exit 1; }
+	@mkdir -p $(OWN_OUT)
+
+$(OWN_DIR)/%/$(TOP).spef: $(OWN_LAYOUT) scripts/extract_spef.tcl | own-layout
+	CLOCK_DEF=$(OWN_LAYOUT) CLOCK_SPEF=$@ openroad -no_init -no_splash -exit scripts/extract_spef.tcl > $(@:.spef=.extract.log) 2>&1 \
+	    || { tail -20 $(@:.spef=.extract.log); exit 1; }
+
+# clock_run SCRIPT MODE CORNER EDITS LOG: one session of a clock script; prints its own lines,
+# or the tail of the log when it stopped on an error
+define clock_run
+CLOCK_DEF=$(OWN_LAYOUT) CLOCK_SPEF=$(OWN_SPEF) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_EDITS=$(4) \
+    openroad -no_init -no_splash -exit scripts/$(1).tcl > $(5) 2>&1; \
+    status=$$?; \
+    if grep -q "^$(1)\|^MISS" $(5); then sed -n '/ parasitics /,$$p' $(5) | grep -v '^\['; else tail -20 $(5); fi; \
+    test $$status -eq 0
+endef
+
+# expect_miss LOG NAME: a failing case must end with a miss, not with an error of its own
+define expect_miss
+if grep -q "^MISS" $(1); then echo "$(2): failed as it should"; \
+else echo "$(2): the check did not report a miss"; exit 1; fi
+endef
+
+# Clock insertion at SS, both functional modes
+check-clock-insertion: $(OWN_SPEF) | own-layout
+	@failed=0; for mode in $(CLOCK_MODES); do \
+	    $(call clock_run,clock_insertion,$$mode,slow,,$(OWN_OUT)/clock_insertion_$$mode.log) || failed=1; \
+	done; exit $$failed
+
+check-clock-insertion-bad: $(OWN_SPEF) | own-layout
+	@! { $(call clock_run,clock_insertion,func_a,slow,tests/cases/clock_trunk_slow.tcl,$(OWN_OUT)/clock_insertion_bad.log); }
+	@$(call expect_miss,$(OWN_OUT)/clock_insertion_bad.log,$@)
+
+# Skew per domain at SS and FF, both functional modes
+check-clock-skew: $(OWN_SPEF) | own-layout
+	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_run,clock_skew,$$mode,$$corner,,$(OWN_OUT)/clock_skew_$${mode}_$$corner.log) || failed=1; \
+	done; done; exit $$failed
+
+check-clock-skew-bad: $(OWN_SPEF) | own-layout
+	@! { $(call clock_run,clock_skew,func_a,slow,tests/cases/clock_leaf_slow.tcl,$(OWN_OUT)/clock_skew_bad.log); }
+	@$(call expect_miss,$(OWN_OUT)/clock_skew_bad.log,$@)
+
+# SLVT share of the logic cells
+check-cell-mix: | own-layout
+	$(PYTHON) scripts/cell_mix.py $(OWN_LAYOUT)
+
+check-cell-mix-bad:
+	@mkdir -p $(OWN_DIR)
+	@! $(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_bad.def > $(OWN_DIR)/cell_mix_bad.log 2>&1
+	@cat $(OWN_DIR)/cell_mix_bad.log
+	@$(call expect_miss,$(OWN_DIR)/cell_mix_bad.log,$@)
+
+# Starting utilization and outline
+check-outline: | own-layout
+	$(PYTHON) scripts/outline.py $(OWN_FLOORPLAN) $(OWN_SCAN) $(OWN_LAYOUT)
+
+check-outline-bad:
+	@mkdir -p $(OWN_DIR)
+	@! $(PYTHON) scripts/outline.py tests/cases/outline_bad.def tests/cases/outline_bad.def > $(OWN_DIR)/outline_bad.log 2>&1
+	@cat $(OWN_DIR)/outline_bad.log
+	@$(call expect_miss,$(OWN_DIR)/outline_bad.log,$@)
