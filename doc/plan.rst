@@ -670,3 +670,12 @@ Sizes
 EQ_TAPS is set after the first synthesis to the value whose predicted
 placed-instance count is nearest 50,000 (runs/ records the count, the
 prediction and the choice).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 244499e, with EQ_TAPS 4 and the outline of the
+first routed run (r07): die 217.296 x 181.440 um, core 212.98 x 177.12 um at
+53.6% starting utilization. From here an RTL change needs a reason from a
+report, a review or a failing test, recorded in ``runs/``. Commits after the
+freeze changed only the bench, the cases, the flow and the documents.

@@ -89,3 +89,13 @@ something stands beside this table.
      - 0
      - 91,372 logic, 122,137 fill and taps
      - 14,526
+   * - r08 (record: r08_first_full_signoff.rst)
+     - 0aeebce
+     - whole sign-off of r07
+     - +34.8 / +199.8 / +500.5 (sign-off, SS)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 1 (V0.M1.AUX.3)
+     - 91,372 placed
+     - 14,526
