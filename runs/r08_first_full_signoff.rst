@@ -51,3 +51,30 @@ The DRC marker is one via on M1 that the router placed; it has not been
 traced to its cell yet. The deck ran on 84 of the die's 418 windows, so other
 markers of the same kind may stand outside them. The record row needs a run
 made with ``--record``.
+
+The project's own checks (``make own-checks FLOW_DIR=build/pd``) on the same
+routed database, with parasitics extracted from its DEF, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - func_a
+     - func_b
+     - limit
+   * - clk_core insertion from the pin, SS (max / min / mean)
+     - 265.1 / 220.6 / 249.2 ps
+     - 264.2 / 219.7 / 248.4 ps
+     - 350 ps
+   * - clk_core skew with SRAM pins, SS / FF
+     - 44.5 / 28.5 ps
+     - 44.5 / 28.5 ps
+     - 80 ps
+   * - clk_host skew, SS / FF
+     - 8.2 / 4.9 ps
+     - 8.2 / 4.9 ps
+     - 80 ps
+
+These count from the first cell behind the pin; the SDC's driving cell adds
+25.4 ps before it, which the flow's own report (296.4 ps in func_a) includes.
+SLVT is 7.51% of cells; utilization and outline pass.
