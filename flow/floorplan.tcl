@@ -40,10 +40,17 @@ set core_height [expr {$core_height_step * ceil(max(sqrt($core_area / $core_aspe
 set core_width [expr {$core_width_step * ceil($core_aspect * $core_height / $core_width_step)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%% utilization" \
     $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {[info exists frozen_core]} {
-    lassign $frozen_core core_width core_height
-    puts [format "floorplan: frozen core %.2f x %.2f um kept, utilization %.1f%%" \
-        $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    foreach {size step} [list $core_width $core_width_step $core_height $core_height_step] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "frozen die: core side $size um is off the $step um grid"
+        }
+    }
+    puts [format "floorplan: frozen die %.3f x %.3f um kept, core %.3f x %.3f um, utilization %.1f%%" \
+        $die_width $die_height $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
 
 initialize_floorplan -site $site \

@@ -41,12 +41,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set constraints constraints/flow.sdc
 set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc}
 
-# Floorplan. The outline was frozen with the RTL at run r07, so the core keeps that size, whatever
-# utilization a later netlist gives in it.
+# Floorplan. The die was frozen with the RTL at run r07. The core takes all of it but a margin of
+# four rows, which leaves the pins' access and the edge taps, so later netlists are measured there.
 set core_utilization 0.54
-set frozen_core {212.976 177.120}
+set frozen_die {217.296 181.440}
 set core_aspect 1.2
-set core_margin 2.16
+set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054

@@ -144,9 +144,11 @@ if {[llength $statistics] == 2} {
         miss "statistics banks do not face each other across the centre"
     }
 }
+# Flush with an edge: no row fits between the bank and the core's edge
 foreach inst [concat $statistics $dwell] {
-    if {[[$inst getBBox] yMax] != [$core yMax]} {
-        miss "[$inst getName] is not flush with the north edge"
+    set gap [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]]
+    if {$gap < 0 || $gap >= $row_height} {
+        miss [format "%s is not flush with the north edge (%.3f um)" [$inst getName] $gap]
     }
 }
 if {[llength $dwell] == 1 && [llength $statistics] == 2 && [[$dwell getBBox] xMin] < [[$bank1 getBBox] xMax]} {
@@ -158,8 +160,11 @@ if {[um [expr {$north_bottom - $south_top}]] < $target_row_gap} {
     miss [format "%.2f um between the north and south macro rows" [um [expr {$north_bottom - $south_top}]]]
 }
 foreach {left right} $captures {
-    if {[[$left getBBox] yMin] != [$core yMin] || [[$right getBBox] yMin] != [$core yMin]} {
-        miss "capture banks [$left getName] and [$right getName] are not flush with the south edge"
+    foreach inst [list $left $right] {
+        set gap [um [expr {[[$inst getBBox] yMin] - [$core yMin]}]]
+        if {$gap < 0 || $gap >= $row_height} {
+            miss [format "capture bank %s is not flush with the south edge (%.3f um)" [$inst getName] $gap]
+        }
     }
     if {[$left getOrient] ne "R0" || [$right getOrient] ne "MY" || [[$left getBBox] xMax] != [[$right getBBox] xMin]} {
         miss "capture banks [$left getName] and [$right getName] are not a back-to-back pair"
