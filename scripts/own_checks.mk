@@ -1,6 +1,6 @@
 # Targets that the sign-off command does not measure: clock insertion and skew, SLVT share, utilization and outline,
-# and router M1 over the cells' contacts. They read the routed DEF by default. OWN_LAYOUT=build/flow/cts.def runs
-# the first four on the clock tree instead.
+# router M1 over the cells' contacts, and the drop analysis's feed points. They read the routed DEF by default.
+# OWN_LAYOUT=build/flow/cts.def runs the first four on the clock tree instead.
 OWN_DIR ?= build/own_checks
 OWN_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).def
 OWN_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
@@ -16,10 +16,11 @@ OWN_SPEF ?= $(if $(filter %/final/$(TOP).def,$(OWN_LAYOUT)),$(OWN_OUT)/$(TOP).sp
 
 .PHONY: own-checks own-checks-bad check-clock-insertion check-clock-skew check-cell-mix check-outline \
     check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad own-layout \
-    check-v0-overlap check-v0-overlap-bad
+    check-v0-overlap check-v0-overlap-bad check-power-sources check-power-sources-bad
 
-own-checks: check-clock-insertion check-clock-skew check-cell-mix check-outline check-v0-overlap
-own-checks-bad: check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad check-v0-overlap-bad
+own-checks: check-clock-insertion check-clock-skew check-cell-mix check-outline check-v0-overlap check-power-sources
+own-checks-bad: check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad check-v0-overlap-bad \
+    check-power-sources-bad
 
 own-layout:
 	@test -f $(OWN_LAYOUT) || { echo "$(OWN_LAYOUT) is missing: route the block, or set OWN_LAYOUT"; exit 1; }
@@ -95,3 +96,16 @@ check-v0-overlap-bad:
 	@! $(PYTHON) scripts/v0_m1_overlap.py tests/cases/v0_overlap_bad.def > $(OWN_DIR)/v0_overlap_bad.log 2>&1
 	@cat $(OWN_DIR)/v0_overlap_bad.log
 	@$(call expect_miss,$(OWN_DIR)/v0_overlap_bad.log,$@)
+
+# Drop analysis feed points against the routed layout's M7 straps
+check-power-sources:
+	@test -f $(OWN_ROUTED) || { echo "$(OWN_ROUTED) is missing: route the block, or set OWN_ROUTED"; exit 1; }
+	$(PYTHON) scripts/power_sources.py --check $(OWN_ROUTED) signoff/power_sources.toml
+
+check-power-sources-bad:
+	@test -f $(OWN_ROUTED) || { echo "$(OWN_ROUTED) is missing: route the block, or set OWN_ROUTED"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@! $(PYTHON) scripts/power_sources.py --check $(OWN_ROUTED) tests/cases/power_sources_stale.toml \
+	    > $(OWN_DIR)/power_sources_bad.log 2>&1
+	@cat $(OWN_DIR)/power_sources_bad.log
+	@$(call expect_miss,$(OWN_DIR)/power_sources_bad.log,$@)
