@@ -136,7 +136,9 @@ foreach clock [skew_domains $mode] {
         [dict get $domain register_spread]
     line "  earliest %s, %.1f ps after the edge at the port driver" {*}[dict get $domain earliest]
     line "  latest %s, %.1f ps after the edge at the port driver" {*}[dict get $domain latest]
+    line "  register mean %.1f ps after the edge at the port driver" $register_mean
     figure $clock skew $skew
+    figure $clock register_mean $register_mean
     figure $clock register_spread [dict get $domain register_spread]
     foreach pin [dict get $domain macros] {
         set name [get_full_name $pin]
