@@ -9,15 +9,14 @@ edge through the test multiplexer. The structure and its budget are in the
 specification (*Sifaka-EVM specification*, *Clocks* and *Clock structure*).
 
 The figures below were measured by ``make clock-report`` on the routed
-database of run r16 (commit b70c8f5's layout scripts and RTL) with its
-extracted parasitics, one timing session for each mode and corner. The
-release run r17 (release 1.0, commit 334a3dc) rebuilt that database from a
-clean checkout byte for byte, and its own clock checks gave the same
-insertion and skew, so these are the figures of the release. The full
-report, with every SRAM and the cell counts, is
-``build/clock_report/clock_report.txt``, and the same figures are in
-``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
-clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.
+database of run r18 (commit 1c8e083) with its extracted parasitics, one
+timing session for each mode and corner. The release run r19 (release 1.1,
+commit 6034588) rebuilt that database byte for byte from a clean checkout,
+and its own clock checks passed, so these are the figures of the release. The full report, with every
+SRAM and the cell counts, is ``build/clock_report/clock_report.txt``, and the
+same figures are in ``clock_report.csv`` beside it. The SRAMs have a typical
+view only, so their clock pin loads, and with them the SRAM arrivals, are
+estimates at SS and FF.
 
 How it is measured
 ------------------
@@ -48,7 +47,7 @@ other cell sees the same values, so the clock arrivals are those of the mode.
 Results
 -------
 
-.. list-table:: clk_core insertion from the pin, run r16 (ps)
+.. list-table:: clk_core insertion from the pin, run r18 (ps)
    :header-rows: 1
 
    * - mode
@@ -61,60 +60,60 @@ Results
      - tree
    * - func_a
      - SS
-     - 224.3
-     - 257.4
-     - 277.7
-     - 57.1
-     - 33.1
-     - 134.1 to 187.5
+     - 224.9
+     - 253.9
+     - 267.1
+     - 57.5
+     - 34.2
+     - 133.2 to 175.4
    * - func_a
      - FF
-     - 146.5
-     - 167.4
-     - 186.7
-     - 37.2
-     - 19.6
-     - 89.7 to 129.9
+     - 147.3
+     - 166.0
+     - 179.7
+     - 37.6
+     - 20.0
+     - 89.7 to 122.0
    * - func_b
      - SS
-     - 226.4
-     - 259.5
-     - 279.8
-     - 59.1
-     - 33.2
-     - 134.1 to 187.5
+     - 226.1
+     - 255.1
+     - 268.3
+     - 58.3
+     - 34.5
+     - 133.2 to 175.5
    * - func_b
      - FF
      - 148.6
-     - 169.5
-     - 188.8
-     - 39.0
-     - 19.9
-     - 89.7 to 129.9
+     - 167.3
+     - 181.0
+     - 38.5
+     - 20.5
+     - 89.7 to 122.1
    * - shift
      - SS
-     - 230.7
-     - 263.8
-     - 284.1
-     - 56.7
-     - 39.8
-     - 134.2 to 187.6
+     - 227.9
+     - 256.9
+     - 270.1
+     - 54.4
+     - 40.2
+     - 133.3 to 175.6
    * - shift
      - FF
-     - 158.2
-     - 179.1
-     - 198.4
-     - 44.2
-     - 24.2
-     - 89.7 to 129.9
+     - 156.3
+     - 175.0
+     - 188.7
+     - 42.3
+     - 24.4
+     - 89.7 to 122.1
 
 The specification limits insertion to 350 ps in func_a and func_b, and the
-largest figure is 279.8 ps (func_b, SS). With the 25.9 ps of the port driver
-it is 305.7 ps. Shift's insertion is reported only. Its first cell is the
+largest figure is 268.3 ps (func_b, SS). With the 25.9 ps of the port driver
+it is 294.2 ps. Shift's insertion is reported only. Its first cell is the
 clk_scan buffer, 30.3 ps (SS) after the driver's edge, and with the driver the
-latest register is 314.4 ps behind that edge at SS.
+latest register is 300.5 ps behind that edge at SS.
 
-.. list-table:: Skew, SRAM lead and clock pin slew, run r16 (ps)
+.. list-table:: Skew, SRAM lead and clock pin slew, run r18 (ps)
    :header-rows: 1
 
    * - mode
@@ -126,67 +125,68 @@ latest register is 314.4 ps behind that edge at SS.
      - largest slew at a clock pin
    * - func_a
      - SS
-     - 53.4
-     - 34.2
-     - 16.7 to 33.1
-     - 4.5
+     - 42.2
+     - 32.6
+     - 17.1 to 29.0
+     - 7.3
      - 36.3
    * - func_a
      - FF
-     - 40.2
-     - 30.2
-     - 7.0 to 20.9
-     - 4.4
-     - 25.6
+     - 32.4
+     - 32.4
+     - 7.7 to 16.2
+     - 6.3
+     - 25.4
    * - func_b
      - SS
-     - 53.4
-     - 34.2
-     - 16.7 to 33.1
-     - 4.5
+     - 42.2
+     - 32.6
+     - 17.1 to 29.0
+     - 7.3
      - 36.3
    * - func_b
      - FF
-     - 40.2
-     - 30.2
-     - 7.0 to 20.9
-     - 4.4
-     - 25.6
+     - 32.4
+     - 32.4
+     - 7.7 to 16.2
+     - 6.3
+     - 25.4
    * - shift
      - SS
-     - 53.4
-     - 34.2
-     - 16.7 to 33.1
+     - 42.2
+     - 32.6
+     - 17.1 to 29.0
      - no registers
      - 36.3
    * - shift
      - FF
-     - 40.2
-     - 30.2
-     - 7.0 to 20.9
+     - 32.4
+     - 32.4
+     - 7.7 to 16.2
      - no registers
-     - 25.6
+     - 25.4
 
-Every domain is within 80 ps in every mode and corner. The earliest sink is
-always an SRAM (``u_stat.u_bank0.u_macro``), because the SRAM branches are
-built to arrive early, and the latest is a dwell log register
-(``u_host.u_dwell_log.hold_q[29]``). The largest lead shrinks from 33.1 ps at
-SS to 20.9 ps at FF, as the specification expects. The largest slew at a clock
-pin is at a register of the statistics reducer
-(``u_stat.u_reducer.ring_slot[22]``), and on clk_host it is 30.6 ps at SS. In
+Every domain is within 80 ps in every mode and corner. At SS the earliest
+sink is an SRAM (``u_stat.u_bank1.u_macro``), because the SRAM branches are
+built to arrive early. At FF the SRAM leads shrink to 16.2 ps at most, as the
+specification expects, and the earliest sink is an equalizer register
+(``u_eq.valid[22]``). The latest is a result FIFO register
+(``u_host.u_result_fifo.word_q[7][60]``) in every mode and corner. The largest
+slew at a clock pin is at a register of the statistics reducer
+(``u_stat.u_reducer.ring_slot[50]``), and on clk_host it is 30.0 ps at SS. In
 shift the test multiplexer passes clk_scan to the host registers, so clk_host
 reaches none.
 
-Inside the trees the slew is larger. At SS it reaches 74.2 ps at the input of
-a buffer on an SRAM branch of clk_core (``sram_clock8931``) and 64.8 ps at the
+Inside the trees the slew is larger. At SS it reaches 75.0 ps at the input of
+a buffer on an SRAM branch of clk_core (``sram_clock10912``) and 64.4 ps at the
 clk_host input of the test multiplexer. In shift the run from the clk_scan
 buffer, near the south pin, to the scan leg's gate in the middle of the core
-reaches that gate with 100.8 ps at SS (94.9 ps at FF). The buffer took this
+reaches that gate with 94.3 ps at SS (89.3 ps at FF). The buffer took this
 from 173.4 ps in run r07, but the run is still long. The constraints set no
 slew limit on clock paths.
 
-Below the switch the tree is the same in every mode. It has 554 cells: 548
-SLVT buffers (501 of them BUFx12f) and the six clock gates of the gated
+Below the switch the tree is the same in every mode. It has 536 cells: 530
+SLVT buffers (508 of them BUFx12f) and the six clock gates of the gated
 register groups. 15,434 sinks have five cells above them, 2,395 have six and
 the seven SRAMs four. The clk_a and clk_b trunks are one BUFx12f and one
 BUFx6f each, the clk_scan trunk is one BUFx12f, and clk_host's tree has 48
@@ -201,8 +201,8 @@ and that the analyzer relock within 4,000 symbols. The plan-switch check
 (``make plan-switch``) runs the RTL with a pulse-width checker on the switch
 output. When it was added, at commit 0f9958f, it measured no clk_core pulse
 under 0.500 ns over 30 switches, back-to-back plan bursts and a stopped clock,
-and relock within 2,500 symbols. The release run r17 ran it again on the RTL
-of release 1.0, which has not changed since the second review fix (commit
+and relock within 2,500 symbols. The release run r19 ran it again on the RTL
+of release 1.1, which has not changed since the second review fix (commit
 c62fc1c):
 
 .. list-table::

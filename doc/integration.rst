@@ -2,29 +2,29 @@ Sifaka-EVM integration notes
 ============================
 
 ``sifaka_evm`` is a DVB-S2X beam-hopping EVM analyzer for one receive channel.
-It is one flat ASAP7 block of 97,086 placed cells (run r16) and seven SRAMs,
+It is one flat ASAP7 block of 96,980 placed cells (run r18) and seven SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C) with hold at FF, in three modes on one
 layout: func_a (clk_core from clk_a), func_b (clk_core from clk_b) and shift.
 What the block does at its ports is specified in the interface document
 (*Sifaka-EVM interface*) and everything behind them in the specification
 (*Sifaka-EVM specification*).
 
-This is release 1.0 (run r17, commit 334a3dc). Its release run rebuilt the
-routed database of run r16 (commit b70c8f5's layout scripts and RTL) byte for
-byte from a clean checkout, and its sign-off figures equal r16's, so figures
-marked r16 are those of the release. The sign-off command gives SIGNOFF PASS
-in its release form; the block is still not signed off, because one target
-of the project's own checks is missed (see *Open items*).
+This is release 1.1 (run r19, commit 6034588). Its release run rebuilt the
+routed database of run r18 byte for byte from a clean checkout, and its
+sign-off figures equal r18's, so figures marked r18 are those of the
+release. The sign-off command gives SIGNOFF PASS in its release form, and
+every own check of the project passes (see *Open items* for what is not
+checked).
 
 Outline and pins
 ----------------
 
-The die is 217.296 x 181.440 um with the core 2.16 um inside it on every side.
-Signals are routed on M2 to M7 (run r16 has no signal wire on M1), and
+The die is 217.296 x 181.440 um with the core 1.08 um inside it on every side.
+Signals are routed on M2 to M7 (run r18 has no signal wire on M1), and
 nothing of the block lies above M7. Every signal pin sits on the die edge,
 0.084 x 0.024 um on M4 on the west and east edges and 0.024 x 0.084 um on M5
 on the north and south edges. Positions run along
-the edge from the die's lower left corner (run r16):
+the edge from the die's lower left corner (run r18):
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +36,27 @@ the edge from the die's lower left corner (run r16):
    * - plan clocks
      - clk_b, clk_a
      - west, M4
-     - y = 95.052, 96.300
+     - y = 95.340, 96.780
    * - sample bus
      - smp_valid, smp_q[11:0], smp_i[11:0]
      - west, M4
-     - y = 126.156 to 139.884
+     - y = 140.268 to 145.548
    * - markers
      - mrk_trigger, mrk_frame, mrk_dwell
      - north, M5
-     - x = 161.772 to 170.316
+     - x = 165.228 to 168.300
    * - egress
      - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east, M4
-     - y = 80.460 to 98.028
+     - y = 77.004 to 93.612
    * - host clock
      - clk_host
      - east, M4
-     - y = 81.324, among the egress pins
+     - y = 77.868, among the egress pins
    * - ingress
      - s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - east, M4
-     - y = 105.132 to 135.180
+     - y = 100.908 to 134.700
    * - scan inputs
      - scan_in[1:0]
      - south, M5
@@ -68,23 +68,23 @@ the edge from the die's lower left corner (run r16):
    * - scan enable
      - scan_en
      - south, M5
-     - x = 107.148
+     - x = 105.612
    * - scan outputs
      - scan_out[7:0]
      - south, M5
-     - x = 119.532 to 120.492
+     - x = 119.244 to 120.204
    * - resets
      - rst_core_n, rst_clock_n, rst_host_n
      - south, M5
-     - x = 184.140 to 185.004
+     - x = 184.044 to 184.812
    * - test mode
      - scan_mode
      - south, M5
-     - x = 185.100
+     - x = 185.484
    * - scan clock
      - clk_scan
      - south, M5
-     - x = 185.196
+     - x = 185.580
 
 Clocks
 ------
@@ -125,13 +125,10 @@ The port budgets below count from the mean clock arrival at the block's port
 registers, so that is the latency that the front end and the host DMA blocks
 must be balanced against. The clock report's timing sessions give the mean
 over each domain's registers, counted from the edge at the BUFx4 driver that
-the constraints place ahead of the pin. The sign-off timing checked the
-budgets from one register near that mean
-(``u_host.u_result_fifo.word_q[22][24]`` for clk_core,
-``u_host.u_answer_queue.entry_q[7][56]`` for clk_host and for clk_scan at the
-host registers), and it puts the same means 8 to 9% earlier. It extracts its
-own parasitics, and we have not traced the difference further, so the chip
-should allow for both figures (ps, run r16):
+the constraints place ahead of the pin. The sign-off timing gives the mean
+over each clock's port registers alone, and it puts the same means 7 to 9%
+earlier. It extracts its own parasitics, and we have not traced the
+difference further, so the chip should allow for both figures (ps, run r18):
 
 .. list-table::
    :header-rows: 1
@@ -142,35 +139,35 @@ should allow for both figures (ps, run r16):
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a
-     - 283.4
-     - 179.4
-     - 261.0
-     - 164.5
+     - 279.7
+     - 178.0
+     - 256.2
+     - 161.7
    * - clk_core, func_b
-     - 285.4
-     - 181.5
-     - 261.6
-     - 165.2
+     - 281.0
+     - 179.3
+     - 259.4
+     - 164.7
    * - clk_core, shift (from clk_scan)
-     - 294.1
-     - 193.5
-     - 270.2
-     - 176.7
+     - 287.2
+     - 189.5
+     - 265.9
+     - 174.6
    * - clk_host
-     - 157.0
-     - 90.2
-     - 144.2
-     - 82.6
+     - 155.4
+     - 89.4
+     - 143.0
+     - 81.8
    * - clk_scan to the clk_host registers, shift
      - not reported
      - not reported
-     - 192.4
-     - 120.1
+     - 189.7
+     - 118.2
 
-Over the whole tree, clk_core reaches its registers at 269.5 to 303.7 ps in
-func_a and 271.5 to 305.7 ps in func_b at SS, and at 168.5 to 200.9 ps at FF
-(run r16, clock report, counted from the driver's edge). The limit is 350 ps.
-The sign-off puts the skew over the port registers at 12.0 ps (run r16).
+Over the whole tree, clk_core reaches its registers at 250.7 to 292.9 ps in
+func_a and 252.0 to 294.2 ps in func_b at SS, and at 159.2 to 193.0 ps at FF
+(run r18, clock report, counted from the driver's edge). The limit is 350 ps.
+The sign-off puts the skew over the port registers at 12.3 ps (run r18).
 
 Plan switch
 -----------
@@ -190,7 +187,7 @@ its own clock. During the switch clk_core stays low for a few cycles and never
 carries a pulse shorter than 0.5 ns. The sample bus follows clk_core, so the
 digitizer sends samples on the new plan's clock from then on. The analyzer
 relocked after 2,863 symbols going to plan B and 2,022 going back to A, against
-a limit of 4,000 (testbench in the sign-off of run r16). Over the 30 switches
+a limit of 4,000 (testbench in the sign-off of run r18). Over the 30 switches
 of the plan-switch simulation on the same RTL it relocked within 2,504
 symbols, and no clk_core pulse was shorter than 0.500 ns.
 
@@ -291,7 +288,7 @@ drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all three modes (run r16, sign-off timing):
+over all three modes (run r18, sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -300,42 +297,42 @@ over all three modes (run r16, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +282.1 ps
-     - +29.8 ps
+     - +305.2 ps
+     - +28.7 ps
    * - markers
-     - +257.3 ps
-     - +66.9 ps
+     - +271.2 ps
+     - +63.8 ps
    * - host ingress (and m_axis_tready)
-     - +457.8 ps
-     - +9.6 ps (shift), +15.6 ps (func_a, func_b)
+     - +532.8 ps
+     - +11.5 ps (shift), +17.4 ps (func_a, func_b)
    * - host egress (and s_axis_tready)
-     - +602.7 ps
-     - +55.4 ps
+     - +617.0 ps
+     - +55.2 ps
    * - scan_in, scan_out
-     - +190.0 ps
-     - +18.5 ps (shift), +24.5 ps (func_a, func_b)
+     - +209.7 ps
+     - +15.4 ps (shift), +21.3 ps (func_a, func_b)
    * - resets (recovery)
-     - +42.7 ps
+     - +67.1 ps
      -
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 9.6 ps beyond the rule that an input
-must not change before the clock reaches the port registers (s_axis_tdata[36]
-in shift, run r16). We suggest that the chip treat that rule as its own hold
+the block gives the chip no more than 11.5 ps beyond the rule that an input
+must not change before the clock reaches the port registers (s_axis_tdata[53]
+in shift, run r18). We suggest that the chip treat that rule as its own hold
 constraint and keep a hold margin of its own at the top. Outputs change no
-earlier than 53.9 ps after the mean clock arrival at the port registers at FF
-(scan_out[3], run r16), and the receiver's hold and clock lateness must fit in
+earlier than 47.9 ps after the mean clock arrival at the port registers at FF
+(scan_out[3], run r18), and the receiver's hold and clock lateness must fit in
 that.
 
 Supply
 ------
 
 The block's supply pins are its M7 straps, 0.544 um wide, running over the
-whole core height (y = 2.151 to 179.289 um): 20 for VDD at x = 6.704 +
-10.8 k um and 20 for VSS at x = 4.160 + 10.8 k um (k = 0 to 19, centre
+whole core height (y = 1.071 to 180.369 um): 20 for VDD at x = 5.624 +
+10.8 k um and 20 for VSS at x = 3.080 + 10.8 k um (k = 0 to 19, centre
 lines). The chip's M8 grid lands on them.
 
 The drop analysis assumed horizontal M8 straps of the chip alternating VDD and
@@ -348,21 +345,21 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r16, static, 0.7 V, 93.3 mW on the workload)
+   * - figure (run r18, static, 0.7 V, 92.5 mW on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 9.7 mV (1.39%), at an SRAM clock buffer near the east edge
-     - 10.6 mV (1.52%), at the bottom edge
+     - 8.4 mV (1.21%), beside capture bank 3 near the south edge
+     - 11.5 mV (1.64%), at the bottom edge
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.61%
-     - 1.48% (10.4 mV)
+     - 1.79%
+     - 1.36% (9.5 mV)
 
 The drop was computed at the typical supply of 0.7 V. Against the slow
-corner's 0.63 V the same 10.6 mV is 1.69%.
+corner's 0.63 V the same 11.5 mV is 1.83%.
 
 Scan
 ----
@@ -374,8 +371,8 @@ scan_out[i]. The scan flop (SDFHx1) has only QN, so a chain inverts its data
 once per flop and per inverter, and the parity below tells whether scan_out
 shows the loaded bit or its complement. The flops per chain are those that
 the scan-shift simulation walked (run r15, same RTL), and the scan stitching
-of run r16 gives exactly the same counts. The inversions were counted on the
-routed layout of run r16.
+of run r18 gives exactly the same counts. The inversions were counted on the
+routed layout of run r18 (the placed layout has fewer, with the same parity).
 
 .. list-table::
    :header-rows: 1
@@ -389,48 +386,48 @@ routed layout of run r16.
      - clk_core
      - analyzer
      - 2,545
-     - 2,671 (odd)
+     - 2,687 (odd)
    * - 1
      - clk_core
      - analyzer
      - 2,546
-     - 2,710 (even)
+     - 2,704 (even)
    * - 2
      - clk_core
      - analyzer
      - 2,546
-     - 2,610 (even)
+     - 2,634 (even)
    * - 3
      - clk_core
      - analyzer
      - 2,545
-     - 2,563 (odd)
+     - 2,609 (odd)
    * - 4
      - clk_core
      - analyzer
      - 2,546
-     - 2,574 (even)
+     - 2,612 (even)
    * - 5
      - clk_core
      - analyzer
      - 2,546
-     - 2,564 (even)
+     - 2,574 (even)
    * - 6
      - clk_core
      - analyzer
      - 2,546
-     - 2,556 (even)
+     - 2,548 (even)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,454
-     - 1,454 (even)
+     - 1,456 (even)
 
 A full load takes 2,546 shifts, 25.5 us at 100 MHz. The clock switch
 registers and the reset synchronizers are not scanned. In shift the tester has
-half the period each way at the scan ports, with at least 4.4 ns of setup
-slack left and a worst hold slack of 18.5 ps at FF (scan_in[7], run r16).
-Inside the block the worst shift hold slack is 10.5 ps at FF, on a scan link.
+half the period each way at the scan ports, with at least 4.3 ns of setup
+slack left and a worst hold slack of 15.4 ps at FF (scan_in[7], run r18).
+Inside the block the worst shift hold slack is 12.4 ps at FF, on a scan link.
 
 SRAMs
 -----
@@ -438,9 +435,9 @@ SRAMs
 The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
-estimate, and so is the SRAMs' share of the power: 40.7 mW of the 93.3 mW,
+estimate, and so is the SRAMs' share of the power: 40.7 mW of the 92.5 mW,
 which is the specification's 3 mW for each SRAM plus the views' own 2.8 mW
-each (run r16). The drop above carries that estimate. The SRAMs are empty
+each (run r18). The drop above carries that estimate. The SRAMs are empty
 cells in the GDS. The chip must put real memories in their place and run
 timing, power and the drop again with their views.
 
@@ -465,32 +462,30 @@ updates this table.
    * - item
      - state
      - run
-   * - starting utilization
-     - 55.8% of the core against the specification's 54%, because the two
-       review fixes grew the netlist after the outline was frozen at r07.
-       About 680 um2 of cell area would have to be recovered.
-     - r15, r16
    * - timing models' output arcs
      - the late clock-to-output arcs leave out the 5% derate and are up to
-       20.4 ps optimistic at SS (12.5 ps at FF). Time the block flat from
+       19.7 ps optimistic at SS (12.2 ps at FF). Time the block flat from
        the netlist and SPEF, or add that margin at the outputs. The input
        checks agree with flat timing within 3.7 ps. See run record r10.
-     - r16
+     - r18
    * - paths through the SRAMs, SRAM power
      - estimates on typical-only views
-     - r16
+     - r18
    * - scan capture
      - only shift is a timed mode, and capture with scan_en low is not
        constrained
-     - r16
+     - r18
    * - simulation of the routed netlist with delays
      - not run; the sign-off command's gate simulation runs without delays
-     - r17
+     - r19
 
 The three failures of run r08 are closed. The DRC marker of rule V0.M1.AUX.3
 went when the router stopped putting signal wires on M1 (run r11), and the
-r16 sign-off judges no marker (on 84 of the die's 418 windows). The
+r18 sign-off judges no marker (on 84 of the die's 418 windows). The
 clock-tree stage has buffered clk_scan at its pin since run r12, and the
-electrical check passes in r16. The r16 sign-off was run with ``--record``,
-and the release run r17 passed the kept views against a fresh build and the
-scan-shift simulation through all eight chains of the routed netlist.
+electrical check passes in r18. The starting utilization, 55.8% of the core
+in release 1.0, is 54.6% in this release, because the core now takes the
+frozen die less a margin of 1.08 um instead of 2.16 um (run r18). The r18
+sign-off was run with ``--record``, and the release run r19 passed the kept
+views against a fresh build and the scan-shift simulation through all eight
+chains of the placed netlist.

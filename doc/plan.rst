@@ -736,13 +736,39 @@ netlist (run r07):
 
 212.544 um falls exactly on the 0.432 um grid, but the rounding in floating
 point took the next step, so the core is 0.432 um wider than the rule asks.
-The outline was frozen with the RTL at this size (the sign-off limits hold
-the die to 39,427 um2). The two RTL changes after the freeze, both from the
-design review (items V1 and V2), grew the scan netlist to 14,726.7 um2. The
-floorplan keeps the frozen core, which that netlist fills to 55.8% (run r15),
-so the 54% starting utilization is no longer met. The macro rows set no lower bound here: a statistics
-bank (84.0 um), a capture bank (42.0 um) and the 15 um between them need only
-141 um of the 177.12 um.
+The die was frozen with the RTL at this size (the sign-off limits hold it to
+39,427 um2). The two RTL changes after the freeze, both from the design review
+(items V1 and V2), grew the scan netlist to 14,726.7 um2, which filled that
+core to 55.8% (run r15). Since the die cannot grow, the floorplan now keeps
+the frozen die and narrows the margin instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - die, frozen at r07
+     - 217.296 x 181.440 um
+   * - margin, four rows
+     - 1.08 um on every side
+   * - core
+     - 215.136 x 179.280 um (664 rows, 3,984 sites), 38,570 um2, 1.2:1
+   * - standard cells, scan flops counted, and macros
+     - 14,726.7 + 6,320.2 = 21,046.9 um2
+   * - starting utilization
+     - 54.57% (run r18)
+
+The margin holds nothing but the pins' access and the taps at the row ends.
+No ring runs there, since the M7 straps are the block's supply pins, and the
+pins on M4 to M6 stand on the die edge with at least four rows of routing
+tracks beside them. The old 2.16 um came from choosing a margin on both the
+row and the M4 pin grid, not from a need. Four rows keep the core on the row
+and site grid, but 1.08 um is not a whole number of the macros' 0.048 um pin
+grid. The banks on the north and south edges therefore stand on that grid up
+to 0.024 um inside the core edge, a gap in which no row fits, so they count
+as flush. The macro rows set no lower bound here: a statistics bank
+(84.0 um), a capture bank (42.0 um) and the 15 um between them need only
+141 um of the 179.28 um.
 
 The macros are placed by query on their instance names, flush with the core
 edge so that no short row beside them loses its taps, on a 0.432 x 0.048 um
@@ -753,22 +779,22 @@ grid:
 
    * - macro
      - orientation
-     - lower left (um, run r07)
+     - lower left (um, run r18)
    * - u_stat.u_bank0
      - MY
-     - 74.304, 95.280
+     - 74.304, 96.336
    * - u_stat.u_bank1
      - R0
-     - 126.144, 95.280
+     - 126.144, 96.336
    * - u_host.u_dwell_log.u_bank
      - MY
-     - 182.304, 137.280
+     - 183.600, 138.336
    * - u_host.u_capture.u_bank0, u_bank1
      - R0, MY
-     - 18.144, 2.160 and 34.864, 2.160
+     - 17.280, 1.104 and 34.000, 1.104
    * - u_host.u_capture.u_bank2, u_bank3
      - R0, MY
-     - 165.888, 2.160 and 182.608, 2.160
+     - 166.752, 1.104 and 183.472, 1.104
 
 Every macro has a 2 um placement halo and a 2 um pin-access keep-out. The
 macros block M1 to M4, where their pins are, so the keep-out gives the router
@@ -787,8 +813,8 @@ with carrier-recovery logic, so the width is not tight.
 
 At least 15 um lie between the north and south macro rows. That is both
 halos (4 um) and 11 um, about 40 rows of cells with their M2 and M4 tracks,
-wherever a north and a south macro stand one above the other. In r07 the rows
-are 51.12 um apart, and the capture banks stand clear of the statistics banks
+wherever a north and a south macro stand one above the other. In r18 the rows
+are 53.23 um apart (51.12 um in r07), and the capture banks stand clear of the statistics banks
 in x.
 
 Power grid
@@ -834,7 +860,7 @@ The limit is 3% of the supply per rail.
 
 We size the straps with a sheet estimate. Sign-off takes the drop at the
 typical corner, 0.7 V, with the workload's 90.2 mW (run r08), which is
-129 mA, or 3.42 uA/um2 over the core. Current runs north and south in M7 and
+129 mA, or 3.34 uA/um2 over the core of run r18. Current runs north and south in M7 and
 M5 to the nearest M8 strap of its rail. One rail's M7 straps (0.544 um every
 10.8 um at 0.401 ohm/sq) and M5 straps (0.120 um every 5.4 um at
 0.463 ohm/sq) together make 5.76 ohm/sq, of which M7 alone is 7.96. A strip
@@ -851,18 +877,18 @@ one side J R L^2 / 2:
      - 40 um, both sides
      - 3.9 mV (0.56%)
    * - VDD beyond its first and last M8 strap
-     - 7.8 and 9.3 um, one side
-     - under 1 mV
+     - 8.9 and 10.4 um, one side
+     - about 1 mV
    * - VSS beyond its first and last M8 strap
-     - 27.8 and 29.3 um, one side
-     - 8.4 mV (1.20%)
+     - 28.9 and 30.4 um, one side
+     - 8.9 mV (1.27%)
    * - M1 and M2 rails between M5 straps, and the vias
      - 5.4 um
      - about 1 mV
 
 The worst place is therefore VSS along the top and bottom edges, about
-9.5 mV (1.35%), against 21 mV (3% of 0.7 V). With half as many M7 straps the
-same edge would reach about 14 mV (2.0%), which meets the limit but leaves
+9.9 mV (1.41%), against 21 mV (3% of 0.7 V). With half as many M7 straps the
+same edge would reach about 15 mV (2.1%), which meets the limit but leaves
 less for the chip. Run r08 measured 10.5 mV (1.51%) on VSS at
 (203.96, 178.74) um, at the top edge as estimated, and 8.4 mV (1.20%) on VDD
 beside capture bank 1. The VDD peak is an SRAM's 5.8 mW drawn through its own
@@ -875,8 +901,8 @@ drop counts from ideal sources at the feed points, so the chip's own drop down
 to those points adds to it. With 1.51% in the block, the chip has 1.49%
 (10.4 mV at 0.7 V) left. The drop also depends on where the M8 straps lie.
 With a 40 um period one rail always has only four straps over the core, and
-its two edge strips add up to 57 um. They are nearly equal now (27.8 and
-29.3 um), which is close to the best case. An M8 grid shifted so that one of
+its two edge strips add up to 59 um. They are nearly equal now (28.9 and
+30.4 um), which is close to the best case. An M8 grid shifted so that one of
 them approaches 40 um would raise the block's drop to about 2.4%.
 
 Clock structure

@@ -179,4 +179,23 @@ something stands beside this table.
      - 0
      - 97,086 placed
      - 15,490
-
+   * - r18 (record: r18_core_margin.rst)
+     - 1c8e083
+     - whole sign-off with --record, SIGNOFF PASS
+     - +29.8 / +188.9 / +604.6 (sign-off, SS)
+     - 0
+     - +11.5 (shift, FF)
+     - 0
+     - 0
+     - 96,980 placed
+     - 15,448
+   * - r19 (record: r18_core_margin.rst), release 1.1
+     - 6034588, clean checkout
+     - release sign-off, SIGNOFF PASS; every own check passes
+     - +29.8 / +188.9 / +604.6 (sign-off, SS)
+     - 0
+     - +11.5 (shift, FF)
+     - 0
+     - 0
+     - 96,980 placed
+     - 15,448
