@@ -10,11 +10,11 @@ proc miss {text} {
     incr ::misses
 }
 
-# A miss that signoff/pending lists under its own key is reported as open and does not fail
+# A miss that tb/pending lists under its own key is reported as open and does not fail
 # the check, as the sign-off command treats its own listed items
 set listed {}
-if {[file exists signoff/pending]} {
-    set pending [open signoff/pending]
+if {[file exists tb/pending]} {
+    set pending [open tb/pending]
     foreach line [split [read $pending] \n] {
         lappend listed [lindex $line 0]
     }
@@ -23,7 +23,7 @@ if {[file exists signoff/pending]} {
 set open_items 0
 proc miss_unless_listed {key text} {
     if {$key in $::listed} {
-        puts "OPEN: $text (listed in signoff/pending as $key)"
+        puts "OPEN: $text (listed in tb/pending as $key)"
         incr ::open_items
     } else {
         miss $text
