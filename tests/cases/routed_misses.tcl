@@ -14,16 +14,18 @@ proc drive_strength {name} {
     return [expr {($whole eq "" ? 0 : [scan $whole %d]) + ($fraction eq "" ? 0 : "0.$fraction")}]
 }
 
-# Weakest usable master of the same function and threshold voltage
-proc weakest_master {master} {
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> function flavour]} {
+# Weakest usable master of the same function in RVT, the slowest threshold voltage. The
+# weakest drive of the cell's own flavour took only 15 ps from the worst path, which left it
+# meeting setup.
+proc slowest_master {master} {
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> function]} {
         return ""
     }
     set best ""
     foreach library [$::db getLibs] {
         foreach candidate [$library getMasters] {
             set name [$candidate getName]
-            if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name]} {
+            if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_R\$" $name]} {
                 continue
             }
             set barred 0
@@ -70,11 +72,24 @@ proc instance_nets {inst} {
     return $nets
 }
 
+# Ends that miss before the plant
+proc missing_ends {scene delay} {
+    set count 0
+    foreach path_end [find_timing_paths -scenes $scene -path_delay $delay -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        if {[get_property $path_end slack] < 0} {
+            incr count
+        }
+    }
+    return $count
+}
+set setup_missed [missing_ends func_a_slow max]
+set hold_missed [missing_ends func_a_fast min]
+
 remove_fillers
 global_route -start_incremental
 set touched {}
 
-# Weakest drives on the worst setup path
+# Slowest drives on the worst setup path
 set weakened 0
 foreach inst [path_instances [lindex [find_timing_paths -scenes func_a_slow -path_delay max -sort_by_slack] 0]] {
     set name [$inst getName]
@@ -82,8 +97,8 @@ foreach inst [path_instances [lindex [find_timing_paths -scenes func_a_slow -pat
     if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [$inst isDoNotTouch] || $weakened >= 6} {
         continue
     }
-    set weakest [weakest_master $master]
-    if {$weakest eq "" || [$weakest getName] eq $master} {
+    set weakest [slowest_master $master]
+    if {$weakest eq "" || [$weakest getName] eq $master || [$weakest getWidth] > [[$inst getMaster] getWidth]} {
         continue
     }
     lappend touched {*}[instance_nets $inst]
@@ -128,7 +143,20 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $bad_dir/plant_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# Signals stay on M2 to M7 as in the flow. The ECO stage routes from M2 up, and its router
+# stops on a signal wire left on M1.
+detailed_route -output_drc $bad_dir/plant_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 write_db $bad_dir/routed.odb
 write_def $bad_dir/routed.def
+
+# The copy must miss at more ends than the routed database, or make eco-bad would pass on a
+# repair that was never asked for
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup_planted [expr {[missing_ends func_a_slow max] - $setup_missed}]
+set hold_planted [expr {[missing_ends func_a_fast min] - $hold_missed}]
+puts [format "planted: %d setup and %d hold ends missing in func_a, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $setup_planted $hold_planted [worst_slack -max -scene func_a_slow] [worst_slack -min -scene func_a_fast]]
+if {$setup_planted <= 0 || $hold_planted <= 0} {
+    error "routed_misses: the copy has no new setup miss or no new hold miss"
+}
