@@ -84,6 +84,31 @@ proc net_pins {} {
     return $nets
 }
 
+# Wiring of every signal net, as the opcodes and data of its wire
+proc net_wires {} {
+    set wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set data {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            lappend data [$wire getOpcode $index] [$wire getData $index]
+        }
+        dict set wires [$net getName] $data
+    }
+    return $wires
+}
+
+# Change against the routed database, under the names of the sign-off figures
+proc write_change {channel counts} {
+    foreach name {cells_added cells_removed cells_resized cells_moved nets_rerouted} {
+        puts $channel [format "%-14s %6d" $name [dict get $counts $name]]
+    }
+    puts $channel ""
+}
+
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [eco_figures]
 dict for {scene values} $before {
@@ -97,6 +122,7 @@ if {[llength [missing_scenes $before]] == 0} {
     # The routed files are copied, not written again, since extraction has dropped the router's patches
     puts "ECO: no violation, database unchanged"
     puts $report "ECO: no violation, database unchanged\n"
+    write_change $report {cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0}
     write_table $report [list routed $before]
     close $report
     file copy -force $flow_dir/routed.odb $flow_dir/final/$top.odb
@@ -105,6 +131,7 @@ if {[llength [missing_scenes $before]] == 0} {
 } else {
     set cells_before [cell_state]
     set nets_before [net_pins]
+    set wires_before [net_wires]
 
     # Repair on the extracted wires, with the routes of changed nets kept open. Setup is repaired
     # to 5 ps, because the new nets are only estimated here and came out up to a picosecond slower
@@ -131,7 +158,7 @@ if {[llength [missing_scenes $before]] == 0} {
     }
 
     # Nets whose pins changed or moved lose their wires and are routed again
-    set rerouted {}
+    set repinned {}
     dict for {name pins} [net_pins] {
         if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
             continue
@@ -140,7 +167,7 @@ if {[llength [missing_scenes $before]] == 0} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        lappend rerouted $name
+        lappend repinned $name
     }
     global_route -end_incremental
 
@@ -156,6 +183,16 @@ if {[llength [missing_scenes $before]] == 0} {
     set route_violations [regexp -all -line {^\s*violation type} [read $drc]]
     close $drc
 
+    # Every net whose wiring differs from the routed database counts as rerouted. Besides the
+    # repinned nets, that takes in the nets of resized cells, whose wires the repair removes, and
+    # any neighbour that the router moved.
+    set rerouted 0
+    dict for {name data} [net_wires] {
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $data} {
+            incr rerouted
+        }
+    }
+
     # The database and DEF are written before extraction, which drops the router's patches
     write_db $flow_dir/final/$top.odb
     write_def $flow_dir/final/$top.def
@@ -167,28 +204,36 @@ if {[llength [missing_scenes $before]] == 0} {
     # Cells added, resized, removed and moved
     set cells_after [cell_state]
     set changes {}
-    set counts {added 0 resized 0 removed 0 moved 0}
+    set counts {cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0}
     dict for {name state} $cells_after {
         if {![dict exists $cells_before $name]} {
             lappend changes "added $name [lindex $state 0]"
-            dict incr counts added
-        } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
-            lappend changes "resized $name [lindex [dict get $cells_before $name] 0] to [lindex $state 0]"
-            dict incr counts resized
-        } elseif {[dict get $cells_before $name] ne $state} {
+            dict incr counts cells_added
+            continue
+        }
+        set old_state [dict get $cells_before $name]
+        set resized [expr {[lindex $old_state 0] ne [lindex $state 0]}]
+        set moved [expr {[lrange $old_state 1 end] ne [lrange $state 1 end]}]
+        if {$resized} {
+            lappend changes "resized $name [lindex $old_state 0] to [lindex $state 0][expr {$moved ? ", moved" : ""}]"
+            dict incr counts cells_resized
+        } elseif {$moved} {
             lappend changes "moved $name [lindex $state 0]"
-            dict incr counts moved
+        }
+        if {$moved} {
+            dict incr counts cells_moved
         }
     }
     dict for {name state} $cells_before {
         if {![dict exists $cells_after $name]} {
             lappend changes "removed $name [lindex $state 0]"
-            dict incr counts removed
+            dict incr counts cells_removed
         }
     }
+    dict set counts nets_rerouted $rerouted
 
-    set summary [format "ECO: %d cells added, %d resized, %d removed, %d moved; %d nets routed again in %d s, %d router violations" \
-        {*}[dict values $counts] [llength $rerouted] $route_time $route_violations]
+    set summary [format "ECO: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted (%d with new or changed pins) in %d s, %d router violations" \
+        {*}[dict values $counts] [llength $repinned] $route_time $route_violations]
     puts $summary
     dict for {scene values} $after {
         puts "ECO after $scene: [format_figures $values]"
@@ -201,6 +246,7 @@ if {[llength [missing_scenes $before]] == 0} {
     }
     puts $verdict
     puts $report "$verdict\n$summary\n"
+    write_change $report $counts
     write_table $report [list routed $before eco $after]
     puts $report "Cells added, resized, removed and moved"
     puts $report [join [lsort -dictionary $changes] \n]
