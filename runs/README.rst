@@ -199,3 +199,13 @@ something stands beside this table.
      - 0
      - 96,980 placed
      - 15,448
+   * - r21 (record: r21_local_eco.rst)
+     - 40c09ef on the routed database of fcc64e8
+     - ECO stage and make eco-bad; final DEF unchanged
+     - +24.7 / +197.4 / +600.8 (router, SS)
+     - 0
+     - +12.0 (every mode, router, FF)
+     - not recorded
+     - 0
+     - 96,987 placed
+     - not recorded
