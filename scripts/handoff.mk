@@ -12,6 +12,7 @@ VIEWS_DIR := views
 
 corner_tag = $(if $(filter slow,$(1)),ss,ff)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(mode)_$(call corner_tag,$(corner)).lib))
+HANDOFF_COMPARES := $(HANDOFF_LIBS:.lib=.compare)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).check.log)
 CLOCK_PARTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_REPORT_DIR)/parts/$(mode)_$(corner)))
@@ -23,11 +24,12 @@ CLOCK_DEF=$(HANDOFF_DEF) CLOCK_SPEF=$(HANDOFF_SPEF) CLOCK_MODE=$(2) CLOCK_CORNER
     || { tail -20 $(5); false; }
 endef
 
-.PHONY: handoff clock-report handoff-layout check-handoff-sdc check-handoff-sdc-bad check-handoff-model-bad handoff-views
+.PHONY: handoff clock-report handoff-layout check-handoff-sdc check-handoff-sdc-bad check-handoff-model-bad \
+    handoff-views
 
 handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).physical.v \
-    $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) check-handoff-sdc
-	@cat $(HANDOFF_DIR)/lib/*.compare
+    $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_COMPARES) check-handoff-sdc
+	@for report in $(HANDOFF_COMPARES); do echo; sed -n '1p; /^interface/,$$p' $$report; done
 
 handoff-layout:
 	@for file in $(HANDOFF_DEF) $(HANDOFF_GDS); do \
@@ -70,25 +72,54 @@ check-handoff-sdc-bad: $(HANDOFF_DIR)/sdc/func_a.sdc
 	@! { $(call session,check_sdc,func_a,slow,$(HANDOFF_DIR)/sdc/func_a_bad.sdc,$(HANDOFF_DIR)/sdc/bad.log,HANDOFF_FIGURES=$(HANDOFF_DIR)/sdc/func_a.figures); }
 	@$(call expect_miss,$(HANDOFF_DIR)/sdc/bad.log,$@)
 
-# Timing models, one session for each mode and corner
-$(HANDOFF_DIR)/sdc/%.model.sdc: $(HANDOFF_DIR)/sdc/%.sdc scripts/model_sdc.tcl
-	tclsh scripts/model_sdc.tcl $< $@
+# Timing models, one session for each mode and corner, from constraints without driving cells or
+# port budgets. The clocks file names each clock port and generated clock's master, and the flat
+# constraints keep the generated clocks for the comparison.
+$(HANDOFF_DIR)/sdc/%.model.sdc $(HANDOFF_DIR)/sdc/%.flat.sdc $(HANDOFF_DIR)/sdc/%.clocks &: \
+        $(HANDOFF_DIR)/sdc/%.sdc scripts/model_sdc.tcl
+	tclsh scripts/model_sdc.tcl $< $(HANDOFF_DIR)/sdc/$*.model.sdc $(HANDOFF_DIR)/sdc/$*.flat.sdc $(HANDOFF_DIR)/sdc/$*.clocks
 
+# Points where each model meets flat timing: slews at the clock pins and inputs, and loads at
+# the outputs. Only the sharp edge is an index point of the tables, so the chip timer's
+# interpolation between them is checked as well. 10 fF is the sign-off load.
+$(HANDOFF_DIR)/lib/compare.points: scripts/handoff.mk | handoff-layout
+	@printf '%s\n' 'clock * 0 60 250' 'input * 0 60 250' 'output * 10 30 70' > $@
+
+MODEL_SCRIPTS := scripts/clock_session.tcl flow/settings.tcl scripts/handoff.mk
+
+# model_rule MODE CORNER: the writer's model, and its comparison with flat timing under the mode's
+# own constraints
 define model_rule
-$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib: $(HANDOFF_DIR)/sdc/$(1).model.sdc scripts/handoff_model.tcl scripts/clock_session.tcl
-	$$(call session,handoff_model,$(1),$(2),$$<,$$(@:.lib=.log),HANDOFF_LIB=$$@ HANDOFF_COMPARE=$$(@:.lib=.compare))
-	@! grep "^MISS" $$(@:.lib=.log)
+$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib: $(HANDOFF_DIR)/sdc/$(1).model.sdc \
+        scripts/handoff_model.tcl $(MODEL_SCRIPTS)
+	$$(call session,handoff_model,$(1),$(2),$$<,$$(@:.lib=.log),HANDOFF_LIB=$$@)
+
+$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).flat: $(HANDOFF_DIR)/sdc/$(1).flat.sdc $(HANDOFF_DIR)/sdc/$(1).clocks \
+        $(HANDOFF_DIR)/lib/compare.points scripts/model_flat.tcl $(MODEL_SCRIPTS)
+	$$(call session,model_flat,$(1),$(2),$(HANDOFF_DIR)/sdc/$(1).flat.sdc,$$@.log,\
+	    MODEL_CLOCKS=$(HANDOFF_DIR)/sdc/$(1).clocks MODEL_POINTS=$(HANDOFF_DIR)/lib/compare.points MODEL_FLAT=$$@.running)
+	@mv $$@.running $$@
+
+$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).compare: $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib \
+        $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).flat scripts/compare_model.py scripts/model_liberty.py scripts/handoff.mk
+	$(PYTHON) scripts/compare_model.py $$< $$(word 2,$$^) $$@.running --title "$(1) $(call corner_tag,$(2)): "
+	@mv $$@.running $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
-# A model written with clk_core left as the switch's generated clock has no arc at the ports timed
-# on clk_core, and the comparison must report them missing
-check-handoff-model-bad: $(HANDOFF_DIR)/sdc/func_a.sdc
+# A model written with clk_core left as the switch's generated clock counts the least period of
+# clk_a over the switch's own registers alone, and the comparison must report it (a writer that
+# relates no arc to a generated clock's master leaves the clk_core ports without arcs instead)
+check-handoff-model-bad: $(HANDOFF_DIR)/sdc/func_a.sdc $(HANDOFF_DIR)/lib/$(TOP)_func_a_ss.flat
 	@mkdir -p $(HANDOFF_DIR)/bad
 	@sed -E '/^set_(input|output)_delay /d' $< > $(HANDOFF_DIR)/bad/func_a.sdc
-	@$(call session,handoff_model,func_a,slow,$(HANDOFF_DIR)/bad/func_a.sdc,$(HANDOFF_DIR)/bad/model.log,HANDOFF_LIB=$(HANDOFF_DIR)/bad/model.lib HANDOFF_COMPARE=$(HANDOFF_DIR)/bad/model.compare)
-	@grep "^MISS" $(HANDOFF_DIR)/bad/model.log || true
-	@$(call expect_miss,$(HANDOFF_DIR)/bad/model.log,$@)
+	@$(call session,handoff_model,func_a,slow,$(HANDOFF_DIR)/bad/func_a.sdc,$(HANDOFF_DIR)/bad/model.log,HANDOFF_LIB=$(HANDOFF_DIR)/bad/model.lib)
+	@! $(PYTHON) scripts/compare_model.py $(HANDOFF_DIR)/bad/model.lib $(word 2,$^) $(HANDOFF_DIR)/bad/model.compare \
+	    --title "func_a ss, clk_core generated: " > $(HANDOFF_DIR)/bad/model.misses
+	@grep -E "^MISS: .*( has no .* arc | clk_a minimum_period )" $(HANDOFF_DIR)/bad/model.misses \
+	    > $(HANDOFF_DIR)/bad/model.core || true
+	@head -5 $(HANDOFF_DIR)/bad/model.core; tail -1 $(HANDOFF_DIR)/bad/model.misses
+	@$(call expect_miss,$(HANDOFF_DIR)/bad/model.core,$@)
 
 # Copies of the abstract and the models that the project keeps
 handoff-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS)
