@@ -25,7 +25,7 @@ CLOCK_DEF=$(HANDOFF_DEF) CLOCK_SPEF=$(HANDOFF_SPEF) CLOCK_MODE=$(2) CLOCK_CORNER
 endef
 
 .PHONY: handoff clock-report handoff-layout check-handoff-sdc check-handoff-sdc-bad check-handoff-model-bad \
-    handoff-views
+    check-handoff-model-derate-bad handoff-views
 
 handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).physical.v \
     $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_COMPARES) check-handoff-sdc
@@ -87,12 +87,19 @@ $(HANDOFF_DIR)/lib/compare.points: scripts/handoff.mk | handoff-layout
 
 MODEL_SCRIPTS := scripts/clock_session.tcl flow/settings.tcl scripts/handoff.mk
 
-# model_rule MODE CORNER: the writer's model, and its comparison with flat timing under the mode's
-# own constraints
+# model_rule MODE CORNER: the writer's model, the same model with its tables from flat timing at
+# their own index points, and its comparison with flat timing under the mode's own constraints
 define model_rule
-$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib: $(HANDOFF_DIR)/sdc/$(1).model.sdc \
+$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib.written: $(HANDOFF_DIR)/sdc/$(1).model.sdc \
         scripts/handoff_model.tcl $(MODEL_SCRIPTS)
-	$$(call session,handoff_model,$(1),$(2),$$<,$$(@:.lib=.log),HANDOFF_LIB=$$@)
+	$$(call session,handoff_model,$(1),$(2),$$<,$$(@:.lib.written=.log),HANDOFF_LIB=$$@)
+
+$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib: $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).lib.written \
+        $(HANDOFF_DIR)/sdc/$(1).model.sdc $(HANDOFF_DIR)/sdc/$(1).clocks scripts/model_flat.tcl scripts/model_liberty.py $(MODEL_SCRIPTS)
+	$(PYTHON) scripts/model_liberty.py grid $$< $$(@:.lib=.points)
+	$$(call session,model_flat,$(1),$(2),$(HANDOFF_DIR)/sdc/$(1).model.sdc,$$(@:.lib=.points.log),\
+	    MODEL_CLOCKS=$(HANDOFF_DIR)/sdc/$(1).clocks MODEL_POINTS=$$(@:.lib=.points) MODEL_FLAT=$$(@:.lib=.points.flat))
+	$(PYTHON) scripts/model_liberty.py fill $$< $$(@:.lib=.points.flat) $$@
 
 $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(call corner_tag,$(2)).flat: $(HANDOFF_DIR)/sdc/$(1).flat.sdc $(HANDOFF_DIR)/sdc/$(1).clocks \
         $(HANDOFF_DIR)/lib/compare.points scripts/model_flat.tcl $(MODEL_SCRIPTS)
@@ -120,6 +127,16 @@ check-handoff-model-bad: $(HANDOFF_DIR)/sdc/func_a.sdc $(HANDOFF_DIR)/lib/$(TOP)
 	    > $(HANDOFF_DIR)/bad/model.core || true
 	@head -5 $(HANDOFF_DIR)/bad/model.core; tail -1 $(HANDOFF_DIR)/bad/model.misses
 	@$(call expect_miss,$(HANDOFF_DIR)/bad/model.core,$@)
+
+# The writer's own model, whose delay and clock tree arcs leave out the derates, must fail the
+# comparison as optimistic
+check-handoff-model-derate-bad: $(HANDOFF_DIR)/lib/$(TOP)_func_a_ss.lib.written $(HANDOFF_DIR)/lib/$(TOP)_func_a_ss.flat
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@! $(PYTHON) scripts/compare_model.py $< $(word 2,$^) $(HANDOFF_DIR)/bad/derate.compare \
+	    --title "func_a ss, as written: " > $(HANDOFF_DIR)/bad/derate.misses
+	@grep "^MISS: .* optimistic" $(HANDOFF_DIR)/bad/derate.misses > $(HANDOFF_DIR)/bad/derate.optimistic || true
+	@sed -n '/^interface/,/^$$/p' $(HANDOFF_DIR)/bad/derate.compare; tail -1 $(HANDOFF_DIR)/bad/derate.misses
+	@$(call expect_miss,$(HANDOFF_DIR)/bad/derate.optimistic,$@)
 
 # Copies of the abstract and the models that the project keeps
 handoff-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS)
