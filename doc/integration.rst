@@ -450,6 +450,108 @@ builds the views into ``build/handoff/``, and ``make clock-report`` writes the
 clock report (insertion delay, skew and SRAM clock lead per mode, from the
 routed database).
 
+Timing models
+~~~~~~~~~~~~~
+
+There is one model for each mode at SS and at FF, each written in a timing
+session of its own on the routed netlist and its SPEF, because a session with
+both corners loaded gives the fast view slow delays. The model constraints
+are the mode's written SDC without the port budgets and without any
+``set_driving_cell``. The arcs count from the pins, and a driver on a clock
+pin would otherwise add its delay to every arc. clk_core is replaced there by
+the clock that feeds it in the mode (clk_a, clk_b or clk_scan), so that every
+arc is related to a clock pin.
+
+The model writer gives the arcs, the index points of their tables, the pin
+capacitances and the output slews. Its setup, hold, pulse-width and period
+figures carry the 5% derates, but its clock-to-output and clock tree delays
+leave them out (they were 1/1.05 and 1/0.95 of flat timing, to 0.2%). Its
+reset recovery arcs ignore the resets' own budgets in the constraints, which
+are ``set_max_delay`` from the reset pins without clock latency (one core
+period from rst_clock_n and rst_core_n, 2.0 ns from rst_host_n, 10 ns in
+shift). We therefore time the block flat again, in a session of its own with
+the same constraints and derates, with every clock pin, input and output set
+in turn to the slews and loads of its tables' index points. The results
+replace the writer's values, in these conventions:
+
+- A setup or recovery requirement is the period less the setup slack, and a
+  hold requirement is the negative hold slack. Both count from the edge at
+  the clock pin, with no uncertainty.
+- A clock-to-output table holds the latest arrival at the output, or the
+  earliest in the group with an ``sdf_cond``.
+- The clock tree tables hold the earliest and latest arrival at any register
+  clock pin.
+- A pulse width is the pulse at the clock pin less the worst pulse-width
+  slack at the registers, which credits clock reconvergence as sign-off
+  does.
+- The least period includes the constraints' setup uncertainty, as the setup
+  checks of sign-off do.
+
+Output slews carry no derate and stay as written. Every delay and check of a
+model is thus flat sign-off timing at its table points, and a chip timer
+interpolates between them as for any cell. Note that OpenSTA counts a
+model's clock-to-output time from the clock pin only with propagated clocks.
+With ideal clocks it takes the model's clock tree delay off (mrk_frame in
+func_a at SS and 10 fF: 415.7 ps propagated, 157.5 ps ideal).
+
+``make handoff`` then compares every port's arcs in each model with flat
+timing under the mode's written constraints, in which clk_core stays the
+switch's generated clock. The clock pins and inputs are timed at 0, 60 and
+250 ps slew and the outputs at 10, 30 and 70 fF. Apart from the sharp edge
+these points lie between the tables' index points, so the comparison also
+covers the interpolation. An arc is optimistic when the model asks less of
+the chip than flat timing does: a smaller setup, recovery or hold
+requirement, pulse width or period, an earlier late (or a later early)
+clock-to-output time or clock arrival, or a smaller late (or a larger early)
+output slew. A model fails when one arc is optimistic by more than 5 ps, or
+when a port has no arc where flat timing checks it. The reports in
+``build/handoff/lib/*.compare`` list every arc of every port at its worst
+point. The largest difference per interface over the six models, on the
+layout of run r18 (commit 6034588), model minus flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - delays and checks
+     - output slews
+   * - clocks (clk_*)
+     - 4
+     - -0.1 ps, latest clock arrival
+     -
+   * - sample bus (smp_*)
+     - 25
+     - -0.2 ps, setup
+     -
+   * - markers (mrk_*)
+     - 3
+     - -0.3 ps, late clock-to-output
+     - -0.7 ps
+   * - ingress (s_axis_*)
+     - 67
+     - -0.3 ps, late clock-to-output of s_axis_tready
+     - -0.6 ps
+   * - egress (m_axis_*)
+     - 67
+     - -0.3 ps, late clock-to-output
+     - -1.1 ps
+   * - scan (scan_*)
+     - 18
+     - -0.4 ps, late clock-to-output
+     - -0.9 ps
+   * - resets (rst_*)
+     - 3
+     - -0.1 ps, recovery
+     -
+
+The writer's own models fail the same comparison. On func_a at SS its late
+clock-to-output arcs are up to 28.7 ps optimistic (scan_out[0]), its latest
+clock arrival 15.5 ps (clk_a), and the recovery arc of rst_core_n against
+clk_host 1,117 ps, where the writer counted the 2.0 ns clk_host period
+instead of the 1.0 ns budget. ``make check-handoff-model-derate-bad`` runs
+that case and must fail.
+
 Open items
 ----------
 
@@ -462,12 +564,6 @@ updates this table.
    * - item
      - state
      - run
-   * - timing models' output arcs
-     - the late clock-to-output arcs leave out the 5% derate and are up to
-       19.7 ps optimistic at SS (12.2 ps at FF). Time the block flat from
-       the netlist and SPEF, or add that margin at the outputs. The input
-       checks agree with flat timing within 3.7 ps. See run record r10.
-     - r18
    * - paths through the SRAMs, SRAM power
      - estimates on typical-only views
      - r18

@@ -278,3 +278,101 @@ Still open from this run:
 - Only four ports were compared, one path each.
 - The SRAMs still have a typical view only, and they are still empty cells in
   the GDS.
+
+Layout of run r18: models with the derates, every port compared
+---------------------------------------------------------------
+
+``make handoff FLOW_DIR=build/flow`` on the routed database of run r18
+(commit 6034588), with the comparison of the integration notes
+(*Sifaka-EVM integration notes*, *Timing models*) in place of the four-port
+one above. It now times every port, both output arcs, the clock arcs and
+the resets, at three clock slews, three input slews and three loads, against
+flat timing under the mode's written constraints.
+
+On the models as the writer gives them it found 161 to 165 misses per model,
+for example on func_a at SS:
+
+.. code-block:: text
+
+   MISS: func_a ss, as written: scan_out[0] rising_edge_late from clk_a is 28.7 ps optimistic (rise, clock slew 250, 70: model 576.8, flat 605.5 ps)
+   MISS: func_a ss, as written: rst_core_n setup from clk_host is 1116.8 ps optimistic (rise, clock slew 250, 60: model -27.6, flat 1089.1 ps)
+   func_a ss, as written: 531 arcs compared, 0 missing, 165 misses
+
+The checks at the inputs agreed within 0.2 ps, closer than the 3.7 ps of run
+r16, whose comparison took an estimated driver delay off the flat figures.
+The late and early clock-to-output arcs and the clock tree arcs were 5%
+short, which at 250 ps clock slew and 70 fF reaches 28.7 ps. The recovery
+arcs of the resets were far off, because the writer times them against the
+capturing clock's period and latency and ignores the resets'
+``set_max_delay`` budgets. The pulse widths were up to 16.6 ps pessimistic,
+since the writer gives no reconvergence credit.
+
+The fix keeps the writer's arcs, table points, capacitances and output slews
+and fills every delay and check table with flat timing, with the derates, at
+its own index points (scripts/model_liberty.py and scripts/model_flat.tcl).
+The model constraints also lost the driving cells of the data inputs, which
+no arc needs. Least margin per interface, over the three modes (ps, negative
+is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - as written, SS
+     - as written, FF
+     - filled from flat timing, SS
+     - filled, FF
+   * - clocks
+     - -15.8
+     - -11.3
+     - -0.1
+     - -0.1
+   * - sample bus
+     - -0.1
+     - -0.2
+     - -0.1
+     - -0.1
+   * - markers
+     - -26.6
+     - -15.2
+     - -0.7
+     - -0.4
+   * - ingress
+     - -26.4
+     - -13.5
+     - -0.6
+     - -0.3
+   * - egress
+     - -25.6
+     - -13.3
+     - -1.1
+     - -0.6
+   * - scan
+     - -28.7
+     - -16.8
+     - -0.9
+     - -0.5
+   * - resets
+     - -1,116.8
+     - -1,070.1
+     - -0.1
+     - 0.0
+
+All six models now pass with no miss, and the largest differences that are
+left are output slews (1.1 ps), which carry no derate. The whole ``make
+handoff`` from an empty build/handoff took 5.0 minutes at 4 threads, one
+session at a time.
+
+``make check-handoff-model-derate-bad`` fails on the writer's func_a SS model
+as it should. ``make check-handoff-model-bad`` fails as well, but no longer
+for lack of arcs: the router's model writer relates the clk_core registers
+to clk_a even with clk_core left generated, and only its least period of
+clk_a (400.3 against 977.6 ps) shows the fault now.
+
+Not done: the models in ``views/`` are still those of release 1.1, written
+without the derates, until they are copied from a fresh ``make handoff``,
+and until then the sign-off command's comparison of the kept views with a
+fresh build fails.
+No chip-level timing has used the new models, apart from a check that
+OpenSTA reads them and times mrk_frame at 415.7 ps (flat 415.6 ps, func_a
+SS, 10 fF).
