@@ -376,15 +376,259 @@ Each tap's update is delayed LMS with its input kept aligned:
 W_t += sat_24((e(k) conj(X_t(k))) >> EQ_MU_SHIFT) with saturation of W_t to
 24 bits. The taps used for y(k) include the updates from e(0) to e(k - 16)
 and no later ones (update delay D_e = 16 symbols). Symbol k's error vector
-leaves the carrier unit 17 cycles after y(k) leaves the equalizer. The
-input register, the rotation, the two-level register tree that copies the
-error to every tap slice and the update take 9 more, so the update lands 32
-cycles after the filter took symbol k's inputs. The constant-modulus error
-waits in a delay line for the decision error of the same symbol, so both
-reach the taps with the same delay. Updates stop while CTRL.eq_freeze
-is 1, and the update datapath's clock gate is then closed. After reset, and
-when CTRL.eq_reset is written, W_(t_c) = 2^21 (1.0) and all other taps are
-0.
+leaves the carrier unit 17 cycles after y(k) leaves the equalizer, and the
+update lands 32 cycles after the filter took symbol k's inputs (*Equalizer
+pipeline* below). The constant-modulus error waits in a delay line for the
+decision error of the same symbol, so both reach the taps with the same
+delay. Updates stop while CTRL.eq_freeze is 1, and the update datapath's
+clock gate is then closed. After reset, and when CTRL.eq_reset is written,
+W_(t_c) = 2^21 (1.0) and all other taps are 0.
+
+Shared tap multiplier
+~~~~~~~~~~~~~~~~~~~~~
+
+The filter product W X and the update product e conj(X) are each needed once
+per symbol, and a symbol lasts two cycles. Each tap slice therefore has one
+complex multiplier, which works for the filter in one cycle of the symbol
+and for the update in the other. It forms the four real products of a 16-bit
+factor A and a 12-bit sample B and adds them as a complex product:
+P_I = A_I B_I - A_Q B_Q and P_Q = A_I B_Q + A_Q B_I. The factor is split into
+a signed high byte and an unsigned low byte, so a tap has eight partial
+products of 12 x 8 and 12 x 9 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - factor A
+     - sample B
+     - result
+   * - filter
+     - W_t >> 8
+     - X_t(k)
+     - P = (W_t >> 8) X_t(k), to the sum over the taps
+   * - update
+     - (e_Q, e_I), the error with its parts swapped
+     - X_t(k), read again from the sample line
+     - correlation_I = P_Q, correlation_Q = P_I
+
+With the swap, A = j conj(e), so P = j conj(e conj(X)), whose real part is
+the imaginary part of e conj(X) and whose imaginary part is the real part.
+The slice takes the two parts crossed, and the same adders serve both
+products with no negation. The error (14 bits) is sign-extended to the
+factor's 16 bits. Every product is exact, so the correlation, the step and
+W are the same integers as with separate multipliers. For example, with
+e = 100 - 30j and X = 200 + 50j, e conj(X) = 18,500 - 11,000j, and A = -30 + 100j
+gives P = -30 * 200 - 100 * 50 + j (-30 * 50 + 100 * 200) = -11,000 + 18,500j.
+
+The factor and sample registers of each slice are loaded at every edge
+through a multiplexer, the filter's operands when the equalizer's strobe
+register is set and the update's otherwise, so no multiplexer stands between
+a register and a multiplier. The filter's factor input is the accumulator's
+next value, the same sum, saturation and reset that write W, so W written at
+an edge is already in the factor loaded at that edge, as it was when the
+filter multiplier read W directly. The partial-product and complex-product
+registers run every cycle. The correlation, step and W registers stay behind
+the update clock gate, open while an update is in flight or the taps are
+reset.
+
+Equalizer pipeline
+~~~~~~~~~~~~~~~~~~
+
+Edges are counted from edge 0, at which the equalizer's strobe register
+takes symbol k's strobe and the newest sample x[n] enters element 0 of the
+sample line. After edge i, element j holds x[n + i - j], and o is symbol k's
+offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - filter of symbol k
+     - update of symbol k
+   * - 1
+     - operands X_t(k) = line element t + o, W_t >> 8
+     -
+   * - 2
+     - eight partial products per tap
+     -
+   * - 3
+     - complex product per tap
+     -
+   * - 4
+     - sum over the taps
+     -
+   * - 5
+     - shift and sat_14
+     -
+   * - 6
+     - squares of y
+     -
+   * - 7
+     - y, y_pow, y_valid and y_tag
+     -
+   * - 24
+     -
+     - error vector m, cos and sin leave the carrier unit
+   * - 25
+     -
+     - m, cos and sin registered beside the taps
+   * - 26
+     -
+     - rotation partial products
+   * - 27
+     -
+     - e (decision or constant-modulus) and its valid, which eq_freeze and
+       eq_reset clear
+   * - 28
+     -
+     - operands X_t(k) = line element t + 27 + o (o delayed 27 edges),
+       (e_Q, e_I)
+   * - 29
+     -
+     - eight partial products per tap
+   * - 30
+     -
+     - complex product per tap
+   * - 31
+     -
+     - correlation, crossed back
+   * - 32
+     -
+     - step = sat_24(correlation >> EQ_MU_SHIFT)
+   * - 33
+     -
+     - W_t = sat_24(W_t + step), unless eq_freeze
+
+Strobe edges are even, counted from any symbol's edge 0, so the filter loads
+its operands at odd edges and the update at even ones. Each stage after the
+operands alternates in the same way: the update's partial products (edge 29)
+fall between the filter's of symbols k + 13 and k + 14 (edges 28 and 30),
+and its complex product (edge 30) between theirs at 29 and 31. Edge 33 is
+edge 1 of symbol k + 16, whose factor takes the accumulator's next value, so
+y(k + 16) is the first output that includes e(k). Symbol k + 15 loaded its
+factor at edge 31. D_e therefore stays 16 symbols.
+
+Before this change each tap had separate update multipliers (eight of
+14 x 6 and 14 x 7 bits) and two error registers: one for each pair of taps
+at edge 28 and one in every tap at edge 29, with the update's operands at
+29. Edge 29 is odd, so to move the update into the other cycle the error now
+goes from its register at edge 27 straight to the factor multiplexer of every
+tap, and the update operands are loaded at 28. The partial products, the
+complex product and the correlation take edges 29 to 31, which leaves W
+written at edge 33 as before. Every edge at which a configuration bit is
+sampled is the same as before: eq_freeze at 27 and 33, EQ_MU_SHIFT at 32 and
+eq_reset at every stage from 27 to 33. The sample line ends one element
+earlier, at element EQ_TAPS + 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of one tap
+     - before
+     - now
+   * - filter sample, update sample
+     - 24, 24
+     - 24 (shared)
+   * - factor, error copy
+     - none (W read directly), 28
+     - 32 (shared)
+   * - partial products
+     - 160 filter, 160 update
+     - 160 (shared)
+   * - complex product, correlation
+     - 58, 54
+     - 58 (shared), 54
+   * - step, W, update valids
+     - 48, 48, 4
+     - 48, 48, 5
+   * - total
+     - 608
+     - 429
+
+The multiplier stage is the filter's multiplier stage of before, a
+registered factor byte times a registered sample. The update's
+14 x 7-bit stage, the latest path of func_a in run r18, is gone. The
+factor's input path is the accumulator's adder and saturation and two
+multiplexers, shorter than a multiplier stage.
+
+Strobe spacing
+~~~~~~~~~~~~~~
+
+The schedule above needs every strobe to be two edges after the one before.
+The acquisition unit makes its strobe with a register that inverts itself at
+every edge out of core reset and is reset with the equalizer, so this
+holds in every case:
+
+- Samples with smp_valid low enter as zero, and the strobe keeps running.
+- A change of symbol offset repeats or skips one sample through o, not
+  through the strobe.
+- A plan switch stops clk_core low for a few cycles and restarts it on the
+  other clock. No register changes while the clock is stopped, so the strobe
+  alternates over the edges that do arrive. In time a symbol lasts 2.0 ns on
+  plan A, 2.5 ns on plan B and longer across a switch, but always two edges.
+- A core reset (rst_core_n, or rst_clock_n) clears the strobe together with
+  the equalizer's stage valids, the error valids and the taps, so no symbol
+  is in flight across it. eq_reset and eq_freeze do not touch the strobe.
+
+Back-to-back strobes, one edge apart, cannot occur. The rest of the block
+relies on the same spacing: the carrier unit's slot registers and the
+statistics unit's even and odd port edges assume it, and D_e = 16 symbols is
+a count at this spacing, since the carrier's latency is fixed in cycles.
+
+Worked cases, with edges counted from symbol k's edge 0:
+
+- Steady stream. The filter of k + 13 loads at 27, the update of k at 28,
+  the filter of k + 14 at 29 and the update of k + 1 at 30. The multiplier
+  works for a filter in the cycle after each odd edge and for an update in
+  the cycle after each even one.
+- Plan switch after edge 1. Symbol k loaded its filter operands at edge 1.
+  The clock then stops for some nanoseconds, and the next edge that arrives,
+  on the new clock, is edge 2 with its partial products, and edge 2 sets the
+  strobe register for symbol k + 1. Every update in flight still lands at
+  its edge 33, and y(k) leaves at edge 7.
+- Offset change. Symbol k has o = 0 and symbol k + 1 has o = 1. The filter
+  of k reads line element t at edge 1 and that of k + 1 element t + 1 at
+  edge 3. The update of k reads element t + 27 at edge 28 and that of k + 1
+  element t + 28 at edge 30, because the offset reaches the update
+  multiplexer through a 27-stage delay, so each update meets the same
+  sample as its filter.
+- Core reset in the middle of the stream. At the first edge after release
+  the acquisition unit sets its strobe, and the equalizer takes it one edge
+  later as edge 0 of the first symbol. Nothing of the symbols before the
+  reset is left in the pipeline, the taps start from their reset values,
+  and the first update lands at edge 33 of its own symbol.
+- Back-to-back strobes, if a later acquisition unit made them at edges 0
+  and 1. The factor and sample multiplexers give the filter priority, and
+  the data and tag lines step every cycle, so y and y_tag would still be
+  right. The update of the symbol whose operand edge met the second strobe
+  would be computed from the filter's operands, and the carrier unit and the
+  statistics unit would fail as well. This is why the spacing is a property
+  of the whole block (*Symbol rate and tags*).
+
+y_tag
+~~~~~
+
+The equalizer copies sym_tag into a line of seven registers at every edge,
+and y_tag is the eighth. At edge 7, y_tag is the tag that stood at edge 0,
+the edge at which the strobe was taken, whatever the spacing of the strobes.
+The acquisition unit holds each tag for two cycles, so y_tag changes at the
+edge that sets y_valid and keeps its value through the cycle after.
+Before this change the tag was taken into a register on the strobe and
+moved through three registers on every second edge, so y_tag changed one
+cycle ahead of y_valid. A second strobe one edge after the first would have
+replaced the first tag before it moved on.
+
+What stays as it is
+~~~~~~~~~~~~~~~~~~~
+
+Every output at the block's ports, cycle for cycle. y, y_pow and y_valid
+leave at edge 7, the update delay is 16 symbols and the carrier loop keeps
+its 17 cycles. W keeps its 24-bit format, its saturation and its reset
+values, the filter uses W >> 8, and every product and error above is formed
+at the same width and with the same rounding. The constant-modulus path, the
+rotation of the decision error and the sample line's filter part are not
+changed.
 
 Carrier recovery (u_car)
 ------------------------
