@@ -42,3 +42,17 @@ endef
 # One timing session on a routed layout: the hand-off views and the project's own clock checks
 # read the DEF and SPEF in laypnr's timer, four threads like the stages
 TIMING_SESSION = laypnr -threads $(THREADS) -exit
+
+# Cells per unit: the synthesis script with the units kept as modules, in a folder of its own
+UNITS_DIR ?= build/units
+UNITS := acq eq car stat host
+
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p $(UNITS_DIR)
+	SYNTH_KEEP_UNITS=1 gatesyn --run-record $(UNITS_DIR)/run.json tools/synth.tcl $(UNITS_DIR) $(TOP) \
+	    $(RTL_INCLUDES) $(RTL_FILES) > $(UNITS_DIR)/synth.log 2>&1 || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	awk -v units="$(UNITS)" -v top=$(TOP) -f tools/unit_cells.awk $(UNITS_DIR)/cells.txt \
+	    > $(UNITS_DIR)/cells_per_unit.txt.new
+	mv $(UNITS_DIR)/cells_per_unit.txt.new $(UNITS_DIR)/cells_per_unit.txt
+	cat $(UNITS_DIR)/cells_per_unit.txt

@@ -41,6 +41,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units kept as modules for a count of cells per unit (make unit-cells). It is off in the
+# build, where the units are optimised across their ports.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+    set_keep_hierarchy -in_place acq car eq stat host
+}
+
 set rtl_options [list -top $top]
 foreach dir $includes {
     lappend rtl_options -include $dir
@@ -53,5 +59,6 @@ synthesize -stages $out_dir/stages
 file mkdir $out_dir
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
+# By module where units are kept
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
