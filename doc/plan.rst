@@ -467,12 +467,21 @@ offset.
    * - 7
      - y, y_pow, y_valid and y_tag
      -
+   * - 8
+     -
+     - y and g = CMA_POWER - y_pow into the error operands
+   * - 9
+     -
+     - partial products of y g
+   * - 10
+     -
+     - constant-modulus error, first of nine slots (edges 10 to 26)
    * - 24
      -
      - error vector m, cos and sin leave the carrier unit
    * - 25
      -
-     - m, cos and sin registered beside the taps
+     - m, cos and sin into the error operands
    * - 26
      -
      - rotation partial products
@@ -619,16 +628,60 @@ moved through three registers on every second edge, so y_tag changed one
 cycle ahead of y_valid. A second strobe one edge after the first would have
 replaced the first tag before it moved on.
 
+Shared error multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error path has the same kind of spare cycle. The rotation of the
+decision error needs four products once per symbol (m_I c, m_Q s, m_Q c and
+m_I s), and the constant-modulus error needs y_I g and y_Q g once per
+symbol. y_valid and the carrier's error vector of any symbol are an odd
+number of edges apart (17 for the same symbol, 17 plus an even number for
+any other), so the two never need the multipliers in the same cycle. The
+error operand registers take y and g at edge 8 and m, cos and sin at
+edge 25, and the products m_I c and m_Q c are formed on the same two
+multipliers as y_I g and y_Q g. Their factor (g or cos, 18 bits) is split
+into a signed high and an unsigned low byte, which gives partial products
+of 15 x 10 and 15 x 9 bits, the size of the y times y_pow products before.
+The products with the sine keep their 15 x 6 and 15 x 7 bits. The
+constant-modulus error is formed as y g in one product, as the formula
+above states, where it was y CMA_POWER - y y_pow from two products before.
+It takes the same edges as before (10 for its first slot, 27 at the taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - products of the error path
+     - before
+     - now
+   * - rotation of the decision error
+     - eight partial products, 15 x 6 and 15 x 7
+     - four of 15 x 6 and 15 x 7 (sine), four of 15 x 10 and 15 x 9 shared
+       with y g
+   * - constant-modulus error
+     - eight partial products of 14 x 9, for y y_pow and y CMA_POWER
+     - on the shared four
+   * - symbol power
+     - four partial products of 14 x 7, then a sum of four
+     - two squares of 14 bits, then a sum of two
+
+The nine slots in which the constant-modulus error waits move only at the
+edges where a symbol moves on, so they share one clock gate, opened by the
+stage valids, in place of an enable on each bit. With strobes two edges
+apart every occupied slot moves at each edge that the gate lets through.
+The sample line has no reset of its own. It shifts through the core reset,
+which lasts at least 16 edges, while the acquisition unit's sample chain
+gives zeros, so it holds zeros when the reset ends, as before.
+
 What stays as it is
 ~~~~~~~~~~~~~~~~~~~
 
 Every output at the block's ports, cycle for cycle. y, y_pow and y_valid
 leave at edge 7, the update delay is 16 symbols and the carrier loop keeps
 its 17 cycles. W keeps its 24-bit format, its saturation and its reset
-values, the filter uses W >> 8, and every product and error above is formed
-at the same width and with the same rounding. The constant-modulus path, the
-rotation of the decision error and the sample line's filter part are not
-changed.
+values, the filter uses W >> 8, and every product, error and sum above is
+exact, so each value equals the one of the separate multipliers. The error
+reaches the taps at edge 27 as before, and every configuration bit is
+sampled at the edge it was sampled at before.
 
 Carrier recovery (u_car)
 ------------------------
@@ -905,7 +958,7 @@ the trigger occurs.
 Dwell log. One 256x64 bank holds the last 256 dwell records.
 
 Clock gates cover the reducer, the capture control, the equalizer update and
-the host parser.
+its constant-modulus slots, and the host parser.
 
 Memories
 --------
