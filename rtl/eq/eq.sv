@@ -1,10 +1,12 @@
-// T/2-spaced complex equalizer. Each tap slice holds its own filter and
-// update multipliers. The error is constant-modulus until pilot lock and
+// T/2-spaced complex equalizer. Each tap slice has one complex multiplier,
+// which forms the filter product in one cycle of the symbol and the update
+// product in the other. The error is constant-modulus until pilot lock and
 // decision-directed after it: the carrier unit's error vector z - d against
 // the decided or known point, turned back by the derotation of the symbol.
 // The update reaches the taps exactly sixteen symbols after the output it
-// was computed from, so the stage count below is fixed. The taps share one
-// sample line, long enough to serve the update inputs.
+// was computed from, and its operands must fall on the edges between the
+// filter's, so the stage count below is fixed. The taps share one sample
+// line, long enough to serve the update inputs.
 module eq
   import sifaka_pkg::*;
 #(
@@ -34,10 +36,9 @@ module eq
 );
 
   localparam int CENTRE = EQ_TAPS / 2 - 1;
-  localparam int BRANCHES = (EQ_TAPS + 1) / 2;
 
-  // The update of a symbol reads its tap inputs again 28 cycles after the filter did
-  localparam int UPDATE_LAG = 28;
+  // The update of a symbol reads its tap inputs again 27 cycles after the filter did
+  localparam int UPDATE_LAG = 27;
   localparam int LINE = EQ_TAPS + UPDATE_LAG + 1;
 
   function automatic logic signed [13:0] clip_14(input logic signed [21:0] value);
@@ -50,45 +51,33 @@ module eq
     return value[13:0];
   endfunction
 
-  // Sample line and strobe. Only the filter's part of the line is reset,
-  // because every sample that reaches the rest has passed through it.
+  // Sample line and strobe. The line has no reset of its own: it shifts
+  // through the core reset, which lasts at least 16 edges, and the acquisition
+  // unit's sample chain gives zeros throughout, so the line is all zeros when
+  // the reset ends.
   logic signed [11:0] line_i [LINE];
   logic signed [11:0] line_q [LINE];
   logic               strobe;
   logic               offset;
   logic [UPDATE_LAG - 1:0] offset_delay;
-  sym_tag_t           tag_in;
 
-  // The filter's part of the line is reset; the older part, which only the
-  // delayed update reads, is not.
   always_ff @(posedge clk) begin
-    for (int j = EQ_TAPS + 1; j < LINE; j++) begin
+    line_i[0] <= x_i;
+    line_q[0] <= x_q;
+    for (int j = 1; j < LINE; j++) begin
       line_i[j] <= line_i[j - 1];
       line_q[j] <= line_q[j - 1];
     end
     offset_delay <= {offset_delay[UPDATE_LAG - 2:0], offset};
     if (rst) begin
-      for (int j = 0; j <= EQ_TAPS; j++) begin
-        line_i[j] <= '0;
-        line_q[j] <= '0;
-      end
       strobe <= 1'b0;
     end else begin
-      line_i[0] <= x_i;
-      line_q[0] <= x_q;
-      for (int j = 1; j <= EQ_TAPS; j++) begin
-        line_i[j] <= line_i[j - 1];
-        line_q[j] <= line_q[j - 1];
-      end
       strobe <= sym_strobe;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sym_strobe) begin
-      offset <= sym_offset;
-      tag_in <= sym_tag;
-    end
+    offset <= sym_offset;
   end
 
   // Stage valids, index = cycles after the tap inputs are captured
@@ -102,42 +91,22 @@ module eq
     end
   end
 
-  // Tag, held one symbol per two cycles. y_tag changes a cycle ahead of
-  // y_valid, which no user of it minds because they all sample it on y_valid.
-  sym_tag_t tag_sum;
-  sym_tag_t tag_square;
+  // Tag line. It steps every cycle, so y_tag is the tag taken with the strobe
+  // and changes together with y_valid, whatever the strobe spacing.
+  sym_tag_t tag_line [7];
 
   always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      tag_sum <= tag_in;
+    tag_line[0] <= sym_tag;
+    for (int j = 1; j < 7; j++) begin
+      tag_line[j] <= tag_line[j - 1];
     end
-    if (valid[2]) begin
-      tag_square <= tag_sum;
-    end
-    if (valid[4]) begin
-      y_tag <= tag_square;
-    end
+    y_tag <= tag_line[6];
   end
 
-  // Error tree, first level
+  // Error to the taps
   logic signed [13:0] err_i;
   logic signed [13:0] err_q;
   logic               err_valid;
-  logic signed [13:0] branch_err_i [BRANCHES];
-  logic signed [13:0] branch_err_q [BRANCHES];
-  logic               branch_valid [BRANCHES];
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BRANCHES; b++) begin
-      branch_err_i[b] <= err_i;
-      branch_err_q[b] <= err_q;
-      if (rst || cfg.eq_reset) begin
-        branch_valid[b] <= 1'b0;
-      end else begin
-        branch_valid[b] <= err_valid;
-      end
-    end
-  end
 
   // Tap slices
   logic signed [28:0] product_i [EQ_TAPS];
@@ -150,6 +119,7 @@ module eq
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
+      .filter    (strobe),
       .near_i    (line_i[t]),
       .near_q    (line_q[t]),
       .far_i     (line_i[t + 1]),
@@ -162,9 +132,9 @@ module eq
       .old_offset (offset_delay[UPDATE_LAG - 1]),
       .product_i (product_i[t]),
       .product_q (product_q[t]),
-      .err_i     (branch_err_i[t / 2]),
-      .err_q     (branch_err_q[t / 2]),
-      .err_valid (branch_valid[t / 2]),
+      .err_i     (err_i),
+      .err_q     (err_q),
+      .err_valid (err_valid),
       .mu_shift  (cfg.eq_mu_shift),
       .freeze    (cfg.eq_freeze),
       .tap_reset (cfg.eq_reset)
@@ -199,25 +169,21 @@ module eq
     sum_q <= clip_14(22'(total_q >>> 11));
   end
 
-  // Symbol power, squares split into signed high and unsigned low halves
-  logic signed [20:0] square_i_high;
-  logic signed [20:0] square_i_low;
-  logic signed [20:0] square_q_high;
-  logic signed [20:0] square_q_low;
+  // Symbol power
+  logic        [26:0] square_i;
+  logic        [26:0] square_q;
   logic signed [13:0] square_y_i;
   logic signed [13:0] square_y_q;
   logic        [27:0] power_sum;
 
   always_ff @(posedge clk) begin
-    square_i_high <= 21'(sum_i) * 21'($signed(sum_i[13:7]));
-    square_i_low <= 21'(sum_i) * 21'(signed'({1'b0, sum_i[6:0]}));
-    square_q_high <= 21'(sum_q) * 21'($signed(sum_q[13:7]));
-    square_q_low <= 21'(sum_q) * 21'(signed'({1'b0, sum_q[6:0]}));
+    square_i <= 27'(28'(sum_i) * 28'(sum_i));
+    square_q <= 27'(28'(sum_q) * 28'(sum_q));
     square_y_i <= sum_i;
     square_y_q <= sum_q;
   end
 
-  assign power_sum = 28'((29'(square_i_high) <<< 7) + 29'(square_i_low) + (29'(square_q_high) <<< 7) + 29'(square_q_low));
+  assign power_sum = 28'(square_i) + 28'(square_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,7 +199,6 @@ module eq
 
   // Constant-modulus power of the symbol's modulation
   logic [15:0] cma_pow;
-  logic [15:0] cma_hold;
 
   ring_geometry u_cma (
     .modulation   (y_tag.modulation),
@@ -248,80 +213,15 @@ module eq
     .cma_pow      (cma_pow)
   );
 
-  // y times y_pow
-  logic signed [13:0] hold_y_i;
-  logic signed [13:0] hold_y_q;
-  logic signed [8:0]  pow_high;
-  logic signed [8:0]  pow_low;
-  logic signed [21:0] yp_i_high;
-  logic signed [21:0] yp_i_low;
-  logic signed [21:0] yp_q_high;
-  logic signed [21:0] yp_q_low;
-  logic signed [29:0] yp_i;
-  logic signed [29:0] yp_q;
-
-  assign pow_high = signed'({1'b0, y_pow[15:8]});
-  assign pow_low = signed'({1'b0, y_pow[7:0]});
-
-  always_ff @(posedge clk) begin
-    if (y_valid) begin
-      hold_y_i <= y_i;
-      hold_y_q <= y_q;
-      cma_hold <= cma_pow;
-    end
-    yp_i_high <= 22'($signed(y_i)) * 22'(pow_high);
-    yp_i_low <= 22'($signed(y_i)) * 22'(pow_low);
-    yp_q_high <= 22'($signed(y_q)) * 22'(pow_high);
-    yp_q_low <= 22'($signed(y_q)) * 22'(pow_low);
-    yp_i <= (30'(yp_i_high) <<< 8) + 30'(yp_i_low);
-    yp_q <= (30'(yp_q_high) <<< 8) + 30'(yp_q_low);
-  end
-
-  // y times CMA_POWER
-  logic signed [8:0]  reference_high;
-  logic signed [8:0]  reference_low;
-  logic signed [21:0] yr_i_high;
-  logic signed [21:0] yr_i_low;
-  logic signed [21:0] yr_q_high;
-  logic signed [21:0] yr_q_low;
-
-  assign reference_high = signed'({1'b0, cma_hold[15:8]});
-  assign reference_low = signed'({1'b0, cma_hold[7:0]});
-
-  always_ff @(posedge clk) begin
-    yr_i_high <= 22'(hold_y_i) * 22'(reference_high);
-    yr_i_low <= 22'(hold_y_i) * 22'(reference_low);
-    yr_q_high <= 22'(hold_y_q) * 22'(reference_high);
-    yr_q_low <= 22'(hold_y_q) * 22'(reference_low);
-  end
-
-  // Constant-modulus error y (CMA_POWER - y_pow) >> 12, then slots on every
-  // second cycle until the decision error of the same symbol is ready
-  logic signed [31:0] gain_i;
-  logic signed [31:0] gain_q;
-  logic signed [13:0] cma_i [9];
-  logic signed [13:0] cma_q [9];
-
-  assign gain_i = (32'(yr_i_high) <<< 8) + 32'(yr_i_low) - 32'(yp_i);
-  assign gain_q = (32'(yr_q_high) <<< 8) + 32'(yr_q_low) - 32'(yp_q);
-
-  always_ff @(posedge clk) begin
-    if (valid[8]) begin
-      cma_i[0] <= clip_14(22'(gain_i >>> 12));
-      cma_q[0] <= clip_14(22'(gain_q >>> 12));
-    end
-    for (int j = 1; j < 9; j++) begin
-      if (valid[8 + 2 * j]) begin
-        cma_i[j] <= cma_i[j - 1];
-        cma_q[j] <= cma_q[j - 1];
-      end
-    end
-  end
-
-  // Carrier error vector, registered beside the taps
+  // Operands of the rotation and of the constant-modulus product, which
+  // share one set of multipliers. In the cycle of y_valid the registers take
+  // y and the gain g = CMA_POWER - y_pow, in the cycle of miss_valid the
+  // carrier's error vector and its table entries. miss_valid follows each
+  // y_valid by 17 cycles and strobes are two cycles apart, so the two valids
+  // are never high together.
   logic signed [14:0] take_i;
   logic signed [14:0] take_q;
-  logic signed [11:0] take_cos;
+  logic signed [17:0] take_factor;
   logic signed [11:0] take_sin;
   logic               take_valid;
   logic               take_update;
@@ -333,46 +233,53 @@ module eq
     end else begin
       take_valid <= miss_valid;
     end
-    if (miss_valid) begin
+    if (y_valid) begin
+      take_i <= 15'($signed(y_i));
+      take_q <= 15'($signed(y_q));
+      take_factor <= 18'(cma_pow) - 18'(y_pow);
+    end else begin
       take_i <= miss_i;
       take_q <= miss_q;
-      take_cos <= miss_cos;
-      take_sin <= miss_sin;
+      take_factor <= 18'(miss_cos);
+    end
+    take_sin <= miss_sin;
+    if (miss_valid) begin
       take_update <= miss_update;
       take_decided <= miss_decided;
     end
   end
 
-  // Decision error (d - z) turned back by the derotation, products with the
-  // sine and cosine split into signed high and unsigned low bits
-  logic signed [5:0]  cos_high;
-  logic signed [6:0]  cos_low;
+  // Rotation of the decision error (d - z) and the product y g. The factor,
+  // gain or cosine, is split into a signed high and an unsigned low byte,
+  // the sine into signed high and unsigned low bits at bit 6.
+  logic signed [9:0]  factor_high;
+  logic signed [8:0]  factor_low;
   logic signed [5:0]  sin_high;
   logic signed [6:0]  sin_low;
-  logic signed [21:0] mic_high;
-  logic signed [21:0] mic_low;
-  logic signed [21:0] mqs_high;
-  logic signed [21:0] mqs_low;
-  logic signed [21:0] mqc_high;
-  logic signed [21:0] mqc_low;
-  logic signed [21:0] mis_high;
-  logic signed [21:0] mis_low;
+  logic signed [24:0] mic_high;
+  logic signed [22:0] mic_low;
+  logic signed [20:0] mqs_high;
+  logic signed [20:0] mqs_low;
+  logic signed [24:0] mqc_high;
+  logic signed [22:0] mqc_low;
+  logic signed [20:0] mis_high;
+  logic signed [20:0] mis_low;
   logic               turn_valid;
 
-  assign cos_high = take_cos[11:6];
-  assign cos_low = signed'({1'b0, take_cos[5:0]});
+  assign factor_high = take_factor[17:8];
+  assign factor_low = signed'({1'b0, take_factor[7:0]});
   assign sin_high = take_sin[11:6];
   assign sin_low = signed'({1'b0, take_sin[5:0]});
 
   always_ff @(posedge clk) begin
-    mic_high <= 22'(take_i) * 22'(cos_high);
-    mic_low <= 22'(take_i) * 22'(cos_low);
-    mqs_high <= 22'(take_q) * 22'(sin_high);
-    mqs_low <= 22'(take_q) * 22'(sin_low);
-    mqc_high <= 22'(take_q) * 22'(cos_high);
-    mqc_low <= 22'(take_q) * 22'(cos_low);
-    mis_high <= 22'(take_i) * 22'(sin_high);
-    mis_low <= 22'(take_i) * 22'(sin_low);
+    mic_high <= 25'(take_i) * 25'(factor_high);
+    mic_low <= 23'(take_i) * 23'(factor_low);
+    mqs_high <= 21'(take_q) * 21'(sin_high);
+    mqs_low <= 21'(take_q) * 21'(sin_low);
+    mqc_high <= 25'(take_q) * 25'(factor_high);
+    mqc_low <= 23'(take_q) * 23'(factor_low);
+    mis_high <= 21'(take_i) * 21'(sin_high);
+    mis_low <= 21'(take_i) * 21'(sin_low);
     if (rst) begin
       turn_valid <= 1'b0;
     end else begin
@@ -380,14 +287,53 @@ module eq
     end
   end
 
-  // Error to the taps. It is dropped for symbols that do not update and
-  // while the taps are frozen, and a tap reset drops every error still on
-  // its way to the taps.
+  // Constant-modulus error y g >> 12, then slots that move on every second
+  // edge until the decision error of the same symbol is ready. The slots
+  // share a clock gated by the stage valids in place of an enable on each
+  // bit. Since strobes are exactly two edges apart, every slot that holds a
+  // symbol moves at each edge that the gate lets through.
+  logic signed [31:0] cma_product_i;
+  logic signed [31:0] cma_product_q;
+  logic signed [13:0] cma_i [9];
+  logic signed [13:0] cma_q [9];
+  logic               slot_enable;
+  logic               slot_clk;
+
+  assign cma_product_i = (32'(mic_high) <<< 8) + 32'(mic_low);
+  assign cma_product_q = (32'(mqc_high) <<< 8) + 32'(mqc_low);
+
+  always_comb begin
+    slot_enable = 1'b0;
+    for (int j = 0; j < 9; j++) begin
+      slot_enable = slot_enable | valid[8 + 2 * j];
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk_in     (clk),
+    .enable     (slot_enable),
+    .force_open (rst),
+    .scan_en    (scan_en),
+    .clk_out    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    cma_i[0] <= clip_14(22'(cma_product_i >>> 12));
+    cma_q[0] <= clip_14(22'(cma_product_q >>> 12));
+    for (int j = 1; j < 9; j++) begin
+      cma_i[j] <= cma_i[j - 1];
+      cma_q[j] <= cma_q[j - 1];
+    end
+  end
+
+  // Error to the taps' operands, one register for all of them. It is dropped
+  // for symbols that do not update and while the taps are frozen, and a tap
+  // reset drops every error still on its way to the taps.
   logic signed [28:0] turned_i;
   logic signed [28:0] turned_q;
 
-  assign turned_i = (29'(mqs_high) <<< 6) + 29'(mqs_low) - (29'(mic_high) <<< 6) - 29'(mic_low);
-  assign turned_q = -(29'(mqc_high) <<< 6) - 29'(mqc_low) - (29'(mis_high) <<< 6) - 29'(mis_low);
+  assign turned_i = (29'(mqs_high) <<< 6) + 29'(mqs_low) - (29'(mic_high) <<< 8) - 29'(mic_low);
+  assign turned_q = -(29'(mqc_high) <<< 8) - 29'(mqc_low) - (29'(mis_high) <<< 6) - 29'(mis_low);
 
   always_ff @(posedge clk) begin
     if (take_decided) begin
