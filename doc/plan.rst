@@ -1334,8 +1334,9 @@ Most of the weight is in two places. The registers are those the pipeline
 needs to run one sample per 1.0 ns cycle at SS: the sample line, the
 correlator terms, the CORDIC and derotator stages, the delayed LMS update
 with its aligned tap inputs, and the read-modify-write stages of the
-statistics banks. The equalizer's filter and update multipliers are about
-5,300 cells a tap. Nothing was added to reach a size, and no function was
+statistics banks. The equalizer's filter and update multipliers were about
+5,300 cells a tap at the freeze, before release 1.2 shared them (*RTL
+freeze*). Nothing was added to reach a size, and no function was
 cut to meet the estimate. The reductions before the freeze (one shared
 sample line in the equalizer, a smaller statistics unit) kept every output
 unchanged cycle for cycle. The runs r01 and r04 record the counts and the
@@ -1367,3 +1368,16 @@ offset, and the reference set takes each ring phase less that offset. This
 adds 48 registers, and the stat_patterns case gained a 128APSK dwell that
 holds the offset to a bound. The record *r13: common phase offset left out of
 the reference sets* has the figures.
+
+Release 1.2 recovers area in the equalizer. Each tap formed its filter
+product and its update product on multipliers of their own in every cycle,
+although each product is used once per symbol of two cycles. Each tap now
+forms both on one multiplier, one cycle each, and the rotation of the
+decision error shares two of its products with the constant-modulus product
+(*Equalizer (u_eq)*). The change keeps every output at the ports cycle for
+cycle, the update delay of 16 symbols and the carrier loop's 17 cycles, and
+y_tag now changes together with y_valid at any strobe spacing. With the
+units kept as modules, synthesis counts the equalizer at 19,621 cells
+against 28,780 before (32% fewer), and the flat netlist at 80,517 cells
+against 89,679. The record *r20: shared equalizer arithmetic* has the
+figures.
