@@ -199,6 +199,16 @@ something stands beside this table.
      - 0
      - 96,980 placed
      - 15,448
+   * - r20 (record: r20_shared_equalizer.rst)
+     - aaaddb9
+     - synthesis, flat and with the units kept
+     - not run (layout estimate met with 1 ps to spare)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 80,517 (synthesis)
+     - not recorded
    * - r21 (record: r21_local_eco.rst)
      - 40c09ef on the routed database of fcc64e8
      - ECO stage and make eco-bad; final DEF unchanged
