@@ -200,7 +200,7 @@ something stands beside this table.
      - 96,980 placed
      - 15,448
    * - r20 (record: r20_shared_equalizer.rst)
-     - aaaddb9
+     - 1a705e8
      - synthesis, flat and with the units kept
      - not run (layout estimate met with 1 ps to spare)
      - not run
@@ -210,7 +210,7 @@ something stands beside this table.
      - 80,517 (synthesis)
      - not recorded
    * - r21 (record: r21_local_eco.rst)
-     - 40c09ef on the routed database of fcc64e8
+     - 0f4c952 on the routed database of fcc64e8
      - ECO stage and make eco-bad; final DEF unchanged
      - +24.7 / +197.4 / +600.8 (router, SS)
      - 0

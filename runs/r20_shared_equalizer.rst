@@ -42,7 +42,7 @@ Results
 -------
 
 Synthesis by the same script, with the units kept as modules (``make
-unit-cells``) on the starting commit fcc64e8 and on commit aaaddb9:
+unit-cells``) on the starting commit fcc64e8 and on commit 1a705e8:
 
 .. list-table::
    :header-rows: 1
@@ -148,5 +148,5 @@ Neither were the equivalence check of a placed netlist, the scan-shift
 simulation (it needs a placed layout) and a whole sign-off run. The new
 clock gate of the constant-modulus slots has not been through the tree
 builder. The independent review of the specification covered the section as
-of commit 7903209. The shared error multipliers were added to it later
-(commit bbcc772) and have not been reviewed.
+of commit 70fedb3. The shared error multipliers were added to it later
+(commit c3d4bd7) and have not been reviewed.
