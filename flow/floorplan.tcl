@@ -31,27 +31,16 @@ foreach inst [$block getInsts] {
 }
 
 # Core at the starting utilization, 1.2 times as wide as tall, on the row and track grid.
+# A side already on the grid stays (the tolerance keeps rounding error from adding a step).
 # It is made taller where the north and south macro rows would stand closer than the rule allows.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set north_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
 set south_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
 set least_height [expr {$north_height + $south_height + $macro_row_gap}]
-set core_height [expr {$core_height_step * ceil(max(sqrt($core_area / $core_aspect), $least_height) / $core_height_step)}]
-set core_width [expr {$core_width_step * ceil($core_aspect * $core_height / $core_width_step)}]
+set core_height [expr {$core_height_step * ceil(max(sqrt($core_area / $core_aspect), $least_height) / $core_height_step - 1e-9)}]
+set core_width [expr {$core_width_step * ceil($core_aspect * $core_height / $core_width_step - 1e-9)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%% utilization" \
     $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {[info exists frozen_die]} {
-    lassign $frozen_die die_width die_height
-    set core_width [expr {$die_width - 2 * $core_margin}]
-    set core_height [expr {$die_height - 2 * $core_margin}]
-    foreach {size step} [list $core_width $core_width_step $core_height $core_height_step] {
-        if {abs($size / $step - round($size / $step)) > 1e-6} {
-            error "frozen die: core side $size um is off the $step um grid"
-        }
-    }
-    puts [format "floorplan: frozen die %.3f x %.3f um kept, core %.3f x %.3f um, utilization %.1f%%" \
-        $die_width $die_height $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

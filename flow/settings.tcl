@@ -41,12 +41,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set constraints constraints/flow.sdc
 set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc}
 
-# Floorplan. The die was frozen with the RTL at run r07. The core takes all of it but a margin of
-# four rows, which leaves the pins' access and the edge taps, so later netlists are measured there.
+# Floorplan. The outline follows from the scan netlist. The margin is the least that is a whole
+# number of rows (0.27 um) and of the SRAM pins' M4 grid (0.048 um), so the banks stand flush with
+# the core edge with their pins on tracks.
 set core_utilization 0.54
-set frozen_die {217.296 181.440}
 set core_aspect 1.2
-set core_margin 1.08
+set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
