@@ -13,7 +13,7 @@ global_route -verbose -congestion_report_file $flow_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt

@@ -134,6 +134,9 @@ set sram_clock_reach 65
 set sram_clock_window 100
 set sram_clock_slew 45
 set hold_margin 5
+# Global-route parasitics read setup about 15 ps worse than sign-off's extraction, so repair there
+# aims 20 ps over the clock to keep the margin that the routed block had before
+set setup_margin 20
 
 # Routing
 set route_slack_floor -20
