@@ -1008,8 +1008,15 @@ scan swap will replace is counted at the area of SDFHx1, and the macros at
 their LEF size. Cells and macros together fill 54% of the core, and the core
 is 1.2 times as wide as it is tall. Its height is rounded up to a whole number
 of 2.16 um (eight rows) and its width to a whole number of 0.432 um (eight
-sites). A margin of 2.16 um on every side gives the die. For the frozen
-netlist (run r07):
+sites). A side that already lies on its grid is kept. The margin between core
+and die is 2.16 um on every side, the least that is a whole number of rows
+(0.27 um) and of the SRAM pins' M4 grid (0.048 um), so the banks stand flush
+with the core edge with their pins on tracks. The margin holds nothing but
+the pins' access and the taps at the row ends. No ring runs there, since the
+M7 straps are the block's supply pins.
+
+Release 1.2 derives the outline again from the scan netlist with the shared
+equalizer arithmetic (run r22):
 
 .. list-table::
    :header-rows: 1
@@ -1017,55 +1024,26 @@ netlist (run r07):
    * - step
      - value
    * - standard cells, scan flops counted
-     - 13,890.0 um2
+     - 13,317.2 um2
    * - macros: five 16.72 x 42.0 um, two 16.72 x 84.0 um
      - 6,320.2 um2
    * - core area at 54%
-     - 20,210.2 / 0.54 = 37,426 um2
-   * - height, sqrt(37,426 / 1.2) = 176.60 um, rounded up
-     - 177.120 um (656 rows of 0.27 um)
-   * - width, 1.2 x 177.12 = 212.544 um, rounded up
-     - 212.976 um (3,944 sites of 0.054 um)
+     - 19,637.4 / 0.54 = 36,366 um2
+   * - height, sqrt(36,366 / 1.2) = 174.08 um, rounded up
+     - 174.960 um (648 rows of 0.27 um)
+   * - width, 1.2 x 174.96 = 209.952 um, on the grid
+     - 209.952 um (3,888 sites of 0.054 um)
    * - core
-     - 212.976 x 177.120 um, 37,722 um2, 53.58% starting utilization
+     - 209.952 x 174.960 um, 36,733 um2, 53.46% starting utilization
    * - die
-     - 217.296 x 181.440 um, 39,426 um2
+     - 214.272 x 179.280 um, 38,415 um2
 
-212.544 um falls exactly on the 0.432 um grid, but the rounding in floating
-point took the next step, so the core is 0.432 um wider than the rule asks.
-The die was frozen with the RTL at this size (the sign-off limits hold it to
-39,427 um2). The two RTL changes after the freeze, both from the design review
-(items V1 and V2), grew the scan netlist to 14,726.7 um2, which filled that
-core to 55.8% (run r15). Since the die cannot grow, the floorplan now keeps
-the frozen die and narrows the margin instead:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - value
-   * - die, frozen at r07
-     - 217.296 x 181.440 um
-   * - margin, four rows
-     - 1.08 um on every side
-   * - core
-     - 215.136 x 179.280 um (664 rows, 3,984 sites), 38,570 um2, 1.2:1
-   * - standard cells, scan flops counted, and macros
-     - 14,726.7 + 6,320.2 = 21,046.9 um2
-   * - starting utilization
-     - 54.57% (run r18)
-
-The margin holds nothing but the pins' access and the taps at the row ends.
-No ring runs there, since the M7 straps are the block's supply pins, and the
-pins on M4 to M6 stand on the die edge with at least four rows of routing
-tracks beside them. The old 2.16 um came from choosing a margin on both the
-row and the M4 pin grid, not from a need. Four rows keep the core on the row
-and site grid, but 1.08 um is not a whole number of the macros' 0.048 um pin
-grid. The banks on the north and south edges therefore stand on that grid up
-to 0.024 um inside the core edge, a gap in which no row fits, so they count
-as flush. The macro rows set no lower bound here: a statistics bank
-(84.0 um), a capture bank (42.0 um) and the 15 um between them need only
-141 um of the 179.28 um.
+The height step of eight rows costs up to about 1.2 points of utilization,
+here 0.54. The die is 1,011 um2 (2.6%) smaller than the 39,426 um2 of
+releases 1.0 and 1.1, which kept the die frozen with the RTL at run r07. Every
+macro and pin moved with the outline. The macro rows set no lower bound: a
+statistics bank (84.0 um), a capture bank (42.0 um) and the 15 um between
+them need only 141 um of the 174.96 um.
 
 The macros are placed by query on their instance names, flush with the core
 edge so that no short row beside them loses its taps, on a 0.432 x 0.048 um
@@ -1076,22 +1054,22 @@ grid:
 
    * - macro
      - orientation
-     - lower left (um, run r18)
+     - lower left (um, run r22)
    * - u_stat.u_bank0
      - MY
-     - 74.304, 96.336
+     - 73.008, 93.120
    * - u_stat.u_bank1
      - R0
-     - 126.144, 96.336
+     - 124.848, 93.120
    * - u_host.u_dwell_log.u_bank
      - MY
-     - 183.600, 138.336
+     - 179.280, 135.120
    * - u_host.u_capture.u_bank0, u_bank1
      - R0, MY
-     - 17.280, 1.104 and 34.000, 1.104
+     - 18.144, 2.160 and 34.864, 2.160
    * - u_host.u_capture.u_bank2, u_bank3
      - R0, MY
-     - 166.752, 1.104 and 183.472, 1.104
+     - 162.864, 2.160 and 179.584, 2.160
 
 Every macro has a 2 um placement halo and a 2 um pin-access keep-out. The
 macros block M1 to M4, where their pins are, so the keep-out gives the router
@@ -1110,9 +1088,9 @@ with carrier-recovery logic, so the width is not tight.
 
 At least 15 um lie between the north and south macro rows. That is both
 halos (4 um) and 11 um, about 40 rows of cells with their M2 and M4 tracks,
-wherever a north and a south macro stand one above the other. In r18 the rows
-are 53.23 um apart (51.12 um in r07), and the capture banks stand clear of the statistics banks
-in x.
+wherever a north and a south macro stand one above the other. In r22 the rows
+are 48.96 um apart (51.12 um in r07), and the capture banks stand clear of the
+statistics banks in x. The statistics channel is 35.12 um wide in r22 as in r07.
 
 Power grid
 ----------
