@@ -15,9 +15,9 @@ SIM_CASE := tests/cases/plan_switch
 
 POPPY_FLAGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
 
-.PHONY: plan-switch plan-switch-bad reset-x reset-x-bad scan-shift scan-shift-bad sim-checks
+.PHONY: plan-switch plan-switch-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad sim-checks
 
-sim-checks: plan-switch plan-switch-bad reset-x reset-x-bad scan-shift scan-shift-bad
+sim-checks: plan-switch plan-switch-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad
 
 $(SIM_KIT_CELLS) &: scripts/kit_cells.sh
 	bash scripts/kit_cells.sh $(SIM_CELLS)
@@ -65,6 +65,22 @@ reset-x: $(SIM_DIR)/reset_x/files.f
 
 reset-x-bad: $(SIM_DIR)/reset_x/files.f
 	$(call sim_fail,$(SIM_DIR)/reset_x/bad.log,(s_axis_tready|m_axis_tvalid|m_axis_tlast) unknown,poppy sim $(POPPY_FLAGS) -f $< --top reset_x_tb +fault_no_host_reset)
+
+# Release 1.1 equalizer against the current one, every tap count, random stimulus
+EQ_COMPARE_RTL := rtl/sifaka_pkg.sv rtl/car/ring_geometry.sv rtl/infra/clock_gate.sv rtl/eq/eq.sv rtl/eq/eq_tap.sv
+EQ_COMPARE_FILES := tests/eq_compare/eq_reference.sv tests/eq_compare/eq_tap_reference.sv \
+    tests/eq_compare/eq_compare_pair.sv tests/eq_compare/eq_compare_tb.sv
+EQ_COMPARE_CELLS := $(SIM_CELLS)/seq_L.v
+
+$(SIM_DIR)/eq_compare/files.f: $(EQ_COMPARE_RTL) $(EQ_COMPARE_FILES) $(EQ_COMPARE_CELLS)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(EQ_COMPARE_RTL) $(EQ_COMPARE_FILES) $(addprefix '-v ',$(EQ_COMPARE_CELLS)) > $@
+
+eq-compare: $(SIM_DIR)/eq_compare/files.f
+	$(call sim_pass,$(SIM_DIR)/eq_compare/run.log,EQ COMPARE PASS,poppy sim $(POPPY_FLAGS) -f $< --top eq_compare_tb +cycles=300000 +seed=1)
+
+eq-compare-bad: $(SIM_DIR)/eq_compare/files.f
+	$(call sim_fail,$(SIM_DIR)/eq_compare/bad.log,ERROR .*mismatch at [4-8] taps,poppy sim $(POPPY_FLAGS) -f $< --top eq_compare_tb +cycles=300000 +seed=1 +fault_freeze_early)
 
 # Scan shift on the placed netlist. The layout flow writes no netlist, so one is written from
 # its DEF together with the chain lengths and inversions that the bench checks against.
