@@ -51,10 +51,12 @@ module eq
     return value[13:0];
   endfunction
 
-  // Sample line and strobe. The line has no reset of its own: it shifts
-  // through the core reset, which lasts at least 16 edges, and the acquisition
-  // unit's sample chain gives zeros throughout, so the line is all zeros when
-  // the reset ends.
+  // Sample line and strobe. The line has no reset of its own. It shifts
+  // through the core reset, which lasts at least 16 edges while the
+  // acquisition unit's sample chain gives zeros, so the filter's elements 0
+  // to EQ_TAPS are zero when the reset ends. The older elements can keep
+  // samples from before the reset (X after power-up) for up to EQ_TAPS + 28
+  // edges, which only the update operands of cycles without an update read.
   logic signed [11:0] line_i [LINE];
   logic signed [11:0] line_q [LINE];
   logic               strobe;
@@ -289,9 +291,10 @@ module eq
 
   // Constant-modulus error y g >> 12, then slots that move on every second
   // edge until the decision error of the same symbol is ready. The slots
-  // share a clock gated by the stage valids in place of an enable on each
-  // bit. Since strobes are exactly two edges apart, every slot that holds a
-  // symbol moves at each edge that the gate lets through.
+  // share a clock gated by the stage valids 8, 10, ... 24 in place of an
+  // enable on each bit, so the gate opens only at a symbol's even edges 10
+  // to 26. Lock, eq_freeze and eq_reset must never close it, or a symbol
+  // would meet another symbol's error at edge 27.
   logic signed [31:0] cma_product_i;
   logic signed [31:0] cma_product_q;
   logic signed [13:0] cma_i [9];
