@@ -380,9 +380,11 @@ leaves the carrier unit 17 cycles after y(k) leaves the equalizer, and the
 update lands 32 cycles after the filter took symbol k's inputs (*Equalizer
 pipeline* below). The constant-modulus error waits in a delay line for the
 decision error of the same symbol, so both reach the taps with the same
-delay. Updates stop while CTRL.eq_freeze is 1, and the update datapath's
-clock gate is then closed. After reset, and when CTRL.eq_reset is written,
-W_(t_c) = 2^21 (1.0) and all other taps are 0.
+delay. Updates stop while CTRL.eq_freeze is 1. The bit acts at two edges
+of an update only (*Equalizer pipeline* below): at edge 27 it clears the
+error's valid, and at edge 33 it keeps W as it is, so an update already past
+edge 27 when the freeze begins runs on and is dropped at W. After reset, and
+when CTRL.eq_reset is written, W_(t_c) = 2^21 (1.0) and all other taps are 0.
 
 Shared tap multiplier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,12 +427,30 @@ The factor and sample registers of each slice are loaded at every edge
 through a multiplexer, the filter's operands when the equalizer's strobe
 register is set and the update's otherwise, so no multiplexer stands between
 a register and a multiplier. The filter's factor input is the accumulator's
-next value, the same sum, saturation and reset that write W, so W written at
-an edge is already in the factor loaded at that edge, as it was when the
-filter multiplier read W directly. The partial-product and complex-product
-registers run every cycle. The correlation, step and W registers stay behind
-the update clock gate, open while an update is in flight or the taps are
-reset.
+next value, which is also W's D input:
+
+- the reset value, during a core reset or when eq_reset is 1;
+- sat_24(W_t + step), when the update valid of stage 32 is set and
+  eq_freeze is 0;
+- W_t otherwise.
+
+W written at an edge is therefore already in the factor loaded at that edge,
+as it was when the filter multiplier read W directly, and at an edge that
+writes nothing the factor is W_t itself.
+
+The partial-product and complex-product registers run every cycle. The
+correlation, step and W registers share the update clock gate. Its enable is
+the update valids of stages 30, 31 and 32 or eq_reset, and a core reset
+forces it open, so every update gets its edges 31, 32 and 33. The five update
+valids (stages 28 to 32) run on the ungated clock and only a core reset or
+eq_reset clears them. eq_freeze never acts on the gate. The correlation and
+step registers have no enable of their own and load at every edge that the
+gate lets through, so in a stream the correlation also takes the filter
+products that lie between the updates. After the last update of a run, for
+example, the correlation takes the filter product of symbol k + 14 at edge 32
+and the step takes it at edge 33, where the gate closes. That step is never
+added, because W takes a step only with the stage-32 valid, and the update
+that sets it has loaded its own correlation at edge 31 and step at edge 32.
 
 Equalizer pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -523,7 +543,10 @@ Before this change each tap had separate update multipliers (eight of
 at edge 28 and one in every tap at edge 29, with the update's operands at
 29. Edge 29 is odd, so to move the update into the other cycle the error now
 goes from its register at edge 27 straight to the factor multiplexer of every
-tap, and the update operands are loaded at 28. The partial products, the
+tap, and the update operands are loaded at 28. Before, two levels of error
+registers shared that fan-out. The one error register and the strobe register
+(which selects the factor and sample multiplexers, 56 bits a tap) now drive
+every tap, and synthesis buffers them like any other net. The partial products, the
 complex product and the correlation take edges 29 to 31, which leaves W
 written at edge 33 as before. Every edge at which a configuration bit is
 sampled is the same as before: eq_freeze at 27 and 33, EQ_MU_SHIFT at 32 and
@@ -556,10 +579,14 @@ earlier, at element EQ_TAPS + 27.
      - 429
 
 The multiplier stage is the filter's multiplier stage of before, a
-registered factor byte times a registered sample. The update's
-14 x 7-bit stage, the latest path of func_a in run r18, is gone. The
-factor's input path is the accumulator's adder and saturation and two
-multiplexers, shorter than a multiplier stage.
+registered factor byte times a registered sample. The update's 14 x 7-bit
+stage, the latest path of func_a in run r18, is gone from the taps. The
+error path and the symbol power now have deeper stages than it
+(*Shared error multipliers*), so the change does not by itself move the
+latest path, and the margin of those stages is the one that the sign-off
+setup timing of the release run measures. The factor's input path is the
+accumulator's adder and saturation and two multiplexers, shorter than a
+multiplier stage.
 
 Strobe spacing
 ~~~~~~~~~~~~~~
@@ -626,7 +653,33 @@ edge that sets y_valid and keeps its value through the cycle after.
 Before this change the tag was taken into a register on the strobe and
 moved through three registers on every second edge, so y_tag changed one
 cycle ahead of y_valid. A second strobe one edge after the first would have
-replaced the first tag before it moved on.
+replaced the first tag before it moved on. The line holds 8 tags of 55 bits
+where there were 4, which is 220 registers more.
+
+y, y_pow and y_tag are valid only in the cycle of y_valid, the cycle after
+edge 7. The stages from the sum to y (edges 4 to 7) load at every edge, so in
+the cycle after y_valid y and y_pow hold the sum of the update products
+(before this change, a filter output at the other sample), while y_tag still
+holds the tag of symbol k. Every user takes them at edge 8, the edge that
+ends the y_valid cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - user
+     - what it takes at edge 8
+   * - equalizer, error operands
+     - y and g = CMA_POWER - y_pow, with CMA_POWER of y_tag's modulation,
+       where y_valid is 1
+   * - carrier unit
+     - y_pow and y_tag into its input registers, its ring slicer and lock
+       detector, where y_valid is 1. The derotation multipliers take y at
+       every edge, and only the products of edge 8 go on with the symbol.
+   * - capture (host unit)
+     - y and the trigger and pair conditions of y_tag, where y_valid is 1
+
+No unit read y_tag in the cycle before y_valid, where it changed before
+this change.
 
 Shared error multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,9 +693,11 @@ any other), so the two never need the multipliers in the same cycle. The
 error operand registers take y and g at edge 8 and m, cos and sin at
 edge 25, and the products m_I c and m_Q c are formed on the same two
 multipliers as y_I g and y_Q g. Their factor (g or cos, 18 bits) is split
-into a signed high and an unsigned low byte, which gives partial products
-of 15 x 10 and 15 x 9 bits, the size of the y times y_pow products before.
-The products with the sine keep their 15 x 6 and 15 x 7 bits. The
+into a signed high 10 bits and an unsigned low byte, which gives partial
+products of 15 x 10 and 15 x 9 bits at edges 9 and 26. These are larger than
+the 14 x 9 of the y times y_pow products before. The symbol power now takes
+its two 14 x 14 squares in one stage at edge 6, where it had 14 x 7 partial
+products. The products with the sine keep their 15 x 6 and 15 x 7 bits. The
 constant-modulus error is formed as y g in one product, as the formula
 above states, where it was y CMA_POWER - y y_pow from two products before.
 It takes the same edges as before (10 for its first slot, 27 at the taps).
@@ -665,12 +720,30 @@ It takes the same edges as before (10 for its first slot, 27 at the taps).
      - two squares of 14 bits, then a sum of two
 
 The nine slots in which the constant-modulus error waits move only at the
-edges where a symbol moves on, so they share one clock gate, opened by the
-stage valids, in place of an enable on each bit. With strobes two edges
-apart every occupied slot moves at each edge that the gate lets through.
+edges where a symbol moves on, so they share one clock gate in place of an
+enable on each bit. Its enable is the OR of the equalizer's stage valids 8,
+10, ... 24, which are set in the cycles before symbol k's edges 10, 12, ... 26.
+These valids come from the strobe alone and only a core reset clears them,
+which also forces the gate open. Frame lock, pilot lock, eq_freeze and
+eq_reset never act on the gate. With strobes two edges apart the gate
+therefore opens at the even edges only, and every occupied slot moves at
+each of them, so CM(k) enters slot 1 at edge 10, reaches slot 9 at edge 26
+and is taken into e at edge 27. A gate that also opened at odd edges, or
+closed on a freeze or on lost lock, would give a symbol the error of
+another. eq_freeze acts only on the error's valid at edge 27 and on W at
+edge 33.
+
 The sample line has no reset of its own. It shifts through the core reset,
 which lasts at least 16 edges, while the acquisition unit's sample chain
-gives zeros, so it holds zeros when the reset ends, as before.
+gives zeros from the first edge of the reset. The filter reads elements 0 to
+EQ_TAPS, and these are zero when the reset ends. The older elements, which
+only the update reads, can keep samples from before the reset (X after
+power-up) for up to EQ_TAPS + 28 edges after it. The first update after the
+reset reads, at its edge 28, the samples that its filter read, which entered
+during or after the reset. Until then the old values pass only through the
+tap multipliers' update operands in cycles without an update, and from there
+into y and y_pow in the cycle after y_valid and into the carrier unit's
+derotation products of that cycle, none of which any unit takes.
 
 What stays as it is
 ~~~~~~~~~~~~~~~~~~~
