@@ -256,3 +256,116 @@ does not exist yet or does not pass yet, the row says so.
      - The specification gives the floor measured on perfect streams through
        the model, per modulation.
      - ``model/case_evm_floor.py``
+
+Release 1.2 equalizer review
+----------------------------
+
+A reviewer who had no part in the shared equalizer arithmetic read only the
+requirements and the specification and broke it with worked cases, in two
+rounds: the shared tap multiplier first (E1 to E5), then the shared error
+multipliers (E6 to E8). Every case was checked against the RTL. None of them
+fails there, so each fix is a corrected text in *Equalizer (u_eq)*, and in E8
+a corrected comment in the RTL. Edges are counted from symbol k's edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The filter's factor was "the accumulator's next value" with no hold
+       term. Built as sat_24(W + step) alone, a step left in the step
+       register from a filter product (frame lock lost after symbol k, or
+       eq_freeze at edge 33) goes into every later factor: 8237 + 45j
+       against W = 8192 at the centre tap, 0.55% gain and 0.31 degrees off
+       for as long as no update arrives.
+     - high
+     - The RTL has the hold term. The specification now lists the next value
+       (reset value, sat_24(W + step) with the stage-32 valid and no freeze,
+       else W), says it is W's D input, and shows why a stale step is never
+       added.
+     - ``make eq-compare`` (every tap weight and y every cycle, 4 to 8 taps,
+       with frame lock, freeze and tap reset at random edges); bench runs bit
+       for bit
+   * - E2
+     - The text said the update gate is closed while eq_freeze is 1. With the
+       gate closing on the freeze and the update valids behind it, an update
+       whose complex product was loaded at edge 30 loses it and a later W
+       write takes a step computed from a filter product.
+     - high
+     - The RTL runs the update valids on the ungated clock and opens the gate
+       on the valids of stages 30 to 32 or eq_reset. The specification now
+       says so, and that eq_freeze acts only at edges 27 and 33.
+     - ``make eq-compare``, and ``make eq-compare-bad``, which hands the
+       current equalizer eq_freeze one edge early and fails on the weights
+   * - E3
+     - No enable was given for the stages from the sum to y, so y and y_pow
+       in the cycle after y_valid are the sum of update products, while
+       y_tag, which moved one cycle later, still shows symbol k. The text did
+       not say which cycle the users sample.
+     - medium
+     - The RTL's users all take y, y_pow and y_tag at edge 8 with y_valid
+       (the equalizer's error operands, the carrier unit's input registers,
+       slicer and lock detector, and capture), and none read the early
+       y_tag. The specification now states that they are valid only in the
+       y_valid cycle, with a table of the users.
+     - ``make eq-compare`` (y, y_pow and y_tag with y_valid); bench runs
+       capture and workload bit for bit
+   * - E4
+     - The tag line grows from 4 to 8 registers of 55 bits, 220 registers
+       that the per-tap saving table leaves out.
+     - low
+     - Stated in the specification. The equalizer's register total of run
+       r20 (4,579 before, 3,698 after) already counts them.
+     - run r20 (cells per unit)
+   * - E5
+     - The strobe register selects about 450 multiplexer bits at 8 taps, and
+       the one error register feeds every tap's factor multiplexer, where two
+       register levels shared that fan-out before. Requirement 8 names the
+       error fan-out as a risk.
+     - low
+     - No change in the RTL. Synthesis buffers both nets, and the
+       specification says so. A copy of the select per tap stays possible if
+       timing asks for it.
+     - sign-off setup timing of the release run
+   * - E6
+     - The constant-modulus slots' gate was "opened by the stage valids". A
+       gate open while any slot is occupied gives e(k) = CM(k + 4), one that
+       closes on eq_freeze gives eight wrong updates after each freeze, and
+       one that follows frame lock or eq_reset shifts the slots at odd edges.
+     - high
+     - The RTL opens it on the stage valids 8, 10, ... 24, which only a core
+       reset clears and which set it at the even edges 10 to 26 alone. The
+       specification gives that enable exactly and says that lock,
+       eq_freeze and eq_reset never act on it.
+     - ``make eq-compare`` (constant-modulus updates through random pilot
+       lock, frame lock, freeze and tap reset); bench runs bit for bit
+   * - E7
+     - The shared 15 x 10 error products (edges 9 and 26) and the 14 x 14
+       squares in one stage (edge 6) are deeper than the 14 x 7 stage that
+       set the func_a margin in run r18, and the text called 15 x 10 the
+       size of the y times y_pow products before (14 x 9) and the latest path
+       gone.
+     - medium
+     - The specification gives the true sizes and no longer claims that the
+       latest path is gone. The RTL is not changed for timing. A 16-bit
+       factor would be enough for g and the cosine, and stays for a later
+       release.
+     - sign-off setup timing of the release run
+   * - E8
+     - The text said the sample line holds zeros when the reset ends. A
+       minimum core reset gives about 16 edges, and the line has up to 36
+       elements, so the older elements keep samples from before the reset (X
+       after power-up).
+     - low
+     - Only elements 0 to EQ_TAPS, which the filter reads, must be zero, and
+       they are. The specification and the RTL comment now say that the
+       older elements hold old data for up to EQ_TAPS + 28 edges, read by no
+       update. In the four-state reset check the line was unknown until
+       29 ns after the power-up reset and y outside y_valid until 52 ns,
+       with no output unknown and no unknown y on y_valid. No reset added.
+     - ``make reset-x``; ``make eq-compare`` (core resets of 16 to 40 edges)
