@@ -133,11 +133,69 @@ with that register.
 
 ``make plan-switch reset-x`` passed: the narrowest clk_core pulse is 0.500 ns
 over the 30 switches and the analyzer relocks within 2,902 symbols, as
-before. A side-by-side simulation of the old and the new equalizer on random
-stimulus, with random eq_freeze, eq_reset and EQ_MU_SHIFT writes and core
-resets, found no difference in y, y_pow, y_valid, y_tag or any tap over
-300,000 cycles at 4, 6 and 8 taps. It failed, as it must, with freeze
-planted one edge early. It was run once and is not kept.
+before.
+
+Reviews and comparison
+----------------------
+
+Two independent reviews, given only the requirements and the
+specification, broke the shared tap multiplier and then the shared error
+multipliers with worked cases (*Design review*, *Release 1.2 equalizer
+review*, E1 to E8). We checked each case against the RTL and none
+fails there: the factor's next value has its hold term, the update valids
+run on the ungated clock and the update gate opens on the valids of stages
+30 to 32 or eq_reset, never on eq_freeze, the constant-modulus slots' gate
+opens at the even edges 10 to 26 alone, and every user takes y, y_pow and
+y_tag at edge 8 with y_valid. The specification's text was ambiguous or
+wrong in all eight and is corrected, including the sizes of the shared
+error products (15 x 10, not 14 x 9) and of the squares (14 x 14 in one
+stage), and the claim that the latest path is gone. Only two comments of
+the RTL changed, on the sample line's reset and on the slot gate. The
+four-state reset check shows what the line really does: after the power-up
+reset it was unknown until 29 ns after release and y outside y_valid until
+52 ns, with no output unknown and y always known on y_valid, so no reset
+was added.
+
+The comparison simulation (``make eq-compare``) runs the release 1.1
+equalizer of commit fcc64e8, kept as a reference in the tests, beside the
+current one at 4, 5, 6, 7 and 8 taps on the same random stimulus. It
+compares y_valid every cycle, y, y_pow and y_tag with y_valid, and every tap
+weight every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - result
+   * - ``make eq-compare``
+     - 300,000 at each tap count, 149,833 symbols, 13 core resets, 96 tap
+       resets, 296 EQ_MU_SHIFT writes, 1,037 freeze changes
+     - no mismatch, 31,273 updates written and 705 dropped at W by a freeze
+       at each size, in 14 s
+   * - ``make eq-compare-bad``, eq_freeze one edge early in the current
+       equalizer
+     - stops after 30 mismatches
+     - fails at cycle 2,020 on the tap weights, as it must
+
+The testbench also builds and passes in Verilator 5.046 (built by hand, not
+from make).
+
+After the comment change in the RTL the sign-off checks were run again
+(``signoff run signoff/sifaka_evm.toml --only
+lock,design,bench,coverage,mutants --out build/so_eqfix -j 6``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  bench        17 of 17 items passed, 149 s
+    PASS  mutants      2 of 2 items passed, 416 s
+
+The figures are the same as above: bench_cycles 18,966, lines 98.62% and
+branches 98.25%, mutants 28 of 30 and 18 of 20 with the same four survivors
+(7, 10, 105 and 106), none in the equalizer, so tb/pending gets no row.
+``make plan-switch reset-x eq-compare eq-compare-bad`` passed again, with
+the narrowest clk_core pulse at 0.500 ns and relock within 2,902 symbols.
 
 Not run
 -------
@@ -147,6 +205,6 @@ func_a setup margin of +29.8 ps (run r18) is not yet measured on a layout.
 Neither were the equivalence check of a placed netlist, the scan-shift
 simulation (it needs a placed layout) and a whole sign-off run. The new
 clock gate of the constant-modulus slots has not been through the tree
-builder. The independent review of the specification covered the section as
-of commit 70fedb3. The shared error multipliers were added to it later
-(commit c3d4bd7) and have not been reviewed.
+builder. The shared error multipliers (commit c3d4bd7) have now been
+reviewed as well, and items E5 and E7 wait for the setup timing of the
+release run.
