@@ -331,7 +331,9 @@ a corrected comment in the RTL. Edges are counted from symbol k's edge 0.
      - No change in the RTL. Synthesis buffers both nets, and the
        specification says so. A copy of the select per tap stays possible if
        timing asks for it.
-     - sign-off setup timing of the release run
+     - sign-off setup timing of run r22 (func_a, SS): the factor inputs
+       +144.9 ps, the error register +60.1 ps, against +49.2 ps for the
+       block (carrier CORDIC)
    * - E6
      - The constant-modulus slots' gate was "opened by the stage valids". A
        gate open while any slot is occupied gives e(k) = CM(k + 4), one that
@@ -355,7 +357,9 @@ a corrected comment in the RTL. Edges are counted from symbol k's edge 0.
        latest path is gone. The RTL is not changed for timing. A 16-bit
        factor would be enough for g and the cosine, and stays for a later
        release.
-     - sign-off setup timing of the release run
+     - sign-off setup timing of run r22 (func_a, SS): shared error products
+       +52.6 ps, squares +60.7 ps, tap partial products +55.3 ps, against
+       +49.2 ps for the block (carrier CORDIC)
    * - E8
      - The text said the sample line holds zeros when the reset ends. A
        minimum core reset gives about 16 edges, and the line has up to 36
