@@ -9,14 +9,13 @@ edge through the test multiplexer. The structure and its budget are in the
 specification (*Sifaka-EVM specification*, *Clocks* and *Clock structure*).
 
 The figures below were measured by ``make clock-report`` on the routed
-database of run r18 (commit 1c8e083) with its extracted parasitics, one
-timing session for each mode and corner. The release run r19 (release 1.1,
-commit 6034588) rebuilt that database byte for byte from a clean checkout,
-and its own clock checks passed, so these are the figures of the release. The full report, with every
-SRAM and the cell counts, is ``build/clock_report/clock_report.txt``, and the
-same figures are in ``clock_report.csv`` beside it. The SRAMs have a typical
-view only, so their clock pin loads, and with them the SRAM arrivals, are
-estimates at SS and FF.
+database of run r22, the release 1.2 layout built from the layout inputs of
+commit f32a117, with its extracted parasitics, one timing session for each
+mode and corner. The whole sign-off of the same layout passed its own clock
+checks. The full report, with every SRAM and the cell counts, is
+``build/clock_report/clock_report.txt``, and the same figures are in
+``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
+clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.
 
 How it is measured
 ------------------
@@ -25,8 +24,9 @@ Times are late arrivals of the rising edge. Insertion counts from the pin: the
 constraints put a BUFx4 driver on every port, and the timer adds its delay to
 the wire behind the port, so the arrival at the first cell behind the pin is
 taken off every insertion figure. In func_a and func_b that cell is the trunk's
-head buffer, 3 um from the pin. In shift it is the buffer that the clock-tree
-stage has placed on clk_scan since run r12, 18 um from the pin. The split is:
+head buffer, 3 to 4 um of wire from the pin. In shift it is the buffer that
+the clock-tree stage has placed on clk_scan since run r12, 13 um of wire from
+the pin. The split is:
 
 - trunk: pin to the clock input of the leg's gate;
 - switch: through the gate and the OR3;
@@ -47,7 +47,7 @@ other cell sees the same values, so the clock arrivals are those of the mode.
 Results
 -------
 
-.. list-table:: clk_core insertion from the pin, run r18 (ps)
+.. list-table:: clk_core insertion from the pin, run r22 (ps)
    :header-rows: 1
 
    * - mode
@@ -60,60 +60,60 @@ Results
      - tree
    * - func_a
      - SS
-     - 224.9
-     - 253.9
-     - 267.1
-     - 57.5
-     - 34.2
-     - 133.2 to 175.4
+     - 220.9
+     - 249.5
+     - 259.6
+     - 57.2
+     - 33.4
+     - 130.3 to 169.1
    * - func_a
      - FF
-     - 147.3
-     - 166.0
-     - 179.7
-     - 37.6
-     - 20.0
-     - 89.7 to 122.0
+     - 143.0
+     - 163.2
+     - 172.1
+     - 37.2
+     - 19.8
+     - 86.0 to 115.1
    * - func_b
      - SS
-     - 226.1
-     - 255.1
-     - 268.3
-     - 58.3
-     - 34.5
-     - 133.2 to 175.5
+     - 219.5
+     - 248.1
+     - 258.2
+     - 55.8
+     - 33.3
+     - 130.4 to 169.1
    * - func_b
      - FF
-     - 148.6
+     - 142.0
+     - 162.2
+     - 171.1
+     - 36.1
+     - 19.9
+     - 86.0 to 115.1
+   * - shift
+     - SS
+     - 219.2
+     - 247.8
+     - 258.0
+     - 48.9
+     - 39.9
+     - 130.4 to 169.2
+   * - shift
+     - FF
+     - 147.1
      - 167.3
-     - 181.0
-     - 38.5
-     - 20.5
-     - 89.7 to 122.1
-   * - shift
-     - SS
-     - 227.9
-     - 256.9
-     - 270.1
-     - 54.4
-     - 40.2
-     - 133.3 to 175.6
-   * - shift
-     - FF
-     - 156.3
-     - 175.0
-     - 188.7
-     - 42.3
-     - 24.4
-     - 89.7 to 122.1
+     - 176.2
+     - 36.8
+     - 24.3
+     - 86.1 to 115.1
 
 The specification limits insertion to 350 ps in func_a and func_b, and the
-largest figure is 268.3 ps (func_b, SS). With the 25.9 ps of the port driver
-it is 294.2 ps. Shift's insertion is reported only. Its first cell is the
-clk_scan buffer, 30.3 ps (SS) after the driver's edge, and with the driver the
-latest register is 300.5 ps behind that edge at SS.
+largest figure is 259.6 ps (func_a, SS). With the 25.9 ps of the port driver
+it is 285.6 ps. Shift's insertion is reported only. Its first cell is the
+clk_scan buffer, 28.0 ps (SS) after the driver's edge, and with the driver the
+latest register is 286.0 ps behind that edge at SS.
 
-.. list-table:: Skew, SRAM lead and clock pin slew, run r18 (ps)
+.. list-table:: Skew, SRAM lead and clock pin slew, run r22 (ps)
    :header-rows: 1
 
    * - mode
@@ -125,72 +125,77 @@ latest register is 300.5 ps behind that edge at SS.
      - largest slew at a clock pin
    * - func_a
      - SS
-     - 42.2
-     - 32.6
-     - 17.1 to 29.0
-     - 7.3
-     - 36.3
+     - 38.7
+     - 19.1
+     - 21.6 to 28.6
+     - 5.0
+     - 34.8
    * - func_a
      - FF
-     - 32.4
-     - 32.4
-     - 7.7 to 16.2
-     - 6.3
-     - 25.4
+     - 29.1
+     - 17.9
+     - 11.4 to 20.2
+     - 5.2
+     - 24.9
    * - func_b
      - SS
-     - 42.2
-     - 32.6
-     - 17.1 to 29.0
-     - 7.3
-     - 36.3
+     - 38.7
+     - 19.1
+     - 21.6 to 28.6
+     - 5.0
+     - 34.8
    * - func_b
      - FF
-     - 32.4
-     - 32.4
-     - 7.7 to 16.2
-     - 6.3
-     - 25.4
+     - 29.1
+     - 17.9
+     - 11.4 to 20.2
+     - 5.2
+     - 24.9
    * - shift
      - SS
-     - 42.2
-     - 32.6
-     - 17.1 to 29.0
+     - 38.7
+     - 19.1
+     - 21.6 to 28.6
      - no registers
-     - 36.3
+     - 34.8
    * - shift
      - FF
-     - 32.4
-     - 32.4
-     - 7.7 to 16.2
+     - 29.1
+     - 17.9
+     - 11.4 to 20.2
      - no registers
-     - 25.4
+     - 24.9
 
-Every domain is within 80 ps in every mode and corner. At SS the earliest
-sink is an SRAM (``u_stat.u_bank1.u_macro``), because the SRAM branches are
-built to arrive early. At FF the SRAM leads shrink to 16.2 ps at most, as the
-specification expects, and the earliest sink is an equalizer register
-(``u_eq.valid[22]``). The latest is a result FIFO register
-(``u_host.u_result_fifo.word_q[7][60]``) in every mode and corner. The largest
-slew at a clock pin is at a register of the statistics reducer
-(``u_stat.u_reducer.ring_slot[50]``), and on clk_host it is 30.0 ps at SS. In
-shift the test multiplexer passes clk_scan to the host registers, so clk_host
-reaches none.
+Every domain is within 80 ps in every mode and corner. The earliest sink is
+an SRAM at both corners, because the SRAM branches are built to arrive early:
+statistics bank 1 (``u_stat.u_bank1.u_macro``) at SS and capture bank 2
+(``u_host.u_capture.u_bank2.u_macro``) at FF. At FF the SRAM leads shrink to
+20.2 ps at most, as the specification expects. The latest sink is a
+configuration register (``u_host.u_config.beam_q[23][12]``) at SS and a
+register of the hop schedule (``u_acq.u_hop_schedule.dlog_record[44]``) at
+FF, in every mode. The largest slew at a clock pin is at a register of the
+statistics packer (``u_stat.u_packer.held_count[138]``) at SS and of an
+equalizer tap (``u_eq.g_tap[0].u_tap.product_i[14]``) at FF. On clk_host it
+is 31.0 ps at SS. In shift the test multiplexer passes clk_scan to the host
+registers, so clk_host reaches none.
 
-Inside the trees the slew is larger. At SS it reaches 75.0 ps at the input of
-a buffer on an SRAM branch of clk_core (``sram_clock10912``) and 64.4 ps at the
+Inside the trees the slew is larger. At SS it reaches 72.7 ps at the input of
+a buffer on an SRAM branch of clk_core (``sram_clock8968``) and 65.2 ps at the
 clk_host input of the test multiplexer. In shift the run from the clk_scan
 buffer, near the south pin, to the scan leg's gate in the middle of the core
-reaches that gate with 94.3 ps at SS (89.3 ps at FF). The buffer took this
-from 173.4 ps in run r07, but the run is still long. The constraints set no
-slew limit on clock paths.
+reaches that gate with 79.2 ps at SS (73.5 ps at FF). The buffer took this
+from 173.4 ps in run r07, but the run is still long: 198 um of wire on M6
+and M7, which also feeds the clk_host test multiplexer near the east edge.
+The constraints set no slew limit on clock paths.
 
-Below the switch the tree is the same in every mode. It has 536 cells: 530
-SLVT buffers (508 of them BUFx12f) and the six clock gates of the gated
-register groups. 15,434 sinks have five cells above them, 2,395 have six and
-the seven SRAMs four. The clk_a and clk_b trunks are one BUFx12f and one
-BUFx6f each, the clk_scan trunk is one BUFx12f, and clk_host's tree has 48
-buffers, its test multiplexer and one clock gate.
+Below the switch the tree is the same in every mode. It has 531 cells: 524
+SLVT buffers (514 of them BUFx12f) and the seven clock gates of the gated
+register groups. The seventh gate is new in release 1.2 and serves the
+equalizer's constant-modulus slots. The tree reaches 16,948 registers and
+the seven SRAMs. 14,941 registers have five cells above them, 2,007 have six
+and the SRAMs four. The clk_a and clk_b trunks are one BUFx12f and one
+BUFx6f each, the clk_scan trunk is one BUFx12f, and clk_host's tree has 50
+buffers, its test multiplexer and one clock gate over 1,460 registers.
 
 Plan switch
 -----------
@@ -201,9 +206,9 @@ and that the analyzer relock within 4,000 symbols. The plan-switch check
 (``make plan-switch``) runs the RTL with a pulse-width checker on the switch
 output. When it was added, at commit 0f9958f, it measured no clk_core pulse
 under 0.500 ns over 30 switches, back-to-back plan bursts and a stopped clock,
-and relock within 2,500 symbols. The release run r19 ran it again on the RTL
-of release 1.1, which has not changed since the second review fix (commit
-c62fc1c):
+and relock within 2,500 symbols. It was run again on the RTL of release 1.2
+(commit 6931826, whose RTL differs from that of f32a117 in comments only)
+and gave the same figures, switch by switch, as on release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -226,4 +231,5 @@ clk_host cycles, two three-command bursts, and a switch to plan B while clk_a
 is stopped low, recovered by rst_clock_n, with the switch back once clk_a runs
 again. The largest relock came after the three-command burst A, B, A. The
 check ends with PLAN SWITCH PASS. Its failing twin, in which each switch leg
-ignores the other, gives low pulses down to 0.005 ns and fails, as it must.
+ignores the other, gave low pulses down to 0.005 ns on release 1.1 and
+failed, as it must. It was not run again on release 1.2.
