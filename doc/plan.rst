@@ -1207,8 +1207,8 @@ Each SRAM is charged the specification's 3 mW on top of its own view's power.
 The limit is 3% of the supply per rail.
 
 We size the straps with a sheet estimate. Sign-off takes the drop at the
-typical corner, 0.7 V, with the workload's 90.2 mW (run r08), which is
-129 mA, or 3.34 uA/um2 over the core of run r18. Current runs north and south in M7 and
+typical corner, 0.7 V, with the workload's 89.8 mW (run r22), which is
+128 mA, or 3.49 uA/um2 over the core of run r22. Current runs north and south in M7 and
 M5 to the nearest M8 strap of its rail. One rail's M7 straps (0.544 um every
 10.8 um at 0.401 ohm/sq) and M5 straps (0.120 um every 5.4 um at
 0.463 ohm/sq) together make 5.76 ohm/sq, of which M7 alone is 7.96. A strip
@@ -1223,35 +1223,37 @@ one side J R L^2 / 2:
      - estimate
    * - between two M8 straps of a rail
      - 40 um, both sides
-     - 3.9 mV (0.56%)
+     - 4.0 mV (0.57%)
    * - VDD beyond its first and last M8 strap
-     - 8.9 and 10.4 um, one side
-     - about 1 mV
+     - 7.84 and 7.12 um, one side
+     - under 1 mV
    * - VSS beyond its first and last M8 strap
-     - 28.9 and 30.4 um, one side
-     - 8.9 mV (1.27%)
+     - 27.84 and 27.12 um, one side
+     - 7.8 mV (1.11%)
    * - M1 and M2 rails between M5 straps, and the vias
      - 5.4 um
      - about 1 mV
 
-The worst place is therefore VSS along the top and bottom edges, about
-9.9 mV (1.41%), against 21 mV (3% of 0.7 V). With half as many M7 straps the
-same edge would reach about 15 mV (2.1%), which meets the limit but leaves
-less for the chip. Run r08 measured 10.5 mV (1.51%) on VSS at
-(203.96, 178.74) um, at the top edge as estimated, and 8.4 mV (1.20%) on VDD
-beside capture bank 1. The VDD peak is an SRAM's 5.8 mW drawn through its own
-footprint, which the sheet estimate spreads out. Note that the analysis runs
-at 0.7 V. Against the 0.63 V of the slow corner the same 10.5 mV would be
-1.67%.
+The worst place is therefore VSS along the bottom and top edges, about
+8.8 mV (1.26%), against 21 mV (3% of 0.7 V). With half as many M7 straps the
+same edge would reach about 14 mV (2.0%), which meets the limit but leaves
+less for the chip. The M7 pitch of 10.8 um therefore stays, with 20 straps
+of each rail across the 209.95 um core. Run r22 measured 10.5 mV (1.50%) on
+VSS at (74.30, 5.94) um, at the bottom edge as estimated, and 10.1 mV
+(1.44%) on VDD at (144.18, 140.13) um, beside the east edge of statistics
+bank 1, where the estimate has no peak. The sheet estimate spreads the
+current evenly, and that peak sits where the SRAM grid's denser M5 straps
+end; we have not traced it further. Note that the analysis runs at 0.7 V.
+Against the 0.63 V of the slow corner the same 10.5 mV would be 1.67%.
 
 The 3% covers the whole path from the chip's supply to a cell. The block's
 drop counts from ideal sources at the feed points, so the chip's own drop down
-to those points adds to it. With 1.51% in the block, the chip has 1.49%
-(10.4 mV at 0.7 V) left. The drop also depends on where the M8 straps lie.
+to those points adds to it. With 1.50% in the block, the chip has 1.50%
+(10.5 mV at 0.7 V) left. The drop also depends on where the M8 straps lie.
 With a 40 um period one rail always has only four straps over the core, and
-its two edge strips add up to 59 um. They are nearly equal now (28.9 and
-30.4 um), which is close to the best case. An M8 grid shifted so that one of
-them approaches 40 um would raise the block's drop to about 2.4%.
+its two edge strips add up to about 55 um. They are nearly equal now (27.84
+and 27.12 um), which is close to the best case. An M8 grid shifted so that
+one of them approaches 40 um would raise the block's drop to about 2.4%.
 
 Clock structure
 ---------------
