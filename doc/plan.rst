@@ -1259,11 +1259,18 @@ Clock structure
 ---------------
 
 The clock switch and the clk_host test multiplexer are placed at the centre
-of their sinks. clk_a and clk_b run from the west pins to the switch as
-trunks of two buffers, a BUFx12f at the pin and a BUFx6f beside the switch,
-with a 106 um run on M6 and M7 at double width and spacing. The tree below
-the switch output is built with BUFx12f leaves over clusters of up to 40
-sinks within 30 um. clk_host has its own tree from the east edge.
+of their sinks. In r22 the switch's OR3 stands at (104.5, 82.4) um and the
+multiplexer at (197.6, 108.0) um. clk_a and clk_b run from the west pins to
+the switch as trunks of two buffers, a BUFx12f at the pin and a BUFx6f beside
+the switch. The design takes the run between them as 106 um on M6 and M7 at
+double width and spacing. In r22 the runs are 110.4 um of wire for clk_a and
+109.1 um for clk_b, about 100 um of each on M6 and the rest on M7. Note that
+the flow's double-width rule lands on the 4 to 5 um net from the BUFx6f to
+the switch, and the long runs are routed at the default width, as they were
+in r18. clk_scan has one BUFx12f near its south pin, which drives 198 um of
+wire on M6 and M7 to the switch's scan leg and the test multiplexer. The tree
+below the switch output is built with BUFx12f leaves over clusters of up to
+40 sinks within 30 um. clk_host has its own tree from the east edge.
 
 The 350 ps insertion limit runs from the clock pin through the switch to
 every register and SRAM, at SS with the 5% late derate. The sign-off
@@ -1315,42 +1322,47 @@ slow one: a BUFx8 drives eleven leaves over 34 fF. With its driver the trunk
 is 34 ps over its share, 25 ps of it in the port driver that the budget left
 out, and the tree is 57 ps under its share.
 
-The flow's clock report on r07 (extracted, SS, from the pin, driver
-included):
+The flow's clock report on the routed layout of r22 (extracted, SS) counts
+the insertion from the first cell behind the pin. The port driver's edge
+comes earlier by the time in the first column:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
+     - port driver
      - trunk
      - switch
      - tree
      - insertion
      - spread, registers / with SRAMs
    * - func_a
-     - 84.3 ps
-     - 34.1 ps
-     - 148.7 to 178.0 ps
-     - 267.1 to 296.4 ps
-     - 29.3 / 45.7 ps
+     - 25.9 ps
+     - 57.2 ps
+     - 33.4 ps
+     - 130.3 to 169.1 ps
+     - 220.9 to 259.6 ps
+     - 19.1 / 38.7 ps
    * - func_b
-     - 82.9 ps
-     - 33.6 ps
-     - 148.8 to 178.1 ps
-     - 265.3 to 294.6 ps
-     - 29.3 / 45.7 ps
+     - 25.8 ps
+     - 55.8 ps
+     - 33.3 ps
+     - 130.4 to 169.1 ps
+     - 219.5 to 258.2 ps
+     - 19.1 / 38.7 ps
    * - shift (from clk_scan)
-     - 82.5 ps
-     - 42.7 ps
-     - 148.9 to 178.2 ps
-     - 274.1 to 303.4 ps
-     - 29.3 / 45.7 ps
+     - 28.0 ps
+     - 48.9 ps
+     - 39.9 ps
+     - 130.4 to 169.2 ps
+     - 219.2 to 258.0 ps
+     - 19.1 / 38.7 ps
 
-At FF the func_a insertion is 165.3 to 186.5 ps with a spread of 21.2 ps
-(30.2 ps with the SRAMs). clk_host reaches its 1,460 registers at 148.5 to
-156.3 ps. The own checks of run r08 found 265.1 ps from the first cell behind
-the pin (290.5 ps with the driver) and a clk_core skew of 44.5 ps at SS and
-28.5 ps at FF, SRAMs included.
+With the driver the latest register is 285.6 ps behind the edge in func_a,
+64.4 ps inside the limit. At FF the func_a insertion is 143.0 to 172.1 ps
+with a spread of 17.9 ps (29.1 ps with the SRAMs). clk_host reaches its 1,460
+registers at 157.0 to 162.1 ps at SS, counted from the driver's edge. The
+clock report (*Sifaka-EVM clock report*) gives every mode and corner.
 
 The skew limit is 80 ps per domain. We bound the tree builder to 50 ps over
 the registers and keep the other 30 ps for the SRAMs. An SRAM clock pin loads
@@ -1360,8 +1372,8 @@ BUFx24) so that the pin arrives about 20 ps before the register mean at SS,
 with an edge of at most 45 ps. The lead adds to the hold slack of every SRAM
 input, where the view asks for 50 ps, and to the setup of the read paths into
 the accumulators. It shrinks to about half at FF, and it must stay inside the
-band. In r07 the SRAMs lead the register mean by 17.3 to 29.3 ps at SS and
-9.2 to 18.1 ps at FF, and the band with the SRAMs is 45.7 ps.
+band. In r22 the SRAMs lead the register mean by 21.6 to 28.6 ps at SS and
+11.4 to 20.2 ps at FF, and the band with the SRAMs is 38.7 ps at SS.
 
 Scan
 ----
