@@ -2,29 +2,66 @@ Sifaka-EVM integration notes
 ============================
 
 ``sifaka_evm`` is a DVB-S2X beam-hopping EVM analyzer for one receive channel.
-It is one flat ASAP7 block of 96,980 placed cells (run r18) and seven SRAMs,
+It is one flat ASAP7 block of 86,738 placed cells (run r22) and seven SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C) with hold at FF, in three modes on one
 layout: func_a (clk_core from clk_a), func_b (clk_core from clk_b) and shift.
 What the block does at its ports is specified in the interface document
 (*Sifaka-EVM interface*) and everything behind them in the specification
 (*Sifaka-EVM specification*).
 
-This is release 1.1 (run r19, commit 6034588). Its release run rebuilt the
-routed database of run r18 byte for byte from a clean checkout, and its
-sign-off figures equal r18's, so figures marked r18 are those of the
-release. The sign-off command gives SIGNOFF PASS in its release form, and
-every own check of the project passes (see *Open items* for what is not
-checked).
+This is release 1.2. Its figures, marked r22, come from the routed layout
+of run r22, built from the layout inputs of commit f32a117, and from the
+whole sign-off run on that layout, which gives SIGNOFF PASS. The release run
+will rebuild the same layout from a clean checkout (see *Open items* for what
+is not checked).
+
+Release 1.2 moves the outline and every pin. The equalizer shares its
+multipliers, so the netlist is smaller, and the outline is derived again
+from it at 54% starting utilization. The die goes from 217.296 x 181.440 um
+to 214.272 x 179.280 um, so the east edge lies 3.024 um further west and the
+north edge 2.160 um further south, and every pin on those two edges moved
+with it. Along the edges the pins moved as follows (release 1.2 less release
+1.1, positions as in the pin table below, so a negative shift is towards the
+die's lower left corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - shift along the edge (um)
+     - largest
+   * - west
+     - 27
+     - -30.432 to -3.744
+     - smp_i[1], 30.432 um south
+   * - east
+     - 135
+     - -15.360 to +11.616
+     - s_axis_tdata[4], 15.360 um south
+   * - north
+     - 3
+     - -8.544 to -3.168
+     - mrk_frame, 8.544 um west
+   * - south
+     - 22
+     - -20.736 to +0.960
+     - scan_mode, 20.736 um west
+
+Only scan_in[0], scan_in[1] and scan_out[6] kept their places, and the bits
+of each bus changed their order along the edge. The chip's floorplan and its
+routing to the block must therefore be redone with the LEF of release 1.2.
 
 Outline and pins
 ----------------
 
-The die is 217.296 x 181.440 um with the core 1.08 um inside it on every side.
-Signals are routed on M2 to M7 (run r18 has no signal wire on M1), and
-nothing of the block lies above M7. Every signal pin sits on the die edge,
-0.084 x 0.024 um on M4 on the west and east edges and 0.024 x 0.084 um on M5
-on the north and south edges. Positions run along
-the edge from the die's lower left corner (run r18):
+The die is 214.272 x 179.280 um, the size in the LEF, with the core 2.16 um
+inside it on every side. Signals are routed on M2 to M7 (run r22 has no
+signal wire on M1), and nothing of the block lies above M7. Every signal pin
+sits on the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
+0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
+centres along the edge from the die's lower left corner (run r22). Within a
+bus the bits are not in order, and the LEF gives each pin:
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +73,27 @@ the edge from the die's lower left corner (run r18):
    * - plan clocks
      - clk_b, clk_a
      - west, M4
-     - y = 95.340, 96.780
+     - y = 91.596, 92.940
    * - sample bus
      - smp_valid, smp_q[11:0], smp_i[11:0]
      - west, M4
-     - y = 140.268 to 145.548
+     - y = 111.564 to 121.452
    * - markers
      - mrk_trigger, mrk_frame, mrk_dwell
      - north, M5
-     - x = 165.228 to 168.300
+     - x = 159.660 to 162.060
    * - egress
      - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east, M4
-     - y = 77.004 to 93.612
+     - y = 76.812 to 92.460
    * - host clock
      - clk_host
      - east, M4
-     - y = 77.868, among the egress pins
+     - y = 76.044, just below the egress pins
    * - ingress
      - s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - east, M4
-     - y = 100.908 to 134.700
+     - y = 101.388 to 126.828
    * - scan inputs
      - scan_in[1:0]
      - south, M5
@@ -64,27 +101,27 @@ the edge from the die's lower left corner (run r18):
    * - scan inputs
      - scan_in[7:2]
      - south, M5
-     - x = 211.116 to 212.172
+     - x = 208.044 to 209.100
    * - scan enable
      - scan_en
      - south, M5
-     - x = 105.612
+     - x = 99.372
    * - scan outputs
      - scan_out[7:0]
      - south, M5
-     - x = 119.244 to 120.204
+     - x = 119.532 to 120.492
    * - resets
      - rst_core_n, rst_clock_n, rst_host_n
      - south, M5
-     - x = 184.044 to 184.812
+     - x = 167.436 to 168.012
    * - test mode
      - scan_mode
      - south, M5
-     - x = 185.484
+     - x = 164.748
    * - scan clock
      - clk_scan
      - south, M5
-     - x = 185.580
+     - x = 166.956
 
 Clocks
 ------
@@ -128,7 +165,7 @@ over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
 over each clock's port registers alone, and it puts the same means 7 to 9%
 earlier. It extracts its own parasitics, and we have not traced the
-difference further, so the chip should allow for both figures (ps, run r18):
+difference further, so the chip should allow for both figures (ps, run r22):
 
 .. list-table::
    :header-rows: 1
@@ -139,35 +176,36 @@ difference further, so the chip should allow for both figures (ps, run r18):
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a
-     - 279.7
-     - 178.0
-     - 256.2
+     - 275.4
+     - 175.2
+     - 254.7
      - 161.7
    * - clk_core, func_b
-     - 281.0
-     - 179.3
-     - 259.4
-     - 164.7
+     - 273.9
+     - 174.2
+     - 253.1
+     - 160.3
    * - clk_core, shift (from clk_scan)
-     - 287.2
-     - 189.5
-     - 265.9
-     - 174.6
+     - 275.8
+     - 180.5
+     - 254.3
+     - 165.1
    * - clk_host
-     - 155.4
-     - 89.4
-     - 143.0
-     - 81.8
+     - 159.5
+     - 91.2
+     - 147.1
+     - 83.6
    * - clk_scan to the clk_host registers, shift
      - not reported
      - not reported
-     - 189.7
-     - 118.2
+     - 193.8
+     - 120.6
 
-Over the whole tree, clk_core reaches its registers at 250.7 to 292.9 ps in
-func_a and 252.0 to 294.2 ps in func_b at SS, and at 159.2 to 193.0 ps at FF
-(run r18, clock report, counted from the driver's edge). The limit is 350 ps.
-The sign-off puts the skew over the port registers at 12.3 ps (run r18).
+Over the whole tree, clk_core reaches its registers and SRAMs at 246.8 to
+285.6 ps in func_a and 245.3 to 284.0 ps in func_b at SS, and at 154.0 to
+184.1 ps at FF (run r22, clock report, counted from the driver's edge). The
+limit is 350 ps. The sign-off puts the skew over the port registers at
+6.2 ps (run r22).
 
 Plan switch
 -----------
@@ -187,7 +225,7 @@ its own clock. During the switch clk_core stays low for a few cycles and never
 carries a pulse shorter than 0.5 ns. The sample bus follows clk_core, so the
 digitizer sends samples on the new plan's clock from then on. The analyzer
 relocked after 2,863 symbols going to plan B and 2,022 going back to A, against
-a limit of 4,000 (testbench in the sign-off of run r18). Over the 30 switches
+a limit of 4,000 (testbench in the sign-off of run r22). Over the 30 switches
 of the plan-switch simulation on the same RTL it relocked within 2,504
 symbols, and no clk_core pulse was shorter than 0.500 ns.
 
@@ -288,7 +326,7 @@ drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all three modes (run r18, sign-off timing):
+over all three modes (run r22, sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -297,42 +335,42 @@ over all three modes (run r18, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +305.2 ps
-     - +28.7 ps
+     - +302.8 ps
+     - +29.6 ps
    * - markers
-     - +271.2 ps
-     - +63.8 ps
+     - +263.3 ps
+     - +61.9 ps
    * - host ingress (and m_axis_tready)
-     - +532.8 ps
-     - +11.5 ps (shift), +17.4 ps (func_a, func_b)
+     - +467.3 ps
+     - +9.3 ps (shift), +15.3 ps (func_a, func_b)
    * - host egress (and s_axis_tready)
-     - +617.0 ps
-     - +55.2 ps
+     - +553.2 ps
+     - +54.7 ps
    * - scan_in, scan_out
-     - +209.7 ps
-     - +15.4 ps (shift), +21.3 ps (func_a, func_b)
+     - +229.2 ps
+     - +19.3 ps (shift), +21.3 ps (func_a, func_b)
    * - resets (recovery)
-     - +67.1 ps
+     - +77.9 ps
      -
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 11.5 ps beyond the rule that an input
-must not change before the clock reaches the port registers (s_axis_tdata[53]
-in shift, run r18). We suggest that the chip treat that rule as its own hold
-constraint and keep a hold margin of its own at the top. Outputs change no
-earlier than 47.9 ps after the mean clock arrival at the port registers at FF
-(scan_out[3], run r18), and the receiver's hold and clock lateness must fit in
-that.
+the block gives the chip no more than 9.3 ps beyond the rule that an input
+must not change before the clock reaches the port registers (s_axis_tdata[45]
+in shift, run r22). This is also the worst hold slack of the whole block. We
+suggest that the chip treat that rule as its own hold constraint and keep a
+hold margin of its own at the top. Outputs change no earlier than 54.7 ps
+after the mean clock arrival at the port registers at FF (m_axis_tdata[38],
+run r22), and the receiver's hold and clock lateness must fit in that.
 
 Supply
 ------
 
 The block's supply pins are its M7 straps, 0.544 um wide, running over the
-whole core height (y = 1.071 to 180.369 um): 20 for VDD at x = 5.624 +
-10.8 k um and 20 for VSS at x = 3.080 + 10.8 k um (k = 0 to 19, centre
+whole core height (y = 2.151 to 177.129 um): 20 for VDD at x = 6.704 +
+10.8 k um and 20 for VSS at x = 4.160 + 10.8 k um (k = 0 to 19, centre
 lines). The chip's M8 grid lands on them.
 
 The drop analysis assumed horizontal M8 straps of the chip alternating VDD and
@@ -345,21 +383,22 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r18, static, 0.7 V, 92.5 mW on the workload)
+   * - figure (run r22, static, 0.7 V, 89.8 mW on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.4 mV (1.21%), beside capture bank 3 near the south edge
-     - 11.5 mV (1.64%), at the bottom edge
+     - 10.1 mV (1.44%), at a clock buffer beside the east side of statistics
+       bank 1, at (144.18, 140.13) um
+     - 10.5 mV (1.50%), at the bottom edge, at (74.30, 5.94) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.79%
-     - 1.36% (9.5 mV)
+     - 1.56%
+     - 1.50% (10.5 mV)
 
 The drop was computed at the typical supply of 0.7 V. Against the slow
-corner's 0.63 V the same 11.5 mV is 1.83%.
+corner's 0.63 V the same 10.5 mV is 1.67%.
 
 Scan
 ----
@@ -369,10 +408,10 @@ synchronized resets are then held inactive and the plan clocks may run, since
 their switch legs are held off. Eight chains run from scan_in[i] to
 scan_out[i]. The scan flop (SDFHx1) has only QN, so a chain inverts its data
 once per flop and per inverter, and the parity below tells whether scan_out
-shows the loaded bit or its complement. The flops per chain are those that
-the scan-shift simulation walked (run r15, same RTL), and the scan stitching
-of run r18 gives exactly the same counts. The inversions were counted on the
-routed layout of run r18 (the placed layout has fewer, with the same parity).
+shows the loaded bit or its complement. The flops and inversions were
+counted by following each chain from scan_in to scan_out through the routed
+layout of run r22 (the placed layout has fewer inversions, with the same
+parity). The scan-shift simulation has not been run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -385,49 +424,49 @@ routed layout of run r18 (the placed layout has fewer, with the same parity).
    * - 0
      - clk_core
      - analyzer
-     - 2,545
-     - 2,687 (odd)
+     - 2,419
+     - 2,527 (odd)
    * - 1
      - clk_core
      - analyzer
-     - 2,546
-     - 2,704 (even)
+     - 2,420
+     - 2,564 (even)
    * - 2
      - clk_core
      - analyzer
-     - 2,546
-     - 2,634 (even)
+     - 2,420
+     - 2,472 (even)
    * - 3
      - clk_core
      - analyzer
-     - 2,545
-     - 2,609 (odd)
+     - 2,420
+     - 2,484 (even)
    * - 4
      - clk_core
      - analyzer
-     - 2,546
-     - 2,612 (even)
+     - 2,420
+     - 2,462 (even)
    * - 5
      - clk_core
      - analyzer
-     - 2,546
-     - 2,574 (even)
+     - 2,420
+     - 2,440 (even)
    * - 6
      - clk_core
      - analyzer
-     - 2,546
-     - 2,548 (even)
+     - 2,420
+     - 2,426 (even)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,454
-     - 1,456 (even)
+     - 1,458 (even)
 
-A full load takes 2,546 shifts, 25.5 us at 100 MHz. The clock switch
+A full load takes 2,420 shifts, 24.2 us at 100 MHz. The clock switch
 registers and the reset synchronizers are not scanned. In shift the tester has
 half the period each way at the scan ports, with at least 4.3 ns of setup
-slack left and a worst hold slack of 15.4 ps at FF (scan_in[7], run r18).
-Inside the block the worst shift hold slack is 12.4 ps at FF, on a scan link.
+slack left and a worst hold slack of 19.3 ps at FF (scan_in[7], run r22).
+Inside the block the worst shift hold slack is 10.1 ps at FF, on a scan link.
 
 SRAMs
 -----
@@ -435,9 +474,9 @@ SRAMs
 The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
-estimate, and so is the SRAMs' share of the power: 40.7 mW of the 92.5 mW,
+estimate, and so is the SRAMs' share of the power: 40.7 mW of the 89.8 mW,
 which is the specification's 3 mW for each SRAM plus the views' own 2.8 mW
-each (run r18). The drop above carries that estimate. The SRAMs are empty
+each (run r22). The drop above carries that estimate. The SRAMs are empty
 cells in the GDS. The chip must put real memories in their place and run
 timing, power and the drop again with their views.
 
@@ -492,7 +531,8 @@ model is thus flat sign-off timing at its table points, and a chip timer
 interpolates between them as for any cell. Note that OpenSTA counts a
 model's clock-to-output time from the clock pin only with propagated clocks.
 With ideal clocks it takes the model's clock tree delay off (mrk_frame in
-func_a at SS and 10 fF: 415.7 ps propagated, 157.5 ps ideal).
+func_a at SS and 10 fF: 415.7 ps propagated, 157.5 ps ideal, on the models of
+run r18, not measured again on release 1.2).
 
 ``make handoff`` then compares every port's arcs in each model with flat
 timing under the mode's written constraints, in which clk_core stays the
@@ -507,7 +547,7 @@ output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
 point. The largest difference per interface over the six models, on the
-layout of run r18 (commit 6034588), model minus flat:
+layout of run r22 (commit f32a117), model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -522,34 +562,34 @@ layout of run r18 (commit 6034588), model minus flat:
      -
    * - sample bus (smp_*)
      - 25
-     - -0.2 ps, setup
+     - -0.1 ps, setup and hold
      -
    * - markers (mrk_*)
      - 3
      - -0.3 ps, late clock-to-output
-     - -0.7 ps
+     - -1.0 ps
    * - ingress (s_axis_*)
      - 67
      - -0.3 ps, late clock-to-output of s_axis_tready
-     - -0.6 ps
+     - -0.9 ps
    * - egress (m_axis_*)
      - 67
-     - -0.3 ps, late clock-to-output
-     - -1.1 ps
+     - -0.4 ps, late clock-to-output
+     - -1.5 ps
    * - scan (scan_*)
      - 18
      - -0.4 ps, late clock-to-output
-     - -0.9 ps
+     - -1.2 ps
    * - resets (rst_*)
      - 3
-     - -0.1 ps, recovery
+     - 0.0 ps, recovery
      -
 
-The writer's own models fail the same comparison. On func_a at SS its late
-clock-to-output arcs are up to 28.7 ps optimistic (scan_out[0]), its latest
-clock arrival 15.5 ps (clk_a), and the recovery arc of rst_core_n against
-clk_host 1,117 ps, where the writer counted the 2.0 ns clk_host period
-instead of the 1.0 ns budget. ``make check-handoff-model-derate-bad`` runs
+The writer's own models fail the same comparison. On func_a at SS (run r22)
+its late clock-to-output arcs are up to 29.9 ps optimistic (m_axis_tvalid),
+its latest clock arrival 15.1 ps (clk_a), and the recovery arc of rst_core_n
+against clk_host 1,120 ps, where the writer counted the 2.0 ns clk_host
+period instead of the 1.0 ns budget. ``make check-handoff-model-derate-bad`` runs
 that case and must fail.
 
 Open items
@@ -566,22 +606,27 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power
      - estimates on typical-only views
-     - r18
+     - r22
    * - scan capture
      - only shift is a timed mode, and capture with scan_en low is not
        constrained
-     - r18
+     - r22
    * - simulation of the routed netlist with delays
      - not run; the sign-off command's gate simulation runs without delays
+     - r22
+   * - scan-shift simulation through the eight chains
+     - not run on the release 1.2 layout; last run on release 1.1
      - r19
+   * - sign-off in its release form, and the project's own checks
+     - not run on the r22 layout; the release run runs both
+     - r22
 
 The three failures of run r08 are closed. The DRC marker of rule V0.M1.AUX.3
 went when the router stopped putting signal wires on M1 (run r11), and the
-r18 sign-off judges no marker (on 84 of the die's 418 windows). The
+r22 sign-off judges no marker (on 80 of the die's 396 windows). The
 clock-tree stage has buffered clk_scan at its pin since run r12, and the
-electrical check passes in r18. The starting utilization, 55.8% of the core
-in release 1.0, is 54.6% in this release, because the core now takes the
-frozen die less a margin of 1.08 um instead of 2.16 um (run r18). The r18
-sign-off was run with ``--record``, and the release run r19 passed the kept
-views against a fresh build and the scan-shift simulation through all eight
-chains of the placed netlist.
+electrical check passes in r22. The starting utilization is 53.5% of the
+core in this release (55.8% in release 1.0 and 54.6% in release 1.1),
+because the outline is derived again from the netlist for 54%
+(*Sifaka-EVM specification*, *Floorplan*). The r22 sign-off was run with
+``--record``.
