@@ -12,7 +12,9 @@ The figures below were measured by ``make clock-report`` on the routed
 database of run r22, the release 1.2 layout built from the layout inputs of
 commit f32a117, with its extracted parasitics, one timing session for each
 mode and corner. The whole sign-off of the same layout passed its own clock
-checks. The full report, with every SRAM and the cell counts, is
+checks. The release run r23 (commit 0f41c27) rebuilt that layout byte for
+byte from a clean checkout, and its ``make clock-report`` gave the same
+report line for line. The full report, with every SRAM and the cell counts, is
 ``build/clock_report/clock_report.txt``, and the same figures are in
 ``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
 clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.

@@ -12,8 +12,10 @@ What the block does at its ports is specified in the interface document
 This is release 1.2. Its figures, marked r22, come from the routed layout
 of run r22, built from the layout inputs of commit f32a117, and from the
 whole sign-off run on that layout, which gives SIGNOFF PASS. The release run
-will rebuild the same layout from a clean checkout (see *Open items* for what
-is not checked).
+r23 (commit 0f41c27, a clean checkout) rebuilt the same layout byte for byte,
+with the same LEF and models, passed the sign-off command in its release
+form and every own check, so the r22 figures are those of the release (see
+*Open items* for what is not checked).
 
 Release 1.2 moves the outline and every pin. The equalizer shares its
 multipliers, so the netlist is smaller, and the outline is derived again
@@ -411,7 +413,8 @@ once per flop and per inverter, and the parity below tells whether scan_out
 shows the loaded bit or its complement. The flops and inversions were
 counted by following each chain from scan_in to scan_out through the routed
 layout of run r22 (the placed layout has fewer inversions, with the same
-parity). The scan-shift simulation has not been run on this layout.
+parity). The scan-shift simulation of the release run r23 passed through
+all eight chains on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -614,11 +617,10 @@ updates this table.
    * - simulation of the routed netlist with delays
      - not run; the sign-off command's gate simulation runs without delays
      - r22
-   * - scan-shift simulation through the eight chains
-     - not run on the release 1.2 layout; last run on release 1.1
-     - r19
-   * - sign-off in its release form, and the project's own checks
-     - not run on the r22 layout; the release run runs both
+   * - clk_a and clk_b trunks
+     - the double width and spacing sit on the short net at the switch, and
+       the 110 um runs are routed at default width (see the specification's
+       *Clock structure*)
      - r22
 
 The three failures of run r08 are closed. The DRC marker of rule V0.M1.AUX.3

@@ -219,3 +219,23 @@ something stands beside this table.
      - 0
      - 96,987 placed
      - not recorded
+   * - r22 (record: r22_release_1_2.rst)
+     - f32a117 (layout), 0f41c27 (figures)
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - +49.2 / +204.9 / +504.6 (sign-off, SS)
+     - 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0
+     - 86,738 placed
+     - 13,904
+   * - r23 (record: r22_release_1_2.rst), release 1.2
+     - 0f41c27, clean checkout
+     - release sign-off, SIGNOFF PASS; every own check passes
+     - +49.2 / +204.9 / +504.6 (sign-off, SS)
+     - 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0
+     - 86,738 placed
+     - 13,904
