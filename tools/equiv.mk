@@ -32,3 +32,21 @@ cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1 \
     || { tail -20 eqcheck.out; echo "equivalence: $(3) differs from the RTL or was not proved"; exit 1; }
 grep -h "Verdict" $(1)/eqcheck.out
 endef
+
+# netlist_equivalence OUT_DIR TOP GOLDEN CANDIDATE CLOCKS HELD REMOVED EXIT: one synthesized or
+# routed netlist against another, by eqcheck alone. REMOVED outputs go from copies of both. The
+# verdict line is printed, and eqcheck must exit with EXIT (0 equivalent, 1 not; 2 is no answer).
+define netlist_equivalence
+rm -rf $(1)
+mkdir -p $(1)/inputs
+test -f $(3) || { echo "equivalence: no netlist $(3)"; exit 1; }
+test -f $(4) || { echo "equivalence: no netlist $(4)"; exit 1; }
+tclsh tools/equiv_netlist.tcl $(3) $(1)/inputs/golden.v $(7)
+tclsh tools/equiv_netlist.tcl $(4) $(1)/inputs/net.v $(7)
+sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(call equiv_list,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))|" \
+    -e "s|@CLOCKS@|$(call equiv_list,$(5))|" -e "s|@CONSTANTS@|$(subst =,: ,$(call equiv_list,$(6)))|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/equiv_netlists.yaml.in > $(1)/job.yaml
+cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+    grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
+    test $$status -eq $(8) || { echo "equivalence: eqcheck exit $$status, $(8) expected"; exit 1; }
+endef

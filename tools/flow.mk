@@ -25,6 +25,7 @@ ROUTER_ALLOW_cts := $(ROUTER_ALLOW_CORNERS),CTS-9354
 ROUTER_ALLOW_route_global := $(ROUTER_ALLOW_CORNERS)
 ROUTER_ALLOW_route_detail := $(ROUTER_ALLOW_CORNERS),DRT-9890
 ROUTER_ALLOW_eco := $(ROUTER_ALLOW_CORNERS),DRT-9890
+ROUTER_ALLOW_eco_metal := $(ROUTER_ALLOW_CORNERS),DRT-9890
 
 # run_stage STAGE [DIR]: runs flow/STAGE.tcl under the checks of tools/stage.tcl, in FLOW_DIR or DIR
 define run_stage

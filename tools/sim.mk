@@ -82,8 +82,8 @@ eq-compare: $(SIM_DIR)/eq_compare/files.f
 eq-compare-bad: $(SIM_DIR)/eq_compare/files.f
 	$(call sim_fail,$(SIM_DIR)/eq_compare/bad.log,ERROR .*mismatch at [4-8] taps,poppy sim $(POPPY_FLAGS) -f $< --top eq_compare_tb +cycles=300000 +seed=1 +fault_freeze_early)
 
-# Scan shift on the placed netlist. The layout flow writes no netlist, so one is written from
-# its DEF together with the chain lengths and inversions that the bench checks against.
+# Scan shift on the netlist of the layout of record. A netlist is written from its DEF together
+# with the chain lengths and inversions that the bench checks against.
 SIM_NETLIST_CELLS := $(SIM_KIT_CELLS) $(foreach flavour,L R SL,$(SIM_DIR)/scan_shift/cells/oa_$(flavour).v)
 SIM_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -91,12 +91,11 @@ $(SIM_DIR)/scan_shift/cells/oa_%.v:
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(SIM_KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v > $@
 
-# The placed stage writes its DEF beside its database
-$(SIM_FLOW_DIR)/placed.def: $(SIM_FLOW_DIR)/placed.odb ;
+SIM_SCAN_DEF ?= $(LAYOUT_DIR)/final/$(TOP).def
 
-$(SIM_DIR)/scan_shift/sifaka_evm_placed.v $(SIM_DIR)/scan_shift/chains.f &: $(SIM_FLOW_DIR)/placed.def tests/scan_shift/write_netlist.tcl
+$(SIM_DIR)/scan_shift/sifaka_evm_placed.v $(SIM_DIR)/scan_shift/chains.f &: $(SIM_SCAN_DEF) tests/scan_shift/write_netlist.tcl
 	@mkdir -p $(dir $@)
-	FLOW_DIR=$(SIM_FLOW_DIR) OUT_DIR=$(SIM_DIR)/scan_shift openroad -no_init -no_splash -exit \
+	FLOW_DIR=$(SIM_FLOW_DIR) SCAN_DEF=$(SIM_SCAN_DEF) OUT_DIR=$(SIM_DIR)/scan_shift openroad -no_init -no_splash -exit \
 	    tests/scan_shift/write_netlist.tcl > $(SIM_DIR)/scan_shift/netlist.log 2>&1 \
 	    || { tail -20 $(SIM_DIR)/scan_shift/netlist.log; exit 1; }
 	@grep '^chain' $(SIM_DIR)/scan_shift/netlist.log

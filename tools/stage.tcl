@@ -14,6 +14,7 @@ set checks [dict create \
     cts {placement power_grid clocked} \
     route_global {placement clocked} \
     route_detail {placement power_grid routed route_violations clocked} \
-    eco {placement power_grid routed route_violations clocked}]
+    eco {placement power_grid routed route_violations clocked} \
+    eco_metal {placement power_grid routed route_violations clocked}]
 check_run [dict get $checks $stage]
 source flow/$stage.tcl
