@@ -297,8 +297,20 @@ One 64-bit record is written at the end of each dwell.
      - frames of the dwell whose SOF was found, the locking frame included
    * - 43:36
      - dwell_id
+   * - 35
+     - carrier locked at the dwell's end: pilot lock (STATUS bit 2) in the
+       cycle in which the record is made
+   * - 34
+     - carrier lock lost in the dwell: pilot lock fell from 1 to 0 at least
+       once from the dwell's first cycle to the cycle in which the record is
+       made, both included
    * - 31:0
      - SYMBOL_COUNT at the dwell's first symbol
+
+Bits 33:32 are 0. The specification defines the record's cycle and the
+dwell's first cycle for each way a dwell ends (*Acquisition (u_acq)*, carrier
+lock in the dwell log). A record that finds the holding register full during a
+readout is lost whole, and one that waits there keeps its own dwell's bits.
 
 The payload of a dwell-log packet holds the records written since reset, at
 most 256, oldest first.

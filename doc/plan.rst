@@ -319,6 +319,53 @@ mrk_frame on the first symbol of every frame, both as seen at the flywheel.
 At each dwell end it writes a dwell-log record (interface document, *Dwell
 log*).
 
+Carrier lock in the dwell log. Bits 35 and 34 of the record follow the
+carrier unit's pilot lock register, which STATUS bit 2 shows. The record is
+made in one cycle, the cycle in which the flywheel sees the dwell end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the dwell ends by
+     - the record is made in the cycle in which
+     - the next dwell's first cycle
+   * - its frame count
+     - the flywheel sees the centre sample of the last symbol of the dwell's
+       last frame
+     - the cycle after the record's
+   * - loss of frame lock (the fourth missed SOF)
+     - the flywheel judges the fourth miss
+     - the cycle after the one in which frame lock is gained again
+   * - CTRL.run = 0
+     - the flywheel first sees CTRL.run at 0 while locked
+     - as for a loss of frame lock
+   * - a core reset
+     - no record is made, and the log and DWELL_COUNT are cleared
+     - as for a loss of frame lock
+
+The first dwell after frame lock is gained starts in the cycle after the one
+in which the flywheel locks. Pilot lock falls in a cycle when it is 1 in the
+cycle before and 0 in that cycle. Bit 35 is pilot lock in the record's cycle.
+Bit 34 is 1 when pilot lock fell in any cycle from the dwell's first cycle to
+the record's cycle, both included. A fall in the record's own cycle therefore
+gives bit 35 = 0 and bit 34 = 1, and a fall in the cycle after counts for the
+next dwell. A dwell that never gains pilot lock records 0 in both bits, and a
+dwell that gains it and keeps it records 1 and 0.
+
+The loss of frame lock clears pilot lock too, but only when the carrier unit
+sees the first symbol without frame lock, some cycles after the flywheel. A
+record of a dwell that ends by loss of frame lock or by CTRL.run = 0 therefore
+shows the pilot lock as it stood before the loss.
+
+Two registers hold bit 34 between records: the pilot lock of the cycle before
+and the falls seen so far in the dwell. Neither has a reset value. The falls
+register is cleared in every cycle in which frame lock is 0, in every cycle
+that makes a record and during a core reset, and it is read only by a record.
+A record is made only while frame lock is 1, which comes at least one cycle
+after a cycle with frame lock at 0, so no record carries the power-up value
+of either register. In release 1.4 both registers are spare flip-flops
+(*Spare cells*), which have no reset pin.
+
 The unit passes the samples on to the equalizer with a fixed delay, so that
 at a strobe whose newest sample is x[n] the tag describes the symbol whose
 centre sample is x[n - o - t_c], where o (0 or 1) is the symbol offset that
@@ -1035,9 +1082,10 @@ armed. It stops POST_COUNT words after the trigger and pulses mrk_trigger when
 the trigger occurs.
 
 Dwell log. One 256x64 bank holds the last 256 dwell records. A record that
-arrives during a readout waits in a holding register until the readout ends.
-A second record during the same readout is lost, and DWELL_COUNT counts only
-the records written.
+arrives during a readout waits in a holding register until the readout ends,
+with every bit of its own dwell, the carrier lock bits included. A second
+record during the same readout is lost, and DWELL_COUNT counts only the
+records written.
 
 Clock gates are listed in *Power*.
 

@@ -228,7 +228,8 @@ module sifaka_evm
     .cur_dwell_id     (cur_dwell_id),
     .dlog_valid       (dlog_valid),
     .dlog_record      (dlog_record),
-    .symbol_count     (symbol_count)
+    .symbol_count     (symbol_count),
+    .pilot_lock       (pilot_lock)
   );
 
   eq #(

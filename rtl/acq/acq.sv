@@ -34,7 +34,8 @@ module acq
   output logic [7:0]         cur_dwell_id,
   output logic               dlog_valid,
   output logic [63:0]        dlog_record,
-  input  logic [31:0]        symbol_count
+  input  logic [31:0]        symbol_count,
+  input  logic               pilot_lock
 );
 
   // The flywheel sees sample n nine cycles after the port register holds it.
@@ -219,6 +220,7 @@ module acq
     .marker_due       (marker_due),
     .confirm          (confirm),
     .first_count      (first_count),
+    .pilot_lock       (pilot_lock),
     .sched_rd         (sched_rd),
     .beam_rd          (beam_rd),
     .next_sched_index (next_sched_index),

@@ -11,6 +11,7 @@ module hop_schedule (
   input  logic                     marker_due,
   input  logic                     confirm,
   input  logic [31:0]              first_count,
+  input  logic                     pilot_lock,
   input  sifaka_pkg::sched_entry_t sched_rd,
   input  sifaka_pkg::beam_cfg_t    beam_rd,
   output logic [4:0]               next_sched_index,
@@ -95,6 +96,26 @@ module hop_schedule (
     end
   end
 
+  // Carrier lock over the dwell. The pilot lock fell in a cycle when it was 1 in the cycle
+  // before and is 0 in this one. lock_lost holds the falls from the dwell's first cycle up to
+  // the cycle before this one; it is cleared in the cycle that starts a dwell (lock_start is
+  // seen while locked is still 0, a dwell end or loss makes the record) and in reset. Neither
+  // register has a reset value: no record is made before the frame lock that clears them.
+  logic lock_prev;
+  logic lock_lost;
+  logic lock_lost_now;
+
+  assign lock_lost_now = lock_lost || (lock_prev && !pilot_lock);
+
+  always_ff @(posedge clk) begin
+    lock_prev <= pilot_lock;
+    if (rst || !locked || lose || dwell_end) begin
+      lock_lost <= 1'b0;
+    end else begin
+      lock_lost <= lock_lost_now;
+    end
+  end
+
   // Dwell log record at each dwell end
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +124,8 @@ module hop_schedule (
     end else begin
       dlog_valid <= lose || dwell_end;
       if (lose || dwell_end) begin
-        dlog_record <= {beam, sched_index, marker_ok, lose, frames_seen, dwell_id, 4'd0, first_count};
+        dlog_record <= {beam, sched_index, marker_ok, lose, frames_seen, dwell_id,
+                        pilot_lock, lock_lost_now, 2'd0, first_count};
       end
     end
   end
