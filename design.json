@@ -114,7 +114,8 @@
       "+test=clk_a_stopped",
       "+test=contention",
       "+test=reset_transfer",
-      "+test=plan_switch"
+      "+test=plan_switch",
+      "+test=carrier_lock"
     ]
   },
   "spec": "doc/plan.rst",

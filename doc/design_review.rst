@@ -430,8 +430,10 @@ so each fix is a corrected or added text in the specification.
      - The RTL keeps the first and loses the second, and DWELL_COUNT counts
        only the records written. *Host unit (u_host)* now says so. Not
        changed by the gating.
-     - none by a dedicated case; the bench does not hold off the egress
-       for two dwells during a readout (listed as an open item)
+     - bench run carrier_lock (release 1.4): two dwells end during one
+       held dwell-log readout; the first record waits and is written with
+       its own carrier lock bits, the second is lost, DWELL_COUNT counts 10
+       then 11
    * - P5
      - Unclear text: the source of force_open; the edge numbering of the
        constant-modulus slot gate; whether queues shift or are circular; the
@@ -445,3 +447,67 @@ so each fix is a corrected or added text in the specification.
        text (E6) and is not changed.
      - ``make eq-compare`` for the slot gate; equivalence check with each
        gate as an enable; the power check of the release run
+
+Release 1.4 carrier lock review
+-------------------------------
+
+A reviewer who had no part in the change read the requirements, the changed
+specification and interface text and the RTL change for the dwell log's
+carrier lock bits, and worked cases through them: every way a dwell ends,
+falls at and around the record's cycle, reset and power-up, and the holding
+register during a readout. The reviewer found that the RTL does what the text
+says in every case, and reported three faults in the text (L1 to L3) and five
+points of unclear text (L4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Pilot lock falls in cycle J + c after a judgement and CTRL.run = 0
+       ends the dwell in cycle J + k. The text gave neither delay, so for k
+       near c a verifier could not tell whether the record reads bits 10 or
+       01. The claim that the fall after a loss of frame lock belongs to no
+       dwell rested on an unstated bound.
+     - medium
+     - The specification now gives the record's cycle for each end (c + 10
+       for a frame count, e + 11 for a loss) and the cycle in which pilot
+       lock changes (s + 34), with the bound against the next lock, and says
+       that only CTRL.run = 0, whose crossing latency is free, can meet a
+       fall in the record's own cycle.
+     - bench run carrier_lock, whose expected records come from the model
+       with both delays (falls 176 cycles before and 76 after a record, and
+       23 to 25 cycles after a loss); the fall in the record's own cycle is
+       not reachable by a bench run and rests on the equivalence proofs
+   * - L2
+     - The last frame of a dwell ends in the cycle in which CTRL.run = 0
+       reaches the flywheel: two rows of the table applied, and an
+       implementer could write two records and DWELL_COUNT = 2 where the RTL
+       writes one.
+     - low
+     - A loss of frame lock or CTRL.run = 0 takes precedence: one record,
+       bit 52 set, no next dwell.
+     - equivalence of the RTL and the layout with the specification's
+       model is not claimed for this cycle; no bench run places it
+   * - L3
+     - SCHED frames = 0: the RTL runs a dwell of 256 frames, the model ended
+       it after one frame. Outside the change, found by it.
+     - medium
+     - The interface document says that a frame count of 0 gives a dwell of
+       256 frames, and the model follows.
+     - none by a case; the model's rule is one line, read against the RTL
+   * - L4
+     - Unclear text: which cycle "the flywheel locks" names; that the falls
+       register is cleared for the cycle after; that the dwell's first cycle
+       is not its first symbol; that the record's cycle is not the bank
+       write; that "no reset pin" mixed the layout into the function.
+     - low
+     - Each sentence is rewritten in *Acquisition (u_acq)* and in the
+       interface document's *Dwell log*.
+     - none needed
+

@@ -299,7 +299,8 @@ One 64-bit record is written at the end of each dwell.
      - dwell_id
    * - 35
      - carrier locked at the dwell's end: pilot lock (STATUS bit 2) in the
-       cycle in which the record is made
+       cycle in which the record is made, the cycle in which the acquisition
+       unit sees the dwell end (not the later write into the bank)
    * - 34
      - carrier lock lost in the dwell: pilot lock fell from 1 to 0 at least
        once from the dwell's first cycle to the cycle in which the record is
@@ -444,7 +445,8 @@ the number of frames of its dwell. The schedule starts when CTRL.run is 1 and
 a frame carrying the SF_ROW0 superframe marker is found: that frame is frame
 0 of entry 0. From then on each dwell lasts exactly its stated number of
 frames, counted by the frame flywheel, so a missed SOF or marker never shifts
-the schedule. Every result names its beam and entry.
+the schedule. A frame count of 0 gives a dwell of 256 frames. Every result
+names its beam and entry.
 
 Writing CTRL.run = 0 stops the schedule at once: the acquisition returns to
 its search and the dwell is logged as ended.

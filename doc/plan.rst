@@ -321,50 +321,66 @@ log*).
 
 Carrier lock in the dwell log. Bits 35 and 34 of the record follow the
 carrier unit's pilot lock register, which STATUS bit 2 shows. The record is
-made in one cycle, the cycle in which the flywheel sees the dwell end:
+made in one cycle, the cycle in which the flywheel sees the dwell end. Below,
+cycle n is the core cycle in which stream sample n is at the smp_i and smp_q
+ports.
 
 .. list-table::
    :header-rows: 1
 
    * - the dwell ends by
-     - the record is made in the cycle in which
+     - the record is made in cycle
      - the next dwell's first cycle
    * - its frame count
-     - the flywheel sees the centre sample of the last symbol of the dwell's
-       last frame
+     - c + 10, where c is the centre sample of the last symbol of the
+       dwell's last frame
      - the cycle after the record's
    * - loss of frame lock (the fourth missed SOF)
-     - the flywheel judges the fourth miss
+     - e + 11, where e is the expected last sample of the fourth missed SOF
      - the cycle after the one in which frame lock is gained again
    * - CTRL.run = 0
-     - the flywheel first sees CTRL.run at 0 while locked
+     - the first cycle in which the flywheel sees CTRL.run at 0 while locked,
+       which depends on the register crossing (*Host unit (u_host)*)
      - as for a loss of frame lock
    * - a core reset
      - no record is made, and the log and DWELL_COUNT are cleared
      - as for a loss of frame lock
 
-The first dwell after frame lock is gained starts in the cycle after the one
-in which the flywheel locks. Pilot lock falls in a cycle when it is 1 in the
-cycle before and 0 in that cycle. Bit 35 is pilot lock in the record's cycle.
-Bit 34 is 1 when pilot lock fell in any cycle from the dwell's first cycle to
-the record's cycle, both included. A fall in the record's own cycle therefore
-gives bit 35 = 0 and bit 34 = 1, and a fall in the cycle after counts for the
-next dwell. A dwell that never gains pilot lock records 0 in both bits, and a
-dwell that gains it and keeps it records 1 and 0.
+A loss of frame lock or CTRL.run = 0 in the cycle of a frame-count end takes
+precedence: one record is made, with bit 52 set, and no next dwell starts. A
+dwell starts in the cycle after the one in which the flywheel locks, which is
+the first cycle with frame lock at 1. Note that the dwell's first cycle is not
+its first symbol, which bits 31:0 and mrk_dwell refer to: after a lock the
+first symbol comes about 90 symbols later.
 
-The loss of frame lock clears pilot lock too, but only when the carrier unit
-sees the first symbol without frame lock, some cycles after the flywheel. A
-record of a dwell that ends by loss of frame lock or by CTRL.run = 0 therefore
-shows the pilot lock as it stood before the loss.
+Pilot lock falls in a cycle when it is 1 in the cycle before and 0 in that
+cycle. Bit 35 is pilot lock in the record's cycle. Bit 34 is 1 when pilot lock
+fell in any cycle from the dwell's first cycle to the record's cycle, both
+included. A fall in the record's own cycle therefore gives bit 35 = 0 and bit
+34 = 1, and a fall in the cycle after counts for the next dwell. A dwell that
+never gains pilot lock records 0 in both bits, and a dwell that gains it and
+keeps it records 1 and 0.
+
+Pilot lock changes in cycle s + 34, where s is the centre sample of the
+symbol whose strobe decides it: the 26th symbol of a known block for a
+judgement, and the first symbol without frame lock for the clear at a loss of
+frame lock. The clear therefore shows more than 20 cycles after the record
+of a loss, so such a record shows the pilot lock as it stood before the loss,
+and the fall belongs to no dwell, because the next lock takes at least 65
+header symbols. The frame format keeps judgements away from the record of a
+frame-count end (in the bench's cases by 76 cycles or more), so only
+CTRL.run = 0 can meet a fall in the record's own cycle or next to it, and the
+bench cannot place that, since the crossing's latency is free within its
+bounds. That case rests on the equivalence proofs, not on a bench run.
 
 Two registers hold bit 34 between records: the pilot lock of the cycle before
 and the falls seen so far in the dwell. Neither has a reset value. The falls
-register is cleared in every cycle in which frame lock is 0, in every cycle
-that makes a record and during a core reset, and it is read only by a record.
-A record is made only while frame lock is 1, which comes at least one cycle
-after a cycle with frame lock at 0, so no record carries the power-up value
-of either register. In release 1.4 both registers are spare flip-flops
-(*Spare cells*), which have no reset pin.
+register reads 0 in the cycle after every cycle in which frame lock is 0,
+after every cycle that makes a record and after each core reset cycle, and
+only a record reads it. A record is made only while frame lock is 1, which
+comes at least one cycle after a cycle with frame lock at 0, so no record
+carries the power-up value of either register. The clearing is logic on the
+register's input, like every synchronous reset of the design.
 
 The unit passes the samples on to the equalizer with a fixed delay, so that
 at a strobe whose newest sample is x[n] the tag describes the symbol whose

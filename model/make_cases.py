@@ -384,19 +384,99 @@ def case_plan_switch():
     return stream, commands, description, []
 
 
+# Phase pattern of a failed known block: +, +, -, - of this many degrees, which
+# keeps the SOF detectable and moves the loop by a few LSB
+FAIL_DEGREES = 20.0
+
+
+def fail_blocks(frame, blocks):
+    """Turn the first 26 symbols of known blocks (0 = SOF, i = pilot block i) so that they fail."""
+    _, pilot_starts = frame.beam.layout()
+    starts = [0] + pilot_starts
+    for block in blocks:
+        for k in range(26):
+            sign = 1 if k % 4 < 2 else -1
+            turn = complex(math.cos(math.radians(sign * FAIL_DEGREES)),
+                           math.sin(math.radians(sign * FAIL_DEGREES)))
+            frame.symbols[starts[block] + k] *= turn
+
+
+def fade_sof(stream, frame, rng):
+    """Near-silent samples over a frame's SOF, so that its SOF check misses."""
+    start = stream.frame_start[frame]
+    fade = slice(start - 4, start + 2 * 25 + 2)
+    stream.i[fade] = rng.integers(-3, 4, fade.stop - fade.start)
+    stream.q[fade] = rng.integers(-3, 4, fade.stop - fade.start)
+
+
+def case_carrier_lock():
+    rng = np.random.default_rng(20240606)
+    beams = {0: Beam.word_of(0, 4, 1, 1), 1: Beam.word_of(0, 4, 1, 0)}
+    schedule = [(0, 2), (1, 1), (0, 1), (0, 2)]
+
+    # Three runs of the schedule from entry 0: the first lock, the run whose SOFs
+    # fade until the lock is lost, and the run after the relock with the held
+    # dwell-log readout, ended by CTRL.run = 0
+    frames = schedule_frames(schedule, beams, 0, 4, rng)
+    frames += schedule_frames(schedule, beams, 0, 4, rng)[:5]
+    frames += schedule_frames(schedule, beams, 0, 5, rng)
+    failed = {1: (2, 3), 3: (3,), 4: (0,), 13: (0,), 14: (0, 2, 3)}
+    for number, blocks in failed.items():
+        fail_blocks(frames[number], blocks)
+    tail = schedule_frames(schedule, beams, 3, 1, rng)[-1]
+    channel = Channel(es_n0_db=30.0, phase_deg=23.0, frequency=1e-6)
+    stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=1)
+    starts = stream.frame_start
+    stream.cut(starts[17] + 1000)
+    stream.faded = {7, 8, 9, 10}
+    for number in sorted(stream.faded):
+        fade_sof(stream, number, rng)
+    stream.locks = (0, 11)
+
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    arm = starts[13] - 700
+    hold = starts[13] + 200
+    release = starts[15] + 400
+    stream.egress_holds = [(hold, release)]
+    commands.add(hold + 200, model.OP_DWELL_LOG_READ)
+    commands.read(release + 700, model.DWELL_COUNT)
+    stream.stop = starts[16] + 2 * 250
+    commands.write(stream.stop, model.CTRL, 0x2)
+    commands.read(stream.stop + 800, model.DWELL_COUNT)
+    commands.add(stream.stop + 900, model.OP_DWELL_LOG_READ)
+    notes = ["The bench arms the capture at cycle %d (POST_COUNT 30, trigger at arm) with "
+             "commands of its own, stops the egress at cycle %d and reads the capture, whose "
+             "32 words fill the result FIFO, so that the dwell-log readout asked for at cycle "
+             "%d stays in progress until the egress runs again at cycle %d. Results that find "
+             "the FIFO full meanwhile are dropped and counted. CTRL.run = 0 stops the "
+             "schedule in the last dwell, and no frame is reduced after it."
+             % (arm, hold, hold + 200, release),
+             "Egress hold at stream cycles: %d %d %d" % (arm, hold, release)]
+    description = ("Carrier lock in the dwell log: a four-entry schedule of QPSK dwells of 2, "
+                   "1, 1 and 2 frames (S = 4, P = 1, pilots on, entry 1 with pilots off), "
+                   "Es/N0 30 dB. Known blocks sent with a phase pattern make pilot lock "
+                   "fail and pass where wanted, four faded SOFs end a dwell by loss of lock, "
+                   "two dwells end during one dwell-log readout held on a stalled egress, and "
+                   "CTRL.run = 0 ends the last dwell.")
+    return stream, commands, description, notes
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
     "stat_patterns": case_stat_patterns,
     "capture": case_capture,
     "plan_switch": case_plan_switch,
+    "carrier_lock": case_carrier_lock,
 }
 
 
 # Output
 
 def simulate(stream, commands, eq_taps, delay, trace=False, forwarding=True, kind=model.Analyzer):
-    analyzer = kind(eq_taps=eq_taps, command_delay=delay, forwarding=forwarding)
+    analyzer = kind(eq_taps=eq_taps, command_delay=delay, forwarding=forwarding,
+                    egress_holds=getattr(stream, "egress_holds", ()))
     return analyzer.run(stream.valid, stream.i, stream.q, commands.items, trace=trace)
 
 
@@ -540,6 +620,78 @@ def check_lock(name, stream, analyzer):
         require(record.ended == 0, "%s: dwell %d ended early" % (name, record.dwell_id))
 
 
+# Bits 35:34 and bit 52 of every dwell record of carrier_lock, in the order made
+CARRIER_LOCK_RECORDS = [(0, 1, 0), (0, 0, 0), (1, 0, 0), (1, 1, 0), (1, 0, 0), (1, 0, 0), (1, 1, 0),
+                        (1, 0, 1), (1, 0, 0), (1, 0, 0), (0, 1, 0), (1, 0, 1)]
+
+# Cycles that a change of pilot lock must keep from a moment the model cannot place exactly
+CARRIER_LOCK_GUARD = 100
+
+
+def check_carrier_lock(stream, analyzer):
+    """Locks, the loss, the stop, the held readout and the record bits of carrier_lock."""
+    acquisition = analyzer.acquisition
+    starts = stream.frame_start
+    wanted = [starts[number] + 2 * 90 for number in stream.locks]
+    require(acquisition.lock_times == wanted,
+            "carrier_lock: locked at %s, expected %s" % (acquisition.lock_times, wanted))
+    require(acquisition.lost == 1 and acquisition.recentres == 0,
+            "carrier_lock: %d losses, %d re-centres" % (acquisition.lost, acquisition.recentres))
+    records = sorted(analyzer.dwell_log + analyzer.lost_records, key=lambda record: record.cycle)
+    found = [(record.carrier_locked, record.carrier_lost, record.ended) for record in records]
+    require(found == CARRIER_LOCK_RECORDS, "carrier_lock: records %s" % found)
+
+    # Pilot lock stands still where the model places a moment only roughly
+    history = analyzer.pilot_lock_history
+    rough = [(time - CARRIER_LOCK_GUARD, time + CARRIER_LOCK_GUARD) for time in acquisition.lock_times]
+    # The stop's own clear of pilot lock follows its record
+    rough.append((stream.stop - CARRIER_LOCK_GUARD, records[-1].cycle))
+    for low, high in rough:
+        changes = [cycle for cycle, _ in history.changes if low <= cycle <= high]
+        require(not changes, "carrier_lock: pilot lock changes at %s, within %d to %d"
+                % (changes, low, high))
+
+    # Two dwells end well inside the held readout, one waits and one is lost
+    hold, release = stream.egress_holds[0]
+    inside = [record for record in records
+              if hold + 200 + max(COMMAND_DELAYS) + CARRIER_LOCK_GUARD <= record.cycle
+              <= release - CARRIER_LOCK_GUARD]
+    near = [record.cycle for record in records
+            if hold - CARRIER_LOCK_GUARD <= record.cycle <= release + model.READOUT_DRAIN + 300
+            and record not in inside]
+    require(len(inside) == 2 and not near and analyzer.lost_records == inside[1:]
+            and inside[0] in analyzer.dwell_log,
+            "carrier_lock: records %s in the held readout, %s near its ends"
+            % ([record.cycle for record in inside], near))
+    return records
+
+
+def carrier_lock_edges(records, stream, analyzer):
+    """One line per record: its bits and the falls of pilot lock nearest its cycle."""
+    history = analyzer.pilot_lock_history
+    falls = history.falls(0, 1 << 40)
+    lines = ["Dwell records in the order made (record cycle, bits 35 and 34, the falls of "
+             "pilot lock in the dwell and the first fall after it, as offsets from the record "
+             "cycle). Cycles count stream samples, the record cycle being RECORD_LAG %d "
+             "cycles after the last sample that ends the dwell and a judgement showing "
+             "PILOT_LOCK_LAG %d cycles after its strobe:" % (model.RECORD_LAG, model.PILOT_LOCK_LAG)]
+    for record in records:
+        inside = [cycle - record.cycle for cycle in falls if record.first_cycle <= cycle <= record.cycle]
+        after = [cycle - record.cycle for cycle in falls if cycle > record.cycle]
+        how = "frame count"
+        if record.ended:
+            how = "loss of frame lock"
+        if record.ended and record.cycle >= stream.stop:
+            how = "CTRL.run = 0, its cycle taken with a command delay of 30 cycles"
+        state = " (lost in the held readout)" if record in analyzer.lost_records else ""
+        lines.append("  dwell_id %d, entry %d, ended by %s%s: cycle %d, bits %d%d, falls in the "
+                     "dwell %s, next fall %s"
+                     % (record.dwell_id, record.entry, how, state, record.cycle, record.carrier_locked,
+                        record.carrier_lost, " ".join("%+d" % offset for offset in inside) or "none",
+                        "%+d" % after[0] if after else "none"))
+    return lines
+
+
 def sent_symbols(stream):
     """Map from centre sample to (frame number, position, point)."""
     table = {}
@@ -574,9 +726,18 @@ def check_statistics(name, analyzer):
     trace = np.array(analyzer.trace, dtype=np.int64)
     data = trace[(trace[:, columns.index("kind")] == KIND_DATA)
                  & (trace[:, columns.index("locked")] == 1)]
+    # Frames in trace order; frame_seq starts again at every lock
+    sequence = data[:, columns.index("frame_seq")]
+    edges = np.flatnonzero(np.diff(sequence)) + 1
+    groups = [(int(rows[0, columns.index("frame_seq")]), rows) for rows in np.split(data, edges) if len(rows)]
+    position = 0
     for frame, snapshot in analyzer.statistics.snapshots:
         frame_seq = frame[5]
-        rows = data[data[:, columns.index("frame_seq")] == frame_seq]
+        while position < len(groups) and groups[position][0] != frame_seq:
+            position += 1
+        require(position < len(groups), "%s: frame %d not in the trace" % (name, frame_seq))
+        rows = groups[position][1]
+        position += 1
         points = rows[:, columns.index("point")]
         for point in range(256):
             hit = rows[points == point]
@@ -631,8 +792,11 @@ def run_case(name, builder, output, eq_taps, trace_root):
     analyzer = runs[1]
     cycles = [cycle for cycle, _ in commands.items]
     require(cycles == sorted(cycles), "%s: commands out of cycle order" % name)
-    check_lock(name, stream, analyzer)
-    limit = 32000 if name == "plan_switch" else 20000
+    if name == "carrier_lock":
+        notes = notes + carrier_lock_edges(check_carrier_lock(stream, analyzer), stream, analyzer)
+    else:
+        check_lock(name, stream, analyzer)
+    limit = {"plan_switch": 32000, "carrier_lock": 24000}.get(name, 20000)
     require(len(stream) < limit, "%s: %d cycles, above %d" % (name, len(stream), limit))
     check_statistics(name, analyzer)
     check_references(name, analyzer)

@@ -67,6 +67,20 @@ STROBE_LAG = 3
 # Core cycles from a swap to the end of its reduction, the common offset's division last
 REDUCE_CYCLES = 4 + 2 * 256 + 16 + 37
 
+# A judgement of pilot lock shows in the carrier unit's register PILOT_LOCK_LAG
+# core cycles after the strobe of the known block's 26th symbol, and the clear at
+# a loss of frame lock as long after the first unlocked strobe
+PILOT_LOCK_LAG = 31
+
+# A dwell record is made RECORD_LAG cycles after the last sample that the flywheel
+# needs to see the dwell end: the centre sample of the dwell's last symbol, or the
+# sample after the expected end of the fourth missed SOF
+RECORD_LAG = 10
+
+# Cycles that a dwell-log readout is taken to last beyond its own words, for the
+# host crossing and the egress; a record made meanwhile waits or is lost
+READOUT_DRAIN = 600
+
 SOF_END = 25
 FIRST_DATA = 90
 MARKER_LAST = 89
@@ -165,19 +179,55 @@ class Strobe:
 
 
 class DwellRecord:
-    def __init__(self, beam, entry, dwell_id, first_count):
+    def __init__(self, beam, entry, dwell_id, first_count, first_cycle):
         self.beam = beam
         self.entry = entry
         self.dwell_id = dwell_id
         self.first_count = first_count
+        self.first_cycle = first_cycle
+        self.cycle = None
         self.marker = 0
         self.ended = 0
         self.frames_seen = 0
+        self.carrier_locked = 0
+        self.carrier_lost = 0
 
     def word(self):
         return (self.beam << 59 | self.entry << 54 | self.marker << 53 | self.ended << 52
                 | (self.frames_seen & 0xFF) << 44 | (self.dwell_id & 0xFF) << 36
+                | self.carrier_locked << 35 | self.carrier_lost << 34
                 | (self.first_count & MASK32))
+
+
+class PilotLockHistory:
+    """The carrier unit's pilot lock register, cycle by cycle, as a list of changes."""
+
+    def __init__(self):
+        self.changes = []
+
+    def set(self, cycle, value):
+        self.changes.append((cycle, value))
+
+    def value(self, cycle):
+        value = 0
+        for when, new in self.changes:
+            if when <= cycle:
+                value = new
+        return value
+
+    def falls(self, first, last):
+        """Cycles from first to last, both included, in which the register fell."""
+        cycles = []
+        value = 0
+        for when, new in sorted(self.changes, key=lambda change: change[0]):
+            if value and not new and first <= when <= last:
+                cycles.append(when)
+            value = new
+        return cycles
+
+    def finish(self, record):
+        record.carrier_locked = self.value(record.cycle)
+        record.carrier_lost = 1 if self.falls(record.first_cycle, record.cycle) else 0
 
 
 class Acquisition:
@@ -229,6 +279,7 @@ class Acquisition:
         self.lost = 0
         self.lock_detection = None
         self.search_detections = []
+        self.lock_times = []
         self._lock_pending = None
 
     # Detection test at sample n
@@ -262,13 +313,13 @@ class Acquisition:
         return bool(np.any(self.valid[low:expected + 2] == 0))
 
     # Dwell bookkeeping
-    def start_dwell(self, entry, first, first_count):
+    def start_dwell(self, entry, first, first_count, first_cycle):
         registers = self.registers
         sched = registers.sched[entry]
         self.entry = entry
         self.beam_index = sched & 0x1F
         frames = (sched >> 8) & 0xFF
-        self.frames_per_dwell = frames
+        self.frames_per_dwell = frames if frames else 256
         self.beam = Beam(registers.beam[self.beam_index])
         self.frame_length = self.beam.frame_length()
         kinds, pilot_starts = self.beam.layout()
@@ -277,10 +328,11 @@ class Acquisition:
         self.frame_in_dwell = 0
         if not first:
             self.dwell_id = (self.dwell_id + 1) & 0xFF
-        self.record = DwellRecord(self.beam_index, entry, self.dwell_id, first_count)
+        self.record = DwellRecord(self.beam_index, entry, self.dwell_id, first_count, first_cycle)
 
-    def end_dwell(self, ended):
+    def end_dwell(self, ended, centre):
         self.record.ended = ended
+        self.record.cycle = centre + RECORD_LAG
         self.on_dwell_end(self.record, self.strobe_index)
 
     def lock(self, detection):
@@ -293,12 +345,14 @@ class Acquisition:
         self.misses = 0
         self.dwell_id = 0
         self.frame_seq = 0
-        self.start_dwell(0, first=True, first_count=self.strobe_index)
+        self.start_dwell(0, first=True, first_count=self.strobe_index,
+                         first_cycle=self.frame_start + 2 * FIRST_DATA)
+        self.lock_times.append(self.frame_start + 2 * FIRST_DATA)
         self.record.marker = 1
         self.record.frames_seen = 1
 
     def unlock(self, centre, ended):
-        self.end_dwell(ended)
+        self.end_dwell(ended, centre + 1)
         self.state_locked = False
         self.next_centre = centre + 2
         self.scan = centre + 1
@@ -352,6 +406,7 @@ class Acquisition:
 
     def locked_symbol(self, centre, tag):
         position = self.position
+        lost = False
 
         if position == SOF_END and not self.lock_frame:
             found = None
@@ -362,10 +417,7 @@ class Acquisition:
                         break
             if found is None:
                 self.misses += 1
-                if self.misses >= 4:
-                    self.lost += 1
-                    self.unlock(centre, ended=1)
-                    return
+                lost = self.misses >= 4
             else:
                 self.detections.append(found)
                 self.misses = 0
@@ -401,6 +453,12 @@ class Acquisition:
         tag.frame_in_dwell = self.frame_in_dwell & 0xFF
         tag.frame_seq = self.frame_seq & MASK16
 
+        # The symbol of the fourth missed SOF is still tagged locked; the lock ends after it
+        if lost:
+            self.lost += 1
+            self.unlock(centre, ended=1)
+            return
+
         self.position += 1
         if self.position == self.frame_length:
             self.position = 0
@@ -409,9 +467,10 @@ class Acquisition:
             self.frame_in_dwell += 1
             self.frame_seq += 1
             if self.frame_in_dwell >= self.frames_per_dwell:
-                self.end_dwell(0)
+                self.end_dwell(0, centre)
                 self.start_dwell((self.entry + 1) % self.registers.schedule_length, first=False,
-                                 first_count=self.strobe_index + 1)
+                                 first_count=self.strobe_index + 1,
+                                 first_cycle=self.record.cycle + 1)
 
 
 class Equalizer:
@@ -842,8 +901,14 @@ class Capture:
 class Analyzer:
     """The analyzer core and the visible behaviour of the host unit."""
 
-    def __init__(self, eq_taps=6, command_delay=30, forwarding=True):
+    def __init__(self, eq_taps=6, command_delay=30, forwarding=True, egress_holds=()):
         self.registers = Registers()
+        self.pilot_lock_history = PilotLockHistory()
+        self.egress_holds = list(egress_holds)
+        self.log_readouts = []
+        self.log_busy_until = None
+        self.log_waiting = None
+        self.lost_records = []
         self.equalizer = Equalizer(eq_taps)
         self.carrier = Carrier()
         self.statistics = Statistics(forwarding)
@@ -886,11 +951,11 @@ class Analyzer:
                 words = self.capture.readout(tag)
                 self.readouts.append((time, [(word, MASK64) for word in words]))
         elif opcode == OP_DWELL_LOG_READ:
+            # Record words are filled in after the run, once every change of pilot lock is known
             records = self.dwell_log[-256:]
-            header = DWELL_LOG << 56 | tag << 48 | len(records) << 32
-            packet = [(header, MASK64)]
-            packet += [(record.word(), MASK64 ^ MASK32) for record in records]
-            self.readouts.append((time, packet))
+            self.log_readouts.append((len(self.readouts), tag, records))
+            self.readouts.append((time, []))
+            self.log_busy_until = self.readout_end(time, len(records) + 1)
         else:
             self.answer(time, ACK, tag, address, BAD_COMMAND)
 
@@ -991,9 +1056,42 @@ class Analyzer:
         u, v = -out["miss_i"], -out["miss_q"]
         return sat((u * c - v * s) >> 11, 14), sat((v * c + u * s) >> 11, 14)
 
+    def readout_end(self, time, words):
+        """Cycle by which a readout started at time has handed all its words to the egress."""
+        end = time + 2 * words
+        for start, stop in self.egress_holds:
+            if start <= time < stop:
+                end = stop + 2 * words
+        return end + READOUT_DRAIN
+
     def dwell_end(self, record, strobe_index):
+        # During a readout one record waits in the holding register and any later one is lost
+        if self.log_busy_until is not None and self.current_time < self.log_busy_until:
+            if self.log_waiting is None:
+                self.log_waiting = record
+            else:
+                self.lost_records.append(record)
+            return
         self.dwell_log.append(record)
         self.dwell_times.append(self.current_time)
+
+    def readout_done(self):
+        if self.log_busy_until is not None and self.current_time >= self.log_busy_until:
+            self.log_busy_until = None
+            if self.log_waiting is not None:
+                self.dwell_log.append(self.log_waiting)
+                self.dwell_times.append(self.current_time)
+                self.log_waiting = None
+
+    def finish_dwell_log(self):
+        history = self.pilot_lock_history
+        for record in self.dwell_log + self.lost_records:
+            history.finish(record)
+        for index, tag, records in self.log_readouts:
+            header = DWELL_LOG << 56 | tag << 48 | len(records) << 32
+            packet = [(header, MASK64)]
+            packet += [(record.word(), MASK64 ^ MASK32) for record in records]
+            self.readouts[index] = (self.readouts[index][0], packet)
 
     # Main loop
     def run(self, valid, smp_i, smp_q, commands, trace=False):
@@ -1019,17 +1117,24 @@ class Analyzer:
                 break
             self.current_time = strobe.time
             self.current_centre = strobe.centre
+            self.readout_done()
             while pending_commands and pending_commands[0][0] <= strobe.time:
                 _, _, word = pending_commands.popleft()
                 self.execute(word, strobe.time)
+            target = self.carrier.pilot_target
             self.step(strobe, trace)
+            if self.carrier.pilot_target != target:
+                self.pilot_lock_history.set(strobe.time + PILOT_LOCK_LAG, self.carrier.pilot_target)
             tag = strobe.tag
             if was_locked and not tag.locked:
+                if self.carrier.pilot_target:
+                    self.pilot_lock_history.set(strobe.time + PILOT_LOCK_LAG, 0)
                 self.carrier.clear_lock()
             was_locked = bool(tag.locked)
 
         for _, _, word in pending_commands:
             self.execute(word, stream_end)
+        self.finish_dwell_log()
         return self
 
     def step(self, strobe, trace):

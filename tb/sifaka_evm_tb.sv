@@ -1937,6 +1937,76 @@ module sifaka_evm_tb;
       fail("error trailer with no reset");
   endtask
 
+  task automatic wait_stream_cycle(int cycle);
+    while (streaming && stream_index < cycle)
+      @(posedge clk_host);
+  endtask
+
+  // Dwell records with carrier lock bits, two of them made during one
+  // dwell-log readout held on a stalled egress
+  task automatic run_carrier_lock();
+    sifaka_case test_case;
+    sifaka_case cases[$];
+    logic [7:0] tag;
+    egress_packet answer;
+    logic [31:0] drops;
+    int status;
+
+    test_case = load_case("carrier_lock");
+    if (!case_ready(test_case))
+      return;
+    if (test_case.egress_hold.size() != 3) begin
+      fail("carrier_lock: no egress hold in the case description");
+      return;
+    end
+    cases.push_back(test_case);
+    choose_private_tags(cases);
+    watchdog_ns = (test_case.samples.size() + 30000) * period_b * 2;
+    power_up_normal();
+    compare_results = 2;
+    compare_answers = 1;
+    compare_readouts = 1;
+    case_setup(test_case);
+    start_stream(test_case);
+
+    // A capture of 31 words, one short of the result FIFO with its header
+    wait_stream_cycle(test_case.egress_hold[0]);
+    check_write(REG_CAPTURE_CTRL, (30 << 16) | 1, "arm for the FIFO fill");
+    core_wait(600);
+    check_read(REG_CAPTURE_STATUS, (31 << 16) | 32'h6, 32'h07FF_0007, "capture of 31 words");
+
+    // Egress stalled with the FIFO full, so that the case's dwell-log readout
+    // stays in progress across two dwell ends
+    wait_stream_cycle(test_case.egress_hold[1]);
+    if (!streaming) begin
+      fail("carrier_lock: stream ended before the egress hold");
+      return;
+    end
+    u_monitor.ready_mode = 2;
+    tag = next_tag();
+    u_source.push(command(OP_CAPTURE, tag, 16'h0000, 0));
+    wait_stream_cycle(test_case.egress_hold[2]);
+    u_monitor.ready_mode = 0;
+    wait_private(tag, answer, 2000);
+    if (answer == null || answer.cut || answer.words[0][63:56] != TYPE_CAPTURE || answer.words.size() != 32)
+      fail("CAPTURE_READ on the stalled egress gave no 32-word capture packet");
+
+    wait_stream_end();
+    drain(test_case);
+
+    // Results that found the FIFO full are dropped whole and counted
+    read_register(REG_RESULT_DROPS, drops, status);
+    note($sformatf("RESULT_DROPS %0d, %0d expected results skipped", drops, test_case.results.skipped));
+    if (status != 0)
+      fail($sformatf("READ RESULT_DROPS got %s", status_text(status)));
+    else if (drops != test_case.results.skipped)
+      fail($sformatf("RESULT_DROPS %0d, but %0d expected results missing", drops, test_case.results.skipped));
+    if (cut_packets != 0)
+      fail("error trailer with no reset");
+    note($sformatf("%0d results, %0d readouts and %0d answers matched", test_case.results.next,
+                   test_case.readouts.next, test_case.answers.next));
+  endtask
+
   // Resets swept over the cycles of a register transfer
   task automatic transfer_under_reset(int which, bit write, int step, realtime reset_length);
     logic [7:0] tag;
@@ -2099,6 +2169,7 @@ module sifaka_evm_tb;
       "contention":     run_contention();
       "reset_transfer": run_reset_transfer();
       "plan_switch":    run_plan_switch();
+      "carrier_lock":   run_carrier_lock();
       default:          fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -226,6 +226,7 @@ package sifaka_evm_tb_pkg;
     expected_stream readouts;
     expected_stream answers;
     int frame_starts[$];
+    int egress_hold[$];
 
     function new(string case_name);
       name = case_name;
@@ -291,7 +292,7 @@ package sifaka_evm_tb_pkg;
       end
       $fclose(fd);
 
-      // Frame starts from the description, where given
+      // Frame starts and the egress hold from the description, where given
       path = {folder, "/case.txt"};
       fd = $fopen(path, "r");
       if (fd != 0) begin
@@ -301,6 +302,8 @@ package sifaka_evm_tb_pkg;
             break;
           if (line.len() > 14 && line.substr(0, 11) == "Frame starts")
             read_numbers(line, frame_starts);
+          if (line.len() > 13 && line.substr(0, 10) == "Egress hold")
+            read_numbers(line, egress_hold);
         end
         $fclose(fd);
       end
