@@ -1,6 +1,10 @@
 # Sifaka-EVM block build. Tool invocations live in tools/flow.mk.
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
+# The layout of record: release 1.3's base layers with a metal-only change (see Metal-only change below)
+BASE_DIR ?= build/base
+ECO_DIR ?= build/eco
+LAYOUT_DIR ?= $(ECO_DIR)
 TOP := sifaka_evm
 PYTHON ?= python3
 
@@ -19,7 +23,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/stage.tcl tools/flow.mk
 STAGES := floorplan macros pins tapcell pdn scan_swap spares place_global scan_stitch place_detail cts route_global route_detail eco
 checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),routed,$(if $(filter eco,$(1)),final/$(TOP),$(1)))).odb
 
-.PHONY: all synth floorplan place cts route eco eco-bad final picture readme-picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place cts route eco eco-bad final picture readme-picture check-floorplan check-floorplan-bad clean FORCE \
+    base eco-metal eco-difference eco-difference-bad eco-equiv
 all: place
 
 # A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
@@ -85,12 +90,78 @@ picture: $(FLOW_DIR)/final/$(TOP).png
 
 # Small picture for the README
 README_PICTURE_WIDTH := 480
-doc/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE=$@ PICTURE_WIDTH=$(README_PICTURE_WIDTH) PICTURE_ROUTES=0 \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/final/readme_picture.log; exit 1; }
+doc/layout.png: $(LAYOUT_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(LAYOUT_DIR) PICTURE=$@ PICTURE_WIDTH=$(README_PICTURE_WIDTH) PICTURE_ROUTES=0 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/final/readme_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/final/readme_picture.log; exit 1; }
 
 readme-picture: doc/layout.png
+
+# Metal-only change. Release 1.3's routed layout is rebuilt from its own commit and must equal
+# that release's routed DEF byte for byte. The change stage connects spare cells in it by the
+# patch in flow/eco_patch.tcl, and the new RTL's synthesized netlist becomes the layout's
+# reference netlist. The new RTL's own flow in FLOW_DIR keeps building through placement.
+BASE_COMMIT := 89da1a2
+BASE_DEF_SHA256 := 437fcbbc0e4174a1be80635807b7d85db37b9608d76c8274ae2d3a1e233422c8
+BASE_FLOW = $(BASE_DIR)/flow
+
+$(BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_FLOW)/final/$(TOP).def: $(BASE_DIR)/commit.txt
+	rm -rf $(BASE_DIR)/source $(BASE_FLOW)
+	mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	$(MAKE) -C $(BASE_DIR)/source final FLOW_DIR=$(abspath $(BASE_FLOW)) > $(BASE_DIR)/make.log 2>&1 \
+	    || { tail -30 $(BASE_DIR)/make.log; exit 1; }
+	echo "$(BASE_DEF_SHA256)  $@" | sha256sum --check --quiet \
+	    || { echo "$@ is not release 1.3's routed layout"; exit 1; }
+
+base: $(BASE_FLOW)/final/$(TOP).def
+
+$(ECO_DIR)/eco_metal.sha256: FORCE | $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v
+	$(call update_hash,$@,flow/eco_metal.tcl flow/eco_patch.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+	    $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v)
+
+# The floorplan and spare placement are release 1.3's, which the outline check reads
+$(ECO_DIR)/final/$(TOP).odb: $(ECO_DIR)/eco_metal.sha256
+	rm -rf $(ECO_DIR)/synth $(ECO_DIR)/final
+	mkdir -p $(ECO_DIR)/final
+	cp -r $(FLOW_DIR)/synth $(ECO_DIR)/synth
+	cp $(BASE_FLOW)/floorplan.def $(BASE_FLOW)/spares.def $(ECO_DIR)/
+	BASE_DIR=$(abspath $(BASE_FLOW)) $(call run_stage,eco_metal,$(ECO_DIR))
+
+$(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).v: $(ECO_DIR)/final/$(TOP).odb ;
+
+$(ECO_DIR)/final/$(TOP).gds: $(ECO_DIR)/final/$(TOP).odb flow/gds.py
+	klayout -zz -rd def_file=$(ECO_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py > $(ECO_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final/gds.log; exit 1; }
+
+$(ECO_DIR)/final/$(TOP).png: $(ECO_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final/picture.log; exit 1; }
+
+eco-metal: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).png
+	@sed -n '1,/^Spares left/p' $(ECO_DIR)/reports/eco_metal.rpt
+
+# The logic difference between release 1.3's routed netlist and the new RTL's synthesized one:
+# the registers that are added, and those that read registers or ports that they did not read
+# before. The patch must name every added register, and each register that it changes must be
+# among the second kind. The equivalence proof of the changed layout settles the rest.
+eco-difference: $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v
+	$(PYTHON) scripts/eco_difference.py $(BASE_FLOW)/final/$(TOP).v $(FLOW_DIR)/synth/$(TOP).v flow/eco_patch.tcl
+
+# The same with release 1.3's own synthesized netlist as the new one must fail
+eco-difference-bad: $(BASE_FLOW)/final/$(TOP).def
+	@if $(PYTHON) scripts/eco_difference.py $(BASE_FLOW)/final/$(TOP).v $(BASE_FLOW)/synth/$(TOP).v flow/eco_patch.tcl \
+	    > $(ECO_DIR)/difference_bad.log 2>&1; then echo "$@: no difference was found, yet the check passed"; exit 1; \
+	else grep "^MISS" $(ECO_DIR)/difference_bad.log; echo "$@: failed as it should"; fi
+
+# The changed layout's netlist against the new RTL's synthesized netlist
+eco-equiv: $(ECO_DIR)/final/$(TOP).v
+	$(call netlist_equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_DIR)/synth/$(TOP).v,$(ECO_DIR)/final/$(TOP).v,$(EQUIV_CLOCKS),$(SCAN_HELD),$(SCAN_OUTPUTS),0)
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/placed.odb
@@ -138,9 +209,9 @@ ci:
 .PHONY: signoff
 # SIGNOFF_ARGS=--release applies the release bars, and --record writes runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: eco-metal
 	$(MAKE) handoff
-	signoff run signoff/sifaka_evm.toml -j 4 -D flow=$(FLOW_DIR) --out build/signoff/sifaka_evm $(SIGNOFF_ARGS); \
+	signoff run signoff/sifaka_evm.toml -j 4 -D flow=$(LAYOUT_DIR) -D base=$(BASE_FLOW) --out build/signoff/sifaka_evm $(SIGNOFF_ARGS); \
 	    status=$$?; $(MAKE) -k sim-checks own-checks own-checks-bad || status=1; exit $$status
 
 clean:

@@ -1,9 +1,9 @@
-# Hand-off views of the routed block and its clock report, built from the layout in FLOW_DIR,
+# Hand-off views of the routed block and its clock report, built from the layout in LAYOUT_DIR,
 # which is never rebuilt from here
 HANDOFF_DIR ?= build/handoff
 CLOCK_REPORT_DIR ?= build/clock_report
-HANDOFF_DEF = $(FLOW_DIR)/final/$(TOP).def
-HANDOFF_GDS = $(FLOW_DIR)/final/$(TOP).gds
+HANDOFF_DEF = $(LAYOUT_DIR)/final/$(TOP).def
+HANDOFF_GDS = $(LAYOUT_DIR)/final/$(TOP).gds
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(TOP).spef
 HANDOFF_MODES := func_a func_b shift
 HANDOFF_CORNERS := slow fast
@@ -33,7 +33,7 @@ handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TO
 
 handoff-layout:
 	@for file in $(HANDOFF_DEF) $(HANDOFF_GDS); do \
-	    test -f $$file || { echo "$$file is missing: route the block, or set FLOW_DIR"; exit 1; }; done
+	    test -f $$file || { echo "$$file is missing: build the layout, or set LAYOUT_DIR"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 $(HANDOFF_SPEF): $(HANDOFF_DEF) scripts/extract_spef.tcl | handoff-layout

@@ -2,10 +2,10 @@
 # router M1 over the cells' contacts, the drop analysis's feed points and the spare cells. They read the routed DEF by default.
 # OWN_LAYOUT=build/flow/cts.def runs the first four on the clock tree instead.
 OWN_DIR ?= build/own_checks
-OWN_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).def
-OWN_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
-OWN_SCAN ?= $(FLOW_DIR)/spares.def
-OWN_ROUTED ?= $(FLOW_DIR)/final/$(TOP).def
+OWN_LAYOUT ?= $(LAYOUT_DIR)/final/$(TOP).def
+OWN_FLOORPLAN ?= $(LAYOUT_DIR)/floorplan.def
+OWN_SCAN ?= $(LAYOUT_DIR)/spares.def
+OWN_ROUTED ?= $(LAYOUT_DIR)/final/$(TOP).def
 OWN_OUT = $(OWN_DIR)/$(notdir $(basename $(OWN_LAYOUT)))
 CLOCK_MODES := func_a func_b
 SKEW_MODES := func_a func_b shift

@@ -3,14 +3,24 @@ include = ["signoff/sifaka_evm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 2
 
-# The layout's build folder; -D flow=DIR judges another one
+# The layout's build folder; -D flow=DIR judges another one. base is release 1.3's layout,
+# rebuilt from its commit, which the metal-only change starts from.
 [vars]
 flow = "build/flow"
+base = "build/base/flow"
 
 [files]
 synth = "$flow/synth/sifaka_evm.v"
 def = "$flow/final/sifaka_evm.def"
 gds = "$flow/final/sifaka_evm.gds"
+
+# Release 1.4 changes metal only: the cells, their places and the fill, the pins, the outline
+# and the ports are release 1.3's. The netlist and logic change by the dwell log's carrier lock
+# bits on spare cells, and the clock tree gains the two spare flops as sinks.
+[frozen]
+start = "$base/final/sifaka_evm.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "a metal-only change on release 1.3's spare cells; netlist, logic and clock_tree change with the new register bits and the two spare flops on a clock leaf"
 
 [[mode]]
 name = "func_a"

@@ -11,7 +11,7 @@ foreach flavour {L R SL} {
 foreach macro {fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$macro.lef
 }
-read_def $flow_dir/placed.def
+read_def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$flow_dir/placed.def"}]
 
 set block [ord::get_db_block]
 
