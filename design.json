@@ -114,8 +114,7 @@
       "+test=clk_a_stopped",
       "+test=contention",
       "+test=reset_transfer",
-      "+test=plan_switch",
-      "+test=carrier_lock"
+      "+test=plan_switch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -430,7 +430,7 @@ so each fix is a corrected or added text in the specification.
      - The RTL keeps the first and loses the second, and DWELL_COUNT counts
        only the records written. *Host unit (u_host)* now says so. Not
        changed by the gating.
-     - bench run carrier_lock (release 1.4): two dwells end during one
+     - bench run plan_b, its carrier_lock case (release 1.4): two dwells end during one
        held dwell-log readout; the first record waits and is written with
        its own carrier lock bits, the second is lost, DWELL_COUNT counts 10
        then 11
@@ -480,7 +480,7 @@ points of unclear text (L4).
        lock changes (s + 34), with the bound against the next lock, and says
        that only CTRL.run = 0, whose crossing latency is free, can meet a
        fall in the record's own cycle.
-     - bench run carrier_lock, whose expected records come from the model
+     - bench run plan_b, its carrier_lock case, whose expected records come from the model
        with both delays (falls 176 cycles before and 76 after a record, and
        23 to 25 cycles after a loss); the fall in the record's own cycle is
        not reachable by a bench run and rests on the equivalence proofs

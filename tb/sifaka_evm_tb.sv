@@ -714,11 +714,23 @@ module sifaka_evm_tb;
     error = loaded.load(case_root);
     if (error != "")
       fail(error);
-    foreach (loaded.command_word[i])
-      if (loaded.command_word[i][63:56] == OP_WRITE && loaded.command_word[i][47:32] >= REG_BEAM
-          && loaded.command_word[i][47:32] < REG_BEAM + 128)
-        frame_lengths.push_back(frame_symbols(loaded.command_word[i][31:0]));
+    add_frame_lengths(loaded);
     return loaded;
+  endfunction
+
+  function void add_frame_lengths(sifaka_case test_case);
+    foreach (test_case.command_word[i])
+      if (test_case.command_word[i][63:56] == OP_WRITE && test_case.command_word[i][47:32] >= REG_BEAM
+          && test_case.command_word[i][47:32] < REG_BEAM + 128)
+        frame_lengths.push_back(frame_symbols(test_case.command_word[i][31:0]));
+  endfunction
+
+  // Frame lengths of the reset beams and of one case alone, for runs that
+  // play two cases
+  function void use_frame_lengths(sifaka_case test_case);
+    frame_lengths.delete();
+    frame_lengths.push_back(frame_symbols(BEAM_RESET));
+    add_frame_lengths(test_case);
   endfunction
 
   function bit case_exists(string name);
@@ -993,15 +1005,23 @@ module sifaka_evm_tb;
                    test_case.readouts.next, test_case.answers.next));
   endtask
 
+  // The workload on clk_b, then carrier_lock on the same plan after a core
+  // reset
   task automatic run_plan_b();
     sifaka_case test_case;
+    sifaka_case lock_case;
     sifaka_case cases[$];
+    int cut_before;
+
     test_case = load_case("workload");
-    if (!case_ready(test_case))
+    lock_case = load_case("carrier_lock");
+    if (!case_ready(test_case) || !case_ready(lock_case))
       return;
     cases.push_back(test_case);
+    cases.push_back(lock_case);
     choose_private_tags(cases);
-    watchdog_ns = (test_case.samples.size() + 20000) * period_b * 2;
+    use_frame_lengths(test_case);
+    watchdog_ns = (test_case.samples.size() + lock_case.samples.size() + 50000) * period_b * 2;
     power_up_normal();
     select_plan(1);
     wait_plan(1);
@@ -1009,6 +1029,29 @@ module sifaka_evm_tb;
     markers_restart();
     wait_core_up();
     play_case(test_case);
+    check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "plan B after the workload");
+
+    // Core reset between the cases, which keeps plan B. A zero-filled result
+    // of the workload may be cut by it and closed by an error trailer, so
+    // trailers count only from the second case.
+    compare_results = 0;
+    compare_answers = 0;
+    compare_readouts = 0;
+    while (u_source.pending() > 0 || u_source.in_flight() > 0)
+      @(posedge clk_host);
+    host_phase();
+    pulse_resets(0, reset_normal, 0);
+    use_frame_lengths(lock_case);
+    wait_core_up();
+    check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "plan B after rst_core_n");
+    check_read(REG_DWELL_COUNT, 32'h0, 32'hFFFF_FFFF, "DWELL_COUNT after rst_core_n");
+    check_read(REG_RESULT_DROPS, 32'h0, 32'hFFFF_FFFF, "RESULT_DROPS after rst_core_n");
+    host_wait(100);
+    cut_before = cut_packets;
+
+    play_carrier_lock(lock_case);
+    if (cut_packets != cut_before)
+      fail("error trailer with no reset");
     check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "plan B at the end");
   endtask
 
@@ -1944,25 +1987,16 @@ module sifaka_evm_tb;
 
   // Dwell records with carrier lock bits, two of them made during one
   // dwell-log readout held on a stalled egress
-  task automatic run_carrier_lock();
-    sifaka_case test_case;
-    sifaka_case cases[$];
+  task automatic play_carrier_lock(sifaka_case test_case);
     logic [7:0] tag;
     egress_packet answer;
     logic [31:0] drops;
     int status;
 
-    test_case = load_case("carrier_lock");
-    if (!case_ready(test_case))
-      return;
     if (test_case.egress_hold.size() != 3) begin
       fail("carrier_lock: no egress hold in the case description");
       return;
     end
-    cases.push_back(test_case);
-    choose_private_tags(cases);
-    watchdog_ns = (test_case.samples.size() + 30000) * period_b * 2;
-    power_up_normal();
     compare_results = 2;
     compare_answers = 1;
     compare_readouts = 1;
@@ -2001,8 +2035,6 @@ module sifaka_evm_tb;
       fail($sformatf("READ RESULT_DROPS got %s", status_text(status)));
     else if (drops != test_case.results.skipped)
       fail($sformatf("RESULT_DROPS %0d, but %0d expected results missing", drops, test_case.results.skipped));
-    if (cut_packets != 0)
-      fail("error trailer with no reset");
     note($sformatf("%0d results, %0d readouts and %0d answers matched", test_case.results.next,
                    test_case.readouts.next, test_case.answers.next));
   endtask
@@ -2169,7 +2201,6 @@ module sifaka_evm_tb;
       "contention":     run_contention();
       "reset_transfer": run_reset_transfer();
       "plan_switch":    run_plan_switch();
-      "carrier_lock":   run_carrier_lock();
       default:          fail({"unknown test ", test_name});
     endcase
     finish_run();
