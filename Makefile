@@ -24,7 +24,7 @@ STAGES := floorplan macros pins tapcell pdn scan_swap spares place_global scan_s
 checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),routed,$(if $(filter eco,$(1)),final/$(TOP),$(1)))).odb
 
 .PHONY: all synth floorplan place cts route eco eco-bad final picture readme-picture check-floorplan check-floorplan-bad clean FORCE \
-    base eco-metal eco-difference eco-difference-bad eco-equiv
+    base eco-metal eco-difference eco-difference-bad eco-equiv eco-masks
 all: place
 
 # A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
@@ -162,6 +162,12 @@ eco-difference-bad: $(BASE_FLOW)/final/$(TOP).def
 # The changed layout's netlist against the new RTL's synthesized netlist
 eco-equiv: $(ECO_DIR)/final/$(TOP).v
 	$(call netlist_equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_DIR)/synth/$(TOP).v,$(ECO_DIR)/final/$(TOP).v,$(EQUIV_CLOCKS),$(SCAN_HELD),$(SCAN_OUTPUTS),0)
+
+# Layers whose shapes differ between release 1.3's GDS and the changed one: the masks to redo
+eco-masks: $(BASE_FLOW)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).gds
+	$(PYTHON) scripts/gds_layer_diff.py $(BASE_FLOW)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds \
+	    > $(ECO_DIR)/reports/masks.txt || { cat $(ECO_DIR)/reports/masks.txt; exit 1; }
+	@grep -v " 0.0000$$" $(ECO_DIR)/reports/masks.txt
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/placed.odb

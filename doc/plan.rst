@@ -1347,6 +1347,38 @@ distances with the farthest clusters. The change keeps every cell and its
 place, so only the wires and vias from the cells' M1 pins up to M7 change.
 Its sign-off configuration freezes the base layers against this layout.
 
+Release 1.4 uses 12 spares for the dwell log's carrier lock bits
+(*Acquisition (u_acq)*), in cluster 11_9 beside the record registers and in
+three clusters near the signals they take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+   * - pilot lock, buffered beside the carrier's lock register
+     - spare_6_5_inv_0
+   * - frame lock, buffered beside the flywheel's lock register
+     - spare_8_7_inv_0
+   * - record made (the dwell-log valid register's input), two inverters
+     - spare_9_7_inv_0, spare_9_7_inv_1
+   * - pilot lock of the cycle before, and the falls in the dwell
+     - spare_11_9_flop_0, spare_11_9_flop_1
+   * - falls up to this cycle (OAI21), and the next state with its clear
+       (NAND3 and inverter)
+     - spare_11_9_oai21_0, spare_11_9_nand3_0, spare_11_9_inv_0
+   * - record bit 35 (AO22, the held bit on both B pins)
+     - spare_11_9_mux_0
+   * - record bit 34 (AOI21 and inverter)
+     - spare_11_9_aoi21_0, spare_11_9_inv_1
+
+The two flops take their clock from the ungated leaf that clocks the record
+registers, as the synthesized RTL clocks them. They join no scan chain: their
+stuck-at faults, and those of the new gates, are not tested by scan, and the
+two bits are tested in function only. Left for later changes are 188 flops,
+94 each of NAND3, AOI21, OAI21 and AO22, 184 inverters, and 190 NAND2, 190
+NOR2, 95 NOR3, 95 TIELO and 95 TIEHI cells.
+
 Power
 -----
 
@@ -1889,6 +1921,8 @@ over clk_core registers and one over clk_host registers, so that no chain
 crosses between trees. Flops are swapped to SDFHx1, which has only QN, so the
 chains invert. The clock switch registers, reset synchronizers and spare
 flops are not scanned, and no chain ends on a synchronizer's first stage.
+The two spare flops that release 1.4 puts to use stay out of the chains
+(*Spare cells*).
 
 Sizes
 -----
@@ -1963,3 +1997,12 @@ multiplexers before, and the modules that hold them take scan_en. Every
 register loads on the same edges as before, so the outputs at the ports are
 unchanged cycle for cycle and the bench passes bit for bit. Synthesis gates
 the other register enables. The record *r24: clock gating* has the figures.
+
+Release 1.4 adds the dwell log's carrier lock bits (*Acquisition (u_acq)*).
+The RTL change is written as the next base-layer spin would take it: two
+registers in the hop schedule and two record bits that were 0. Synthesis
+gives 79,211 cells and 18,420 registers against release 1.3's 79,170 and
+18,418. The release itself keeps release 1.3's base layers and makes the
+change in metal on spare cells (*Spare cells*). The record *r27: carrier lock
+bits in metal* has the figures.
+

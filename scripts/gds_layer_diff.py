@@ -23,8 +23,8 @@ def load(path):
 before, before_top = load(sys.argv[1])
 after, after_top = load(sys.argv[2])
 
-# Cells below the top, and the top's instances other than vias, must be the same. The shapes are
-# then compared layer by layer on the top cell with its via instances flattened.
+# Cells below the top, and the top's instances other than vias, must be the same. Each layer is
+# then compared as its mask is drawn: every shape of the hierarchy, flattened.
 def is_via(layout, inst):
     return layout.cell(inst.cell_index).name.startswith("VIA_")
 
@@ -34,14 +34,8 @@ def instances(layout, top):
                   if not is_via(layout, inst))
 
 
-def wiring(layout, top, index):
-    region = db.Region(top.shapes(index))
-    for inst in top.each_inst():
-        if is_via(layout, inst):
-            shapes = db.Region(layout.cell(inst.cell_index).shapes(index))
-            if not shapes.is_empty():
-                region.insert(shapes.transformed(inst.cplx_trans))
-    return region
+def mask(layout, top, index):
+    return db.Region(top.begin_shapes_rec(index))
 
 
 def cell_shapes(layout):
@@ -67,7 +61,7 @@ for number, datatype in layers:
     regions = []
     for layout, top in ((before, before_top), (after, after_top)):
         index = layout.find_layer(number, datatype)
-        regions.append(wiring(layout, top, index) if index is not None else db.Region())
+        regions.append(mask(layout, top, index) if index is not None else db.Region())
     difference = regions[0] ^ regions[1]
     area = difference.area() * before.dbu * before.dbu
     counts = [region.count() for region in regions]
