@@ -209,16 +209,19 @@ equiv: $(FLOW_DIR)/placed.v
 ci:
 	bash scripts/ci.sh
 
-# Sign-off: the block rebuilt to GDS with its hand-off views, which the command compares with the
-# committed ones, the command's whole run, and the project's own checks of what the command does
-# not measure. The verdict is the command's last line.
+# Sign-off: the layout of record rebuilt to GDS (release 1.3's layout from its commit, then the
+# metal-only change) with its hand-off views, which the command compares with the committed ones,
+# the command's whole run, and the project's own checks of what the command does not measure,
+# the change's logic difference, equivalence and masks among them. The verdict is the command's
+# last line.
 .PHONY: signoff
 # SIGNOFF_ARGS=--release applies the release bars, and --record writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: eco-metal
 	$(MAKE) handoff
 	signoff run signoff/sifaka_evm.toml -j 4 -D flow=$(LAYOUT_DIR) -D base=$(BASE_FLOW) --out build/signoff/sifaka_evm $(SIGNOFF_ARGS); \
-	    status=$$?; $(MAKE) -k sim-checks own-checks own-checks-bad || status=1; exit $$status
+	    status=$$?; $(MAKE) -k sim-checks own-checks own-checks-bad eco-difference eco-difference-bad eco-equiv eco-masks \
+	    || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)
