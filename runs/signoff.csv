@@ -11,11 +11,11 @@ sifaka_evm,die_area_um2,38067.7
 sifaka_evm,excepted_endpoints,1254
 sifaka_evm,exceptions,15
 sifaka_evm,hold_slack_ns,0.008672
-sifaka_evm,logic_power_mw,37.4601
+sifaka_evm,logic_power_mw,37.4635
 sifaka_evm,max_delays_ns,14.25
 sifaka_evm,period_ns,1
-sifaka_evm,power_mw,78.1952
+sifaka_evm,power_mw,78.1986
 sifaka_evm,setup_slack_ns,0.034116
-sifaka_evm,synth_cells,79170
-sifaka_evm,timed_endpoints,113469
-sifaka_evm,wire_length_um,520904
+sifaka_evm,synth_cells,79204
+sifaka_evm,timed_endpoints,113475
+sifaka_evm,wire_length_um,521255
