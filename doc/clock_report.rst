@@ -12,7 +12,12 @@ structure*).
 The figures below were measured by ``make clock-report`` on the routed
 database of run r25, the release 1.3 layout built from the layout inputs of
 commit 346ee91, with its extracted parasitics, one timing session for each
-mode and corner. The own clock checks on that layout (insertion in func_a and
+mode and corner. Release 1.4 (run r27) changes metal only and puts two spare
+flops on the ungated leaf clknet_leaf_313, whose wire is routed again. Its
+report gives every insertion, skew, SRAM lead and slew figure below to the
+tenth of a ps, with 16,950 registers where r25 has 16,948 (9,292 with five
+cells above them); only clk_core's mean tree delay in func_b at SS moves, by
+0.1 ps, and the clk_host register mean at FF by 0.1 ps. The own clock checks on that layout (insertion in func_a and
 func_b, skew in every mode and corner) pass, and the whole sign-off of the
 same layout gives SIGNOFF PASS with its own clock checks. The full report,
 with every SRAM and the cell counts, is

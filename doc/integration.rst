@@ -9,17 +9,23 @@ func_b (clk_core from clk_b) and shift. What the block does at its ports is
 specified in the interface document (*Sifaka-EVM interface*) and everything
 behind them in the specification (*Sifaka-EVM specification*).
 
-This is release 1.3. It gates the clocks of tables, queues and register
-enables to save power, adds spare cells for metal-only fixes, sizes the clock
-tree's leaves for their load, routes the clock trunk runs wide, puts the core
-M5 straps at 2.7 um to lower the VDD drop, and derives the outline again. Its
-figures, marked r25, come from the routed layout of run r25, built from the
-layout inputs of commit 346ee91, from its hand-off views and clock report, and
-from the whole sign-off run on that layout (run with ``--record``), which
-gives SIGNOFF PASS. The release run r26 (commit 89da1a2, a clean checkout)
-built the same layout again byte for byte and passed the sign-off in its
-release form with every own check, so the r25 figures are those of the
-release. See *Open items* for what is not checked.
+This is release 1.4. It adds two fields to the dwell-log record: bit 35,
+carrier locked at the dwell's end, and bit 34, carrier lock lost in the
+dwell (interface document, *Dwell log*). Bits 33:32 stay 0, and no port,
+register address or packet format changes. The change is made in metal only
+on release 1.3's base layers: the cells, their places and the fill, the
+pins, the outline and the ports are release 1.3's, and 12 of the spare cells
+take the new logic (*Spare cells* below). The masks M1 to M7 and V1 to V6
+change; M1 changes by 72 nm2 only, at the M1 enclosures of new V1 cuts on
+cell pins. The LEF in ``views/`` is byte for byte release 1.3's, and the six
+timing models move by at most 0.04 ps, so the chip's floorplan, routes and
+timing budgets of release 1.3 stand. Figures marked r27 come from the
+changed layout (run r27), its hand-off views and clock report, and its whole
+sign-off run with ``--record``. RELEASE_RUN_SENTENCE See *Open items* for
+what is not checked.
+
+The figures of release 1.3 (run r25) that the change leaves as they were
+keep their run name below.
 
 Release 1.3 moves the outline and every pin again. The die goes from
 214.272 x 179.280 um to 213.300 x 178.470 um, so the east edge lies 0.972 um
@@ -495,10 +501,12 @@ Spare cells
 
 The block carries 1,425 spare cells for metal-only fixes, in 95 clusters
 spread over the core (gates, inverters, AO22 cells used as multiplexers, flops
-and tie cells, 173.1 um2 in all). They drive nothing. Their inputs are tied
-low, their outputs are open and their flops get no clock, so they add no port,
-path or scan flop, and the chip sees them only in the netlist and the cell
-count. The spare-cell check on the routed layout of run r25 finds every
+and tie cells, 173.1 um2 in all). Release 1.4 uses 12 of them for the carrier
+lock bits: two flops on the record registers' clock leaf, which join no scan
+chain, and ten gates and inverters. The other 1,413 drive nothing. Their
+inputs are tied low, their outputs are open and their flops get no clock, so
+they add no port, path or scan flop, and the chip sees them only in the
+netlist and the cell count. The spare-cell check on the routed layout of run r25 finds every
 cluster complete (190 each of the NAND2, NOR2, inverter and flop cells, 95 of
 each other kind), every spare fixed, and all 190 spare flop clocks tied low.
 The spares are 1.24% of the 13,999.6 um2 of logic cells. A later fix of the
@@ -649,17 +657,24 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r25
+     - r27
    * - scan capture
      - only shift is a timed mode, and capture with scan_en low is not
        constrained
-     - r25
+     - r27
    * - simulation of the routed netlist with delays
      - not run; the sign-off command's gate simulation runs without delays
-     - r25
+     - r27
+   * - the two spare flops of the carrier lock bits
+     - in no scan chain, so they and the ten new gates are not tested by scan
+     - r27
+   * - a fall of pilot lock in a dwell record's own cycle
+     - reachable only with CTRL.run = 0 at a cycle that the register
+       crossing decides; proved by equivalence, not run in the bench
+     - r27
 
-The sign-off of run r25 ran every check that applies to the block, and none
-failed.
+The sign-off of run r27 ran every check that applies to the block, the
+frozen check against release 1.3's layout among them, and none failed.
 
 The trunk item of release 1.2 is closed. The clk_a, clk_b and clk_scan runs
 are now routed at 0.160 um on M6 and M7, and the clock report fails when a

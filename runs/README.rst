@@ -279,3 +279,15 @@ something stands beside this table.
      - 0
      - 86,600 placed and 1,425 spares
      - 13,999.6 with the spares
+   * - r27 (record: r27_carrier_lock_metal.rst)
+     - df4c347 (layout), 20bff90 (figures)
+     - metal-only change on release 1.3's layout (0 cells added, removed,
+       resized or moved, 23 nets rerouted), whole sign-off with --record,
+       SIGNOFF PASS
+     - +34.1 / +185.9 / +555.0 (sign-off, SS)
+     - 0
+     - +8.7 (every mode, FF)
+     - 0 (only the 23 changed nets routed)
+     - 0
+     - 86,600 placed and 1,425 spares, 12 of them used
+     - 13,999.6 with the spares
