@@ -21,7 +21,10 @@ cell pins. The LEF in ``views/`` is byte for byte release 1.3's, and the six
 timing models move by at most 0.04 ps, so the chip's floorplan, routes and
 timing budgets of release 1.3 stand. Figures marked r27 come from the
 changed layout (run r27), its hand-off views and clock report, and its whole
-sign-off run with ``--record``. RELEASE_RUN_SENTENCE See *Open items* for
+sign-off run with ``--record``. The release run r28 (commit 20bff90, a clean checkout) rebuilt release
+1.3's layout, checked it against that release's routed DEF, made the same
+change byte for byte and passed the sign-off in its release form with every
+own check. See *Open items* for
 what is not checked.
 
 The figures of release 1.3 (run r25) that the change leaves as they were

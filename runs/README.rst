@@ -291,3 +291,14 @@ something stands beside this table.
      - 0
      - 86,600 placed and 1,425 spares, 12 of them used
      - 13,999.6 with the spares
+   * - r28 (record: r27_carrier_lock_metal.rst), release 1.4
+     - 20bff90, clean checkout
+     - release 1.3 rebuilt and checked by hash, the same change byte for
+       byte, release sign-off SIGNOFF PASS (31 checks); every own check passes
+     - +34.1 / +185.9 / +555.0 (sign-off, SS)
+     - 0
+     - +8.7 (every mode, FF)
+     - 0 (only the 23 changed nets routed)
+     - 0
+     - 86,600 placed and 1,425 spares, 12 of them used
+     - 13,999.6 with the spares

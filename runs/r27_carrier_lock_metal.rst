@@ -266,6 +266,26 @@ needed, so no spare went to delay. The worst paths of the block are release
 at FF on a scan input between the carrier's constant registers, as in r25. What we would try next at the next base-layer
 spin is in the section below.
 
+r28, the release run
+--------------------
+
+r28 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+20bff90 with an empty build folder, then ``make clock-report``. It extracted
+release 1.3's commit, ran its flow, and the routed DEF matched r26's hash;
+the changed layout's DEF is byte for byte r27's (SHA-256 a9280da5...b7ec).
+The run took 83 minutes::
+
+    PASS  frozen       6 of 6 items passed, 226 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sifaka_evm: 31 passed; not applicable: antenna, levels, faults
+
+Every own simulation and check passed and each failing twin failed (plan
+switch, reset, equalizer comparison, scan shift on the changed layout's
+netlist, insertion, skew, SLVT, outline, contacts, feed points, spares,
+trunks, power breakdown), as did ``make eco-difference``, its failing twin,
+``make eco-equiv`` and ``make eco-masks``; ``make signoff`` exited 0. The
+clock report is line for line r27's.
+
 func_a's margin between releases 1.2 and 1.3
 --------------------------------------------
 
