@@ -181,8 +181,6 @@ module sifaka_evm
   sym_tag_t     s_tag;
   logic [7:0]   s_point;
   logic [2:0]   s_ring;
-  logic [13:0]  s_z_i;
-  logic [13:0]  s_z_q;
   logic [15:0]  s_y_pow;
   logic [15:0]  s_delta;
   logic [29:0]  s_err_pow;
@@ -283,8 +281,6 @@ module sifaka_evm
     .s_tag             (s_tag),
     .s_point           (s_point),
     .s_ring            (s_ring),
-    .s_z_i             (s_z_i),
-    .s_z_q             (s_z_q),
     .s_y_pow           (s_y_pow),
     .s_delta           (s_delta),
     .s_err_pow         (s_err_pow),
@@ -300,8 +296,6 @@ module sifaka_evm
     .s_tag             (s_tag),
     .s_point           (s_point),
     .s_ring            (s_ring),
-    .s_z_i             (s_z_i),
-    .s_z_q             (s_z_q),
     .s_y_pow           (s_y_pow),
     .s_delta           (s_delta),
     .s_err_pow         (s_err_pow),

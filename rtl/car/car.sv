@@ -34,8 +34,6 @@ module car
   output sym_tag_t    s_tag,
   output logic [7:0]  s_point,
   output logic [2:0]  s_ring,
-  output logic [13:0] s_z_i,
-  output logic [13:0] s_z_q,
   output logic [15:0] s_y_pow,
   output logic [15:0] s_delta,
   output logic [29:0] s_err_pow,
@@ -280,7 +278,6 @@ module car
   logic signed [15:0] dd_error;
   logic signed [15:0] phase_error;
   logic [15:0]        alpha;
-  logic               lock_held;
   logic               symbol_lock;
 
   assign rho_recip = (31'(rho_recip_high) <<< 8) + 31'(rho_recip_low);
@@ -297,18 +294,17 @@ module car
     alpha <= constants[5].ideal_phase + 16'(sector) * 16'(constants[5].recip);
   end
 
+  // Header and pilot symbols keep the lock of the last data symbol, so the
+  // register holds it between data symbols and clears on an unlocked symbol.
   always_ff @(posedge clk) begin
     if (rst) begin
-      lock_held <= 1'b0;
+      symbol_lock <= 1'b0;
     end else if (valid[11]) begin
       if (!tag_slot[5].locked) begin
-        lock_held <= 1'b0;
+        symbol_lock <= 1'b0;
       end else if (tag_slot[5].kind == KIND_DATA) begin
-        lock_held <= pilot_lock;
+        symbol_lock <= pilot_lock;
       end
-    end
-    if (valid[11]) begin
-      symbol_lock <= (tag_slot[5].kind == KIND_DATA) ? pilot_lock : lock_held;
     end
   end
 
@@ -411,16 +407,16 @@ module car
     ds_low <= 19'(ideal_sin) * 19'(radius_low);
   end
 
-  // z slots on stages 3, 5, ..., 17
-  logic signed [13:0] z_slot_i [1:8];
-  logic signed [13:0] z_slot_q [1:8];
+  // z slots on stages 3, 5, ..., 15
+  logic signed [13:0] z_slot_i [1:7];
+  logic signed [13:0] z_slot_q [1:7];
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       z_slot_i[1] <= z_i;
       z_slot_q[1] <= z_q;
     end
-    for (int j = 2; j <= 8; j++) begin
+    for (int j = 2; j <= 7; j++) begin
       if (valid[2 * j]) begin
         z_slot_i[j] <= z_slot_i[j - 1];
         z_slot_q[j] <= z_slot_q[j - 1];
@@ -528,8 +524,6 @@ module car
     s_ring <= decision_slot[8].ring;
     s_ideal_pow <= decision_slot[8].ideal_pow;
     s_y_pow <= pow_slot[8];
-    s_z_i <= z_slot_i[8];
-    s_z_q <= z_slot_q[8];
     s_delta <= delta_slot[2];
     s_err_pow <= 30'(miss_power >> 2);
     s_pilot_lock <= lock_slot[2];

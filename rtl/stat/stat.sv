@@ -16,8 +16,6 @@ module stat
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]   s_point,
   input  logic [2:0]   s_ring,
-  input  logic [13:0]  s_z_i,
-  input  logic [13:0]  s_z_q,
   input  logic [15:0]  s_y_pow,
   input  logic [15:0]  s_delta,
   input  logic [29:0]  s_err_pow,
@@ -81,8 +79,6 @@ module stat
   logic        in_swap;
   logic        in_bank;
   logic [7:0]  in_point;
-  logic [13:0] in_z_i;
-  logic [13:0] in_z_q;
   logic [15:0] in_y_pow;
 
   always_ff @(posedge clk) begin
@@ -106,8 +102,6 @@ module stat
   always_ff @(posedge clk) begin
     if (s_valid) begin
       in_point <= s_point;
-      in_z_i <= s_z_i;
-      in_z_q <= s_z_q;
       in_y_pow <= s_y_pow;
     end
   end
@@ -127,8 +121,6 @@ module stat
     .in_add      (in_add),
     .in_bank     (in_bank),
     .in_point    (in_point),
-    .in_z_i      (in_z_i),
-    .in_z_q      (in_z_q),
     .in_y_pow    (in_y_pow),
     .bank0_rdata (bank0_rdata),
     .bank1_rdata (bank1_rdata),

@@ -10,8 +10,6 @@ module stat_accumulate (
   input  logic         in_add,
   input  logic         in_bank,
   input  logic [7:0]   in_point,
-  input  logic [13:0]  in_z_i,
-  input  logic [13:0]  in_z_q,
   input  logic [15:0]  in_y_pow,
 
   input  logic [127:0] bank0_rdata,
@@ -37,11 +35,9 @@ module stat_accumulate (
 
   logic         data_bank;
   logic [7:0]   data_point;
-  logic [13:0]  data_z_i;
-  logic [13:0]  data_z_q;
   logic [15:0]  data_y_pow;
-  logic [127:0] data_entry;
-  logic [127:0] sum_entry;
+  logic [63:0]  data_entry;
+  logic [63:0]  sum_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -64,22 +60,18 @@ module stat_accumulate (
     if (read_valid) begin
       data_bank <= in_bank;
       data_point <= in_point;
-      data_z_i <= in_z_i;
-      data_z_q <= in_z_q;
       data_y_pow <= in_y_pow;
       if (read_forward) begin
         data_entry <= sum_entry;
       end else if (in_bank) begin
-        data_entry <= bank1_rdata;
+        data_entry <= bank1_rdata[63:0];
       end else begin
-        data_entry <= bank0_rdata;
+        data_entry <= bank0_rdata[63:0];
       end
     end
   end
 
   // New sum
-  assign sum_entry[127:96] = data_entry[127:96] + {{18{data_z_i[13]}}, data_z_i};
-  assign sum_entry[95:64] = data_entry[95:64] + {{18{data_z_q[13]}}, data_z_q};
   assign sum_entry[63:32] = data_entry[63:32] + {16'd0, data_y_pow};
   assign sum_entry[31:0] = data_entry[31:0] + 32'd1;
 
@@ -87,6 +79,7 @@ module stat_accumulate (
   assign write[0] = sum_valid & ~data_bank;
   assign write[1] = sum_valid & data_bank;
   assign write_addr = data_point;
-  assign write_data = sum_entry;
+  // Bits 127:64 are written as zero, since no unit reads them
+  assign write_data = {64'd0, sum_entry};
 
 endmodule
