@@ -1,4 +1,4 @@
-# Clocks of shift
+# Clocks of shift and capture
 
 # Port clocks
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
@@ -28,7 +28,9 @@ set host_period 10000
 array set period {clk_scan 10000 clk_core 10000 clk_a 1000 clk_b 1250 clk_host 2000}
 
 # Groups of clocks that never time against each other, for the crossing bounds.
-# clk_host reaches no register here, as the test multiplexer passes clk_scan.
+# clk_host reaches no register here, as the test multiplexer passes clk_scan, so in capture the
+# paths between core and host registers are timed as ordinary paths of clk_scan. Only the switch
+# legs' registers stay on clk_a and clk_b, held cleared by scan_mode.
 set clock_groups [list [list clk_core clk_scan] [list clk_a] [list clk_b]]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

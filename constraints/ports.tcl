@@ -12,8 +12,8 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk_core]
 set host_side [at_mean_arrival $host_clock]
 
-# Shares of the period: func modes follow the specification, shift gives the tester half of clk_scan
-if {$mode eq "shift"} {
+# Shares of the period: func modes follow the specification, shift and capture give the tester half of clk_scan
+if {$mode in {shift capture}} {
     set sample_share 0.5
 } else {
     set sample_share 0.45

@@ -1,5 +1,5 @@
 # Sifaka-EVM analyzer: the specification's limits for the block sifaka_evm.
-# Modes: func_a (clk_core from clk_a), func_b (clk_core from clk_b), shift (clk_scan).
+# Modes: func_a (clk_core from clk_a), func_b (clk_core from clk_b), shift and capture (clk_scan).
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling on synthesized cells: 84,678 at EQ_TAPS 4 in the first synthesis
@@ -30,32 +30,32 @@ uncertainty_ns = [0.008, 0.0375]
 
 [[timing.clock]]
 name = ["clk_a"]
-modes = ["func_a", "func_b", "shift"]
+modes = ["func_a", "func_b", "shift", "capture"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = ["clk_b"]
-modes = ["func_a", "func_b", "shift"]
+modes = ["func_a", "func_b", "shift", "capture"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.0375]
 
 [[timing.clock]]
 name = ["clk_host"]
-modes = ["func_a", "func_b", "shift"]
+modes = ["func_a", "func_b", "shift", "capture"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.060]
 
 [[timing.clock]]
 name = ["clk_scan"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# In shift, clk_core is generated at the switch output from clk_scan.
+# In shift and capture, clk_core is generated at the switch output from clk_scan.
 [[timing.clock]]
 name = ["clk_core"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
@@ -85,10 +85,10 @@ modes = ["func_a", "func_b"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Scan shift at 100 MHz: tester timing at half the clk_scan period.
+# Scan shift and capture at 100 MHz: tester timing at half the clk_scan period.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
