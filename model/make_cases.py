@@ -462,6 +462,95 @@ def case_carrier_lock():
     return stream, commands, description, notes
 
 
+# Write times of CTRL.run = 0 that the bench may try, in stream cycles before the fall
+STOP_SEARCH_CYCLES = 300
+
+# Cycles after the fall within which a tried write may still make its record: the
+# longest command delay that the cases are checked with, and a guard
+STOP_RECORD_REACH = max(COMMAND_DELAYS) + 100
+
+
+def case_stop_at_fall():
+    rng = np.random.default_rng(20240607)
+    beams = {0: Beam.word_of(0, 8, 2, 1)}
+    schedule = [(0, 16)]
+
+    # Pilot lock is gained in frame 0 and falls at the judgement of frame 1's last
+    # pilot block, which lies after the reduction of frame 0 and well before frame 2
+    frames = schedule_frames(schedule, beams, 0, 1, rng)[:3]
+    fail_blocks(frames[1], (2, 3))
+    tail = schedule_frames(schedule, beams, 0, 1, rng)[-1]
+    channel = Channel(es_n0_db=30.0, phase_deg=-41.0, frequency=1e-6)
+    stream = Stream(frames, channel, rng, tail_symbols=120, tail_frame=tail, offset=0)
+    starts = stream.frame_start
+    stream.cut(starts[2] + 120)
+
+    commands = Commands()
+    setup(commands, beams, schedule, loop=0x000B1204)
+    description = ("CTRL.run = 0 on a fall of pilot lock: one QPSK beam (S = 8, P = 2, pilots "
+                   "on) in a 16-frame dwell, Es/N0 30 dB. Pilot lock is gained in frame 0, "
+                   "the last two pilot blocks of frame 1 are sent turned so that it falls, and "
+                   "the dwell is stopped by CTRL.run = 0 with its record made in the cycle of "
+                   "the fall.")
+    return stream, commands, description, []
+
+
+def place_stop(stream, commands, eq_taps):
+    """Put the stop's record on the one fall of pilot lock, and the reads after it."""
+    free = simulate(stream, commands, eq_taps, 30)
+    falls = free.pilot_lock_history.falls(0, len(stream))
+    require(len(falls) == 1, "stop_at_fall: pilot lock falls at %s" % falls)
+    fall = falls[0]
+    low = fall - STOP_SEARCH_CYCLES
+    stream.stop_record = fall
+    stream.stop_window = (low, fall)
+    commands.read(fall + 350, model.DWELL_COUNT)
+    commands.add(fall + 400, model.OP_DWELL_LOG_READ)
+    return ["The bench writes CTRL = 0x2 (run 0) itself, at a time that it finds by search among "
+            "stream cycles %d to %d, so that the record of the stopped dwell is made in cycle %d, "
+            "the cycle in which pilot lock falls. A record made before that cycle reads bits "
+            "35 and 34 as 1 and 0, one made in it or up to %d cycles after it as 0 and 1. The "
+            "expected readout holds the record made in cycle %d."
+            % (low, fall, fall, STOP_RECORD_REACH, fall),
+            "Stop window at stream cycles: %d %d" % (low, fall)]
+
+
+def check_stop_at_fall(stream, commands, analyzer, eq_taps):
+    """The stopped dwell's record against stops one cycle either side and at the window's ends."""
+    low, fall = stream.stop_window
+    records = analyzer.dwell_log
+    require(len(records) == 1 and records[0].ended == 1 and records[0].cycle == fall,
+            "stop_at_fall: records %s" % [(record.cycle, record.ended) for record in records])
+    word = records[0].word()
+    require((word >> 34) & 3 == 1, "stop_at_fall: bits 35:34 %s at the fall" % bin((word >> 34) & 3))
+
+    # Pilot lock stands still over the whole reach of the search but for the fall
+    setup_only = Commands()
+    setup_only.items = [(cycle, word) for cycle, word in commands.items if cycle == 0]
+    stopped_at = stream.stop_record
+    stream.stop_record = None
+    history = simulate(stream, setup_only, eq_taps, 30).pilot_lock_history
+    first, last = low - CARRIER_LOCK_GUARD, fall + STOP_RECORD_REACH
+    changes = [cycle for cycle, _ in history.changes if first <= cycle <= last]
+    require(changes == [fall], "stop_at_fall: pilot lock changes at %s" % changes)
+
+    # No frame event within the reach either, so only bits 35 and 34 depend on the stop
+    events = [time for _, time, _ in analyzer.events if first <= time <= last]
+    require(not events, "stop_at_fall: frame events at %s" % events)
+
+    before = word & ~(3 << 34) | 2 << 34
+    for cycle, wanted in ((low, before), (fall - 1, before), (fall + 1, word),
+                          (fall + STOP_RECORD_REACH, word)):
+        stream.stop_record = cycle
+        other = simulate(stream, commands, eq_taps, 30)
+        found = [record.word() for record in other.dwell_log]
+        require(found == [wanted], "stop_at_fall: stopped at cycle %d, records %s, expected %016x"
+                % (cycle, " ".join("%016x" % value for value in found), wanted))
+    stream.stop_record = stopped_at
+    return ["Record of the stopped dwell made from cycle %d on: %016x (bits 31:0 masked), "
+            "before it: %016x." % (fall, word & ~model.MASK32, before & ~model.MASK32)]
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
@@ -469,6 +558,7 @@ CASES = {
     "capture": case_capture,
     "plan_switch": case_plan_switch,
     "carrier_lock": case_carrier_lock,
+    "stop_at_fall": case_stop_at_fall,
 }
 
 
@@ -476,7 +566,8 @@ CASES = {
 
 def simulate(stream, commands, eq_taps, delay, trace=False, forwarding=True, kind=model.Analyzer):
     analyzer = kind(eq_taps=eq_taps, command_delay=delay, forwarding=forwarding,
-                    egress_holds=getattr(stream, "egress_holds", ()))
+                    egress_holds=getattr(stream, "egress_holds", ()),
+                    stop_record=getattr(stream, "stop_record", None))
     return analyzer.run(stream.valid, stream.i, stream.q, commands.items, trace=trace)
 
 
@@ -617,7 +708,9 @@ def check_lock(name, stream, analyzer):
         expected = 0 if record.entry in faded_entries else 1
         require(record.marker == expected, "%s: dwell %d marker %d, expected %d"
                 % (name, record.dwell_id, record.marker, expected))
-        require(record.ended == 0, "%s: dwell %d ended early" % (name, record.dwell_id))
+        stopped = record.cycle == getattr(stream, "stop_record", None)
+        require(record.ended == stopped, "%s: dwell %d ended %s" % (name, record.dwell_id,
+                                                                  "by frame count" if stopped else "early"))
 
 
 # Bits 35:34 and bit 52 of every dwell record of carrier_lock, in the order made
@@ -777,12 +870,15 @@ def largest_common_offset(name, analyzer):
 
 
 def evm_percent(analyzer, skip=2):
-    values = [result["evm"] for result in analyzer.reductions[skip:]]
+    values = [result["evm"] for result in analyzer.reductions]
+    values = values[skip:] or values
     return 100.0 * float(np.mean(values)) / 65536
 
 
 def run_case(name, builder, output, eq_taps, trace_root):
     stream, commands, description, notes = builder()
+    if name == "stop_at_fall":
+        notes = notes + place_stop(stream, commands, eq_taps)
     runs = [simulate(stream, commands, eq_taps, delay, trace=(delay == 30))
             for delay in COMMAND_DELAYS]
     reference = expected(runs[1])
@@ -796,6 +892,8 @@ def run_case(name, builder, output, eq_taps, trace_root):
         notes = notes + carrier_lock_edges(check_carrier_lock(stream, analyzer), stream, analyzer)
     else:
         check_lock(name, stream, analyzer)
+    if name == "stop_at_fall":
+        notes = notes + check_stop_at_fall(stream, commands, analyzer, eq_taps)
     limit = {"plan_switch": 32000, "carrier_lock": 24000}.get(name, 20000)
     require(len(stream) < limit, "%s: %d cycles, above %d" % (name, len(stream), limit))
     check_statistics(name, analyzer)

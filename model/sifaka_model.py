@@ -77,6 +77,10 @@ PILOT_LOCK_LAG = 31
 # sample after the expected end of the fourth missed SOF
 RECORD_LAG = 10
 
+# A CTRL.run = 0 that takes effect at a strobe makes its record this many cycles
+# after the strobe: the sample after the strobe's centre, then RECORD_LAG
+STOP_RECORD_LAG = 1 - STROBE_LAG + RECORD_LAG
+
 # Cycles that a dwell-log readout is taken to last beyond its own words, for the
 # host crossing and the egress; a record made meanwhile waits or is lost
 READOUT_DRAIN = 600
@@ -330,9 +334,9 @@ class Acquisition:
             self.dwell_id = (self.dwell_id + 1) & 0xFF
         self.record = DwellRecord(self.beam_index, entry, self.dwell_id, first_count, first_cycle)
 
-    def end_dwell(self, ended, centre):
+    def end_dwell(self, ended, centre, record_cycle=None):
         self.record.ended = ended
-        self.record.cycle = centre + RECORD_LAG
+        self.record.cycle = centre + RECORD_LAG if record_cycle is None else record_cycle
         self.on_dwell_end(self.record, self.strobe_index)
 
     def lock(self, detection):
@@ -351,16 +355,16 @@ class Acquisition:
         self.record.marker = 1
         self.record.frames_seen = 1
 
-    def unlock(self, centre, ended):
-        self.end_dwell(ended, centre + 1)
+    def unlock(self, centre, ended, record_cycle=None):
+        self.end_dwell(ended, centre + 1, record_cycle)
         self.state_locked = False
         self.next_centre = centre + 2
         self.scan = centre + 1
         self.checks = []
 
-    def stop(self, centre):
+    def stop(self, centre, record_cycle=None):
         if self.state_locked:
-            self.unlock(centre, ended=1)
+            self.unlock(centre, ended=1, record_cycle=record_cycle)
 
     def next_strobe(self):
         strobe = Strobe()
@@ -901,8 +905,9 @@ class Capture:
 class Analyzer:
     """The analyzer core and the visible behaviour of the host unit."""
 
-    def __init__(self, eq_taps=6, command_delay=30, forwarding=True, egress_holds=()):
+    def __init__(self, eq_taps=6, command_delay=30, forwarding=True, egress_holds=(), stop_record=None):
         self.registers = Registers()
+        self.stop_record = stop_record
         self.pilot_lock_history = PilotLockHistory()
         self.egress_holds = list(egress_holds)
         self.log_readouts = []
@@ -1121,6 +1126,11 @@ class Analyzer:
             while pending_commands and pending_commands[0][0] <= strobe.time:
                 _, _, word = pending_commands.popleft()
                 self.execute(word, strobe.time)
+            # A CTRL.run = 0 placed by its record's cycle, not by a command
+            if self.stop_record is not None and strobe.time + STOP_RECORD_LAG >= self.stop_record:
+                self.registers.ctrl &= ~1
+                acquisition.stop(strobe.centre, self.stop_record)
+                self.stop_record = None
             target = self.carrier.pilot_target
             self.step(strobe, trace)
             if self.carrier.pilot_target != target:

@@ -1034,19 +1034,7 @@ module sifaka_evm_tb;
     // Core reset between the cases, which keeps plan B. A zero-filled result
     // of the workload may be cut by it and closed by an error trailer, so
     // trailers count only from the second case.
-    compare_results = 0;
-    compare_answers = 0;
-    compare_readouts = 0;
-    while (u_source.pending() > 0 || u_source.in_flight() > 0)
-      @(posedge clk_host);
-    host_phase();
-    pulse_resets(0, reset_normal, 0);
-    use_frame_lengths(lock_case);
-    wait_core_up();
-    check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "plan B after rst_core_n");
-    check_read(REG_DWELL_COUNT, 32'h0, 32'hFFFF_FFFF, "DWELL_COUNT after rst_core_n");
-    check_read(REG_RESULT_DROPS, 32'h0, 32'hFFFF_FFFF, "RESULT_DROPS after rst_core_n");
-    host_wait(100);
+    restart_core(lock_case, 32'h11, "plan B");
     cut_before = cut_packets;
 
     play_carrier_lock(lock_case);
@@ -1055,13 +1043,54 @@ module sifaka_evm_tb;
     check_read(REG_PLAN_STATUS, 32'h11, 32'h3F, "plan B at the end");
   endtask
 
+  // Core reset between two cases of one run, with the plan kept and the
+  // registers that the next case relies on back at reset values
+  task automatic restart_core(sifaka_case next_case, logic [31:0] plan_status, string plan);
+    compare_results = 0;
+    compare_answers = 0;
+    compare_readouts = 0;
+    while (u_source.pending() > 0 || u_source.in_flight() > 0)
+      @(posedge clk_host);
+    host_phase();
+    pulse_resets(0, reset_normal, 0);
+    use_frame_lengths(next_case);
+    wait_core_up();
+    check_read(REG_PLAN_STATUS, plan_status, 32'h3F, {plan, " after rst_core_n"});
+    check_read(REG_DWELL_COUNT, 32'h0, 32'hFFFF_FFFF, "DWELL_COUNT after rst_core_n");
+    check_read(REG_RESULT_DROPS, 32'h0, 32'hFFFF_FFFF, "RESULT_DROPS after rst_core_n");
+    host_wait(100);
+  endtask
+
+  // The capture case, then carrier_lock on plan A after a core reset
   task automatic run_capture();
-    run_plain("capture", 0);
+    sifaka_case test_case;
+    sifaka_case lock_case;
+    sifaka_case cases[$];
+    int cut_before;
+
+    test_case = load_case("capture");
+    lock_case = load_case("carrier_lock");
+    if (!case_ready(test_case) || !case_ready(lock_case))
+      return;
+    cases.push_back(test_case);
+    cases.push_back(lock_case);
+    choose_private_tags(cases);
+    use_frame_lengths(test_case);
+    watchdog_ns = (test_case.samples.size() + lock_case.samples.size() + 50000) * period_b * 2;
+    power_up_normal();
+    play_case(test_case);
     if (readouts_triggered > 0 && trigger_pulses == 0)
       fail("triggered captures read out but no mrk_trigger pulse");
-    if (trigger_pulses > readouts_triggered + 4 * active_case.command_word.size())
+    if (trigger_pulses > readouts_triggered + 4 * test_case.command_word.size())
       fail($sformatf("%0d mrk_trigger pulses", trigger_pulses));
     note($sformatf("%0d mrk_trigger pulses, %0d triggered readouts", trigger_pulses, readouts_triggered));
+
+    restart_core(lock_case, 32'h08, "plan A");
+    cut_before = cut_packets;
+    play_carrier_lock(lock_case);
+    if (cut_packets != cut_before)
+      fail("error trailer with no reset");
+    check_read(REG_PLAN_STATUS, 32'h08, 32'h3F, "plan A at the end");
   endtask
 
   // rst_core_n alone in mid-traffic
@@ -1780,6 +1809,7 @@ module sifaka_evm_tb;
   // Requests meeting on one resource
   task automatic run_contention();
     sifaka_case test_case;
+    sifaka_case stop_case;
     sifaka_case cases[$];
     logic [7:0] tag;
     logic [7:0] burst_tag;
@@ -1801,10 +1831,13 @@ module sifaka_evm_tb;
     int post;
 
     test_case = load_case("workload");
-    if (!case_ready(test_case))
+    stop_case = load_case("stop_at_fall");
+    if (!case_ready(test_case) || !case_ready(stop_case))
       return;
     cases.push_back(test_case);
+    cases.push_back(stop_case);
     choose_private_tags(cases);
+    use_frame_lengths(test_case);
     watchdog_ns = (test_case.samples.size() + 40000) * period_b * 2;
     power_up_normal();
     compare_results = 2;
@@ -1978,6 +2011,12 @@ module sifaka_evm_tb;
       fail($sformatf("RESULT_DROPS %0d, but %0d expected results missing", drops, test_case.results.skipped));
     if (cut_packets != 0)
       fail("error trailer with no reset");
+
+    // CTRL.run = 0 meeting a fall of pilot lock, each try after a core reset
+    watchdog_ns = $realtime + 20 * (stop_case.samples.size() + 4000) * period_a;
+    stop_at_fall(stop_case);
+    if (cut_packets != 0)
+      fail("error trailer at a core reset between stop tries");
   endtask
 
   task automatic wait_stream_cycle(int cycle);
@@ -2035,6 +2074,136 @@ module sifaka_evm_tb;
       fail($sformatf("READ RESULT_DROPS got %s", status_text(status)));
     else if (drops != test_case.results.skipped)
       fail($sformatf("RESULT_DROPS %0d, but %0d expected results missing", drops, test_case.results.skipped));
+    note($sformatf("%0d results, %0d readouts and %0d answers matched", test_case.results.next,
+                   test_case.readouts.next, test_case.answers.next));
+  endtask
+
+  // One try of CTRL.run = 0 after a core reset and the case's setup. The
+  // stream starts phase clk_a cycles after a clk_host edge, and the write is
+  // presented write_cycle clk_host cycles after that edge. A try of the search
+  // sends none of the case's own commands and reads the log itself; the whole
+  // play compares every packet with the case's files.
+  task automatic stop_try(input sifaka_case test_case, input int phase, input int write_cycle,
+                          input bit whole, output logic [63:0] record);
+    logic [7:0] tag;
+    egress_packet answer;
+
+    record = 'x;
+    while (u_source.pending() > 0 || u_source.in_flight() > 0)
+      @(posedge clk_host);
+    host_phase();
+    pulse_resets(0, reset_normal, 0);
+    wait_core_up();
+    compare_results = whole;
+    compare_answers = whole;
+    compare_readouts = whole;
+    case_setup(test_case);
+    live_commands = whole;
+
+    host_phase();
+    if (phase == 1) begin
+      @(posedge clk_a);
+      #(2 * drive_skew);
+    end
+    start_stream(test_case);
+    host_wait(write_cycle);
+    tag = next_tag();
+    u_source.push(command(OP_WRITE, tag, REG_CTRL, 32'h2));
+    wait_private(tag, answer, 2000);
+    if (answer_status(answer, OP_WRITE, REG_CTRL) != 0)
+      fail($sformatf("CTRL.run = 0 at clk_host cycle %0d answered %s", write_cycle,
+                     status_text(answer_status(answer, OP_WRITE, REG_CTRL))));
+    wait_stream_end();
+
+    if (whole) begin
+      drain(test_case);
+      live_commands = 1;
+      return;
+    end
+    live_commands = 1;
+    tag = next_tag();
+    u_source.push(command(OP_DWELL_LOG, tag, 16'h0000, 0));
+    wait_private(tag, answer, 2000);
+    if (answer == null || answer.cut || answer.words[0][63:56] != TYPE_DWELL || answer.words.size() != 2)
+      fail($sformatf("CTRL.run = 0 at clk_host cycle %0d: no dwell log of one record", write_cycle));
+    else
+      record = answer.words[1];
+  endtask
+
+  // Record of a search try against the case's record, bit 34 aside: returns
+  // 1 when it was made before the fall (bit 35 set)
+  function bit stop_before_fall(sifaka_case test_case, logic [63:0] record, int phase, int write_cycle);
+    logic [63:0] expected;
+    logic [63:0] care;
+    expected = test_case.readouts.data[test_case.readouts.first[0] + 1];
+    care = test_case.readouts.mask[test_case.readouts.first[0] + 1] & ~(64'h3 << 34);
+    if ($isunknown(record[35]) || ((record ^ expected) & care) != 0)
+      fail($sformatf("CTRL.run = 0 at clk_host cycle %0d, phase %0d: record %016h, expected %016h mask %016h",
+                     write_cycle, phase, record, expected, care));
+    return record[35] === 1'b1;
+  endfunction
+
+  // CTRL.run = 0 with its record made in the cycle in which pilot lock falls.
+  // The crossing decides that cycle, so the bench searches for the write.
+  // On plan A a clk_host cycle is two core cycles, so moving the write by one
+  // clk_host cycle moves the record by two cycles. The first write whose
+  // record is made on or after the fall therefore lands on the fall or one
+  // cycle after it. The same write with the stream started one clk_a cycle
+  // later tells which: its record is one stream cycle earlier, so it reads
+  // before the fall exactly when the first landed on it.
+  task automatic stop_at_fall(sifaka_case test_case);
+    logic [63:0] record;
+    int low;
+    int high;
+    int middle;
+    int phase;
+    int neighbour;
+    int tries;
+
+    if (test_case.stop_window.size() != 2 || test_case.readouts.packets() != 1) begin
+      fail("stop_at_fall: no stop window or expected record in the case");
+      return;
+    end
+    use_frame_lengths(test_case);
+
+    // Stream cycle n is near clk_host cycle n / 2 after the edge that starts it
+    low = test_case.stop_window[0] / 2;
+    high = test_case.stop_window[1] / 2;
+    stop_try(test_case, 0, low, 0, record);
+    if (!stop_before_fall(test_case, record, 0, low)) begin
+      fail($sformatf("CTRL.run = 0 at clk_host cycle %0d, the search's first, stops after the fall", low));
+      return;
+    end
+    stop_try(test_case, 0, high, 0, record);
+    if (stop_before_fall(test_case, record, 0, high)) begin
+      fail($sformatf("CTRL.run = 0 at clk_host cycle %0d, the search's last, stops before the fall", high));
+      return;
+    end
+    tries = 2;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      stop_try(test_case, 0, middle, 0, record);
+      tries++;
+      if (stop_before_fall(test_case, record, 0, middle))
+        low = middle;
+      else
+        high = middle;
+    end
+
+    // The stream one clk_a cycle later, and the neighbouring write on the
+    // other side of the fall as a check that the record steps by two cycles
+    stop_try(test_case, 1, high, 0, record);
+    phase = stop_before_fall(test_case, record, 1, high) ? 0 : 1;
+    neighbour = phase == 0 ? high + 1 : high - 1;
+    stop_try(test_case, 1, neighbour, 0, record);
+    tries += 2;
+    if (stop_before_fall(test_case, record, 1, neighbour) != phase)
+      fail($sformatf("CTRL.run = 0 at clk_host cycles %0d and %0d: the record does not step by two cycles",
+                     high, neighbour));
+    note($sformatf("CTRL.run = 0 at clk_host cycle %0d, stream %0d clk_a cycles after its edge: record on the fall (%0d tries)",
+                   high, phase, tries));
+
+    stop_try(test_case, phase, high, 1, record);
     note($sformatf("%0d results, %0d readouts and %0d answers matched", test_case.results.next,
                    test_case.readouts.next, test_case.answers.next));
   endtask

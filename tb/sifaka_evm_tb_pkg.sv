@@ -227,6 +227,7 @@ package sifaka_evm_tb_pkg;
     expected_stream answers;
     int frame_starts[$];
     int egress_hold[$];
+    int stop_window[$];
 
     function new(string case_name);
       name = case_name;
@@ -292,7 +293,7 @@ package sifaka_evm_tb_pkg;
       end
       $fclose(fd);
 
-      // Frame starts and the egress hold from the description, where given
+      // Frame starts, the egress hold and the stop window from the description, where given
       path = {folder, "/case.txt"};
       fd = $fopen(path, "r");
       if (fd != 0) begin
@@ -304,6 +305,8 @@ package sifaka_evm_tb_pkg;
             read_numbers(line, frame_starts);
           if (line.len() > 13 && line.substr(0, 10) == "Egress hold")
             read_numbers(line, egress_hold);
+          if (line.len() > 13 && line.substr(0, 10) == "Stop window")
+            read_numbers(line, stop_window);
         end
         $fclose(fd);
       end
