@@ -69,6 +69,7 @@ proc read_modes {} {
             define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files
         }
         read_sdc -mode $mode $file
+        set_max_fanout $::max_fanout [current_design]
     }
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -111,7 +112,7 @@ proc clock_arrival {pin scene clock} {
 # split into trunk, switch and tree, and the spread of each tree with its SRAMs, at both corners
 proc report_clock_insertion {stage} {
     set report [open $::flow_dir/reports/${stage}_clock.rpt w]
-    foreach {mode clock leg} {func_a clk_core a func_b clk_core b shift clk_core scan func_a clk_host {}} {
+    foreach {mode clock leg} {func_a clk_core a func_b clk_core b shift clk_core scan capture clk_core scan func_a clk_host {}} {
         foreach corner {slow fast} {
             set scene ${mode}_$corner
             set registers {}

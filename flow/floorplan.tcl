@@ -40,15 +40,13 @@ foreach {kind master count} $spare_cells {
 set spare_area [expr {$spare_area * $spare_columns * $spare_rows}]
 set cell_area [expr {$cell_area + $spare_area}]
 
-# Core at the starting utilization, 1.2 times as wide as tall, on the row and track grid.
-# A side already on the grid stays (the tolerance keeps rounding error from adding a step).
-# It is made taller where the north and south macro rows would stand closer than the rule allows.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set north_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
-set south_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
-set least_height [expr {$north_height + $south_height + $macro_row_gap}]
-set core_height [expr {$core_height_step * ceil(max(sqrt($core_area / $core_aspect), $least_height) / $core_height_step - 1e-9)}]
-set core_width [expr {$core_width_step * ceil($core_aspect * $core_height / $core_width_step - 1e-9)}]
+# Core of the kept outline. It must hold the scan netlist within the starting utilization.
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $core_utilization} {
+    puts [format "floorplan: the kept core holds the netlist at %.2f%%, over the %.0f%% point" \
+        [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 puts [format "floorplan: cells %.1f um2 with %.1f um2 of spares, macros %.1f um2, core %.2f x %.2f um at %.1f%% utilization" \
     $cell_area $spare_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -2,6 +2,7 @@
 source flow/common.tcl
 open_stage scan_stitch
 read_timing
+set_max_fanout $max_fanout [current_design]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

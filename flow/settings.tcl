@@ -39,7 +39,7 @@ foreach master $macro_masters {
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set constraints constraints/flow.sdc
-set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc}
+set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
 
 # Floorplan. The outline follows from the scan netlist with the spare cells, on the row and site
 # grid. The margin is the least that is a whole number of rows (0.27 um) and of the SRAM pins' M4
@@ -47,6 +47,9 @@ set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sd
 # north edge off that grid leaves the north banks less than 0.048 um inside it.
 set core_utilization 0.54
 set core_aspect 1.2
+# The chip keeps its floorplan and its routes to the block, so the core is the one that release
+# 1.3's netlist gave at the starting utilization, and this netlist must fit it
+set core_size {208.980 174.150}
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
@@ -159,9 +162,13 @@ set sram_clock_reach 65
 set sram_clock_window 100
 set sram_clock_slew 45
 set hold_margin 5
-# Global-route parasitics read setup about 15 ps worse than sign-off's extraction, so repair there
-# aims 20 ps over the clock to keep the margin that the routed block had before
-set setup_margin 20
+# Repair once gave a CORDIC sign net one buffer with 46 loads (113 ps slew), so repair keeps
+# fanout to this limit. The tree builder is left out of it, as it would cap the clusters too.
+set max_fanout 40
+# Global-route parasitics read setup about 15 ps worse than sign-off's extraction. At a margin of
+# 20 ps the repair there stopped 10 ps short of the margin it reached a release earlier, so it
+# aims 35 ps over the clock.
+set setup_margin 35
 
 # Routing
 set route_slack_floor -20
