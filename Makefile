@@ -1,10 +1,11 @@
 # Sifaka-EVM block build. Tool invocations live in tools/flow.mk.
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
-# The layout of record: release 1.3's base layers with a metal-only change (see Metal-only change below)
+# The layout of record is the flow's own. Release 1.3's layout, rebuilt from its commit, is the
+# reference that the sign-off's frozen check holds the outline and pins to.
 BASE_DIR ?= build/base
 ECO_DIR ?= build/eco
-LAYOUT_DIR ?= $(ECO_DIR)
+LAYOUT_DIR ?= $(FLOW_DIR)
 TOP := sifaka_evm
 PYTHON ?= python3
 
@@ -24,7 +25,7 @@ STAGES := floorplan macros pins tapcell pdn scan_swap spares place_global scan_s
 checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),routed,$(if $(filter eco,$(1)),final/$(TOP),$(1)))).odb
 
 .PHONY: all synth floorplan place cts route eco eco-bad final picture readme-picture check-floorplan check-floorplan-bad clean FORCE \
-    base eco-metal eco-difference eco-difference-bad eco-equiv eco-masks
+    base eco-patch-given eco-metal eco-difference eco-difference-bad eco-equiv eco-masks
 all: place
 
 # A stage is redone when the content of its inputs changes: each keeps the hashes of its inputs,
@@ -97,10 +98,8 @@ doc/layout.png: $(LAYOUT_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tc
 
 readme-picture: doc/layout.png
 
-# Metal-only change. Release 1.3's routed layout is rebuilt from its own commit and must equal
-# that release's routed DEF byte for byte. The change stage connects spare cells in it by the
-# patch in flow/eco_patch.tcl, and the new RTL's synthesized netlist becomes the layout's
-# reference netlist. The new RTL's own flow in FLOW_DIR keeps building through placement.
+# Release 1.3's routed layout, rebuilt from its own commit, must equal that release's routed DEF
+# byte for byte. The outline, pins and ports of this layout are held to it.
 BASE_COMMIT := 89da1a2
 BASE_DEF_SHA256 := 437fcbbc0e4174a1be80635807b7d85db37b9608d76c8274ae2d3a1e233422c8
 BASE_FLOW = $(BASE_DIR)/flow
@@ -121,17 +120,28 @@ $(BASE_FLOW)/final/$(TOP).def: $(BASE_DIR)/commit.txt
 
 base: $(BASE_FLOW)/final/$(TOP).def
 
-$(ECO_DIR)/eco_metal.sha256: FORCE | $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v
-	$(call update_hash,$@,flow/eco_metal.tcl flow/eco_patch.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-	    $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v)
+# Metal-only change on this layout's spare cells. ECO_PATCH names the patch (a list of spare roles
+# and pin connections, as release 1.4's patch at its own commit), and the RTL in the checkout is
+# the changed one, whose synthesized netlist becomes the changed layout's reference. The stage
+# routes only the nets whose pins change and holds every other wire.
+ECO_BASE ?= $(FLOW_DIR)
+ECO_PATCH ?=
+ECO_SYNTH_DIR = $(ECO_DIR)/synth_new
 
-# The floorplan and spare placement are release 1.3's, which the outline check reads
-$(ECO_DIR)/final/$(TOP).odb: $(ECO_DIR)/eco_metal.sha256
+eco-patch-given:
+	@test -n "$(ECO_PATCH)" || { echo "give the metal-only change's patch as ECO_PATCH=FILE"; exit 1; }
+
+$(ECO_SYNTH_DIR)/$(TOP).v: FORCE | eco-patch-given
+	$(MAKE) synth FLOW_DIR=$(ECO_DIR)/synth_flow
+	mkdir -p $(ECO_SYNTH_DIR)
+	cmp -s $(ECO_DIR)/synth_flow/synth/$(TOP).v $@ || cp $(ECO_DIR)/synth_flow/synth/$(TOP).v $@
+
+$(ECO_DIR)/final/$(TOP).odb: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_BASE)/final/$(TOP).odb | eco-patch-given
 	rm -rf $(ECO_DIR)/synth $(ECO_DIR)/final
 	mkdir -p $(ECO_DIR)/final
-	cp -r $(FLOW_DIR)/synth $(ECO_DIR)/synth
-	cp $(BASE_FLOW)/floorplan.def $(BASE_FLOW)/spares.def $(ECO_DIR)/
-	BASE_DIR=$(abspath $(BASE_FLOW)) $(call run_stage,eco_metal,$(ECO_DIR))
+	cp -r $(ECO_DIR)/synth_flow/synth $(ECO_DIR)/synth
+	cp $(ECO_BASE)/floorplan.def $(ECO_BASE)/spares.def $(ECO_DIR)/
+	BASE_DIR=$(abspath $(ECO_BASE)) ECO_PATCH=$(ECO_PATCH) $(call run_stage,eco_metal,$(ECO_DIR))
 
 $(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).v: $(ECO_DIR)/final/$(TOP).odb ;
 
@@ -146,26 +156,27 @@ $(ECO_DIR)/final/$(TOP).png: $(ECO_DIR)/final/$(TOP).odb flow/picture.tcl flow/s
 eco-metal: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).png
 	@sed -n '1,/^Spares left/p' $(ECO_DIR)/reports/eco_metal.rpt
 
-# The logic difference between release 1.3's routed netlist and the new RTL's synthesized one:
-# the registers that are added, and those that read registers or ports that they did not read
-# before. The patch must name every added register, and each register that it changes must be
-# among the second kind. The equivalence proof of the changed layout settles the rest.
-eco-difference: $(BASE_FLOW)/final/$(TOP).def $(FLOW_DIR)/synth/$(TOP).v
-	$(PYTHON) scripts/eco_difference.py $(BASE_FLOW)/final/$(TOP).v $(FLOW_DIR)/synth/$(TOP).v flow/eco_patch.tcl
+# The logic difference between the routed netlist and the changed RTL's synthesized one: the
+# registers that are added, and those that read registers or ports that they did not read before.
+# The patch must name every added register, and each register that it changes must be among the
+# second kind. The equivalence proof of the changed layout settles the rest.
+eco-difference: $(ECO_SYNTH_DIR)/$(TOP).v | eco-patch-given
+	$(PYTHON) scripts/eco_difference.py $(ECO_BASE)/final/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_PATCH)
 
-# The same with release 1.3's own synthesized netlist as the new one must fail
-eco-difference-bad: $(BASE_FLOW)/final/$(TOP).def
-	@if $(PYTHON) scripts/eco_difference.py $(BASE_FLOW)/final/$(TOP).v $(BASE_FLOW)/synth/$(TOP).v flow/eco_patch.tcl \
+# The same with the routed layout's own synthesized netlist as the new one must fail
+eco-difference-bad: | eco-patch-given
+	@mkdir -p $(ECO_DIR)
+	@if $(PYTHON) scripts/eco_difference.py $(ECO_BASE)/final/$(TOP).v $(ECO_BASE)/synth/$(TOP).v $(ECO_PATCH) \
 	    > $(ECO_DIR)/difference_bad.log 2>&1; then echo "$@: no difference was found, yet the check passed"; exit 1; \
 	else grep "^MISS" $(ECO_DIR)/difference_bad.log; echo "$@: failed as it should"; fi
 
-# The changed layout's netlist against the new RTL's synthesized netlist
+# The changed layout's netlist against the changed RTL's synthesized netlist
 eco-equiv: $(ECO_DIR)/final/$(TOP).v
 	$(call netlist_equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_DIR)/synth/$(TOP).v,$(ECO_DIR)/final/$(TOP).v,$(EQUIV_CLOCKS),$(SCAN_HELD),$(SCAN_OUTPUTS),0)
 
-# Layers whose shapes differ between release 1.3's GDS and the changed one: the masks to redo
-eco-masks: $(BASE_FLOW)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).gds
-	$(PYTHON) scripts/gds_layer_diff.py $(BASE_FLOW)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds \
+# Layers whose shapes differ between the routed GDS and the changed one: the masks to redo
+eco-masks: $(ECO_DIR)/final/$(TOP).gds
+	$(PYTHON) scripts/gds_layer_diff.py $(ECO_BASE)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds \
 	    > $(ECO_DIR)/reports/masks.txt || { cat $(ECO_DIR)/reports/masks.txt; exit 1; }
 	@grep -v " 0.0000$$" $(ECO_DIR)/reports/masks.txt
 
@@ -209,18 +220,17 @@ equiv: $(FLOW_DIR)/placed.v
 ci:
 	bash scripts/ci.sh
 
-# Sign-off: the layout of record rebuilt to GDS (release 1.3's layout from its commit, then the
-# metal-only change) with its hand-off views, which the command compares with the committed ones,
-# the command's whole run, and the project's own checks of what the command does not measure,
-# the change's logic difference, equivalence and masks among them. The verdict is the command's
-# last line.
+# Sign-off: the layout of record built to GDS with its hand-off views, which the command compares
+# with the committed ones, release 1.3's layout rebuilt for the frozen outline and pins, the
+# command's whole run, and the project's own checks of what the command does not measure. The
+# verdict is the command's last line.
 .PHONY: signoff
 # SIGNOFF_ARGS=--release applies the release bars, and --record writes runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: eco-metal
+signoff: final base
 	$(MAKE) handoff
 	signoff run signoff/sifaka_evm.toml -j 4 -D flow=$(LAYOUT_DIR) -D base=$(BASE_FLOW) --out build/signoff/sifaka_evm $(SIGNOFF_ARGS); \
-	    status=$$?; $(MAKE) -k sim-checks own-checks own-checks-bad eco-difference eco-difference-bad eco-equiv eco-masks \
+	    status=$$?; $(MAKE) -k sim-checks own-checks own-checks-bad \
 	    || status=1; exit $$status
 
 clean:

@@ -1,7 +1,7 @@
-# Metal-only change on release 1.3's routed layout: spare cells take the new logic, and only the
-# nets whose pins change are routed again, around every other net's wires held as fixed shapes
+# Metal-only change on a routed layout: spare cells take the new logic, and only the nets whose
+# pins change are routed again, around every other net's wires held as fixed shapes
 source flow/common.tcl
-source flow/eco_patch.tcl
+source $::env(ECO_PATCH)
 set base_dir $::env(BASE_DIR)
 file mkdir $flow_dir/reports $flow_dir/final
 
@@ -89,7 +89,7 @@ set cells_before [cell_state]
 set nets_before [net_pins]
 set wires_before [net_wires]
 
-# Roles to cells, and every net named in the patch resolved on release 1.3's layout
+# Roles to cells, and every net named in the patch resolved on the routed layout
 set spares [dict create {*}$eco_spares]
 set rows {}
 foreach {role pin spec} $eco_connections {
@@ -223,7 +223,7 @@ write_db $flow_dir/final/$top.odb
 write_def $flow_dir/final/$top.def
 write_verilog $flow_dir/final/$top.v
 
-# Change against release 1.3, under the names of the sign-off figures
+# Change against the routed layout, under the names of the sign-off figures
 set cells_after [cell_state]
 set counts {cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0}
 dict for {name state} $cells_after {
