@@ -6,8 +6,8 @@ create_clock -name clk_a -period 1000 [get_ports clk_a]
 create_clock -name clk_b -period 1250 [get_ports clk_b]
 create_clock -name clk_host -period 2000 [get_ports clk_host]
 
-# clk_core is made again at the OR3, from clk_scan. The scan leg's gate has scan_mode held at 1
-# on its enable, and the timer passes no rising edge through a gate in that state.
+# clk_core is made again at the OR3, from clk_scan, so that its definition does not rest on how a
+# timer treats the scan leg's gate, whose enable scan_mode holds at 1
 create_generated_clock -name clk_core -combinational -source [get_ports clk_scan] -master_clock clk_scan \
     [get_pins u_clock_switch?u_or/Y]
 

@@ -11,8 +11,8 @@ foreach name {CLOCK_TEXT CLOCK_CSV} {
 set text [open $::env(CLOCK_TEXT) w]
 set csv [open $::env(CLOCK_CSV) w]
 set corner_name [dict get {slow SS fast FF} $corner]
-if {$mode eq "shift"} {
-    open_clock_gates
+if {$mode in {shift capture}} {
+    open_clock_gates $mode
 }
 
 proc line {args} {
@@ -102,7 +102,7 @@ set earliest [tcl::mathfunc::min {*}$times]
 set average [mean $times]
 set switch_out [dict get $insertion switch_out]
 set trunk [dict get $insertion trunk]
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set bound "reported only"
 } else {
     set bound [format "limit %.0f ps" $insertion_limit]
@@ -126,8 +126,10 @@ figure clk_core driver_to_first_cell [dict get $insertion pin_time]
 
 # Skew per domain, with each SRAM's lead on the register mean
 set misses {}
+set domains {}
 foreach clock [skew_domains $mode] {
     set domain [domain_skew $clock]
+    dict set domains $clock $domain
     set skew [dict get $domain skew]
     set register_mean [dict get $domain register_mean]
     line ""
@@ -151,6 +153,25 @@ foreach clock [skew_domains $mode] {
     }
 }
 
+# Host registers in capture, on clk_scan through the test multiplexer. Hold between them and the
+# core registers is an ordinary check of one clock, so the offset of the two means is reported.
+if {$mode eq "capture"} {
+    set host_domain [dict get $domains clk_scan]
+    set pin_time [dict get $insertion pin_time]
+    set host_times [lmap time [dict values [dict get $host_domain arrivals]] {expr {$time - $pin_time}}]
+    set host_mean [expr {[dict get $host_domain register_mean] - $pin_time}]
+    set core_mean [expr {[dict get $domains clk_core register_mean] - $pin_time}]
+    line ""
+    line "clk_scan insertion from the clk_scan pin through the test multiplexer to the host registers (reported only)"
+    line "  min %.1f ps, mean %.1f ps, max %.1f ps over %d registers" [tcl::mathfunc::min {*}$host_times] \
+        [mean $host_times] [tcl::mathfunc::max {*}$host_times] [llength $host_times]
+    line "  core register mean %.1f ps, %.1f ps after the host register mean" $core_mean [expr {$core_mean - $host_mean}]
+    figure clk_scan insertion_min [tcl::mathfunc::min {*}$host_times]
+    figure clk_scan insertion_mean [mean $host_times]
+    figure clk_scan insertion_max [tcl::mathfunc::max {*}$host_times]
+    figure clk_scan core_after_host [expr {$core_mean - $host_mean}]
+}
+
 # Tree structure: the trunk from the source pin to the switch, then the tree below the switch
 lassign [domain_sinks clk_core] core_sinks core_pins
 lassign [walk_tree [get_nets [dict get $insertion source]] {} [list $clock_switch $host_clock_mux]] trunk_cells trunk_depths trunk_inputs
@@ -169,21 +190,31 @@ lassign [worst_slew [concat $trunk_inputs $tree_inputs]] pin slew
 line "  largest slew at a trunk or tree cell input: %.1f ps at %s" $slew $pin
 figure clk_core tree_slew_max $slew
 
+# Host tree: from the clk_host pin, or in capture from the clk_scan pin through the test multiplexer
 if {$mode ne "shift"} {
-    lassign [domain_sinks clk_host] host_sinks host_pins
-    lassign [walk_tree [get_nets clk_host] $host_sinks] host_cells depths host_inputs
-    line ""
-    line "clk_host tree from its pin"
-    report_cells clk_host tree $host_cells
+    if {$mode eq "capture"} {
+        set host_domain clk_scan
+        lassign [domain_sinks clk_scan] host_sinks host_pins
+        lassign [walk_tree [get_nets clk_scan] $host_sinks [list $clock_switch]] host_cells depths host_inputs
+        line ""
+        line "Host register tree from the clk_scan pin through the test multiplexer"
+    } else {
+        set host_domain clk_host
+        lassign [domain_sinks clk_host] host_sinks host_pins
+        lassign [walk_tree [get_nets clk_host] $host_sinks] host_cells depths host_inputs
+        line ""
+        line "clk_host tree from its pin"
+    }
+    report_cells $host_domain tree $host_cells
     line "  cells above a sink: %s" [join [lmap {depth count} [lsort -integer -stride 2 -index 0 $depths] {format "%d for %d sinks" $depth $count}] ", "]
-    figure clk_host levels_min [tcl::mathfunc::min {*}[dict keys $depths]]
-    figure clk_host levels_max [tcl::mathfunc::max {*}[dict keys $depths]]
+    figure $host_domain levels_min [tcl::mathfunc::min {*}[dict keys $depths]]
+    figure $host_domain levels_max [tcl::mathfunc::max {*}[dict keys $depths]]
     lassign [worst_slew $host_pins] pin slew
     line "  largest slew at a clock pin: %.1f ps at %s" $slew $pin
-    figure clk_host sink_slew_max $slew
+    figure $host_domain sink_slew_max $slew
     lassign [worst_slew $host_inputs] pin slew
     line "  largest slew at a tree cell input: %.1f ps at %s" $slew $pin
-    figure clk_host tree_slew_max $slew
+    figure $host_domain tree_slew_max $slew
 }
 
 line ""

@@ -74,11 +74,21 @@ proc late_arrival {pin clock} {
 }
 
 # Clock pins of the registers and SRAMs of a clock. Clock gates and cells that drive a clock
-# onward are parts of the tree, not its sinks.
+# onward are parts of the tree, not its sinks. all_registers also gives a master clock the
+# registers of its generated clocks (clk_core under clk_scan in capture), so those are taken off.
 proc clock_sinks {clock} {
+    set generated {}
+    foreach other [all_clocks] {
+        if {[get_name $other] ne $clock && [get_property $other is_generated]} {
+            foreach pin [all_registers -clock $other -clock_pins] {
+                dict set generated [get_full_name $pin] 1
+            }
+        }
+    }
     set registers {}
     set macros {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[dict exists $generated [get_full_name $pin]]} continue
         set cell [get_cells -of_objects $pin]
         set drives_clock 0
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -105,7 +115,7 @@ proc mean {values} {
 
 # The clock pin that feeds clk_core in a mode, and the leg of the switch that passes it
 proc core_source {mode} {
-    dict get {func_a {clk_a a} func_b {clk_b b} shift {clk_scan scan}} $mode
+    dict get {func_a {clk_a a} func_b {clk_b b} shift {clk_scan scan} capture {clk_scan scan}} $mode
 }
 
 # clk_core insertion in ps from the source pin through the switch to every register and SRAM.
@@ -152,18 +162,20 @@ proc domain_skew {clock} {
         register_spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
 }
 
-# Clock domains whose skew is held to the limit: clk_host has no registers in shift, where the
-# test multiplexer passes clk_scan
+# Clock domains whose skew is held to the limit. In the test modes the test multiplexer passes
+# clk_scan, so clk_host reaches no register. Capture times the host registers on clk_scan against
+# the core registers as one clock, so they are a domain of their own there.
 proc skew_domains {mode} {
-    expr {$mode eq "shift" ? {clk_core} : {clk_core clk_host}}
+    dict get {func_a {clk_core clk_host} func_b {clk_core clk_host} shift {clk_core} capture {clk_core clk_scan}} $mode
 }
 
-# Shift holds scan_mode and scan_en at 1, and the timer passes no rising edge through a clock
-# gate whose enable or test enable is held at 1, so the scan leg and the gated registers would
-# have no clock. The constants are moved off the ports onto every load behind their buffers and
-# inverters, and the clock gates' enables are left free. Every other cell sees the same values.
-proc open_clock_gates {} {
-    foreach port {scan_mode scan_en} {
+# Shift holds scan_mode and scan_en at 1, and capture holds scan_mode at 1. The timer passes no
+# rising edge through a clock gate whose enable or test enable is held at 1, so the scan leg (and
+# in shift the gated registers) would have no clock. The constants are moved off the ports onto
+# every load behind their buffers and inverters, and the clock gates' enables are left free.
+# Every other cell sees the same values.
+proc open_clock_gates {mode} {
+    foreach port [dict get {shift {scan_mode scan_en} capture {scan_mode}} $mode] {
         unset_case_analysis [get_ports $port]
         hold_behind [get_nets $port] 1
     }

@@ -1,8 +1,8 @@
 # Skew of each clock domain over its registers and SRAMs, with each SRAM's lead on the register mean
 source scripts/clock_session.tcl
 set limit 80.0
-if {$mode eq "shift"} {
-    open_clock_gates
+if {$mode in {shift capture}} {
+    open_clock_gates $mode
 }
 
 set misses 0

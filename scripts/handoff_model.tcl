@@ -5,8 +5,8 @@ if {![info exists ::env(HANDOFF_LIB)] || $::env(HANDOFF_LIB) eq ""} {
     error "HANDOFF_LIB is not set"
 }
 set tag [dict get {slow ss fast ff} $corner]
-if {$mode eq "shift"} {
-    open_clock_gates
+if {$mode in {shift capture}} {
+    open_clock_gates $mode
 }
 
 write_timing_model -library_name ${top}_${mode}_$tag -cell_name $top $::env(HANDOFF_LIB).running

@@ -7,8 +7,8 @@ foreach name {MODEL_CLOCKS MODEL_POINTS MODEL_FLAT} {
         error "$name is not set"
     }
 }
-if {$mode eq "shift"} {
-    open_clock_gates
+if {$mode in {shift capture}} {
+    open_clock_gates $mode
 }
 
 # Clock ports, with each generated clock counted as its master's port

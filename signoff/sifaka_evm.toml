@@ -4,7 +4,7 @@ design = "design.json"
 patience = 2
 
 # The layout's build folder; -D flow=DIR judges another one. base is release 1.3's layout,
-# rebuilt from its commit, which the metal-only change starts from.
+# rebuilt from its commit, whose outline and pins the chip keeps.
 [vars]
 flow = "build/flow"
 base = "build/base/flow"
@@ -14,13 +14,13 @@ synth = "$flow/synth/sifaka_evm.v"
 def = "$flow/final/sifaka_evm.def"
 gds = "$flow/final/sifaka_evm.gds"
 
-# Release 1.4 changes metal only: the cells, their places and the fill, the pins, the outline
-# and the ports are release 1.3's. The netlist and logic change by the dwell log's carrier lock
-# bits on spare cells, and the clock tree gains the two spare flops as sinks.
+# Release 2.0 lays the base layers again from the RTL, so cells, places, wires and the clock tree
+# are new. The chip keeps its floorplan and its routes to the block, so the outline, the pins,
+# their order and the ports stay those of release 1.3's routed layout, which release 1.4 kept.
 [frozen]
 start = "$base/final/sifaka_evm.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-reason = "a metal-only change on release 1.3's spare cells; netlist, logic and clock_tree change with the new register bits and the two spare flops on a clock leaf"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "a base-layer spin in the kept outline: every base layer, the placement, the netlist, the logic and the clock tree are laid again, while the chip's floorplan keeps the outline, pins and ports of release 1.3 and 1.4"
 
 [[mode]]
 name = "func_a"
@@ -33,6 +33,10 @@ sdc = ["constraints/func_b.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
