@@ -19,9 +19,13 @@ KINDS = [
 ]
 CORE_CLOCK_ROOT = "u_clock_switch.u_or"
 
-if len(sys.argv) != 2:
-    raise SystemExit("usage: check_spares.py ROUTED.def")
-path = sys.argv[1]
+arguments = sys.argv[1:]
+all_free = "--all-free" in arguments
+if all_free:
+    arguments.remove("--all-free")
+if len(arguments) != 1:
+    raise SystemExit("usage: check_spares.py [--all-free] ROUTED.def")
+path = arguments[0]
 masters, sites = read_lefs(kit_lefs())
 
 component_line = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -146,6 +150,20 @@ for flop in flops:
     elif components.get(drivers.get(net), ("",))[0].startswith("TIELO"):
         tied += 1
 print(f"  {tied} of {len(flops)} spare flops have the clock pin tied low")
+
+# A free spare has its inputs on its cluster's tie nets and its output open. Any other net that
+# a spare's pin is on puts every spare on it in use.
+def tie_net(members):
+    ties = [instance for instance, pin in members if pin in ("L", "H") and instance.startswith("spare_")]
+    return len(ties) == 1 and all(instance.startswith("spare_") for instance, pin in members)
+
+
+used = sorted({instance for net, members in nets.items() if not tie_net(members)
+               for instance, pin in members if instance.startswith("spare_")})
+print(f"  {len(used)} spare cells in use")
+if all_free:
+    for name in used[:10]:
+        misses.append(f"{name} is in use, and every spare should be free")
 
 
 # Leaf nets of the core tree: a buffer chain up to the clock switch, no clock gate between

@@ -8,7 +8,7 @@ OWN_SCAN ?= $(LAYOUT_DIR)/spares.def
 OWN_ROUTED ?= $(LAYOUT_DIR)/final/$(TOP).def
 OWN_OUT = $(OWN_DIR)/$(notdir $(basename $(OWN_LAYOUT)))
 CLOCK_MODES := func_a func_b
-SKEW_MODES := func_a func_b shift
+SKEW_MODES := func_a func_b shift capture
 CLOCK_CORNERS := slow fast
 
 # The routed layout is timed on its extracted parasitics, any other on wires estimated from placement
@@ -58,7 +58,8 @@ check-clock-insertion-bad: $(OWN_SPEF) | own-layout
 	@! { $(call clock_run,clock_insertion,func_a,slow,tests/cases/clock_trunk_slow.tcl,$(OWN_OUT)/clock_insertion_bad.log); }
 	@$(call expect_miss,$(OWN_OUT)/clock_insertion_bad.log,$@)
 
-# Skew per domain at SS and FF in every mode; shift has clk_core alone
+# Skew per domain at SS and FF in every mode. Shift has clk_core alone, and capture has clk_core and
+# the host registers on clk_scan
 check-clock-skew: $(OWN_SPEF) | own-layout
 	@failed=0; for mode in $(SKEW_MODES); do for corner in $(CLOCK_CORNERS); do \
 	    $(call clock_run,clock_skew,$$mode,$$corner,,$(OWN_OUT)/clock_skew_$${mode}_$$corner.log) || failed=1; \
@@ -115,7 +116,7 @@ check-power-sources-bad:
 # Spare cells by kind in the routed layout
 check-spares:
 	@test -f $(OWN_ROUTED) || { echo "$(OWN_ROUTED) is missing: route the block, or set OWN_ROUTED"; exit 1; }
-	$(PYTHON) scripts/check_spares.py $(OWN_ROUTED)
+	$(PYTHON) scripts/check_spares.py --all-free $(OWN_ROUTED)
 
 # The routed layout with its spare cells and their nets taken out, and the counts of both
 # sections lowered to match, must fail
@@ -134,6 +135,14 @@ check-spares-bad:
 	@! $(PYTHON) scripts/check_spares.py $(SPARES_BAD_DEF) > $(OWN_DIR)/spares_bad.log 2>&1
 	@cat $(OWN_DIR)/spares_bad.log
 	@$(call expect_miss,$(OWN_DIR)/spares_bad.log,$@)
+	@awk 'FNR == 1 { pass++ } \
+	    pass == 1 { if (name == "" && $$1 == "-" && $$2 ~ /^spare_.*_inv_/) name = $$2; next } \
+	    /^NETS / { nets = 1 } \
+	    nets && !done && $$1 == "-" && $$2 !~ /^spare_/ && /\(/ { sub(/- [^ ]+ /, "&( " name " Y ) "); done = 1 } \
+	    { print }' $(OWN_ROUTED) $(OWN_ROUTED) > $(OWN_DIR)/spare_used.def
+	@! $(PYTHON) scripts/check_spares.py --all-free $(OWN_DIR)/spare_used.def > $(OWN_DIR)/spares_used_bad.log 2>&1
+	@grep "in use" $(OWN_DIR)/spares_used_bad.log
+	@$(call expect_miss,$(OWN_DIR)/spares_used_bad.log,$@)
 
 # Power by component, by unit and by how often registers load, from the sign-off run's power check;
 # POWER_BEFORE names an earlier run's folder for a before-and-after table
