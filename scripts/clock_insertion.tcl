@@ -1,10 +1,6 @@
-# clk_core insertion delay from the plan clock pin through the switch to every register and SRAM
+# clk_core insertion delay from the mode's clock pin through the switch to every register and SRAM
 source scripts/clock_session.tcl
 set limit 350.0
-
-if {$mode ni {func_a func_b}} {
-    error "clk_core has a plan clock pin only in func_a and func_b"
-}
 set insertion [core_insertion $mode]
 dict with insertion {}
 

@@ -7,7 +7,7 @@ OWN_FLOORPLAN ?= $(LAYOUT_DIR)/floorplan.def
 OWN_SCAN ?= $(LAYOUT_DIR)/spares.def
 OWN_ROUTED ?= $(LAYOUT_DIR)/final/$(TOP).def
 OWN_OUT = $(OWN_DIR)/$(notdir $(basename $(OWN_LAYOUT)))
-CLOCK_MODES := func_a func_b
+CLOCK_MODES := func_a func_b shift capture
 SKEW_MODES := func_a func_b shift capture
 CLOCK_CORNERS := slow fast
 
@@ -48,7 +48,7 @@ if grep -q "^MISS" $(1); then echo "$(2): failed as it should"; \
 else echo "$(2): the check did not report a miss"; exit 1; fi
 endef
 
-# Clock insertion at SS, both functional modes
+# Clock insertion at SS in every mode, from clk_a, clk_b or clk_scan
 check-clock-insertion: $(OWN_SPEF) | own-layout
 	@failed=0; for mode in $(CLOCK_MODES); do \
 	    $(call clock_run,clock_insertion,$$mode,slow,,$(OWN_OUT)/clock_insertion_$$mode.log) || failed=1; \
