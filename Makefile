@@ -19,7 +19,7 @@ json_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 RTL_FILES := $(call json_list,files)
 RTL_INCLUDES := $(addprefix -I,$(call json_list,inc))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/stage.tcl tools/flow.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kept_pins.tcl tools/stage.tcl tools/flow.mk
 
 STAGES := floorplan macros pins tapcell pdn scan_swap spares place_global scan_stitch place_detail cts route_global route_detail eco
 checkpoint = $(FLOW_DIR)/$(if $(filter place_detail,$(1)),placed,$(if $(filter route_detail,$(1)),routed,$(if $(filter eco,$(1)),final/$(TOP),$(1)))).odb

@@ -79,6 +79,8 @@ set pin_sides {
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0
+# Pin places of release 1.3's routed layout, written by scripts/kept_pins.py
+set kept_pins flow/kept_pins.tcl
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
