@@ -243,11 +243,11 @@ does not exist yet or does not pass yet, the row says so.
      - The bias was not confirmed: in the model (``model/case_amam_noise.py``)
        the projected centroid is biased as much as the mean power at 10% EVM
        (+0.35 against +0.37 dB on ring 1), because both come from the same
-       ring decisions, and the two agree within 0.03 dB at 5%. No fix in this
-       release. The unread fields and their adders serve no output, which the
-       mutant run also shows (survivor 108); they are listed as open in the
-       README.
-     - ``model/case_amam_noise.py``; open
+       ring decisions, and the two agree within 0.03 dB at 5%. The unread
+       fields and their adders served no output (mutant survivor 108).
+       Release 2.0 removed them and writes the banks' bits 127:64 as zero.
+     - ``model/case_amam_noise.py``; the twelve bench runs, unchanged, on
+       release 2.0's RTL
    * - V5
      - The stated EVM floor (about 0.17% on 16APSK and 128APSK, 0.05% or
        less on the others) counts only the ideal-point table. The derotator's
@@ -509,5 +509,73 @@ points of unclear text (L4).
      - low
      - Each sentence is rewritten in *Acquisition (u_acq)* and in the
        interface document's *Dwell log*.
+     - none needed
+
+Release 2.0 capture and removal review
+--------------------------------------
+
+A reviewer who had no part in the change read the requirements, the
+specification and interface, the capture constraints with the other modes'
+files, the sign-off configuration and the RTL removal, and timed capture on
+release 1.4's routed layout in a session of its own. The reviewer found the
+capture timing itself right (core and host registers on one clock with no
+hold exception between them, no unconstrained endpoint) and every port
+unchanged by the removal, and reported four faults (S1 to S4) and unclear
+text (S5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Nothing said what test patterns must do in capture. A pattern with a
+       statistics bank read in flight loads ``u_stat.u_accumulate.data_entry``
+       from the macro's read data, which the SRAM model leaves undefined
+       after an edge with chip enable low, so 64 unknown bits reach a chain.
+       The reducer's sums and the readout queues load SRAM data the same way.
+     - high
+     - The specification (*Modes*) and the integration notes say that the
+       SRAMs are unknown sources in capture and that registers loading their
+       read data must be masked unless the pattern writes the word first.
+     - text only; no pattern generation is part of the project
+   * - S2
+     - The documents still forbade capture: the integration notes held
+       clk_scan, scan_mode and scan_en low outside shift, the modes table had
+       three rows, and the interface called clk_scan a shift clock. An
+       integrator following them holds scan_mode at 0 and no capture pulse
+       reaches clk_core.
+     - medium
+     - The modes table has capture, the clocks table and the interface give
+       clk_scan to shift and capture, and the integration notes give the
+       tester's sequence.
+     - text only
+   * - S3
+     - scan_en was timed in no sign-off mode: held at 0 in the functional
+       modes and in capture, at 1 in shift. In capture no path starts at the
+       port, so its 16-level tree to every SE pin had no check.
+     - medium
+     - capture.sdc leaves scan_en free, with the tester's budget of half the
+       clk_scan period; the flow repairs its hold with the other modes.
+     - sign-off timing of capture (run r29)
+   * - S4
+     - The sign-off configuration kept release 1.4's frozen base layers and
+       placement for a layout that is laid again, so the frozen check fails
+       on the first removed register, and views/ had no capture models.
+     - medium
+     - [frozen] keeps pins, pin order, outline and ports with the spin's
+       reason, and the capture models are committed under views/.
+     - sign-off frozen and rebuilt checks (run r29)
+   * - S5
+     - Unclear text: a comment said the timer passes no edge through the
+       scan leg's gate, which it does; the specification counted three lock
+       registers in release 1.4 where there were two; the lock that applies
+       to a data symbol without frame lock was not given.
+     - low
+     - Each is rewritten (*Carrier recovery (u_car)*, the shift clocks file).
      - none needed
 

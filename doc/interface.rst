@@ -82,13 +82,14 @@ Ports
      - 1
      -
      - south
-     - scan shift clock, 100 MHz, shift mode only
+     - scan clock, 100 MHz, in shift and capture only
    * - scan_mode, scan_en
      - in
      - 1 each
      -
      - south
-     - test mode and scan enable, 0 in functional use
+     - test mode and scan enable, 0 in functional use; scan_mode 1 in shift
+       and capture, scan_en 1 in shift and 0 for the capture pulse
    * - scan_in, scan_out
      - in, out
      - 8 each

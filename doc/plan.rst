@@ -45,7 +45,7 @@ Clocks
    * - clk_scan
      - port, south
      - 10.0 ns
-     - every scan flop, in shift only
+     - every scan flop, in shift and capture
 
 clk_a, clk_b and clk_host are asynchronous to each other. The clock switch
 (``u_clock_switch``) has three legs, each a kit clock gate: clk_a and clk_b,
@@ -100,7 +100,38 @@ Modes
      - 1
      - 1
      - scan on
-     - clk_scan, clk_a, clk_b
+     - clk_scan, clk_a, clk_b, clk_core from clk_scan
+   * - capture
+     - 1
+     - 0
+     - scan on
+     - clk_scan, clk_a, clk_b, clk_core from clk_scan
+
+In both test modes scan_mode opens the switch's scan leg and turns the clk_host
+test multiplexer to clk_scan, so every scan flop runs on clk_scan, and it holds
+every synchronized reset inactive. Shift loads each flop from its chain, and
+the tester's pins are timed at half the clk_scan period. Capture is one
+clk_scan pulse with scan_en low: each flop loads its functional input and each
+clock gate follows its functional enable, as in func_a or func_b.
+
+In capture the registers of clk_core and clk_host run on one clock, so the
+paths between them are ordinary paths of clk_scan there, timed for setup at SS
+and hold at FF like any other. These are the register crossing's request,
+acknowledge and bundles, the result FIFO's pointers and words, the reset and
+status synchronizers, the clock monitor and the plan select. The functional
+modes treat the same paths as crossings. The flow repairs hold in all four
+modes at once, so hold buffers on a crossing also count against its bound in
+func_a and func_b. The switch legs' registers stay on clk_a and clk_b,
+cleared by scan_mode, so the paths into them remain bounded crossings, and
+they belong to no chain.
+
+Test patterns must treat the SRAMs as unknown sources, since their contents
+are not scanned: a register that captures SRAM read data (the capture and
+dwell-log readout, the statistics unit's accumulator and reducer) holds an
+unknown value after a capture pulse and must be masked, unless the pattern
+writes the SRAM word before it reads it. The
+reset synchronizers, the switch legs and the spare flops are not on a chain
+and take no part.
 
 Resets
 ------
@@ -369,9 +400,11 @@ of a loss, so such a record shows the pilot lock as it stood before the loss,
 and the fall belongs to no dwell, because the next lock takes at least 65
 header symbols. The frame format keeps judgements away from the record of a
 frame-count end (in the bench's cases by 76 cycles or more), so only
-CTRL.run = 0 can meet a fall in the record's own cycle or next to it, and the
-bench cannot place that, since the crossing's latency is free within its
-bounds. That case rests on the equivalence proofs, not on a bench run.
+CTRL.run = 0 can meet a fall in the record's own cycle or next to it. The
+crossing's latency is free within its bounds, so a bench cannot name the
+host write time in advance. The bench is deterministic, though, and its
+contention run searches a window of write times for the one whose record
+lands on a fall (stop_at_fall case).
 
 Two registers hold bit 34 between records: the pilot lock of the cycle before
 and the falls seen so far in the dwell. Neither has a reset value. The falls
@@ -910,8 +943,20 @@ table of the ideal points alone accounts for 0.07 to 0.18%, the derotator's
 phase steps add about as much again, and the equalizer's tap noise gives the
 rest.
 
-The statistics unit gets p, r, z, y_pow, delta, err_pow, P_IDEAL_r and the pilot
+The statistics unit gets p, r, y_pow, delta, err_pow, P_IDEAL_r and the pilot
 lock that applied to the symbol with each symbol.
+
+The pilot lock that applies to a data symbol with frame lock is the lock
+detector's output when the symbol reaches stage 11. A header or pilot symbol
+takes the lock that applied to the last data symbol before it, so a
+judgement made inside a pilot block applies from the next data symbol on. A
+symbol without frame lock takes 0, and no unit uses its lock. One register
+(symbol_lock) keeps the value: it loads the detector's output at each data
+symbol, holds it across known symbols and clears on a symbol without frame
+lock. Up to release 1.4 a second register (lock_held) kept the held value
+and symbol_lock chose between it and the detector's output. Release 2.0
+keeps symbol_lock alone, which gives every locked symbol the same lock as
+before.
 
 RECIP is rounded, so on the 12- and 48-point rings alpha falls short of the
 true point angle by m/3 LSB (RECIP 5461 for 5461.33, 1365 for 1365.33). The
@@ -994,9 +1039,16 @@ constants.
 Statistics (u_stat)
 -------------------
 
-Each bank entry is 128 bits: sum I [127:96], sum Q [95:64], sum of y_pow
-[63:32] and count [31:0], each 32 bits, sums sign-extended. Only data symbols
-of a running schedule are added. Bank 0 accumulates first after reset.
+Each bank entry is 128 bits: sum of y_pow [63:32] and count [31:0], 32 bits
+each, with bits 127:64 written as zero. Only data symbols of a running
+schedule are added. Bank 0 accumulates first after reset.
+
+Up to release 1.4 bits 127:96 and 95:64 held the sums of the points' z_I and
+z_Q. No unit read them, since AM/AM and AM/PM come from the power and delta
+sums, so release 2.0 removed the two fields, their adders and the z
+registers that fed them (review item V4). The SRAM keeps its 128-bit word,
+because the bank macros are fixed for the chip; the upper half is written
+as zero and never read.
 
 Port schedule. Symbol k is read at edge 2k, its read data registered at
 2k + 1, and its sum, formed from that register, written at 2k + 3, so reads
@@ -1921,8 +1973,8 @@ over clk_core registers and one over clk_host registers, so that no chain
 crosses between trees. Flops are swapped to SDFHx1, which has only QN, so the
 chains invert. The clock switch registers, reset synchronizers and spare
 flops are not scanned, and no chain ends on a synchronizer's first stage.
-The two spare flops that release 1.4 puts to use stay out of the chains
-(*Spare cells*).
+The dwell log's two carrier lock registers, which release 1.4 made on spare
+flops outside the chains, are ordinary scan flops from release 2.0 on.
 
 Sizes
 -----
