@@ -1,5 +1,9 @@
 # Timing repair on the routed database, with only the changed cells placed and routed again
 source flow/common.tcl
+# The specification asks func_a for at least +49 ps of setup slack at SS. Sign-off's extraction
+# has read the routed block 0 to 8 ps better than the flow's, so setup is repaired to 55 ps in
+# every scene that lies below it.
+set eco_setup_margin 55
 open_stage_corners routed
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,12 +28,12 @@ proc eco_figures {} {
     return $figures
 }
 
-# Scenes that miss setup, hold or a limit
+# Scenes that miss hold or a limit, or lie below the setup margin
 proc missing_scenes {figures} {
     set scenes {}
     dict for {scene values} $figures {
         lassign $values setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
-        if {$setup_wns < 0 || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
+        if {$setup_wns < $::eco_setup_margin || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
             lappend scenes $scene
         }
     }
@@ -120,8 +124,8 @@ puts $report "ECO on $flow_dir/routed.odb\n"
 
 if {[llength [missing_scenes $before]] == 0} {
     # The routed files are copied, not written again, since extraction has dropped the router's patches
-    puts "ECO: no violation, database unchanged"
-    puts $report "ECO: no violation, database unchanged\n"
+    puts "ECO: every scene at the setup margin, database unchanged"
+    puts $report "ECO: every scene at the setup margin, database unchanged\n"
     write_change $report {cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0}
     write_table $report [list routed $before]
     close $report
@@ -133,13 +137,12 @@ if {[llength [missing_scenes $before]] == 0} {
     set nets_before [net_pins]
     set wires_before [net_wires]
 
-    # Repair on the extracted wires, with the routes of changed nets kept open. Setup is repaired
-    # to 5 ps, because the new nets are only estimated here and came out up to a picosecond slower
-    # once routed and extracted.
+    # Repair on the extracted wires, with the routes of changed nets kept open. The new nets are
+    # only estimated here and came out up to a picosecond slower once routed and extracted.
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
     # Unchanged cells are locked through legalization, so that only new and resized cells move
@@ -240,9 +243,9 @@ if {[llength [missing_scenes $before]] == 0} {
     }
     set left [missing_scenes $after]
     if {[llength $left] > 0} {
-        set verdict "ECO: misses left in [join $left {, }]"
+        set verdict "ECO: below the setup margin or missing in [join $left {, }]"
     } else {
-        set verdict "ECO: every miss repaired"
+        set verdict "ECO: every scene at the setup margin, with no hold or limit miss"
     }
     puts $verdict
     puts $report "$verdict\n$summary\n"
