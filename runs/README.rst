@@ -302,3 +302,64 @@ something stands beside this table.
      - 0
      - 86,600 placed and 1,425 spares, 12 of them used
      - 13,999.6 with the spares
+   * - r29a (record: r29_release_2_0.rst)
+     - trial, flow not committed
+     - clock tree, stopped (the limit capped its clusters)
+     - -85.6 placed (func_a)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - r29b (record: r29_release_2_0.rst)
+     - trial, flow not committed
+     - routed, sign-off slack and electrical only
+     - +79.2 (sign-off func_a); global route clk_core +65.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - not recorded
+   * - r29c, r29d, r29e, r29f (record: r29_release_2_0.rst)
+     - trials, flow not committed
+     - global route (r29d stopped after placement)
+     - r29c +47.6 at global route; r29d -81.6 placed; r29e and r29f as r29b
+     - not recorded
+     - not recorded
+     - 0 (r29c, r29e, r29f)
+     - not run
+     - r29d 79,725 (synthesis)
+     - not recorded
+   * - r29g (record: r29_release_2_0.rst)
+     - trial, free pin placement, flow not committed
+     - routed, sign-off slack and electrical only
+     - +52.1 / not recorded / not recorded (sign-off, SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - not recorded
+   * - r29h (record: r29_release_2_0.rst)
+     - f6d710c (kept pins)
+     - routed, sign-off slack and electrical only
+     - +48.3 / not recorded / not recorded (sign-off, SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - not recorded
+   * - r29 (record: r29_release_2_0.rst), release 2.0 layout
+     - 5e9bb36 (layout inputs and views)
+     - routed with setup ECO, whole sign-off with --record, SIGNOFF PASS
+       (30 checks), own checks pass
+     - +54.1 / +178.9 / +504.6, capture +504.6 (sign-off, SS)
+     - 0
+     - +12.1 (every mode, FF)
+     - 0
+     - 0
+     - 87,184 placed with 1,425 spares, all free
+     - 13,841.5 with the spares

@@ -5,17 +5,17 @@ sifaka_evm,bench_relock_symbols_plan_b,2863
 sifaka_evm,bench_symbols_per_kcycle,500
 sifaka_evm,bench_traffic_end_ns,18150.1
 sifaka_evm,bench_traffic_start_ns,590.1
-sifaka_evm,cell_area_um2,13999.6
+sifaka_evm,cell_area_um2,13841.5
 sifaka_evm,core_area_um2,36393.9
 sifaka_evm,die_area_um2,38067.7
-sifaka_evm,excepted_endpoints,1254
-sifaka_evm,exceptions,15
-sifaka_evm,hold_slack_ns,0.008672
-sifaka_evm,logic_power_mw,37.4635
+sifaka_evm,excepted_endpoints,1292
+sifaka_evm,exceptions,16
+sifaka_evm,hold_slack_ns,0.012138
+sifaka_evm,logic_power_mw,36.2081
 sifaka_evm,max_delays_ns,14.25
 sifaka_evm,period_ns,1
-sifaka_evm,power_mw,78.1986
-sifaka_evm,setup_slack_ns,0.034116
-sifaka_evm,synth_cells,79204
-sifaka_evm,timed_endpoints,113475
-sifaka_evm,wire_length_um,521255
+sifaka_evm,power_mw,76.9187
+sifaka_evm,setup_slack_ns,0.054134
+sifaka_evm,synth_cells,78463
+sifaka_evm,timed_endpoints,167800
+sifaka_evm,wire_length_um,504599
