@@ -2,84 +2,47 @@ Sifaka-EVM integration notes
 ============================
 
 ``sifaka_evm`` is a DVB-S2X beam-hopping EVM analyzer for one receive channel.
-It is one flat ASAP7 block of 88,025 placed cells (run r25), 1,425 of them
+It is one flat ASAP7 block of 87,184 placed cells (run r29), 1,425 of them
 spare cells, and seven SRAMs, built for 1.0 GHz at SS (0.63 V, 100 C) with
-hold at FF, in three modes on one layout: func_a (clk_core from clk_a),
-func_b (clk_core from clk_b) and shift. What the block does at its ports is
-specified in the interface document (*Sifaka-EVM interface*) and everything
-behind them in the specification (*Sifaka-EVM specification*).
+hold at FF. Four modes are timed on one layout: func_a (clk_core from clk_a),
+func_b (clk_core from clk_b), and the scan modes shift and capture (clk_core
+from clk_scan). What the block does at its ports is specified in the
+interface document (*Sifaka-EVM interface*) and everything behind them in the
+specification (*Sifaka-EVM specification*).
 
-This is release 1.4. It adds two fields to the dwell-log record: bit 35,
-carrier locked at the dwell's end, and bit 34, carrier lock lost in the
-dwell (interface document, *Dwell log*). Bits 33:32 stay 0, and no port,
-register address or packet format changes. The change is made in metal only
-on release 1.3's base layers: the cells, their places and the fill, the
-pins, the outline and the ports are release 1.3's, and 12 of the spare cells
-take the new logic (*Spare cells* below). The masks M1 to M7 and V1 to V6
-change; M1 changes by 72 nm2 only, at the M1 enclosures of new V1 cuts on
-cell pins. The LEF in ``views/`` is byte for byte release 1.3's, and the six
-timing models move by at most 0.04 ps, so the chip's floorplan, routes and
-timing budgets of release 1.3 stand. Figures marked r27 come from the
-changed layout (run r27), its hand-off views and clock report, and its whole
-sign-off run with ``--record``. The release run r28 (commit 20bff90, a clean checkout) rebuilt release
-1.3's layout, checked it against that release's routed DEF, made the same
-change byte for byte and passed the sign-off in its release form with every
-own check. See *Open items* for
-what is not checked.
+This is release 2.0, a base-layer spin. The block is laid out again from its
+RTL inside release 1.4's outline, core and pins, so every base mask changes,
+and so do the cells, their places, the wires and the clock tree. The hand-off
+LEF in ``views/`` is byte for byte release 1.4's, with the same size, pins,
+pin order and obstructions, so the chip's floorplan and its routes to the
+block stand. The timing models are new, and there are now eight (*Timing
+models*). Release 1.4 was a metal-only change on release 1.3's base layers,
+and this release takes its carrier lock bits in as ordinary logic.
 
-The figures of release 1.3 (run r25) that the change leaves as they were
-keep their run name below.
+The RTL changes in two places that no port shows. The statistics banks write
+bits 127:64 of each entry as zero, because the sum I and sum Q fields and
+their adders served no output, and the carrier unit keeps one held-lock
+register (``symbol_lock``) instead of two. No port, register address, packet
+format or readout word changes. Capture is now a timed mode (*Capture*).
 
-Release 1.3 moves the outline and every pin again. The die goes from
-214.272 x 179.280 um to 213.300 x 178.470 um, so the east edge lies 0.972 um
-further west and the north edge 0.810 um further south. The pins are placed
-again along their edges, and most moved much further than the edges did.
-Along the edges the pins moved as follows (release 1.3 less release 1.2,
-positions as in the pin table below, so a negative shift is towards the
-die's lower left corner):
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - shift along the edge (um)
-     - largest
-   * - west
-     - 27
-     - -69.216 to +0.384
-     - smp_i[10], 69.216 um south
-   * - east
-     - 135
-     - -11.904 to +11.424
-     - m_axis_tdata[36], 11.904 um south
-   * - north
-     - 3
-     - -2.400 to +1.536
-     - mrk_trigger, 2.400 um west
-   * - south
-     - 22
-     - -203.328 to +24.480
-     - scan_in[4], 203.328 um west
-
-The sample bus now enters about 64 um further south than in release 1.2, and
-all eight scan inputs sit together at the south-west corner, where six of
-them were at the south-east corner before. Only scan_in[0] and scan_in[1]
-kept their places, and the bits of each bus changed their order along the
-edge. The chip's floorplan and its routing to the block must therefore be
-redone with the LEF of release 1.3.
+Figures marked r29 come from the layout of record (run r29, ``make final``
+on the layout inputs of commit 5e9bb36), its hand-off views and clock report,
+and its whole sign-off run with ``--record``. The release run r30 rebuilds
+the same layout from a clean checkout. See *Open items* for what is not
+checked.
 
 Outline and pins
 ----------------
 
 The die is 213.300 x 178.470 um, the size in the LEF, with the core
-(208.980 x 174.150 um) 2.16 um inside it on every side. Signals are routed on
-M2 to M7 (run r25 has no signal wire on M1), and nothing of the block lies
-above M7. Every signal pin sits on the die edge, 0.084 x 0.024 um on M4 on
-the west and east edges and 0.024 x 0.084 um on M5 on the north and south
-edges. Positions are pin centres along the edge from the die's lower left
-corner (run r25). Within a bus the bits are not in order, and the LEF gives
-each pin:
+(208.980 x 174.150 um) 2.16 um inside it on every side. Both are those of
+releases 1.3 and 1.4. Signals are routed on M2 to M7 (run r29 has no signal
+wire on M1), and nothing of the block lies above M7. Every signal pin sits on
+the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
+0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
+centres along the edge from the die's lower left corner, read from the LEF in
+``views/``. Within a bus the bits are not in order, and the LEF gives each
+pin:
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +120,8 @@ Clocks
      - asynchronous to clk_a and clk_host
    * - clk_core
      - generated at the clock switch output (``u_clock_switch.u_or/Y``)
-     - 1.000 or 1.250 ns, 10.0 ns in shift
-     - clk_a in func_a, clk_b in func_b, clk_scan in shift
+     - 1.000 or 1.250 ns, 10.0 ns in shift and capture
+     - clk_a in func_a, clk_b in func_b, clk_scan in shift and capture
    * - clk_host
      - port, east, through a test multiplexer
      - 2.000 ns
@@ -166,10 +129,10 @@ Clocks
    * - clk_scan
      - port, south
      - 10.0 ns
-     - shift only, and it then also clocks the clk_host registers
+     - shift and capture only, and it then also clocks the clk_host registers
 
 clk_core clocks every analyzer register, all seven SRAMs, the sample bus, the
-markers and scan chains 0 to 6. Outside shift, clk_scan, scan_mode and
+markers and scan chains 0 to 6. In func_a and func_b, clk_scan, scan_mode and
 scan_en must be held low.
 
 The port budgets below count from the mean clock arrival at the block's port
@@ -177,9 +140,9 @@ registers, so that is the latency that the front end and the host DMA blocks
 must be balanced against. The clock report's timing sessions give the mean
 over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
-over each clock's port registers alone, and it puts the same means 4 to 9%
-earlier. It extracts its own parasitics, and we have not traced the
-difference further, so the chip should allow for both figures (ps, run r25):
+over each clock's port registers alone. It extracts its own parasitics, and
+we have not traced the difference between the two further, so the chip
+should allow for both figures (ps, run r29):
 
 .. list-table::
    :header-rows: 1
@@ -190,39 +153,40 @@ difference further, so the chip should allow for both figures (ps, run r25):
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a
-     - 288.3
-     - 178.5
-     - 263.3
-     - 163.9
-   * - clk_core, func_b
-     - 292.3
-     - 181.3
-     - 266.0
-     - 165.5
-   * - clk_core, shift (from clk_scan)
-     - 288.2
+     - 289.5
      - 179.4
-     - 269.4
-     - 171.7
-   * - clk_host
-     - 187.8
-     - 108.0
-     - 172.3
-     - 98.8
-   * - clk_scan to the clk_host registers, shift
-     - not reported
-     - not reported
-     - 222.7
-     - 138.4
+     - 264.4
+     - 165.0
+   * - clk_core, func_b
+     - 290.0
+     - 180.6
+     - 264.8
+     - 165.8
+   * - clk_core, shift and capture (from clk_scan)
+     - 290.6
+     - 182.1
+     - 273.3
+     - 176.4
+   * - clk_host, func_a and func_b
+     - 174.2
+     - 101.5
+     - 159.5
+     - 92.6
+   * - clk_scan to the clk_host registers, shift and capture
+     - 219.6 (capture)
+     - 132.1 (capture)
+     - 210.1
+     - 132.5
 
-Over the whole tree, clk_core reaches its registers and SRAMs at 264.1 to
-303.3 ps in func_a and 268.0 to 307.3 ps in func_b at SS, and at 158.9 to
-194.0 ps (func_a) and 161.7 to 196.9 ps (func_b) at FF (run r25, clock report,
-counted from the driver's edge). The limit is 350 ps. At SS the latest
-register is 17.7 ps later in func_a and 23.3 ps later in func_b than in
-release 1.2, mostly because 7,658 registers now have six cells above them
-rather than five (*Sifaka-EVM clock report*). The sign-off puts the skew over
-the port registers at 7.0 ps (run r25).
+Over the whole tree, clk_core reaches its registers and SRAMs at 260.3 to
+308.2 ps in func_a and 260.9 to 308.7 ps in func_b at SS, and at 162.7 to
+194.7 ps (func_a) and 163.9 to 195.9 ps (func_b) at FF (run r29, clock report,
+counted from the driver's edge). The limit is 350 ps. In shift and capture the
+range is 261.4 to 309.2 ps at SS and 165.4 to 197.5 ps at FF. The skew of
+clk_core is 47.9 ps at SS and 32.0 ps at FF, against 39.3 and 35.1 ps in
+release 1.4 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
+puts the spread of the clock over the port registers at 8.0 ps on clk_core and
+at most 2.0 ps on clk_host (run r29, func_a and func_b).
 
 Plan switch
 -----------
@@ -242,10 +206,11 @@ its own clock. During the switch clk_core stays low for a few cycles and never
 carries a pulse shorter than 0.5 ns. The sample bus follows clk_core, so the
 digitizer sends samples on the new plan's clock from then on. The analyzer
 relocked after 2,863 symbols going to plan B and 2,022 going back to A,
-against a limit of 4,000 (testbench in the sign-off of run r25). Over the 30
-switches of the plan-switch simulation on the RTL of release 1.3 (commit
-346ee91) it relocked within 2,504 symbols, and no clk_core pulse was shorter
-than 0.500 ns.
+against a limit of 4,000 (testbench in the sign-off of run r29). Over the 30
+switches of the plan-switch simulation on the RTL of release 1.3
+(commit 346ee91) it relocked within 2,504 symbols, and no clk_core pulse was
+shorter than 0.500 ns. That simulation was not run again on release 2.0's
+RTL, whose changes leave the clock switch and the plan select as they were.
 
 A PLAN that arrives during a switch is held as pending (PLAN_STATUS bit 1,
 with the pending plan in bit 2) and applied when the switch is done. A later
@@ -285,7 +250,8 @@ absent, so plan B can be selected on a board that never runs clk_a.
 s_axis_tready is low while the host side is in reset, and a command for the
 core is answered CORE_DOWN while the core is in reset or has no clock. After
 the core reset the analyzer clears both statistics banks (256 cycles) before it
-adds any symbol.
+adds any symbol. In shift and capture scan_mode holds every synchronized reset
+inactive.
 
 Port budgets
 ------------
@@ -320,12 +286,12 @@ drivers and loads.
      - 50%: 1.0 ns
      - 50%: 1.0 ns
      - 0
-   * - scan_in[6:0], scan_out[6:0], outside shift
+   * - scan_in[6:0], scan_out[6:0], in func_a and func_b
      - clk_core
      - 50%
      - 50%
      - 0
-   * - scan_in[7], scan_out[7], outside shift
+   * - scan_in[7], scan_out[7], in func_a and func_b
      - clk_host
      - 50%
      - 50%
@@ -335,8 +301,8 @@ drivers and loads.
      - 50%
      -
      - 0
-   * - every port in shift
-     - clk_scan
+   * - every port in shift and capture, scan_en in capture only
+     - clk_scan (clk_core from clk_scan on the core side)
      - 50%: 5.0 ns
      - 50%: 5.0 ns
      - 0
@@ -344,7 +310,7 @@ drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all three modes (run r25, sign-off timing):
+over all four modes (run r29, sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -353,36 +319,45 @@ over all three modes (run r25, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +285.1 ps
-     - +35.5 ps
+     - +327.7 ps
+     - +26.5 ps
    * - markers
-     - +257.2 ps
-     - +60.8 ps
+     - +262.2 ps
+     - +64.8 ps
    * - host ingress (and m_axis_tready)
-     - +446.1 ps
-     - +16.9 ps (shift), +23.2 ps (func_a, func_b)
+     - +451.0 ps
+     - +14.9 ps (shift, capture), +21.2 ps (func_a, func_b)
    * - host egress (and s_axis_tready)
-     - +580.5 ps
-     - +54.1 ps
+     - +583.8 ps
+     - +53.1 ps
    * - scan_in, scan_out
-     - +223.6 ps
-     - +33.7 ps
+     - +206.8 ps
+     - +16.0 ps
+   * - scan_en (capture)
+     - +3,845.6 ps
+     - +66.3 ps
    * - resets (recovery)
-     - +63.6 ps
+     - +54.1 ps
      -
+
+The setup figures of the sample bus, the markers and the scan ports are those
+of func_a, where the period is shortest. The recovery figure is rst_clock_n's
+path to the clock switch in func_a, which is also the worst setup figure of
+the whole block.
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 16.9 ps beyond the rule that an input
-must not change before the clock reaches the port registers (s_axis_tdata[23]
-in shift, run r25). We suggest that the chip treat that rule as its own hold
-constraint and keep a hold margin of its own at the top. Outputs change no
-earlier than 54.1 ps after the mean clock arrival at the port registers at FF
-(m_axis_tdata[56], run r25), and the receiver's hold and clock lateness must
-fit in that. The worst hold slack of the whole block, 8.7 ps at FF in every
-mode, lies on a scan link inside the block, not at a port.
+the block gives the chip no more than 14.9 ps (s_axis_tdata[14] in shift and
+capture, run r29) beyond the rule that an input must not change before the
+clock reaches the port registers. We suggest that the chip treat that rule as
+its own hold constraint and keep a hold margin of its own at the top. Outputs
+change no earlier than 53.1 ps (m_axis_tdata[61], run r29) after the mean
+clock arrival at the port registers at FF, and the receiver's hold and clock
+lateness must fit in that. The worst hold slack of the whole block, 12.1 ps at
+FF in every mode, lies on a scan link inside the block (``u_car.point[2]`` to
+the scan input of ``u_car.point_slot[1][7]``), not at a port.
 
 Supply
 ------
@@ -390,9 +365,8 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide, running over the
 whole core height (y = 2.151 to 176.319 um): 19 for VDD at x = 6.704 +
 10.8 k um (k = 0 to 18) and 20 for VSS at x = 4.160 + 10.8 k um (k = 0 to
-19), centre lines. The narrower core leaves no room for a twentieth VDD strap
-at x = 211.904 um, where release 1.2 had one. The chip's M8 grid lands on
-them.
+19), centre lines. They are those of releases 1.3 and 1.4. The chip's M8 grid
+lands on them.
 
 The drop analysis assumed horizontal M8 straps of the chip alternating VDD and
 VSS every 20 um, VDD at y = 10 + 40 k um and VSS at y = 30 + 40 k um in block
@@ -404,29 +378,28 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r25, static, 0.7 V, 78.2 mW on the workload)
+   * - figure (run r29, static, 0.7 V, 76.9 mW on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.2 mV (1.16%), inside capture bank 1, at (43.22, 23.33) um
-     - 9.0 mV (1.29%), inside capture bank 1, at (43.22, 22.94) um
+     - 8.2 mV (1.17%), inside capture bank 1, at (43.22, 23.33) um
+     - 9.0 mV (1.28%), inside capture bank 1, at (43.22, 22.94) um
    * - worst drop at a standard cell
-     - 5.6 mV, at a clock leaf buffer near the west edge, at
-       (25.70, 150.93) um
-     - 8.0 mV, at the bottom edge, at (93.10, 4.32) um
+     - 5.7 mV, at a clock buffer near the west edge, at (14.63, 150.39) um
+     - 6.3 mV, at the bottom edge, at (55.94, 3.24) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.84%
-     - 1.71% (12.0 mV)
+     - 1.83% (12.8 mV)
+     - 1.72% (12.0 mV)
 
-The four capture banks on the south edge now set the worst drop of both
-rails, at the centre of each bank, and that figure rests on the estimated
-SRAM power (see *SRAMs*). Release 1.2 peaked at 10.1 mV on VDD beside
-statistics bank 1 and at 10.5 mV on VSS at the bottom edge (run r22). The
-drop was computed at the typical supply of 0.7 V. Against the slow corner's
-0.63 V the same 9.0 mV is 1.43%.
+Capture bank 1 on the south edge sets the worst drop of both rails, at the
+same points and with the same figures as release 1.4 (run r25), and that
+figure rests on the estimated SRAM power (see *SRAMs*). The standard-cell
+figures were read from the sign-off's node voltages with the SRAMs and the
+fill, tap and end cells left out. The drop was computed at the typical
+supply of 0.7 V. Against the slow corner's 0.63 V the same 9.0 mV is 1.42%.
 
 Scan
 ----
@@ -434,14 +407,14 @@ Scan
 Shift runs with scan_mode and scan_en at 1 and clk_scan at 100 MHz. The
 synchronized resets are then held inactive and the plan clocks may run, since
 their switch legs are held off. Eight chains run from scan_in[i] to
-scan_out[i]. The scan flop (SDFHx1) has only QN, so a chain inverts its data
-once per flop and per inverter, and the parity below tells whether scan_out
-shows the loaded bit or its complement. The flops and inversions were
-counted by following each chain from scan_in to scan_out through the routed
-layout of run r25 (the placed layout has fewer inversions, with the same
-parity). The scan-shift simulation passed through all eight chains on the
-placed layout of run r25, and its failing twin, with one scan input stuck,
-failed on that chain. The spare flops are in no chain.
+scan_out[i] and hold all 18,218 scan flops, the carrier lock registers of
+release 1.4 among them. The scan flop (SDFHx1) has only QN, so a chain
+inverts its data once per flop and per inverter, and the parity below tells
+whether scan_out shows the loaded bit or its complement. The flops and
+inversions were counted by following each chain from scan_in to scan_out
+through the routed layout of run r29, with the netlist writer of the
+scan-shift simulation. The clock switch registers, the reset synchronizers
+and the spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -454,67 +427,139 @@ failed on that chain. The spare flops are in no chain.
    * - 0
      - clk_core
      - analyzer
-     - 2,419
-     - 2,551 (odd)
+     - 2,394
+     - 2,576 (even)
    * - 1
      - clk_core
      - analyzer
-     - 2,420
-     - 2,596 (even)
+     - 2,395
+     - 2,527 (odd)
    * - 2
      - clk_core
      - analyzer
-     - 2,420
-     - 2,458 (even)
+     - 2,395
+     - 2,473 (odd)
    * - 3
      - clk_core
      - analyzer
-     - 2,420
-     - 2,488 (even)
+     - 2,395
+     - 2,467 (odd)
    * - 4
      - clk_core
      - analyzer
-     - 2,420
-     - 2,476 (even)
+     - 2,395
+     - 2,425 (odd)
    * - 5
      - clk_core
      - analyzer
-     - 2,420
-     - 2,440 (even)
+     - 2,395
+     - 2,415 (odd)
    * - 6
      - clk_core
      - analyzer
-     - 2,420
-     - 2,422 (even)
+     - 2,395
+     - 2,397 (odd)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,454
      - 1,460 (even)
 
-A full load takes 2,420 shifts, 24.2 us at 100 MHz. The clock switch
-registers and the reset synchronizers are not scanned. In shift the tester has
-half the period each way at the scan ports, with at least 4.3 ns of setup
-slack left and a worst hold slack of 33.7 ps at FF (scan_in[3], run r25).
-Inside the block the worst shift hold slack is 8.7 ps at FF, on a scan link
-(``u_car.constants[3][27]`` to ``u_car.constants[4][27]``).
+The lengths and parities differ from release 1.4's, so scan patterns made
+for that release must be made again. A full load takes 2,395 shifts,
+23.95 us at 100 MHz. In shift the tester has half the period each way at the
+scan ports, with at least 4.37 ns of setup slack left and a worst hold slack
+of 16.0 ps (scan_in[1], run r29) at FF. Inside the block the worst shift hold
+slack is 12.1 ps at FF, on a scan link (``u_car.point[2]`` to
+``u_car.point_slot[1][7]``).
+
+Capture
+-------
+
+Capture runs the block's functional logic for one or more clk_scan cycles
+between a load and an unload of the chains. A test runs as follows:
+
+1. scan_mode goes high and stays high for the whole test. It opens the clock
+   switch's scan leg, turns the clk_host test multiplexer to clk_scan and
+   holds every synchronized reset inactive. The plan clocks may run, since
+   scan_mode holds both plan legs off.
+2. The chains are loaded with scan_en high (*Scan*).
+3. scan_en goes low, and the tester gives the capture pulse or pulses on
+   clk_scan. Each flop loads its functional input and each clock gate follows
+   its functional enable, so a pulse reaches only the registers that would
+   load in that cycle of func_a or func_b.
+4. scan_en goes high again, and the chains are unloaded while the next
+   pattern is loaded.
+
+The capture constraints (``build/handoff/sdc/capture.sdc``) run clk_scan at
+100 MHz with 300 ps of setup and 8 ps of hold uncertainty. clk_core is
+generated from clk_scan at the switch output through the scan leg, and the
+host registers take clk_scan through the test multiplexer. Every register of
+clk_core and clk_host is therefore on one clock, and the paths between the
+host side and the core (the register crossing, the result FIFO, the reset and
+status synchronizers, the clock monitor and the plan select) are timed as
+ordinary paths for setup at SS and hold at FF, with no exception. Only the
+switch legs' registers stay on clk_a and clk_b, cleared by scan_mode, so the
+paths into them remain bounded crossings. The tester has half the clk_scan
+period at every port. scan_en is left free with the same budget, so its tree
+to every SE pin is timed as well.
+
+The sign-off timing of capture on run r29 gives, for the two clocks of the
+block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers (clock in the constraints)
+     - setup, SS
+     - hold, FF
+   * - core (clk_core from clk_scan)
+     - +3,904.3 ps, scan_en to the result FIFO words
+     - +12.1 ps, ``u_car.point[2]`` to ``u_car.point_slot[1][7]``
+   * - host (clk_scan)
+     - +3,845.6 ps, scan_en to the egress skid register
+     - +13.0 ps, ``u_host.u_crossing.bundle_data_q`` to
+       ``u_host.u_command_queue``
+
+The mode's worst setup slack, +504.6 ps at SS, lies on the clock switch's
+registers on clk_a. The core register mean lies 71.0 ps behind the host
+register mean at SS and 50.0 ps at FF (*Sifaka-EVM clock report*), so a path
+from a host register into the core needs that much more delay for hold. The
+figures above include it.
+
+The patterns must treat the SRAMs as unknown sources. Their contents are not
+scanned, and the macro model leaves the read data undefined after an edge
+with chip enable low. A register that loads SRAM read data therefore holds an
+unknown value after a capture pulse and must be masked, unless the pattern
+writes the SRAM word before it reads it. These are the statistics unit's
+accumulator entry (``u_stat.u_accumulate.data_entry``), the reducer's sums
+(``u_stat.u_reducer``), and the readout queues of the capture and the dwell
+log (``u_host.u_capture.u_readout.u_queue``,
+``u_host.u_dwell_log.u_readout.u_queue``). The specification's *Modes* gives
+the same rule.
+
+The capture SDC and the two capture models (*Timing models*) are meant for
+the chip's own test-mode timing of the top and for the timing that its ATPG
+tool reads.
 
 Spare cells
 -----------
 
 The block carries 1,425 spare cells for metal-only fixes, in 95 clusters
 spread over the core (gates, inverters, AO22 cells used as multiplexers, flops
-and tie cells, 173.1 um2 in all). Release 1.4 uses 12 of them for the carrier
-lock bits: two flops on the record registers' clock leaf, which join no scan
-chain, and ten gates and inverters. The other 1,413 drive nothing. Their
-inputs are tied low, their outputs are open and their flops get no clock, so
-they add no port, path or scan flop, and the chip sees them only in the
-netlist and the cell count. The spare-cell check on the routed layout of run r25 finds every
-cluster complete (190 each of the NAND2, NOR2, inverter and flop cells, 95 of
-each other kind), every spare fixed, and all 190 spare flop clocks tied low.
-The spares are 1.24% of the 13,999.6 um2 of logic cells. A later fix of the
-block can then keep its outline, pins and base layers and change wires and
-vias only (*Sifaka-EVM specification*, *Spare cells*).
+and tie cells, 173.1 um2 in all). Release 1.4 had used 12 of them for the
+carrier lock bits, which this release makes as ordinary logic, so all 1,425
+are free again. They drive nothing. Their inputs are tied low, their outputs
+are open and their flops get no clock, so they add no port, path or scan
+flop, and the chip sees them only in the netlist and the cell count. The
+spare-cell check on the routed layout of run r29 finds every cluster
+complete (190 each of the NAND2, NOR2, inverter and flop cells, 95 of each
+other kind), no spare in use, and all 190 spare flop clocks tied low. Every
+spare flop lies within 54.9 um of an ungated clk_core leaf (7.4 um on
+average). The spares are 1.25% of the 13,841.5 um2 of logic cells (run
+r29). A later fix of the block can then keep its outline, pins and base
+layers and change wires and vias only (*Sifaka-EVM specification*, *Spare
+cells*).
 
 SRAMs
 -----
@@ -522,20 +567,20 @@ SRAMs
 The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
-estimate, and so is the SRAMs' share of the power: 40.7 mW of the 78.2 mW
-on the workload, which is the specification's 3 mW for each SRAM plus the
-views' own 2.8 mW each (run r25). The logic and the clock tree take the other
-37.5 mW, where release 1.2 took 49.1 mW (run r22), because the clock gates
-stop the clock of registers that hold their value. The drop above carries
-the SRAM estimate. The SRAMs are empty
-cells in the GDS. The chip must put real memories in their place and run
-timing, power and the drop again with their views.
+estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
+the 76.9 mW on the workload, which is the specification's 3 mW for each SRAM
+plus the views' own, about 2.8 mW each (run r29). The logic and the clock tree
+take the other 36.2 mW, against 37.46 mW in release 1.4. The activity comes
+from a simulation without cell delays, so glitch power is left out. The drop
+above carries the SRAM estimate. The SRAMs are empty cells in the GDS. The
+chip must put real memories in their place and run timing, power and the
+drop again with their views.
 
 Hand-off
 --------
 
 The block hands over its GDS, LEF, Liberty timing models and SDC for each of
-the three modes, the netlist, the SPEF and the clock report. ``make handoff``
+the four modes, the netlist, the SPEF and the clock report. ``make handoff``
 builds the views into ``build/handoff/``, and ``make clock-report`` writes the
 clock report (insertion delay, skew and SRAM clock lead per mode, from the
 routed database).
@@ -543,26 +588,28 @@ routed database).
 Timing models
 ~~~~~~~~~~~~~
 
-There is one model for each mode at SS and at FF, each written in a timing
-session of its own on the routed netlist and its SPEF, because a session with
-both corners loaded gives the fast view slow delays. The model constraints
-are the mode's written SDC without the port budgets and without any
-``set_driving_cell``. The arcs count from the pins, and a driver on a clock
-pin would otherwise add its delay to every arc. clk_core is replaced there by
-the clock that feeds it in the mode (clk_a, clk_b or clk_scan), so that every
-arc is related to a clock pin.
+There is one model for each mode at SS and at FF, eight in all, each written
+in a timing session of its own on the routed netlist and its SPEF, because a
+session with both corners loaded gives the fast view slow delays. The func_a,
+func_b and shift models serve the chip's functional and shift timing, and the
+capture models its test-mode timing and ATPG (*Capture*). The model
+constraints are the mode's written SDC without the port budgets and without
+any ``set_driving_cell``. The arcs count from the pins, and a driver on a
+clock pin would otherwise add its delay to every arc. clk_core is replaced
+there by the clock that feeds it in the mode (clk_a, clk_b or clk_scan), so
+that every arc is related to a clock pin.
 
 The model writer gives the arcs, the index points of their tables, the pin
 capacitances and the output slews. Its setup, hold, pulse-width and period
 figures carry the 5% derates, but its clock-to-output and clock tree delays
-leave them out (they were 1/1.05 and 1/0.95 of flat timing, to 0.2%). Its
-reset recovery arcs ignore the resets' own budgets in the constraints, which
-are ``set_max_delay`` from the reset pins without clock latency (one core
-period from rst_clock_n and rst_core_n, 2.0 ns from rst_host_n, 10 ns in
-shift). We therefore time the block flat again, in a session of its own with
-the same constraints and derates, with every clock pin, input and output set
-in turn to the slews and loads of its tables' index points. The results
-replace the writer's values, in these conventions:
+leave them out. Its reset recovery arcs ignore the resets' own budgets in the
+constraints, which are ``set_max_delay`` from the reset pins without clock
+latency (one core period from rst_clock_n and rst_core_n, one host period
+from rst_host_n, 10 ns in shift and capture). We therefore time the block
+flat again, in a session of its own with the same constraints and derates,
+with every clock pin, input and output set in turn to the slews and loads of
+its tables' index points. The results replace the writer's values, in these
+conventions:
 
 - A setup or recovery requirement is the period less the setup slack, and a
   hold requirement is the negative hold slack. Both count from the edge at
@@ -597,8 +644,8 @@ clock-to-output time or clock arrival, or a smaller late (or a larger early)
 output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
-point. The largest difference per interface over the six models, on the
-layout of run r25 (commit 346ee91), model minus flat:
+point. The largest difference per interface over the eight models, on the
+layout of run r29, model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +656,7 @@ layout of run r25 (commit 346ee91), model minus flat:
      - output slews
    * - clocks (clk_*)
      - 4
-     - -0.2 ps, latest clock arrival
+     - -0.2 ps, latest clock arrival (clk_host)
      -
    * - sample bus (smp_*)
      - 25
@@ -621,8 +668,8 @@ layout of run r25 (commit 346ee91), model minus flat:
      - -1.0 ps
    * - ingress (s_axis_*)
      - 67
-     - -0.5 ps, late clock-to-output of s_axis_tready
-     - -0.9 ps
+     - -0.3 ps, late clock-to-output of s_axis_tready
+     - -0.8 ps
    * - egress (m_axis_*)
      - 67
      - -0.3 ps, late clock-to-output
@@ -630,21 +677,22 @@ layout of run r25 (commit 346ee91), model minus flat:
    * - scan (scan_*)
      - 18
      - -0.4 ps, late clock-to-output
-     - -1.2 ps
+     - -1.1 ps
    * - resets (rst_*)
      - 3
      - -0.1 ps, recovery
      -
 
 Every model compares 531 arcs with none missing and no arc beyond 5 ps
-(run r25).
+(run r29). Each model sees three of the four clock pins, and the func_a and
+func_b models leave out scan_en and scan_mode, which those modes hold at 0.
 
-The writer's own models fail the same comparison. On func_a at SS (run r25)
-its late clock-to-output arcs are up to 29.2 ps optimistic (s_axis_tready),
-its latest clock arrival 16.0 ps (clk_a), and the recovery arc of rst_core_n
-against clk_host 1,144.8 ps, where the writer counted the 2.0 ns clk_host
-period instead of the 1.0 ns budget. ``make check-handoff-model-derate-bad``
-runs that case and must fail.
+The writer's own models fail the same comparison. On func_a at SS (run r29)
+165 of its 531 arcs miss. Its late clock-to-output arcs are up to 30.2 ps
+optimistic (scan_out[0]), its latest clock arrival 16.4 ps (clk_a), and the
+recovery arcs of rst_clock_n and rst_core_n against clk_host 1,132.3 ps, where
+the writer counted the 2.0 ns clk_host period instead of the 1.0 ns budget.
+``make check-handoff-model-derate-bad`` runs that case and must fail.
 
 Open items
 ----------
@@ -660,34 +708,40 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r27
-   * - scan capture
-     - only shift is a timed mode, and capture with scan_en low is not
-       constrained
-     - r27
+     - r29
+   * - DRC
+     - sampled on 80 of the die's 396 windows, with no marker outside the
+       14 rules that stock blocks also break (50,259 markers in those)
+     - r29
    * - simulation of the routed netlist with delays
-     - not run; the sign-off command's gate simulation runs without delays
-     - r27
-   * - the two spare flops of the carrier lock bits
-     - in no scan chain, so they and the ten new gates are not tested by scan
-     - r27
-   * - a fall of pilot lock in a dwell record's own cycle
-     - reachable only with CTRL.run = 0 at a cycle that the register
-       crossing decides; proved by equivalence, not run in the bench
-     - r27
+     - not run, as the sign-off command's gate simulation runs without delays
+     - r29
+   * - clock gating of the queue entries, the capture words and the
+       reducer's registers
+     - gated as a whole, not entry by entry, because synthesis puts no gate
+       behind a gate of the RTL, which the equivalence check cannot prove
+     - r29
+   * - the load-sized clock-tree leaves split CORDIC stage pairs one tree
+       level higher, which cost about 10 ps of func_a setup in release 1.3
+     - not changed by any setting of the tree builder that was tried (trial
+       r29e), and func_a keeps +54.1 ps at SS
+     - r29
 
-The sign-off of run r27 ran every check that applies to the block, the
-frozen check against release 1.3's layout among them, and none failed.
+The sign-off of run r29 ran every check that applies to the block, the frozen
+check against release 1.3's routed layout among them, and ended in SIGNOFF
+PASS. The kit has no antenna rules, and the sign-off's LVS traces the metal
+and vias of the GDS to the cells' pins without extracting devices, since
+ASAP7 has no LVS deck. The project's own checks and simulations (``make -k
+sim-checks own-checks own-checks-bad``) were run on r29's routed layout and
+passed, and each failing twin failed: scan shift through the eight chains,
+plan switch, reset, equalizer comparison, insertion, skew, SLVT (9.98% of
+the cells), outline, contacts, feed points, spares, trunks and the power
+breakdown.
 
-The trunk item of release 1.2 is closed. The clk_a, clk_b and clk_scan runs
-are now routed at 0.160 um on M6 and M7, and the clock report fails when a
-run falls back to the default width (*Sifaka-EVM clock report*). The three
-failures of run r08 are closed. The DRC marker of rule V0.M1.AUX.3 went when
-the router stopped putting signal wires on M1 (run r11), and the r25
-sign-off judges no marker (on 80 of the die's 396 windows). The clock-tree
-stage has buffered clk_scan at its pin since run r12, and the
-electrical check passes in r25. The starting utilization is 53.83% of the
-core in this release (53.5% in release 1.2, 54.6% in release 1.1 and 55.8%
-in release 1.0), because the outline is derived again from the netlist for
-54% (*Sifaka-EVM specification*, *Floorplan*). The r25 sign-off was run with
-``--record``.
+Scan capture, the open item of release 1.4, is closed: capture is a timed
+mode with its own constraints and models, and scan_en is timed in it. The
+carrier lock registers are ordinary scan flops now, and a fall of pilot lock
+in a dwell record's own cycle is run in the bench (the stop_at_fall case).
+The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um on M6 and
+M7, and the clock report fails when a run falls back to the default width
+(*Sifaka-EVM clock report*).
