@@ -27,8 +27,9 @@ format or readout word changes. Capture is now a timed mode (*Capture*).
 
 Figures marked r29 come from the layout of record (run r29, ``make final``
 on the layout inputs of commit 5e9bb36), its hand-off views and clock report,
-and its whole sign-off run with ``--record``. The release run r30 rebuilds
-the same layout from a clean checkout. See *Open items* for what is not
+and its whole sign-off run with ``--record``. The release run r30 (commit
+4381c79, a clean checkout) rebuilt the same layout byte for byte and passed
+the sign-off in its release form with every own check. See *Open items* for what is not
 checked.
 
 Outline and pins

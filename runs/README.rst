@@ -363,3 +363,15 @@ something stands beside this table.
      - 0
      - 87,184 placed with 1,425 spares, all free
      - 13,841.5 with the spares
+   * - r30 (record: r29_release_2_0.rst), release 2.0
+     - 4381c79, clean checkout
+     - release 1.3 rebuilt and checked by hash, the layout of record byte
+       for byte r29's, release sign-off SIGNOFF PASS (30 checks, record and
+       rebuilt among them); every own check passes
+     - +54.1 / +178.9 / +504.6, capture +504.6 (sign-off, SS)
+     - 0
+     - +12.1 (every mode, FF)
+     - 0
+     - 0
+     - 87,184 placed with 1,425 spares, all free
+     - 13,841.5 with the spares

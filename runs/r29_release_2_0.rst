@@ -304,6 +304,32 @@ survivors are release 1.4's survivors 7 and 10 (the clock monitor's window
 and the capture readout queue's full, see the bench's notes), and the
 mutants of the removed logic (105 and 106) no longer exist.
 
+r30, the release run
+--------------------
+
+r30 is ``make -j2 signoff SIGNOFF_ARGS=--release`` in a clean clone of
+commit 4381c79 with an empty build folder, then ``make clock-report``. It
+rebuilt release 1.3's layout from commit 89da1a2 (hash matched), built the
+layout of record from synthesis on, whose routed DEF is byte for byte
+r29's (SHA-256 336f6f83...), made the hand-off and ran the sign-off and the
+own checks. make signoff exited 0 after 101 minutes, while CI ran beside it
+for part of that time::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 229 s
+    PASS  mutants      2 of 2 items passed, 4136 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sifaka_evm: 30 passed; not applicable: lock, antenna, levels, faults
+
+The lock check was not applicable there (N/A): the clone stood in a cache
+folder beside no locked-limits folder, so the sign-off had no lock to
+compare. ``signoff run --only lock`` on a
+clean clone of the same commit in the project's own work folder passed
+(2 of 2 items), as the lock check of r29 and of CI did. The record check
+compares 22 figures with runs/signoff.csv and passed, every own simulation
+and check passed and each failing twin failed, and the clock report is line
+for line r29's.
+
 Capture's worst paths
 ---------------------
 
