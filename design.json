@@ -56,12 +56,12 @@
     {
       "port": "clk_a",
       "period_ns": 1.0,
-      "target_ns": 1.0
+      "target_ns": 0.9
     },
     {
       "port": "clk_b",
       "period_ns": 1.25,
-      "target_ns": 1.25
+      "target_ns": 1.125
     },
     {
       "port": "clk_host",

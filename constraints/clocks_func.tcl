@@ -1,9 +1,17 @@
-# Clocks of func_a and func_b; the mode file sets plan to a or b
+# Clocks of the functional modes; the mode file sets plan to a or b, and grade to 2 for speed grade 2
 set idle [expr {$plan eq "a" ? "b" : "a"}]
+if {![info exists grade]} {
+    set grade 1
+}
+
+# Plan periods by speed grade. Plan B stays at 80% of plan A's rate in both grades.
+array set plan_period {1,a 1000 1,b 1250 2,a 900 2,b 1125}
+set period_a $plan_period($grade,a)
+set period_b $plan_period($grade,b)
 
 # Port clocks
-create_clock -name clk_a -period 1000 [get_ports clk_a]
-create_clock -name clk_b -period 1250 [get_ports clk_b]
+create_clock -name clk_a -period $period_a [get_ports clk_a]
+create_clock -name clk_b -period $period_b [get_ports clk_b]
 create_clock -name clk_host -period 2000 [get_ports clk_host]
 
 # clk_core is made at the OR3 that joins the switch legs, so that the timer never has to pass
@@ -18,17 +26,17 @@ set_case_analysis 0 [get_pins u_clock_switch?u_gate_$idle/GCLK]
 # clk_scan is stopped outside shift; held low, it needs no clock and no input delay
 set_case_analysis 0 [get_ports clk_scan]
 
-# Uncertainty
-set_clock_uncertainty -setup 30 [get_clocks clk_a]
-set_clock_uncertainty -setup 37.5 [get_clocks clk_b]
+# Uncertainty: 3% of the period for setup
+set core_period [expr {$plan eq "a" ? $period_a : $period_b}]
+set_clock_uncertainty -setup [expr {0.03 * $period_a}] [get_clocks clk_a]
+set_clock_uncertainty -setup [expr {0.03 * $period_b}] [get_clocks clk_b]
 set_clock_uncertainty -setup 60 [get_clocks clk_host]
-set_clock_uncertainty -setup [expr {$plan eq "a" ? 30 : 37.5}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set core_period [expr {$plan eq "a" ? 1000 : 1250}]
 set host_clock clk_host
 set host_period 2000
-array set period [list clk_a 1000 clk_b 1250 clk_host 2000 clk_core $core_period]
+array set period [list clk_a $period_a clk_b $period_b clk_host 2000 clk_core $core_period]
 
 # Groups of clocks that never time against each other, for the crossing bounds
 set clock_groups [list [list clk_core clk_$plan] [list clk_$idle] [list clk_host]]

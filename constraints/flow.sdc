@@ -1,6 +1,8 @@
-# Layout constraints: func_a, with scan_en free so that placement and repair also see the shift paths
+# Layout constraints: func_a of speed grade 2, the tightest clock, with scan_en free so that placement and
+# repair also see the shift paths
 set mode flow
 set plan a
+set grade 2
 source constraints/clocks_func.tcl
 
 # Functional clock structure: the test multiplexer passes clk_host and every reset synchronizer is in use

@@ -1,6 +1,7 @@
 # Mode func_a: clk_core runs from clk_a
 set mode func_a
 set plan a
+set grade 1
 source constraints/clocks_func.tcl
 
 # Functional mode: the scan leg of the switch is off, the test multiplexer passes clk_host,

@@ -1,6 +1,7 @@
 # Mode func_b: clk_core runs from clk_b
 set mode func_b
 set plan b
+set grade 1
 source constraints/clocks_func.tcl
 
 # Functional mode: the scan leg of the switch is off, the test multiplexer passes clk_host,

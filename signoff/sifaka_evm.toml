@@ -30,6 +30,15 @@ sdc = ["constraints/func_a.sdc"]
 name = "func_b"
 sdc = ["constraints/func_b.sdc"]
 
+# Speed grade 2: the same layout with plan A at 0.900 ns and plan B at 1.125 ns
+[[mode]]
+name = "func_a_g2"
+sdc = ["constraints/func_a_g2.sdc"]
+
+[[mode]]
+name = "func_b_g2"
+sdc = ["constraints/func_b_g2.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
