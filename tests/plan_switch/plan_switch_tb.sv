@@ -1,9 +1,11 @@
 // Plan switches under traffic: clk_core pulse widths and the analyzer's relock
 `timescale 1ns/1ps
 `include "bench_setup.svh"
-module plan_switch_tb;
+`include "plan_switch_clocks.svh"
+module plan_switch_tb #(
+  parameter int GRADE = 1
+);
 
-  localparam real RST_CLOCK_MIN_NS = 10.0;
   localparam int RELOCK_LIMIT_SYMBOLS = 4000;
 
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -13,9 +15,12 @@ module plan_switch_tb;
 
   `SIFAKA_EVM_SIGNALS(= 1'b0)
   `SIFAKA_EVM_DUT
-  `SIFAKA_EVM_CLOCKS(0)
+  `PLAN_SWITCH_CLOCKS(0, GRADE)
   `SIFAKA_EVM_RESETS
   `SIFAKA_EVM_RESET_NOTES
+
+  // rst_clock_n at its minimum length, 8 clk_b cycles
+  localparam real RST_CLOCK_MIN_NS = 8 * PERIOD_B;
 
   assign scan_mode = 1'b0;
   assign scan_en = 1'b0;
@@ -60,6 +65,7 @@ module plan_switch_tb;
   real rest_low[$];
   int relock_status[$];
   int relock_pulse[$];
+  int relock_plan[$];
 
   function automatic void fail(string text);
     errors++;
@@ -190,6 +196,7 @@ module plan_switch_tb;
     rest_low.push_back(u_pulse.widest_low);
     relock_status.push_back(int'(status_symbols));
     relock_pulse.push_back(int'(pulse_symbols));
+    relock_plan.push_back(plan);
     $display("NOTE %0.1f ns: %s: STATUS locked %0d symbols and mrk_frame on the frames %0d symbols after the switch",
              $realtime, label, int'(status_symbols), int'(pulse_symbols));
   endtask
@@ -312,6 +319,13 @@ module plan_switch_tb;
   bit trace_legs = 0;
   initial trace_legs = $test$plusargs("trace_legs");
 
+  // Leg starts under traffic, each one a change of clk_core's source
+  int leg_starts = 0;
+
+  always @(posedge dut.u_clock_switch.leg_a_on or posedge dut.u_clock_switch.leg_b_on)
+    if (u_source.running)
+      leg_starts++;
+
   always @(dut.u_clock_switch.plan_sel or dut.u_clock_switch.leg_a_on or dut.u_clock_switch.leg_b_on)
     if (trace_legs)
       $display("TRACE %0.3f ns: plan_sel %b leg A %b leg B %b", $realtime, dut.u_clock_switch.plan_sel,
@@ -330,6 +344,12 @@ module plan_switch_tb;
     string case_dir;
     realtime done;
     int plans[$];
+    int relock_most[2];
+
+    if (GRADE != 1 && GRADE != 2)
+      $fatal(1, "PLAN SWITCH FAIL no speed grade %0d", GRADE);
+    $display("NOTE speed grade %0d: clk_a %0.3f ns, clk_b %0.3f ns, clk_host %0.3f ns, clk_scan %0.3f ns, pulse limit %0.3f ns",
+             GRADE, PERIOD_A, PERIOD_B, PERIOD_HOST, PERIOD_SCAN, PERIOD_A / 2);
 
     case_dir = "tests/cases/plan_switch";
     void'($value$plusargs("case=%s", case_dir));
@@ -381,6 +401,14 @@ module plan_switch_tb;
                relock_status[i], relock_pulse[i]);
     $display("FIGURE narrowest_high_ns %0.3f", u_pulse.narrowest_high_run);
     $display("FIGURE narrowest_low_ns %0.3f", u_pulse.narrowest_low_run);
+    relock_most = '{0, 0};
+    foreach (labels[i])
+      if (relock_status[i] > relock_most[relock_plan[i]])
+        relock_most[relock_plan[i]] = relock_status[i];
+    $display("FIGURE switches_measured %0d", labels.size());
+    $display("FIGURE leg_starts %0d", leg_starts);
+    $display("FIGURE relock_most_symbols_plan_a %0d", relock_most[0]);
+    $display("FIGURE relock_most_symbols_plan_b %0d", relock_most[1]);
     $display("NOTE relock in symbols of the new plan from the PLAN command, the clk_a stop from the end of the setup");
     $display("NOTE %0d result packets, stream continued %0d times", u_link.results, u_source.loops);
     errors += u_pulse.violations;
