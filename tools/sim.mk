@@ -15,9 +15,9 @@ SIM_CASE := tests/cases/plan_switch
 
 POPPY_FLAGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
 
-.PHONY: plan-switch plan-switch-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad sim-checks
+.PHONY: plan-switch plan-switch-bad plan-switch-g2 plan-switch-g2-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad sim-checks
 
-sim-checks: plan-switch plan-switch-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad
+sim-checks: plan-switch plan-switch-bad plan-switch-g2 plan-switch-g2-bad reset-x reset-x-bad eq-compare eq-compare-bad scan-shift scan-shift-bad
 
 $(SIM_KIT_CELLS) &: scripts/kit_cells.sh
 	bash scripts/kit_cells.sh $(SIM_CELLS)
@@ -40,18 +40,28 @@ define sim_fail
     echo "$(1): failed on the planted fault, as it must"
 endef
 
-# Plan switch under traffic, whole block
+# Plan switch under traffic, whole block, at speed grade 1 and with -G GRADE=2 at grade 2
 PLAN_SWITCH_FILES := $(SIM_COMMON) tests/plan_switch/pulse_width_checker.sv tests/plan_switch/plan_switch_tb.sv
+PLAN_SWITCH_INCLUDES := tests/plan_switch/plan_switch_clocks.svh
 
-$(SIM_DIR)/plan_switch/files.f: $(PLAN_SWITCH_FILES) $(SIM_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
+$(SIM_DIR)/plan_switch/files.f: $(PLAN_SWITCH_FILES) $(SIM_INCLUDES) $(PLAN_SWITCH_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
 	@mkdir -p $(dir $@)
-	@printf '%s\n' +incdir+$(SIM_INCDIR) $(PLAN_SWITCH_FILES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@
+	@printf '%s\n' +incdir+$(SIM_INCDIR) +incdir+tests/plan_switch $(PLAN_SWITCH_FILES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@
 
 plan-switch: $(SIM_DIR)/plan_switch/files.f
 	$(call sim_pass,$(SIM_DIR)/plan_switch/run.log,PLAN SWITCH PASS,poppy sim $(POPPY_FLAGS) -f $< --top plan_switch_tb +case=$(SIM_CASE))
 
 plan-switch-bad: $(SIM_DIR)/plan_switch/files.f
 	$(call sim_fail,$(SIM_DIR)/plan_switch/bad.log,clk_core (high|low) pulse of,poppy sim $(POPPY_FLAGS) -f $< --top plan_switch_tb +case=$(SIM_CASE) +fault_overlap)
+
+# The grade-2 pass must also show that the bench ran at that grade's clocks
+plan-switch-g2: $(SIM_DIR)/plan_switch/files.f
+	$(call sim_pass,$(SIM_DIR)/plan_switch_g2/run.log,PLAN SWITCH PASS,poppy sim $(POPPY_FLAGS) -f $< --top plan_switch_tb -G GRADE=2 +case=$(SIM_CASE))
+	@grep -q '^NOTE speed grade 2: clk_a 0.900 ns, clk_b 1.125 ns' $(SIM_DIR)/plan_switch_g2/run.log \
+	    || { echo "$(SIM_DIR)/plan_switch_g2/run.log: not run at speed grade 2"; exit 1; }
+
+plan-switch-g2-bad: $(SIM_DIR)/plan_switch/files.f
+	$(call sim_fail,$(SIM_DIR)/plan_switch_g2/bad.log,clk_core (high|low) pulse of [0-9.]+ ns. below 0\.450 ns,poppy sim $(POPPY_FLAGS) -f $< --top plan_switch_tb -G GRADE=2 +case=$(SIM_CASE) +fault_overlap)
 
 # Four-state reset check, whole block
 RESET_X_FILES := $(SIM_COMMON) tests/reset_x/reset_x_tb.sv
