@@ -1,0 +1,1445 @@
+// Clock-domain crossings of sifaka_evm at speed grade 2's clocks, checked through the ports
+`timescale 1ns/1ps
+`include "bench_setup.svh"
+module crossings_tb;
+  import sifaka_evm_tb_pkg::*;
+
+  localparam real PERIOD_A = 0.9;
+  localparam real PERIOD_B = 1.125;
+  localparam real PERIOD_HOST = 2.0;
+  localparam real SAMPLE_SKEW = 0.05;
+  localparam real DRIVE_SKEW = 0.1;
+  localparam real RESET_MIN_NS = 16.0;
+  localparam real POWER_UP_NS = 30.0;
+  localparam real CLOCK_SEEN_NS = 60.0;
+  localparam real CLOCK_STOP_NS = 400.0;
+
+  localparam int TRAFFIC_LIMIT = 5;
+  localparam int SEQUENCE_LIMIT = 6;
+  localparam int STALL_MAX_CYCLES = 1500;
+  localparam int CAPTURE_POST = 1023;
+  localparam int CAPTURE_WORDS = 1024;
+  localparam logic [15:0] REG_SCRATCH = 16'h0034;
+  localparam logic [15:0] REG_UNLISTED = 16'h0038;
+  localparam logic [7:0] OP_UNKNOWN = 8'h7E;
+
+  localparam int KIND_CASE = 0;
+  localparam int KIND_OWN = 1;
+  localparam int KIND_PROBE = 2;
+
+  localparam int EGRESS_FREE = 0;
+  localparam int EGRESS_RANDOM = 1;
+  localparam int EGRESS_STALL = 2;
+
+  `SIFAKA_EVM_SIGNALS(= 1'b0)
+  `SIFAKA_EVM_DUT
+  `SIFAKA_EVM_RESETS
+  `SIFAKA_EVM_SAMPLE_SOURCE(0)
+
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = 8'h00;
+
+  // Run options, read by every initial block that needs them, since their order is free
+  int seed = 1;
+  int run_plan = 0;
+  int slip_ps = 0;
+  string case_root = "tests/cases";
+  string fault = "";
+
+  function automatic void read_options();
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("plan=%d", run_plan));
+    void'($value$plusargs("slip_ps=%d", slip_ps));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("fault=%s", fault));
+  endfunction
+
+  // Bench random numbers, independent of the simulator's generator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned draw(int unsigned range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (range == 0) ? 0 : random_state % range;
+  endfunction
+
+  // Verdict
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void fail(string area, string text);
+    errors++;
+    if (errors == 1)
+      first_error = {"[", area, "] ", text};
+    $display("ERROR %0.3f ns [%s] %s", $realtime, area, text);
+    if (errors >= 20)
+      $fatal(1, "CROSSINGS FAIL %s (%0d errors, stopped)", first_error, errors);
+  endfunction
+
+  // A lost link leaves nothing more to check
+  function automatic void stop_run(string area, string text);
+    fail(area, text);
+    $fatal(1, "CROSSINGS FAIL %s (%0d errors, stopped)", first_error, errors);
+  endfunction
+
+  bit quiet = 0;
+
+  function automatic void note(string text);
+    if (!quiet)
+      $display("NOTE %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // Clocks. clk_b alternates 562 and 563 ps phases, so that its period is exactly 1.125 ns on the
+  // 1 ps grid. slip_ps lengthens every low phase of clk_host, so that its phase against the plan
+  // clocks slides by that much each cycle.
+  bit run_a = 1;
+  bit run_b = 1;
+  longint host_edges = 0;
+
+  initial begin
+    #(0.3);
+    forever begin
+      if (!run_a)
+        wait (run_a);
+      clk_a = 1'b1;
+      #(PERIOD_A / 2);
+      clk_a = 1'b0;
+      #(PERIOD_A / 2);
+    end
+  end
+
+  initial begin
+    #(0.3 + 0.41);
+    forever begin
+      if (!run_b)
+        wait (run_b);
+      clk_b = 1'b1;
+      #(0.562);
+      clk_b = 1'b0;
+      #(0.563);
+    end
+  end
+
+  initial begin
+    real start;
+    real low;
+    read_options();
+    start = 1.13 + 0.173 * (seed % 7);
+    low = PERIOD_HOST / 2 + slip_ps / 1000.0;
+    #(start);
+    forever begin
+      clk_host = 1'b1;
+      #(DRIVE_SKEW);
+      host_drive();
+      #(PERIOD_HOST / 2 - DRIVE_SKEW);
+      clk_host = 1'b0;
+      #(low - SAMPLE_SKEW);
+      host_sample();
+      #(SAMPLE_SKEW);
+    end
+  end
+
+  // Commands
+  typedef struct {
+    logic [63:0] word;
+    int kind;
+    string label;
+    bit check_value;
+    logic [31:0] value;
+    int status;
+    int seq;
+    realtime accept_time;
+    int core_epoch;
+    bit down_possible;
+    bit down_required;
+    bit may_run;
+  } command_t;
+
+  command_t ingress_queue[$];
+  command_t outstanding[int];
+  bit tag_busy[256];
+  bit tag_retired[256];
+  int next_own_tag = 'h40;
+  int next_seq = 0;
+  logic [63:0] reply_word[256];
+  bit reply_seen[256];
+
+  // Case answers by tag
+  sifaka_case active_case;
+  logic [63:0] case_answer[int];
+  logic [63:0] case_mask[int];
+
+  // Register model: every value that a tracked register may hold
+  typedef logic [31:0] value_list_t[$];
+  value_list_t model_now[int];
+  value_list_t model_before[int];
+
+  // Link state
+  bit link_checks = 0;
+  bit traffic_on = 0;
+  bit traffic_hold = 0;
+  bit plan_steady = 0;
+  int current_plan = 0;
+  int core_resets = 0;
+  int host_resets = 0;
+  int resets_seen = 0;
+  bit core_window = 1;
+  int core_window_seq = 0;
+  realtime core_release_time = -1.0e9;
+  realtime clock_stop_time = -1.0e9;
+  bit clock_stopped = 0;
+  int host_reset_seq = 0;
+  int host_reset_edges = 0;
+  int last_core_seq = -1;
+  bit take_now = 0;
+  bit front_presented = 0;
+  bit release_probe_due = 0;
+  realtime probe_release_time = 0;
+
+  // Egress state
+  int egress_mode = EGRESS_FREE;
+  int ready_chance = 100;
+  int chance_left = 0;
+  int stall_left = 0;
+  bit stalled_valid = 0;
+  logic [63:0] stalled_data;
+  logic stalled_last;
+  bit in_packet = 0;
+  int packet_left = 0;
+  int packet_reset_mark = 0;
+  logic [63:0] packet_words[$];
+  bit stall_on_result = 0;
+  bit result_stalled = 0;
+  bit results_exact = 0;
+  bit results_skip = 0;
+  int last_frame_seq = -1;
+  logic [63:0] capture_first[$];
+  int captures_seen = 0;
+
+  // Counts for the summary
+  int count_core_reads = 0;
+  int count_core_writes = 0;
+  int count_bad_address = 0;
+  int count_host_answers = 0;
+  int count_case_answers = 0;
+  int count_core_down = 0;
+  int count_down_required = 0;
+  int count_lost = 0;
+  int count_results_exact = 0;
+  int count_results_framed = 0;
+  int count_results_skipped = 0;
+  int count_cut = 0;
+  int count_capture_words = 0;
+  int count_plan_switches = 0;
+  int count_reset_values = 0;
+  int count_egress_words = 0;
+  int count_stalled_cycles = 0;
+  int count_sweeps = 0;
+  event setup_done;
+
+  function automatic logic [7:0] opcode_of(command_t c);
+    return c.word[63:56];
+  endfunction
+
+  function automatic logic [15:0] address_of(command_t c);
+    return c.word[47:32];
+  endfunction
+
+  function automatic bit core_bound(command_t c);
+    logic [7:0] opcode;
+    opcode = c.word[63:56];
+    if (opcode == OP_CAPTURE || opcode == OP_DWELL_LOG)
+      return 1;
+    return (opcode == OP_WRITE || opcode == OP_READ) && c.word[47:32] < 16'h8000;
+  endfunction
+
+  function automatic string describe(command_t c);
+    return $sformatf("%s %016h (seq %0d, taken at %0.3f ns)", c.label, c.word, c.seq, c.accept_time);
+  endfunction
+
+  // Tracked registers: the scratch register, and the beam and schedule entries that the case
+  // never uses, so that writing them cannot disturb the analysis
+  function automatic bit tracked(logic [15:0] address);
+    if (address == REG_SCRATCH)
+      return 1;
+    if (address >= REG_BEAM && address < REG_BEAM + 128 && address[1:0] == 0)
+      return address != REG_BEAM + 4 * 3;
+    if (address >= REG_SCHED && address < REG_SCHED + 128 && address[1:0] == 0)
+      return address != REG_SCHED;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [15:0] address);
+    if (address >= REG_BEAM && address < REG_BEAM + 128)
+      return BEAM_RESET;
+    if (address >= REG_SCHED && address < REG_SCHED + 128)
+      return 32'h0000_0100;
+    return 32'd0;
+  endfunction
+
+  function automatic logic [31:0] field_mask(logic [15:0] address);
+    if (address >= REG_BEAM && address < REG_BEAM + 128)
+      return 32'h011F_FF07;
+    if (address >= REG_SCHED && address < REG_SCHED + 128)
+      return 32'h0000_FF1F;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic void model_reset_all();
+    logic [15:0] address;
+    model_now.delete();
+    model_now[REG_SCRATCH] = '{32'd0};
+    for (int i = 0; i < 32; i++) begin
+      address = REG_BEAM + 16'(4 * i);
+      if (tracked(address))
+        model_now[address] = '{BEAM_RESET};
+      address = REG_SCHED + 16'(4 * i);
+      if (tracked(address))
+        model_now[address] = '{32'h0000_0100};
+    end
+  endfunction
+
+  function automatic bit model_allows(bit prior, logic [15:0] address, logic [31:0] value);
+    value_list_t list;
+    list = prior ? model_before[address] : model_now[address];
+    foreach (list[i])
+      if (list[i] === value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string model_text(bit prior, logic [15:0] address);
+    value_list_t list;
+    string text;
+    list = prior ? model_before[address] : model_now[address];
+    text = "";
+    foreach (list[i])
+      text = {text, (i == 0) ? "" : " or ", $sformatf("%08h", list[i])};
+    return text;
+  endfunction
+
+  function automatic void model_set(bit prior, logic [15:0] address, logic [31:0] value);
+    if (prior)
+      model_before[address] = '{value};
+    else
+      model_now[address] = '{value};
+  endfunction
+
+  function automatic void model_add(bit prior, logic [15:0] address, logic [31:0] value);
+    if (model_allows(prior, address, value))
+      return;
+    if (prior)
+      model_before[address].push_back(value);
+    else
+      model_now[address].push_back(value);
+  endfunction
+
+  // Ingress: commands are pushed here and presented in order
+
+  function automatic int in_flight();
+    return ingress_queue.size() + outstanding.num();
+  endfunction
+
+  function automatic int own_tag();
+    for (int tries = 0; tries < 192; tries++) begin
+      int tag;
+      tag = next_own_tag;
+      next_own_tag = (next_own_tag == 'hFF) ? 'h40 : next_own_tag + 1;
+      if (!tag_busy[tag] && !tag_retired[tag])
+        return tag;
+    end
+    $fatal(1, "CROSSINGS FAIL bench: no free tag");
+    return 0;
+  endfunction
+
+  function automatic command_t make_command(int kind, string label, logic [7:0] opcode, logic [15:0] address,
+                                            logic [31:0] data);
+    command_t c;
+    int tag;
+    tag = own_tag();
+    c.word = {opcode, 8'(tag), address, data};
+    c.kind = kind;
+    c.label = label;
+    c.check_value = 0;
+    c.value = '0;
+    c.status = -1;
+    c.seq = -1;
+    c.accept_time = -1;
+    c.down_possible = 0;
+    c.down_required = 0;
+    c.may_run = 0;
+    return c;
+  endfunction
+
+  function automatic void push(command_t c, bit front = 0);
+    int tag;
+    tag = int'(c.word[55:48]);
+    tag_busy[tag] = 1;
+    reply_seen[tag] = 0;
+    if (!front)
+      ingress_queue.push_back(c);
+    else if (front_presented && ingress_queue.size() > 0)
+      ingress_queue.insert(1, c);
+    else
+      ingress_queue.push_front(c);
+  endfunction
+
+  function automatic void accept(command_t c);
+    int tag;
+    tag = int'(c.word[55:48]);
+    if (outstanding.exists(tag))
+      $fatal(1, "CROSSINGS FAIL bench: tag %02h accepted twice", tag);
+    c.seq = next_seq++;
+    c.accept_time = $realtime;
+    c.core_epoch = core_resets;
+    if (core_bound(c)) begin
+      c.down_possible = core_window;
+      if (rst_core_n === 1'b0 || $realtime < core_release_time + PERIOD_HOST)
+        c.down_required = 1;
+      if (clock_stopped && $realtime > clock_stop_time + CLOCK_SEEN_NS)
+        c.down_required = 1;
+      if (clock_stopped && opcode_of(c) == OP_WRITE)
+        c.may_run = 1;
+    end
+    if (c.down_required)
+      count_down_required++;
+    outstanding[tag] = c;
+  endfunction
+
+  function automatic void host_drive();
+    if (take_now) begin
+      void'(ingress_queue.pop_front());
+      front_presented = 0;
+    end
+    if (release_probe_due && probe_release_time > $realtime && probe_release_time < $realtime + PERIOD_HOST - 0.2) begin
+      command_t probe;
+      release_probe_due = 0;
+      probe = make_command(KIND_PROBE, "read in the first clk_host cycle after rst_core_n", OP_READ,
+                           REG_SCRATCH, 32'd0);
+      push(probe, 1);
+    end
+    if (ingress_queue.size() > 0) begin
+      s_axis_tdata = ingress_queue[0].word;
+      s_axis_tvalid = 1'b1;
+      s_axis_tlast = 1'b1;
+      front_presented = 1;
+    end else begin
+      s_axis_tdata = '0;
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
+    end
+    m_axis_tready = egress_ready();
+  endfunction
+
+  // Egress back-pressure: random ready at a changing chance, with long stalls
+  function automatic bit egress_ready();
+    if (egress_mode == EGRESS_FREE)
+      return 1'b1;
+    if (egress_mode == EGRESS_STALL)
+      return 1'b0;
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0) begin
+        ready_chance = 40 + 30 * draw(3);
+        chance_left = 300;
+      end
+      return 1'b0;
+    end
+    if (chance_left == 0) begin
+      case (draw(4))
+        0: ready_chance = 100;
+        1: ready_chance = 70;
+        2: ready_chance = 40;
+        default: ready_chance = 15;
+      endcase
+      chance_left = 50 + draw(300);
+      if (draw(8) == 0)
+        stall_left = 1 + draw(STALL_MAX_CYCLES);
+    end
+    chance_left--;
+    return draw(100) < ready_chance;
+  endfunction
+
+  function automatic void host_sample();
+    host_edges++;
+    if (rst_host_n === 1'b0)
+      host_reset_edges++;
+
+    // Ingress
+    take_now = 0;
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (rst_host_n !== 1'b1)
+        fail("reset", "ingress word taken while rst_host_n is asserted");
+      take_now = 1;
+      accept(ingress_queue[0]);
+    end
+
+    // Ports held while the host side is in reset
+    if (rst_host_n === 1'b0 && host_reset_edges >= 2) begin
+      if (s_axis_tready !== 1'b0)
+        fail("reset", $sformatf("s_axis_tready %b at clk_host edge %0d of rst_host_n", s_axis_tready, host_reset_edges));
+      if (m_axis_tvalid !== 1'b0)
+        fail("reset", $sformatf("m_axis_tvalid %b at clk_host edge %0d of rst_host_n", m_axis_tvalid, host_reset_edges));
+    end
+
+    if (link_checks) begin
+      if ($isunknown(s_axis_tready))
+        fail("egress", "s_axis_tready unknown");
+      if ($isunknown(m_axis_tvalid))
+        fail("egress", "m_axis_tvalid unknown");
+      else if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tlast}))
+        fail("egress", $sformatf("valid egress word with unknown bits: %016h last %b", m_axis_tdata, m_axis_tlast));
+    end
+
+    // Egress: a stalled word holds until taken
+    if (stalled_valid && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stalled_data || m_axis_tlast !== stalled_last))
+      fail("egress", $sformatf("stalled word %016h last %b changed to valid %b %016h last %b", stalled_data,
+                               stalled_last, m_axis_tvalid, m_axis_tdata, m_axis_tlast));
+    if (m_axis_tvalid === 1'b1 && !m_axis_tready)
+      count_stalled_cycles++;
+    stalled_valid = link_checks && rst_host_n === 1'b1 && m_axis_tvalid === 1'b1 && !m_axis_tready;
+    stalled_data = m_axis_tdata;
+    stalled_last = m_axis_tlast;
+    if (m_axis_tvalid === 1'b1 && m_axis_tready)
+      take_word(m_axis_tdata, m_axis_tlast);
+  endfunction
+
+  // Egress packets
+
+  function automatic void take_word(logic [63:0] word, logic last);
+    count_egress_words++;
+    if (!in_packet) begin
+      packet_words.delete();
+      packet_words.push_back(word);
+      case (word[63:56])
+        TYPE_ACK, TYPE_DATA: begin
+          if (last !== 1'b1)
+            fail("egress", $sformatf("answer %016h without tlast", word));
+          take_answer(word);
+        end
+        TYPE_RESULT, TYPE_CAPTURE, TYPE_DWELL: begin
+          packet_left = int'(word[47:32]);
+          packet_reset_mark = resets_seen;
+          if (packet_left == 0) begin
+            if (last !== 1'b1)
+              fail("egress", $sformatf("header %016h without payload lacks tlast", word));
+            packet_done();
+          end else begin
+            if (last !== 1'b0)
+              fail("egress", $sformatf("tlast on header %016h of a %0d-word payload", word, packet_left));
+            in_packet = 1;
+          end
+        end
+        TYPE_TRAILER:
+          fail("egress", $sformatf("error trailer %016h outside a packet", word));
+        default:
+          fail("egress", $sformatf("word %016h of unknown type at a packet start", word));
+      endcase
+      return;
+    end
+
+    // A reset of either FIFO side closes a cut packet with one trailer word
+    if (word === TRAILER_WORD && last === 1'b1 && (packet_left > 1 || resets_seen != packet_reset_mark)) begin
+      in_packet = 0;
+      packet_cut();
+      return;
+    end
+    packet_words.push_back(word);
+    packet_left--;
+    if (last !== (packet_left == 0))
+      fail("egress", $sformatf("tlast %b with %0d words of packet %016h left", last, packet_left, packet_words[0]));
+    if (stall_on_result && packet_words[0][63:56] == TYPE_RESULT && packet_words.size() == 2) begin
+      stall_on_result = 0;
+      result_stalled = 1;
+      egress_mode = EGRESS_STALL;
+    end
+    if (packet_left == 0) begin
+      in_packet = 0;
+      packet_done();
+    end
+  endfunction
+
+  function automatic void packet_cut();
+    count_cut++;
+    if (resets_seen == packet_reset_mark)
+      fail("result FIFO", $sformatf("packet %016h cut after %0d words without a reset", packet_words[0],
+                                    packet_words.size()));
+    note($sformatf("packet %016h closed by an error trailer after %0d words", packet_words[0], packet_words.size()));
+    if (packet_words[0][63:56] == TYPE_RESULT)
+      check_frame_seq(packet_words[0]);
+    if (packet_words[0][63:56] == TYPE_CAPTURE)
+      fail("result FIFO", "capture readout cut");
+  endfunction
+
+  function automatic void packet_done();
+    case (packet_words[0][63:56])
+      TYPE_RESULT:
+        take_result();
+      TYPE_CAPTURE:
+        take_capture();
+      default:
+        fail("result FIFO", $sformatf("dwell-log packet %016h that no command asked for", packet_words[0]));
+    endcase
+  endfunction
+
+  // Results leave in frame order, each once
+  function automatic void check_frame_seq(logic [63:0] header);
+    int frame_seq;
+    frame_seq = int'(header[31:16]);
+    if (frame_seq <= last_frame_seq)
+      fail("result FIFO", $sformatf("result frame_seq %0d after frame_seq %0d (header %016h)", frame_seq,
+                                    last_frame_seq, header));
+    last_frame_seq = frame_seq;
+  endfunction
+
+  function automatic void take_result();
+    string mismatch;
+    int rings;
+    int skipped_before;
+    check_frame_seq(packet_words[0]);
+    if (packet_words.size() > 1) begin
+      rings = ring_count(packet_words[1][53:51]);
+      if (packet_words.size() != 5 + rings)
+        fail("result FIFO", $sformatf("result of %0d words for %0d rings (header %016h)", packet_words.size(), rings,
+                                      packet_words[0]));
+    end
+    if (results_exact && !active_case.results.done()) begin
+      skipped_before = active_case.results.skipped;
+      mismatch = active_case.results.take(packet_words, results_skip);
+      count_results_skipped += active_case.results.skipped - skipped_before;
+      if (mismatch != "")
+        fail("result FIFO", mismatch);
+      else
+        count_results_exact++;
+    end else begin
+      count_results_framed++;
+    end
+  endfunction
+
+  function automatic void take_capture();
+    int tag;
+    command_t c;
+    tag = int'(packet_words[0][55:48]);
+    if (!outstanding.exists(tag) || opcode_of(outstanding[tag]) != OP_CAPTURE) begin
+      fail("result FIFO", $sformatf("capture packet %016h that no outstanding CAPTURE_READ asked for", packet_words[0]));
+      return;
+    end
+    c = outstanding[tag];
+    outstanding.delete(tag);
+    tag_busy[tag] = 0;
+    reply_word[tag] = packet_words[0];
+    reply_seen[tag] = 1;
+    if (packet_words[0][47:32] != CAPTURE_WORDS || packet_words[0][31] !== 1'b1
+        || packet_words[0][9:0] != 10'(CAPTURE_WORDS - 1 - CAPTURE_POST))
+      fail("result FIFO", $sformatf("capture header %016h, expected %0d words, triggered, trigger at %0d",
+                                    packet_words[0], CAPTURE_WORDS, CAPTURE_WORDS - 1 - CAPTURE_POST));
+    captures_seen++;
+    if (captures_seen == 1) begin
+      capture_first = packet_words;
+      return;
+    end
+    for (int i = 1; i < packet_words.size() && i < capture_first.size(); i++)
+      if (packet_words[i] !== capture_first[i]) begin
+        fail("result FIFO", $sformatf("capture readout %0d word %0d: %016h, the first readout had %016h",
+                                      captures_seen, i - 1, packet_words[i], capture_first[i]));
+        return;
+      end
+    count_capture_words += packet_words.size() - 1;
+  endfunction
+
+  // Answers
+
+  function automatic void take_answer(logic [63:0] word);
+    int tag;
+    command_t c;
+    bit down;
+    bit from_core;
+    bit prior;
+    logic [15:0] address;
+    logic [31:0] value;
+
+    tag = int'(word[55:48]);
+    if (!outstanding.exists(tag)) begin
+      fail("register crossing", $sformatf("answer %016h carries tag %02h of no outstanding command (lost, repeated or stale)",
+                                          word, tag));
+      return;
+    end
+    c = outstanding[tag];
+    outstanding.delete(tag);
+    tag_busy[tag] = 0;
+    reply_word[tag] = word;
+    reply_seen[tag] = 1;
+    address = address_of(c);
+    value = word[31:0];
+    down = word[63:56] == TYPE_ACK && word[7:0] == STATUS_CORE_DOWN;
+    from_core = core_bound(c) && !down;
+
+    if ((opcode_of(c) == OP_READ || opcode_of(c) == OP_WRITE) && word[47:32] != address)
+      fail("register crossing", $sformatf("answer %016h to %s names another address", word, describe(c)));
+
+    // CORE_DOWN only while the core is down or going down
+    if (down) begin
+      count_core_down++;
+      if (!core_bound(c))
+        fail("register crossing", $sformatf("CORE_DOWN %016h for host-side %s", word, describe(c)));
+      else if (!c.down_possible && !c.down_required)
+        fail("register crossing", $sformatf("CORE_DOWN %016h for %s while the core was up", word, describe(c)));
+      if (opcode_of(c) == OP_WRITE && c.may_run && tracked(address))
+        model_add(c.core_epoch < core_resets, address, c.word[31:0] & field_mask(address));
+      return;
+    end
+    if (c.down_required)
+      fail("reset", $sformatf("%s answered %016h, expected CORE_DOWN", describe(c), word));
+
+    // Answers of the core leave in command order
+    if (from_core) begin
+      if (c.seq < last_core_seq)
+        fail("register crossing", $sformatf("answer %016h to %s after the answer to seq %0d", word, describe(c),
+                                            last_core_seq));
+      last_core_seq = c.seq;
+      if (core_window && c.seq >= core_window_seq) begin
+        core_window = 0;
+        foreach (outstanding[other])
+          if (outstanding[other].seq > c.seq)
+            outstanding[other].down_possible = 0;
+      end
+    end
+
+    // Case commands against the case's answers
+    if (c.kind == KIND_CASE) begin
+      count_case_answers++;
+      if (!case_answer.exists(tag))
+        fail("register crossing", $sformatf("no expected answer for case %s", describe(c)));
+      else if (((word ^ case_answer[tag]) & case_mask[tag]) != 0)
+        fail("register crossing", $sformatf("case %s answered %016h, expected %016h mask %016h", describe(c), word,
+                                            case_answer[tag], case_mask[tag]));
+    end
+
+    // Every command against the register model or its own expectation
+    prior = c.core_epoch < core_resets;
+    if (prior && c.core_epoch < core_resets - 1)
+      fail("register crossing", $sformatf("%s outstanding across two core resets", describe(c)));
+    case (opcode_of(c))
+      OP_READ: begin
+        if (tracked(address)) begin
+          count_core_reads++;
+          if (word[63:56] != TYPE_DATA)
+            fail("register crossing", $sformatf("%s answered %016h, expected DATA", describe(c), word));
+          else if (!model_allows(prior, address, value))
+            fail("register crossing", $sformatf("%s read %08h, expected %s", describe(c), value,
+                                                model_text(prior, address)));
+          else
+            model_set(prior, address, value);
+        end else if (address == REG_UNLISTED) begin
+          count_bad_address++;
+          if (word != {TYPE_ACK, 8'(tag), address, 32'(STATUS_BAD_ADDRESS)})
+            fail("register crossing", $sformatf("%s answered %016h, expected BAD_ADDRESS", describe(c), word));
+        end else if (c.check_value) begin
+          if (address >= 16'h8000)
+            count_host_answers++;
+          else
+            count_core_reads++;
+          if (word[63:56] != TYPE_DATA || value !== c.value)
+            fail(address >= 16'h8000 ? "plan select" : "register crossing",
+                 $sformatf("%s answered %016h, expected DATA %08h", describe(c), word, c.value));
+        end else if (c.kind != KIND_CASE) begin
+          if (address >= 16'h8000)
+            count_host_answers++;
+          if (word[63:56] != TYPE_DATA)
+            fail("register crossing", $sformatf("%s answered %016h, expected DATA", describe(c), word));
+        end
+      end
+      OP_WRITE: begin
+        if (tracked(address)) begin
+          count_core_writes++;
+          if (word != {TYPE_ACK, 8'(tag), address, 32'(STATUS_OK)})
+            fail("register crossing", $sformatf("%s answered %016h, expected ACK OK", describe(c), word));
+          else
+            model_set(prior, address, c.word[31:0] & field_mask(address));
+        end else if (c.status >= 0) begin
+          if (c.status == STATUS_BAD_ADDRESS)
+            count_bad_address++;
+          else
+            count_core_writes++;
+          if (word != {TYPE_ACK, 8'(tag), address, 32'(c.status)})
+            fail("register crossing", $sformatf("%s answered %016h, expected ACK status %0d", describe(c), word,
+                                                c.status));
+        end
+      end
+      default: begin
+        if (opcode_of(c) == OP_CAPTURE)
+          fail("result FIFO", $sformatf("%s answered %016h, expected a capture packet", describe(c), word));
+        if (c.kind != KIND_CASE) begin
+          count_host_answers++;
+          if (c.status >= 0 && word != {TYPE_ACK, 8'(tag), 16'h0000, 32'(c.status)})
+            fail(opcode_of(c) == OP_PLAN ? "plan select" : "register crossing",
+                 $sformatf("%s answered %016h, expected ACK status %0d", describe(c), word, c.status));
+        end
+      end
+    endcase
+  endfunction
+
+  // Resets. A core reset takes every core register back to its reset value and leaves the
+  // commands taken before it to the values they met. A host reset loses the commands that it
+  // finds outstanding, so a write among them may or may not have been carried out.
+  function automatic void resets_asserted(bit clock, bit core, bit host);
+    note($sformatf("resets asserted (clock %b, core %b, host %b), %0d commands outstanding, crossing %s",
+                   clock, core, host, outstanding.num(), crossing_state()));
+    resets_seen++;
+    if (core || clock) begin
+      core_resets++;
+      model_before = model_now;
+      model_reset_all();
+      core_window = 1;
+      core_window_seq = next_seq;
+      foreach (outstanding[tag])
+        if (core_bound(outstanding[tag]))
+          outstanding[tag].down_possible = 1;
+      last_frame_seq = -1;
+    end
+    if (host) begin
+      host_resets++;
+      host_reset_seq = next_seq;
+      host_reset_edges = 0;
+      stalled_valid = 0;
+    end
+  endfunction
+
+  function automatic void resets_released(bit clock, bit core, bit host);
+    note($sformatf("resets released (clock %b, core %b, host %b)", clock, core, host));
+    if (core || clock)
+      core_release_time = $realtime;
+    if (host) begin
+      int lost[$];
+      foreach (outstanding[tag])
+        if (outstanding[tag].seq < host_reset_seq)
+          lost.push_back(tag);
+      foreach (lost[i]) begin
+        command_t c;
+        c = outstanding[lost[i]];
+        outstanding.delete(lost[i]);
+        tag_busy[lost[i]] = 0;
+        tag_retired[lost[i]] = 1;
+        count_lost++;
+        if (opcode_of(c) == OP_WRITE && tracked(address_of(c)))
+          model_add(c.core_epoch < core_resets, address_of(c), c.word[31:0] & field_mask(address_of(c)));
+        note($sformatf("%s lost to rst_host_n", describe(c)));
+      end
+    end
+  endfunction
+
+  function automatic string crossing_state();
+    return $sformatf("host waiting %b, core state %0d", dut.u_host.u_crossing.waiting_q,
+                     dut.u_host.u_crossing.core_state_q);
+  endfunction
+
+  // Own register traffic
+
+  function automatic command_t random_command();
+    command_t c;
+    int pick;
+    int index;
+    logic [15:0] address;
+    pick = draw(100);
+    index = 1 + draw(31);
+    if (pick < 28) begin
+      c = make_command(KIND_OWN, "write SCRATCH", OP_WRITE, REG_SCRATCH, draw(32'hFFFF_FFFF));
+    end else if (pick < 52) begin
+      c = make_command(KIND_OWN, "read SCRATCH", OP_READ, REG_SCRATCH, 32'd0);
+    end else if (pick < 62) begin
+      address = REG_BEAM + 16'(4 * ((index == 3) ? 0 : index));
+      c = make_command(KIND_OWN, "write BEAM", OP_WRITE, address, draw(32'hFFFF_FFFF));
+    end else if (pick < 72) begin
+      address = REG_BEAM + 16'(4 * ((index == 3) ? 0 : index));
+      c = make_command(KIND_OWN, "read BEAM", OP_READ, address, 32'd0);
+    end else if (pick < 78) begin
+      c = make_command(KIND_OWN, "write SCHED", OP_WRITE, REG_SCHED + 16'(4 * index), draw(32'hFFFF_FFFF));
+    end else if (pick < 84) begin
+      c = make_command(KIND_OWN, "read SCHED", OP_READ, REG_SCHED + 16'(4 * index), 32'd0);
+    end else if (pick < 87) begin
+      c = make_command(KIND_OWN, "read ID", OP_READ, REG_ID, 32'd0);
+      c.check_value = 1;
+      c.value = ID_VALUE;
+    end else if (pick < 89) begin
+      c = make_command(KIND_OWN, "write ID", OP_WRITE, REG_ID, draw(32'hFFFF_FFFF));
+      c.status = STATUS_BAD_ADDRESS;
+    end else if (pick < 91) begin
+      c = make_command(KIND_OWN, "read unlisted", OP_READ, REG_UNLISTED, 32'd0);
+    end else if (pick < 95 && plan_steady) begin
+      c = make_command(KIND_OWN, "read PLAN_STATUS", OP_READ, REG_PLAN_STATUS, 32'd0);
+      c.check_value = 1;
+      c.value = steady_plan_status(current_plan);
+    end else if (pick < 98) begin
+      c = make_command(KIND_OWN, "read HOST_STATUS", OP_READ, REG_HOST_STATUS, 32'd0);
+      c.check_value = 1;
+      c.value = 32'd0;
+    end else begin
+      c = make_command(KIND_OWN, "unknown opcode", OP_UNKNOWN, 16'h0000, 32'd0);
+      c.status = STATUS_BAD_COMMAND;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [31:0] steady_plan_status(int plan);
+    return (plan == 1) ? 32'h0000_0011 : 32'h0000_0008;
+  endfunction
+
+  initial begin : traffic
+    forever begin
+      @(posedge clk_host);
+      if (traffic_on && !traffic_hold && in_flight() < TRAFFIC_LIMIT) begin
+        push(random_command());
+        repeat (draw(4) == 0 ? draw(40) : draw(3))
+          @(posedge clk_host);
+      end
+    end
+  end
+
+  // Sequence tasks
+
+  task automatic send(command_t c);
+    while (in_flight() >= SEQUENCE_LIMIT)
+      @(posedge clk_host);
+    push(c);
+  endtask
+
+  task automatic wait_reply(command_t c, realtime timeout_ns, output logic [63:0] word, output bit answered);
+    int tag;
+    realtime limit;
+    tag = int'(c.word[55:48]);
+    limit = $realtime + timeout_ns;
+    while (!reply_seen[tag] && $realtime < limit)
+      @(posedge clk_host);
+    answered = reply_seen[tag];
+    word = reply_word[tag];
+    if (!answered)
+      fail("register crossing", $sformatf("no answer to %s within %0.0f ns", describe(c), timeout_ns));
+  endtask
+
+  task automatic exchange(command_t c, output logic [63:0] word, input realtime timeout_ns = 20000);
+    bit answered;
+    send(c);
+    wait_reply(c, timeout_ns, word, answered);
+  endtask
+
+  task automatic wait_idle(realtime timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (in_flight() > 0 && $realtime < limit)
+      @(posedge clk_host);
+    if (in_flight() > 0) begin
+      fail("register crossing", $sformatf("%0d commands still unanswered after %0.0f ns", in_flight(), timeout_ns));
+      foreach (outstanding[tag])
+        note($sformatf("unanswered: %s", describe(outstanding[tag])));
+    end
+  endtask
+
+  task automatic host_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk_host);
+  endtask
+
+  // The core counts as up again when a command taken after the reset has a real answer
+  task automatic wait_core_up(string after, realtime timeout_ns);
+    realtime limit;
+    realtime start;
+    logic [63:0] word;
+    start = $realtime;
+    limit = $realtime + timeout_ns;
+    while (core_window && $realtime < limit) begin
+      command_t c;
+      c = make_command(KIND_OWN, "read ID", OP_READ, REG_ID, 32'd0);
+      c.check_value = 1;
+      c.value = ID_VALUE;
+      exchange(c, word);
+      if (core_window)
+        host_cycles(10);
+    end
+    if (core_window)
+      stop_run("reset", $sformatf("core not up within %0.0f ns after %s", timeout_ns, after));
+    else
+      note($sformatf("core up %0.1f ns after %s", $realtime - start, after));
+  endtask
+
+  task automatic wait_plan(int plan, realtime timeout_ns);
+    realtime limit;
+    logic [63:0] word;
+    limit = $realtime + timeout_ns;
+    word = '1;
+    while (word[31:0] != steady_plan_status(plan) && $realtime < limit) begin
+      command_t c;
+      c = make_command(KIND_OWN, "read PLAN_STATUS", OP_READ, REG_PLAN_STATUS, 32'd0);
+      exchange(c, word);
+    end
+    if (word[31:0] != steady_plan_status(plan))
+      fail("plan select", $sformatf("PLAN_STATUS %08h %0.0f ns after PLAN %0d, expected %08h", word[31:0], timeout_ns,
+                                    plan, steady_plan_status(plan)));
+  endtask
+
+  task automatic select_plan(int plan);
+    command_t c;
+    logic [63:0] word;
+    realtime start;
+    int tag;
+    bit answered;
+    plan_steady = 0;
+    start = $realtime;
+    c = make_command(KIND_OWN, $sformatf("PLAN %0d", plan), OP_PLAN, 16'h0000, 32'(plan));
+    c.status = STATUS_OK;
+    tag = int'(c.word[55:48]);
+    send(c);
+    while (!reply_seen[tag] && !outstanding.exists(tag) && $realtime < start + 20000)
+      @(posedge clk_host);
+    u_source.plan = plan;
+    wait_reply(c, 20000, word, answered);
+    wait_plan(plan, 4000);
+    current_plan = plan;
+    plan_steady = 1;
+    count_plan_switches++;
+    note($sformatf("plan %s running, PLAN_STATUS %08h, %0.1f ns after the command", plan == 1 ? "B" : "A",
+                   steady_plan_status(plan), $realtime - start));
+  endtask
+
+  // Case commands keep their own tags, which no own command uses
+  function automatic command_t case_command(int index);
+    command_t c;
+    c.word = active_case.command_word[index];
+    c.kind = KIND_CASE;
+    c.label = $sformatf("case command of cycle %0d", active_case.command_cycle[index]);
+    c.check_value = 0;
+    c.value = '0;
+    c.status = -1;
+    c.seq = -1;
+    c.accept_time = -1;
+    c.down_possible = 0;
+    c.down_required = 0;
+    c.may_run = 0;
+    return c;
+  endfunction
+
+  task automatic run_setup();
+    command_t commands[$];
+    logic [63:0] word;
+    bit answered;
+    traffic_hold = 1;
+    wait_idle(20000);
+    foreach (active_case.command_cycle[i])
+      if (active_case.command_cycle[i] == 0) begin
+        command_t c;
+        c = case_command(i);
+        send(c);
+        commands.push_back(c);
+      end
+    foreach (commands[i])
+      wait_reply(commands[i], 20000, word, answered);
+    traffic_hold = 0;
+  endtask
+
+  // Case commands after the setup go out when the stream reaches their cycle. Own traffic holds
+  // back from 200 cycles before, so that each lands near its cycle.
+  task automatic play_case_commands();
+    foreach (active_case.command_cycle[i])
+      if (active_case.command_cycle[i] > 0) begin
+        command_t c;
+        while (u_source.sent < active_case.command_cycle[i] - 200)
+          @(posedge clk_host);
+        traffic_hold = 1;
+        while (u_source.sent < active_case.command_cycle[i])
+          @(posedge clk_host);
+        c = case_command(i);
+        send(c);
+        traffic_hold = 0;
+      end
+  endtask
+
+  task automatic wait_results(string label, realtime timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!active_case.results.done() && $realtime < limit)
+      @(posedge clk_host);
+    if (!active_case.results.done())
+      stop_run("result FIFO", $sformatf("%s: %0d of %0d results after %0.0f ns", label, active_case.results.next,
+                                        active_case.results.packets(), timeout_ns));
+    else
+      note($sformatf("%s: all %0d results, %0d skipped", label, active_case.results.packets(),
+                     active_case.results.skipped));
+  endtask
+
+  function automatic real stream_ns();
+    return active_case.samples.size() * (run_plan == 1 ? PERIOD_B : PERIOD_A);
+  endfunction
+
+  // A reset at a random point of a clk_host cycle, the egress stalled inside a result if asked
+  task automatic reset_in_traffic(bit core, bit victim);
+    realtime limit;
+    if (victim) begin
+      result_stalled = 0;
+      stall_on_result = 1;
+      limit = $realtime + 3 * stream_ns();
+      while (!result_stalled && $realtime < limit)
+        @(posedge clk_host);
+      if (!result_stalled) begin
+        fail("result FIFO", "no result to cut before the reset");
+        stall_on_result = 0;
+      end
+      host_cycles(1 + draw(4));
+    end else begin
+      host_cycles(20 + draw(200));
+    end
+    @(negedge clk_host);
+    #(draw(900) / 1000.0);
+    if (core) begin
+      release_probe_due = 1;
+      probe_release_time = $realtime + RESET_MIN_NS;
+      fork
+        pulse_resets(0, RESET_MIN_NS, 0);
+      join_none
+      #(0.01);
+      probe_during_reset();
+    end else begin
+      fork
+        pulse_resets(0, 0, RESET_MIN_NS);
+      join_none
+      #(0.01);
+      if (!front_presented || ingress_queue.size() == 0)
+        push(make_command(KIND_PROBE, "read presented through rst_host_n", OP_READ, REG_SCRATCH, 32'd0), 1);
+    end
+    #(RESET_MIN_NS);
+    egress_mode = EGRESS_RANDOM;
+  endtask
+
+  // While the core is in reset the host side answers alone
+  task automatic probe_during_reset();
+    command_t c;
+    c = make_command(KIND_PROBE, "read during rst_core_n", OP_READ, REG_SCRATCH, 32'd0);
+    push(c, 1);
+    if (plan_steady) begin
+      c = make_command(KIND_PROBE, "read PLAN_STATUS during rst_core_n", OP_READ, REG_PLAN_STATUS, 32'd0);
+      c.check_value = 1;
+      c.value = steady_plan_status(current_plan);
+      push(c, 1);
+    end
+  endtask
+
+  // Every tracked register read back
+  task automatic sweep_registers(string label);
+    logic [63:0] word;
+    int before_reads;
+    before_reads = count_core_reads;
+    foreach (model_now[address]) begin
+      command_t c;
+      c = make_command(KIND_OWN, $sformatf("sweep read %04h", address), OP_READ, 16'(address), 32'd0);
+      send(c);
+    end
+    wait_idle(20000);
+    note($sformatf("%s: %0d tracked registers read back", label, count_core_reads - before_reads));
+  endtask
+
+  function automatic int registers_at_reset();
+    int count;
+    count = 0;
+    foreach (model_now[address])
+      if (model_now[address].size() == 1 && model_now[address][0] == reset_value(16'(address)))
+        count++;
+    return count;
+  endfunction
+
+  // A write and a read behind it, with a reset asserted at every plan-clock cycle from the
+  // write's acceptance until well past its answer. The model decides what the read may return.
+  task automatic reset_sweep(bit core, realtime span_ns);
+    realtime step;
+    int steps;
+    int write_ok;
+    int write_down;
+    int write_lost;
+    int read_new;
+    int read_other;
+    string name;
+    name = core ? "rst_core_n" : "rst_host_n";
+    traffic_hold = 1;
+    wait_idle(40000);
+    egress_mode = EGRESS_FREE;
+    step = (current_plan == 1) ? PERIOD_B : PERIOD_A;
+    steps = int'(span_ns / step);
+    write_ok = 0;
+    write_down = 0;
+    write_lost = 0;
+    read_new = 0;
+    read_other = 0;
+    quiet = 1;
+    for (int k = 0; k < steps; k++) begin
+      command_t write_command;
+      command_t read_command;
+      logic [63:0] word;
+      int write_tag;
+      realtime limit;
+      write_command = make_command(KIND_OWN, $sformatf("%s sweep write", name), OP_WRITE, REG_SCRATCH,
+                                   draw(32'hFFFF_FFFF));
+      read_command = make_command(KIND_OWN, $sformatf("%s sweep read", name), OP_READ, REG_SCRATCH, 32'd0);
+      write_tag = int'(write_command.word[55:48]);
+      push(write_command);
+      push(read_command);
+      limit = $realtime + 1000;
+      while (!outstanding.exists(write_tag) && !reply_seen[write_tag] && $realtime < limit)
+        #(0.01);
+      #(k * step + draw(1000) * step / 1000.0);
+      if (core) begin
+        pulse_resets(0, RESET_MIN_NS, 0);
+        wait_core_up(name, 4000);
+      end else begin
+        pulse_resets(0, 0, RESET_MIN_NS);
+        host_cycles(8);
+      end
+      wait_idle(4000);
+      if (!reply_seen[write_tag])
+        write_lost++;
+      else if (reply_word[write_tag][7:0] == STATUS_CORE_DOWN)
+        write_down++;
+      else
+        write_ok++;
+      read_command = make_command(KIND_OWN, $sformatf("%s sweep read back", name), OP_READ, REG_SCRATCH, 32'd0);
+      exchange(read_command, word);
+      if (word[31:0] == write_command.word[31:0])
+        read_new++;
+      else
+        read_other++;
+      count_sweeps++;
+    end
+    quiet = 0;
+    note($sformatf("%s at %0d offsets %0.3f ns apart: write answered OK %0d, CORE_DOWN %0d, lost %0d; read back the new value %0d, another %0d",
+                   name, steps, step, write_ok, write_down, write_lost, read_new, read_other));
+    egress_mode = EGRESS_RANDOM;
+    traffic_hold = 0;
+  endtask
+
+  // Planted faults, one crossing each
+  initial begin
+    read_options();
+    @(setup_done);
+    case (fault)
+      "": ;
+      "fifo_pointer": begin
+        force dut.u_host.u_result_fifo.write_gray_sync = dut.u_host.u_result_fifo.u_sync_write_ptr.stage2_q & 6'b111011;
+        note("fault planted: bit 2 of the result FIFO's synchronized write pointer stuck at 0");
+      end
+      "core_up": begin
+        force dut.u_sync_core_up.stage2_q = 1'b1;
+        note("fault planted: the host side always sees the core out of reset");
+      end
+      "fifo_room": begin
+        force dut.u_host.u_result_fifo.read_gray_sync = dut.u_host.u_result_fifo.u_sync_read_ptr.stage2_q & 6'b101111;
+        note("fault planted: bit 4 of the result FIFO's synchronized read pointer stuck at 0");
+      end
+      "fifo_reset": begin
+        force dut.u_rst_sync_fifo_host.stage_q = 2'b11;
+        note("fault planted: the host side of the result FIFO never sees its reset");
+      end
+      "host_reset": begin
+        force dut.u_rst_sync_host.stage_q = 2'b11;
+        note("fault planted: the host reset synchronizer never asserts");
+      end
+      "plan_legs": begin
+        force dut.u_host.u_plan_select.u_sync_legs.stage1_q = 2'b01;
+        note("fault planted: the plan select always sees leg A running alone");
+      end
+      "answer_data": begin
+        force dut.u_host.rsp_data = dut.u_host.u_config.rsp_data | 32'h0000_0100;
+        note("fault planted: bit 8 of the answer data crossing to clk_host stuck at 1");
+      end
+      default:
+        $fatal(1, "CROSSINGS FAIL unknown fault %s", fault);
+    endcase
+  end
+
+  // Sequence
+  initial begin
+    string problem;
+    logic [63:0] word;
+    command_t c;
+    int resets_at_value;
+
+    read_options();
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    void'(draw(1));
+
+    active_case = new("workload");
+    problem = active_case.load(case_root);
+    if (problem == "")
+      problem = u_source.load({case_root, "/workload"});
+    if (problem != "")
+      $fatal(1, "CROSSINGS FAIL %s", problem);
+    for (int p = 0; p < active_case.answers.packets(); p++) begin
+      int first;
+      first = active_case.answers.first[p];
+      case_answer[int'(active_case.answers.data[first][55:48])] = active_case.answers.data[first];
+      case_mask[int'(active_case.answers.data[first][55:48])] = active_case.answers.mask[first];
+    end
+    model_reset_all();
+    note($sformatf("plan %s at %0.3f ns, clk_host %0.3f ns with %0d ps slip a cycle, seed %0d, %0d samples",
+                   run_plan == 1 ? "B" : "A", run_plan == 1 ? PERIOD_B : PERIOD_A, PERIOD_HOST, slip_ps, seed,
+                   active_case.samples.size()));
+
+    // Power-up, plan and setup
+    pulse_resets(POWER_UP_NS, POWER_UP_NS, POWER_UP_NS);
+    core_window = 1;
+    core_window_seq = 0;
+    host_cycles(4);
+    link_checks = 1;
+    select_plan(run_plan);
+    wait_core_up("power-up", 4000);
+    run_setup();
+    -> setup_done;
+
+    // Workload with register traffic and back-pressure, capture armed in mid-stream
+    results_exact = 1;
+    results_skip = 0;
+    egress_mode = EGRESS_RANDOM;
+    traffic_on = 1;
+    u_source.start();
+    fork
+      play_case_commands();
+      begin
+        while (u_source.sent < 9000)
+          @(posedge clk_host);
+        c = make_command(KIND_OWN, "arm capture", OP_WRITE, REG_CAPTURE_CTRL, 32'(CAPTURE_POST << 16) | 32'd1);
+        c.status = STATUS_OK;
+        exchange(c, word);
+      end
+    join
+    wait_results("workload", 2 * stream_ns());
+    c = make_command(KIND_OWN, "read RESULT_DROPS", OP_READ, REG_RESULT_DROPS, 32'd0);
+    c.check_value = 1;
+    c.value = 0;
+    exchange(c, word);
+
+    // Two readouts of one capture through the FIFO, compared word for word
+    c = make_command(KIND_OWN, "read CAPTURE_STATUS", OP_READ, REG_CAPTURE_STATUS, 32'd0);
+    exchange(c, word);
+    if ((word[31:0] & 32'h07FF_0006) != 32'h0400_0006)
+      fail("result FIFO", $sformatf("CAPTURE_STATUS %08h, expected done and triggered with 1024 words", word[31:0]));
+    for (int i = 0; i < 2; i++) begin
+      c = make_command(KIND_OWN, "CAPTURE_READ", OP_CAPTURE, 16'h0000, 32'd0);
+      exchange(c, word, 40000);
+    end
+
+    // rst_core_n alone, first inside a result, then at random points of the register traffic
+    results_exact = 0;
+    for (int i = 0; i < 4; i++) begin
+      reset_in_traffic(1, i == 0);
+      wait_core_up("rst_core_n", 4000);
+    end
+    traffic_hold = 1;
+    wait_idle(20000);
+    resets_at_value = registers_at_reset();
+    count_reset_values += resets_at_value;
+    sweep_registers("after rst_core_n");
+    note($sformatf("%0d tracked registers expected at their reset values", resets_at_value));
+
+    // Replay of the workload, with rst_host_n inside its fifth result
+    u_source.stop();
+    run_setup();
+    active_case.results.next = 0;
+    active_case.results.skipped = 0;
+    results_exact = 1;
+    results_skip = 0;
+    last_frame_seq = -1;
+    traffic_hold = 0;
+    u_source.start();
+    while (active_case.results.next < 4 && $realtime < 100000)
+      @(posedge clk_host);
+    results_skip = 1;
+    reset_in_traffic(0, 1);
+    host_cycles(20);
+    c = make_command(KIND_OWN, "read HOST_STATUS after rst_host_n", OP_READ, REG_HOST_STATUS, 32'd0);
+    c.check_value = 1;
+    c.value = 0;
+    exchange(c, word);
+    wait_plan(current_plan, 100);
+    wait_results("replay after rst_core_n, rst_host_n in its fifth result", 2 * stream_ns());
+    if (active_case.results.skipped > 2)
+      fail("result FIFO", $sformatf("%0d results lost to rst_host_n", active_case.results.skipped));
+    results_exact = 0;
+    for (int i = 0; i < 3; i++) begin
+      reset_in_traffic(0, 0);
+      host_cycles(40);
+    end
+
+    // Each reset at every plan-clock cycle of a register transfer
+    reset_sweep(1, 60.0);
+    reset_sweep(0, 60.0);
+
+    // Plan switch there and back under traffic
+    select_plan(1 - run_plan);
+    host_cycles(200);
+    select_plan(run_plan);
+    host_cycles(200);
+
+    // The running plan's clock stopped low: the clock monitor takes the core down
+    @(negedge clk_host);
+    clock_stopped = 1;
+    clock_stop_time = $realtime;
+    core_window = 1;
+    core_window_seq = next_seq;
+    foreach (outstanding[tag])
+      if (core_bound(outstanding[tag])) begin
+        outstanding[tag].down_possible = 1;
+        outstanding[tag].may_run = 1;
+      end
+    if (run_plan == 1)
+      run_b = 0;
+    else
+      run_a = 0;
+    note($sformatf("clk_%s stopped", run_plan == 1 ? "b" : "a"));
+    #(CLOCK_SEEN_NS + 40.0);
+    c = make_command(KIND_PROBE, "read with the core clock stopped", OP_READ, REG_SCRATCH, 32'd0);
+    push(c);
+    #(CLOCK_STOP_NS - CLOCK_SEEN_NS - 40.0);
+    clock_stopped = 0;
+    run_a = 1;
+    run_b = 1;
+    note($sformatf("clk_%s running again", run_plan == 1 ? "b" : "a"));
+    wait_core_up("the clock stop", 4000);
+    host_cycles(400);
+
+    // Drain and read everything back
+    traffic_on = 0;
+    wait_idle(40000);
+    sweep_registers("end");
+    egress_mode = EGRESS_FREE;
+    host_cycles(400);
+    while (in_packet && $realtime < 1.0e6)
+      host_cycles(1);
+    if (in_packet)
+      fail("egress", "packet left open at the end");
+    if (count_down_required == 0)
+      fail("reset", "no command was taken while the core was down");
+
+    $display("");
+    $display("crossing               checked");
+    $display("register crossing      %0d reads and %0d writes answered by the core in order, %0d BAD_ADDRESS, %0d case answers",
+             count_core_reads, count_core_writes, count_bad_address, count_case_answers);
+    $display("result FIFO            %0d results bit for bit (%0d skipped after rst_host_n), %0d framed only, %0d cut by a trailer",
+             count_results_exact, count_results_skipped, count_results_framed, count_cut);
+    $display("result FIFO            %0d capture words against the first readout, %0d egress words, %0d stalled cycles",
+             count_capture_words, count_egress_words, count_stalled_cycles);
+    $display("reset synchronizers    %0d core and %0d host resets after power-up (%0d in the sweeps), %0d lost to rst_host_n, %0d registers at reset value",
+             core_resets - 1, host_resets - 1, count_sweeps, count_lost, count_reset_values);
+    $display("status synchronizers   %0d CORE_DOWN answers, %0d of them required (core in reset or clock stopped)",
+             count_core_down, count_down_required);
+    $display("plan select            %0d plan commands completed and read back, %0d host-side answers",
+             count_plan_switches, count_host_answers);
+    $display("FIGURE host_edges %0d", host_edges);
+    if (errors > 0)
+      $fatal(1, "CROSSINGS FAIL %s (%0d errors)", first_error, errors);
+    $display("CROSSINGS PASS");
+    $finish;
+  end
+
+  initial begin
+    #(400_000);
+    stop_run("bench", "watchdog at 400 us");
+  end
+
+endmodule
