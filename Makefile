@@ -12,6 +12,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/sim_crossings.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
 
