@@ -68,12 +68,35 @@ proc read_modes {} {
             define_scene ${mode}_slow -mode $mode -liberty $::lib_files
             define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files
         }
+        forget_mode_variables
         read_sdc -mode $mode $file
         set_max_fanout $::max_fanout [current_design]
     }
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read on a database without parasitics, they picked a register that
+# lay 44 ps past the mean once the global routes were estimated, and the rst_clock_n bound read
+# that much worse than sign-off. So each stage reads the constraints again on its parasitics.
+# With aims (a setup aim in ps by mode), each mode is read with that much setup slack asked for
+# on every path, as its constraints allow.
+proc reread_modes {{aims {}}} {
+    foreach {mode file} $::mode_constraints {
+        set_mode $mode
+        forget_mode_variables
+        set ::setup_aim [expr {[dict exists $aims $mode] ? [dict get $aims $mode] : 0}]
+        read_sdc -mode $mode $file
+        set_max_fanout $::max_fanout [current_design]
+    }
+    unset -nocomplain ::setup_aim
+}
+
+# The constraint files share Tcl variables, which one mode's file must not hand to the next
+proc forget_mode_variables {} {
+    unset -nocomplain ::scan_en_free ::grade ::setup_aim
 }
 
 # Timing of each mode and corner into one report
@@ -112,7 +135,8 @@ proc clock_arrival {pin scene clock} {
 # split into trunk, switch and tree, and the spread of each tree with its SRAMs, at both corners
 proc report_clock_insertion {stage} {
     set report [open $::flow_dir/reports/${stage}_clock.rpt w]
-    foreach {mode clock leg} {func_a clk_core a func_b clk_core b shift clk_core scan capture clk_core scan func_a clk_host {}} {
+    foreach {mode clock leg} {func_a clk_core a func_b clk_core b func_a_g2 clk_core a func_b_g2 clk_core b shift clk_core scan \
+        capture clk_core scan func_a clk_host {}} {
         foreach corner {slow fast} {
             set scene ${mode}_$corner
             set registers {}

@@ -6,6 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed routing only starts on a design whose timing is nearly met on its global routes
 estimate_parasitics -global_routing
+reread_modes
 foreach {mode file} $mode_constraints {
     foreach corner {slow fast} {
         set setup [worst_slack -max -scene ${mode}_$corner]
@@ -31,5 +32,6 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer
 save_stage routed
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_modes
 report_modes routed
 report_clock_insertion routed

@@ -11,6 +11,7 @@ global_route -verbose -congestion_report_file $flow_dir/reports/congestion.rpt
 
 # Repair on the global routes, with the routes of changed nets made again
 estimate_parasitics -global_routing
+reread_modes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -37,9 +37,14 @@ set lef_files [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 foreach master $macro_masters {
     lappend lef_files $platform/lef/$master.lef
 }
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Once the scan swap has placed them, the positive-edge scan flops may change size and threshold
+# voltage in repair like any other cell. The falling-edge ones stay barred.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set constraints constraints/flow.sdc
-set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
+# Modes of both speed grades. Speed grade 2's plan periods are the shorter, so its modes bind the
+# functional paths, and the base grade's func_a still binds its own margin.
+set mode_constraints {func_a constraints/func_a.sdc func_b constraints/func_b.sdc func_a_g2 constraints/func_a_g2.sdc \
+    func_b_g2 constraints/func_b_g2.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
 
 # Floorplan. The outline follows from the scan netlist with the spare cells, on the row and site
 # grid. The margin is the least that is a whole number of rows (0.27 um) and of the SRAM pins' M4
