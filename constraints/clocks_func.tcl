@@ -27,11 +27,16 @@ set_case_analysis 0 [get_pins u_clock_switch?u_gate_$idle/GCLK]
 set_case_analysis 0 [get_ports clk_scan]
 
 # Uncertainty: 3% of the period for setup
+# setup_aim (ps, 0 unless the flow's ECO asks for setup slack in hand) is added to every setup
+# uncertainty here and taken off every bound of the crossings
+if {![info exists ::setup_aim]} {
+    set ::setup_aim 0
+}
 set core_period [expr {$plan eq "a" ? $period_a : $period_b}]
-set_clock_uncertainty -setup [expr {0.03 * $period_a}] [get_clocks clk_a]
-set_clock_uncertainty -setup [expr {0.03 * $period_b}] [get_clocks clk_b]
-set_clock_uncertainty -setup 60 [get_clocks clk_host]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $period_a + $::setup_aim}] [get_clocks clk_a]
+set_clock_uncertainty -setup [expr {0.03 * $period_b + $::setup_aim}] [get_clocks clk_b]
+set_clock_uncertainty -setup [expr {60 + $::setup_aim}] [get_clocks clk_host]
+set_clock_uncertainty -setup [expr {0.03 * $core_period + $::setup_aim}] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 set host_clock clk_host

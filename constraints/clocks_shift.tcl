@@ -15,11 +15,16 @@ create_generated_clock -name clk_core -combinational -source [get_ports clk_scan
 set_case_analysis 0 [get_pins u_clock_switch?u_gate_a/GCLK]
 set_case_analysis 0 [get_pins u_clock_switch?u_gate_b/GCLK]
 
-# Uncertainty
-set_clock_uncertainty -setup 300 [get_clocks {clk_scan clk_core}]
-set_clock_uncertainty -setup 30 [get_clocks clk_a]
-set_clock_uncertainty -setup 37.5 [get_clocks clk_b]
-set_clock_uncertainty -setup 60 [get_clocks clk_host]
+# Uncertainty: 3% of the period for setup
+# setup_aim (ps, 0 unless the flow's ECO asks for setup slack in hand) is added to every setup
+# uncertainty here and taken off every bound of the crossings
+if {![info exists ::setup_aim]} {
+    set ::setup_aim 0
+}
+set_clock_uncertainty -setup [expr {300 + $::setup_aim}] [get_clocks {clk_scan clk_core}]
+set_clock_uncertainty -setup [expr {30 + $::setup_aim}] [get_clocks clk_a]
+set_clock_uncertainty -setup [expr {37.5 + $::setup_aim}] [get_clocks clk_b]
+set_clock_uncertainty -setup [expr {60 + $::setup_aim}] [get_clocks clk_host]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 set core_period 10000

@@ -1,9 +1,10 @@
 # Timing repair on the routed database, with only the changed cells placed and routed again
 source flow/common.tcl
-# The specification asks func_a for at least +49 ps of setup slack at SS. Sign-off's extraction
-# has read the routed block 0 to 8 ps better than the flow's, so setup is repaired to 55 ps in
-# every scene that lies below it.
-set eco_setup_margin 55
+# Setup aims by mode, at SS. Sign-off's extraction has read the routed block 0 to 8 ps better than
+# the flow's, so each aim is the specification's figure plus 6 ps. func_a must keep at least
+# +49 ps, as release 1.2 had; every other mode must meet its clock, and speed grade 2's modes
+# bind the same paths at the shorter periods.
+set eco_setup_aim {func_a 55 func_b 6 func_a_g2 6 func_b_g2 6 shift 6 capture 6}
 open_stage_corners routed
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,16 +29,28 @@ proc eco_figures {} {
     return $figures
 }
 
-# Scenes that miss hold or a limit, or lie below the setup margin
+# Scenes that miss hold or a limit, or lie below their mode's setup aim
 proc missing_scenes {figures} {
     set scenes {}
     dict for {scene values} $figures {
         lassign $values setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
-        if {$setup_wns < $::eco_setup_margin || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
+        set aim [dict get $::eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
+        if {$setup_wns < $aim || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
             lappend scenes $scene
         }
     }
     return $scenes
+}
+
+# Worst setup slack of every scene, to see that the constraints read again without the aims equal the first reading
+proc setup_figures {} {
+    set figures {}
+    foreach {mode file} $::mode_constraints {
+        foreach corner {slow fast} {
+            dict set figures ${mode}_$corner [format %.3f [worst_slack -max -scene ${mode}_$corner]]
+        }
+    }
+    return $figures
 }
 
 proc format_figures {values} {
@@ -114,6 +127,7 @@ proc write_change {channel counts} {
 }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_modes
 set before [eco_figures]
 dict for {scene values} $before {
     puts "ECO before $scene: [format_figures $values]"
@@ -124,8 +138,8 @@ puts $report "ECO on $flow_dir/routed.odb\n"
 
 if {[llength [missing_scenes $before]] == 0} {
     # The routed files are copied, not written again, since extraction has dropped the router's patches
-    puts "ECO: every scene at the setup margin, database unchanged"
-    puts $report "ECO: every scene at the setup margin, database unchanged\n"
+    puts "ECO: every scene at its setup aim, database unchanged"
+    puts $report "ECO: every scene at its setup aim, database unchanged\n"
     write_change $report {cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0}
     write_table $report [list routed $before]
     close $report
@@ -142,7 +156,24 @@ if {[llength [missing_scenes $before]] == 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
+    # The repair takes one margin for all scenes, so each mode's aim is read into its constraints
+    # (uncertainty and bounds) for the setup repair, and taken out again before hold and the report.
+    # Every scene's worst setup slack must then fall by exactly its aim, and come back after.
+    set constrained [setup_figures]
+    reread_modes $eco_setup_aim
+    dict for {scene slack} [setup_figures] {
+        set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
+        if {abs([dict get $constrained $scene] - $slack - $aim) > 0.01} {
+            error "$scene: the aim of $aim ps moved the worst setup slack from [dict get $constrained $scene] to $slack ps"
+        }
+    }
+    reread_modes
+    if {[setup_figures] ne $constrained} {
+        error "the constraints read again differ from the first reading: $constrained against [setup_figures]"
+    }
+    reread_modes $eco_setup_aim
+    repair_timing -setup
+    reread_modes
     repair_timing -hold -hold_margin $hold_margin
 
     # Unchanged cells are locked through legalization, so that only new and resized cells move
@@ -202,6 +233,7 @@ if {[llength [missing_scenes $before]] == 0} {
     write_verilog $flow_dir/final/$top.v
 
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    reread_modes
     set after [eco_figures]
 
     # Cells added, resized, removed and moved
@@ -241,11 +273,24 @@ if {[llength [missing_scenes $before]] == 0} {
     dict for {scene values} $after {
         puts "ECO after $scene: [format_figures $values]"
     }
+    # A miss is a negative slack or a broken limit; the aims are judged apart from it
+    set missed {}
+    dict for {scene values} $after {
+        lassign $values setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
+        if {$setup_wns < 0 || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
+            lappend missed $scene
+        }
+    }
+    if {[llength $missed] > 0} {
+        set verdict "ECO: misses left in [join $missed {, }]"
+    } else {
+        set verdict "ECO: every miss repaired"
+    }
     set left [missing_scenes $after]
     if {[llength $left] > 0} {
-        set verdict "ECO: below the setup margin or missing in [join $left {, }]"
+        append verdict "\nECO: below the setup aim or missing in [join $left {, }]"
     } else {
-        set verdict "ECO: every scene at the setup margin, with no hold or limit miss"
+        append verdict "\nECO: every scene at its setup aim, with no hold or limit miss"
     }
     puts $verdict
     puts $report "$verdict\n$summary\n"
