@@ -7,8 +7,8 @@ OWN_FLOORPLAN ?= $(LAYOUT_DIR)/floorplan.def
 OWN_SCAN ?= $(LAYOUT_DIR)/spares.def
 OWN_ROUTED ?= $(LAYOUT_DIR)/final/$(TOP).def
 OWN_OUT = $(OWN_DIR)/$(notdir $(basename $(OWN_LAYOUT)))
-CLOCK_MODES := func_a func_b shift capture
-SKEW_MODES := func_a func_b shift capture
+CLOCK_MODES := func_a func_b func_a_g2 func_b_g2 shift capture
+SKEW_MODES := func_a func_b func_a_g2 func_b_g2 shift capture
 CLOCK_CORNERS := slow fast
 
 # The routed layout is timed on its extracted parasitics, any other on wires estimated from placement
@@ -22,7 +22,7 @@ OWN_SPEF ?= $(if $(filter %/final/$(TOP).def,$(OWN_LAYOUT)),$(OWN_OUT)/$(TOP).sp
 own-checks: check-clock-insertion check-clock-skew check-cell-mix check-outline check-v0-overlap check-power-sources \
     check-spares power-breakdown check-clock-trunks
 own-checks-bad: check-clock-insertion-bad check-clock-skew-bad check-cell-mix-bad check-outline-bad check-v0-overlap-bad \
-    check-power-sources-bad check-spares-bad power-breakdown-bad check-clock-trunks-bad
+    check-power-sources-bad check-spares-bad power-breakdown-bad power-breakdown-g2-bad check-clock-trunks-bad
 
 own-layout:
 	@test -f $(OWN_LAYOUT) || { echo "$(OWN_LAYOUT) is missing: route the block, or set OWN_LAYOUT"; exit 1; }
@@ -148,7 +148,7 @@ check-spares-bad:
 # POWER_BEFORE names an earlier run's folder for a before-and-after table
 SIGNOFF_OUT ?= build/signoff/sifaka_evm
 POWER_BEFORE ?=
-.PHONY: power-breakdown power-breakdown-bad
+.PHONY: power-breakdown power-breakdown-bad power-breakdown-g2-bad
 power-breakdown:
 	@mkdir -p $(OWN_DIR)
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
@@ -182,3 +182,22 @@ check-clock-trunks-bad:
 	    > $(OWN_DIR)/clock_trunks_bad.log 2>&1
 	@grep "^MISS" $(OWN_DIR)/clock_trunks_bad.log || tail -20 $(OWN_DIR)/clock_trunks_bad.log
 	@$(call expect_miss,$(OWN_DIR)/clock_trunks_bad.log,$@)
+
+# The grade-2 estimate of the same run with clk_core at 0.75 of the bench's period must be over its
+# power limit, and a copy of the run whose drop reads 2.8% must be over the drop limit at grade 2
+power-breakdown-g2-bad:
+	@test -f $(SIGNOFF_OUT)/power/instances.tsv || { echo "$(SIGNOFF_OUT) has no power check"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@if $(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) --grade2-ratio 0.75 --out $(OWN_DIR)/power_g2_bad.rst \
+	    > $(OWN_DIR)/power_g2_bad.log 2>&1; then echo "$@: a grade-2 estimate at 0.75 of the period passed"; exit 1; fi
+	@grep "power outside the SRAMs at grade 2" $(OWN_DIR)/power_g2_bad.log \
+	    || { cat $(OWN_DIR)/power_g2_bad.log; echo "$@: failed, but not on the power limit"; exit 1; }
+	@rm -rf $(OWN_DIR)/drop_bad && mkdir -p $(OWN_DIR)/drop_bad
+	@for part in power activity layout; do ln -s $$(readlink -f $(SIGNOFF_OUT)/$$part) $(OWN_DIR)/drop_bad/$$part; done
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["ir_drop_pct"] = 2.8; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/report.json $(OWN_DIR)/drop_bad/report.json
+	@if $(PYTHON) scripts/power_breakdown.py $(OWN_DIR)/drop_bad --out $(OWN_DIR)/drop_g2_bad.rst \
+	    > $(OWN_DIR)/drop_g2_bad.log 2>&1; then echo "$@: a drop of 2.8% passed at grade 2"; exit 1; fi
+	@grep "static drop at grade 2" $(OWN_DIR)/drop_g2_bad.log \
+	    || { cat $(OWN_DIR)/drop_g2_bad.log; echo "$@: failed, but not on the drop limit"; exit 1; }
+	@echo "$@: failed as it should"

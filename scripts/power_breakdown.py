@@ -15,6 +15,11 @@ RATE_CLASSES = [("every cycle", 0.9), ("every symbol", 0.2), ("per frame or dwel
                 ("configuration or never", 0.0)]
 CLOCK_GROUPS = ["Clock buffers and inverters", "Clock switch and multiplexers", "Clock gates"]
 TOLERANCE = 0.01
+# Speed grade 2 runs the same workload with clk_core at 0.900 ns where the bench runs it at 1.000 ns.
+# Its limits are the base grade's energy per symbol (39.25 mW at 1.0 ns) and the 3% drop per rail.
+GRADE2_PERIOD_RATIO = 0.9
+GRADE2_POWER_LIMIT_MW = 43.6
+DROP_LIMIT_PCT = 3.0
 
 
 def fail(message):
@@ -164,7 +169,7 @@ def analyse(directory):
         figures = json.loads(read_text(os.path.join(directory, "report.json")))["figures"]
         figures = {key: float(figures[key]) for key in ("power_mw", "internal_power_mw", "switching_power_mw",
                                                         "leakage_power_mw", "clock_power_mw", "sequential_power_mw",
-                                                        "combinational_power_mw", "macro_power_mw")}
+                                                        "combinational_power_mw", "macro_power_mw", "ir_drop_pct")}
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{directory}/report.json: no power figure ({error})")
     power = read_power(os.path.join(directory, "power", "instances.tsv"))
@@ -240,7 +245,26 @@ def analyse(directory):
         row[-1] += bool(gates)
     attributed = [(len(found), sum(power[name][4] for name in found)) for found in (by_outputs, by_inputs)]
     return dict(components=components, units=units, reconcile=reconcile, registers=rates, attributed=attributed,
-                sram_rows=sram_rows, extra=figures["macro_power_mw"] - sram_rows, srams=groups["Macros"][0])
+                sram_rows=sram_rows, extra=figures["macro_power_mw"] - sram_rows, srams=groups["Macros"][0],
+                drop_pct=figures["ir_drop_pct"])
+
+
+def grade2(result, ratio):
+    """Power outside the SRAMs and the drop bound at speed grade 2, from the base grade's run.
+
+    Internal and switching power follow the clock rate, so they grow by 1 / ratio; leakage stays.
+    Every dynamic row grows so, the host side too, whose clock does not change, which makes the
+    estimate an upper bound. The static drop of a resistive grid is linear in its currents, and no
+    current grows by more than 1 / ratio, so no drop grows by more either."""
+    internal, switching, leakage = result["components"]["Total less SRAMs"][1:4]
+    power = (internal + switching) / ratio + leakage
+    drop = result["drop_pct"] / ratio
+    misses = []
+    if power > GRADE2_POWER_LIMIT_MW:
+        misses.append(f"power outside the SRAMs at grade 2 is {power:.3f} mW, over {GRADE2_POWER_LIMIT_MW} mW")
+    if drop > DROP_LIMIT_PCT:
+        misses.append(f"static drop at grade 2 is at most {drop:.3f}%, over {DROP_LIMIT_PCT}%")
+    return power, drop, misses
 
 
 def table(headers, rows):
@@ -267,6 +291,8 @@ def main():
     parser.add_argument("signoff_out")
     parser.add_argument("--before")
     parser.add_argument("--out")
+    parser.add_argument("--grade2-ratio", type=float, default=GRADE2_PERIOD_RATIO,
+                        help="grade 2's clk_core period over the bench's")
     arguments = parser.parse_args()
     result = analyse(arguments.signoff_out)
     before = analyse(arguments.before) if arguments.before else None
@@ -311,6 +337,15 @@ def main():
                "symbol 0.2 or more, per frame or dwell 1e-4 or more. Gated registers are behind a clock gate other "
                "than those of the clock switch.\n")
 
+    # Speed grade 2
+    power, drop, misses = grade2(result, arguments.grade2_ratio)
+    out.append(heading("Speed grade 2"))
+    out.append(f"At grade 2 clk_core runs at {arguments.grade2_ratio:.3f} times the bench's period. Internal and "
+               f"switching power outside the SRAMs grow by its inverse and leakage stays, which gives at most "
+               f"{power:.3f} mW (limit {GRADE2_POWER_LIMIT_MW} mW), since the host side's dynamic power grows too "
+               f"in this estimate. The static drop grows by no more than the largest current, so it is at most "
+               f"{drop:.3f}% against {result['drop_pct']:.3f}% in the sign-off run (limit {DROP_LIMIT_PCT}%).\n")
+
     # Against an earlier run
     if before:
         out.append(heading(f"Against {arguments.before}"))
@@ -327,6 +362,8 @@ def main():
         open(arguments.out, "w").write(text)
     else:
         print(text)
+    if misses:
+        fail("; ".join(misses))
 
 
 if __name__ == "__main__":
