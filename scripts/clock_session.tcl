@@ -115,7 +115,8 @@ proc mean {values} {
 
 # The clock pin that feeds clk_core in a mode, and the leg of the switch that passes it
 proc core_source {mode} {
-    dict get {func_a {clk_a a} func_b {clk_b b} shift {clk_scan scan} capture {clk_scan scan}} $mode
+    dict get {func_a {clk_a a} func_b {clk_b b} func_a_g2 {clk_a a} func_b_g2 {clk_b b} shift {clk_scan scan} \
+        capture {clk_scan scan}} $mode
 }
 
 # clk_core insertion in ps from the source pin through the switch to every register and SRAM.
@@ -166,7 +167,8 @@ proc domain_skew {clock} {
 # clk_scan, so clk_host reaches no register. Capture times the host registers on clk_scan against
 # the core registers as one clock, so they are a domain of their own there.
 proc skew_domains {mode} {
-    dict get {func_a {clk_core clk_host} func_b {clk_core clk_host} shift {clk_core} capture {clk_core clk_scan}} $mode
+    dict get {func_a {clk_core clk_host} func_b {clk_core clk_host} func_a_g2 {clk_core clk_host} func_b_g2 {clk_core clk_host} \
+        shift {clk_core} capture {clk_core clk_scan}} $mode
 }
 
 # Shift holds scan_mode and scan_en at 1, and capture holds scan_mode at 1. The timer passes no
