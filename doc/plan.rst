@@ -11,7 +11,8 @@ AXI4-Stream ingress. Two copies sit in the measurement ASIC of a satellite-modem
 test set, one per receive channel.
 
 The block is one flat level, ``sifaka_evm``, on ASAP7, closed at 1.0 GHz at
-SS (0.63 V, 100 C) with hold also at FF. What is visible at the ports and in
+SS (0.63 V, 100 C) with hold also at FF. Parts that also pass at 1.111 GHz
+are sold as speed grade 2 (see *Clocks*). What is visible at the ports and in
 the registers is specified in the interface document (*Sifaka-EVM interface*).
 This document is the specification of everything behind the ports. The
 reference model in ``model/`` follows it bit for bit, and so must the RTL.
@@ -28,15 +29,15 @@ Clocks
      - clocks
    * - clk_a
      - port, west
-     - 1.000 ns
-     - leg A of the clock switch (digitizer plan A, 500 Mbaud)
+     - 1.000 ns (grade 2: 0.900 ns)
+     - leg A of the clock switch (digitizer plan A, 500 Mbaud; grade 2 555.6 Mbaud)
    * - clk_b
      - port, west
-     - 1.250 ns
-     - leg B of the clock switch (plan B, 400 Mbaud)
+     - 1.250 ns (grade 2: 1.125 ns)
+     - leg B of the clock switch (plan B, 400 Mbaud; grade 2 444.4 Mbaud)
    * - clk_core
      - output of the clock switch
-     - 1.000 or 1.250 ns
+     - 1.000 or 1.250 ns (grade 2: 0.900 or 1.125 ns)
      - every analyzer register and all seven SRAMs
    * - clk_host
      - port, east, through a test multiplexer
@@ -47,6 +48,18 @@ Clocks
      - 10.0 ns
      - every scan flop, in shift and capture
 
+Speed grade 2 is the same netlist and layout, sorted by test for a faster
+digitizer. Both plans run 10% faster there, and plan B stays at 80% of plan
+A's rate for the spur plan. clk_host and clk_scan keep their periods, so the
+host link runs at 2.22 times the plan A period and 1.78 times plan B's, where
+the base grade has 2 and 1.6. Every target holds in grade 2's modes as in the
+base grade's: setup uncertainty is 3% of the period (27 and 33.75 ps), hold
+uncertainty 8 ps, and each port budget is the same share of the clk_core
+period (sample bus 405 and 506.25 ps, markers 450 and 562.5 ps). The
+crossing bounds follow the shorter period of the two sides, and each reset's
+bound is one period of the side that it resets. design.json gives the bench's
+periods (the base grade) and grade 2's as the targets.
+
 clk_a, clk_b and clk_host are asynchronous to each other. The clock switch
 (``u_clock_switch``) has three legs, each a kit clock gate: clk_a and clk_b,
 each enabled by its own enable register with asynchronous clear, and clk_scan,
@@ -56,7 +69,8 @@ path from a clock pin to the tree is one clock gate and one OR3.
 A plan change first drops the running leg's enable on that leg's own clock.
 The new leg's enable rises only after a two-flop synchronized copy of the old
 enable has been seen low, so clk_core stays low for a few cycles and never
-carries a pulse shorter than the shorter high phase (0.5 ns). scan_mode holds
+carries a pulse shorter than the shorter high phase (0.5 ns, and 0.45 ns at
+grade 2). scan_mode holds
 both plan enables off.
 
 The plan select is a register in the clk_host domain, written by a plan
@@ -106,6 +120,23 @@ Modes
      - 0
      - scan on
      - clk_scan, clk_a, clk_b, clk_core from clk_scan
+   * - func_a_g2
+     - 0
+     - 0
+     - as func_a
+     - as func_a, clk_a at 0.900 ns and clk_b at 1.125 ns
+   * - func_b_g2
+     - 0
+     - 0
+     - as func_b
+     - as func_b, clk_a at 0.900 ns and clk_b at 1.125 ns
+
+func_a, func_b, shift and capture are the base grade's modes, and func_a_g2
+and func_b_g2 are speed grade 2's. Shift and capture run on clk_scan alone
+and serve both grades. Each mode's constraints come from the same shared
+files (constraints/clocks_func.tcl takes the grade, as ``grade`` 1 or 2).
+The flow times and repairs all six modes at every stage, so the grade-2
+modes bind the functional paths and func_a keeps its own margin.
 
 In both test modes scan_mode opens the switch's scan leg and turns the clk_host
 test multiplexer to clk_scan, so every scan flop runs on clk_scan, and it holds
