@@ -145,6 +145,10 @@ if {[llength [missing_scenes $before]] == 0} {
     close $report
     file copy -force $flow_dir/routed.odb $flow_dir/final/$top.odb
     file copy -force $flow_dir/routed.def $flow_dir/final/$top.def
+    # A copy keeps the routed files' dates, which make would take as a stage not yet run
+    foreach name [list $top.odb $top.def] {
+        file mtime $flow_dir/final/$name [clock seconds]
+    }
     write_verilog $flow_dir/final/$top.v
 } else {
     set cells_before [cell_state]
