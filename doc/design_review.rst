@@ -579,3 +579,55 @@ text (S5).
      - Each is rewritten (*Carrier recovery (u_car)*, the shift clocks file).
      - none needed
 
+
+Release 2.1 speed grade 2 review
+--------------------------------
+
+A reviewer who had no part in the change read the requirements, the
+specification, grade 2's constraints with the shared clock, port and
+crossing files, the flow and ECO changes, the power estimate and the RTL of
+the crossings, and worked grade 2's cases by hand on release 2.0's routed
+timing. The reviewer found the crossings sound at the new clock ratio (the
+clock monitor's divided clock holds each level 1.8 clk_host cycles, the
+switch's new leg starts about 3.4 ns after the old one stops, the register
+crossing's bundles have two clk_core periods against a 0.9 ns bound, the
+core reset lasts about 29 ns after rst_clock_n) and the grade's numbers
+right (uncertainties of 27 and 33.75 ps, sample bus 405 and 506.25 ps,
+markers 450 and 562.5 ps). Two faults were reported, G1 and G2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ECO's aims by mode were added to the clock uncertainty only. The
+       timer puts no uncertainty on a maximum delay, so the bounds of the
+       crossings and resets never saw an aim. On release 2.0's layout the
+       worst endpoint of func_a is rst_clock_n to the switch's plan-select
+       flop (arrival 323.5 + 500 + 142.1 ps against 1,000 + 14.7 ps, +49.2 ps),
+       which stays under func_a's 55 ps aim whatever the repair does; in
+       func_a_g2 the same path reads -0.9 ps and would only be repaired to 0.
+     - high
+     - The constraints take ``setup_aim`` (0 unless the ECO sets it) on every
+       setup uncertainty and off every crossing and reset bound, and the ECO
+       reads each mode with its aim for the setup repair. The stage checks
+       that each scene's worst slack falls by exactly its aim and comes back
+       when the constraints are read again without it.
+     - the ECO stage's own check, which runs only where a scene lies below
+       its aim and so did not run in r31; ``make eco-bad`` (planted misses)
+       was stopped by the machine's memory and has not run on this flow
+   * - G2
+     - The grade-2 estimate's failing twin only ever failed on power (at a
+       period ratio of 0.75, 47.9 against 43.6 mW), since the drop bound
+       (1.28% / 0.75 = 1.71%) fails only below a ratio of 0.43, and it passed
+       on any failure of the script, a missing figure included.
+     - medium
+     - The twin checks that the run has a power table, fails once on power
+       at a ratio of 0.75 and once on a copy of the run whose drop reads
+       2.8% (3.11% at grade 2), and each time looks for its own message.
+     - ``make power-breakdown-g2-bad``

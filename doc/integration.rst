@@ -2,42 +2,88 @@ Sifaka-EVM integration notes
 ============================
 
 ``sifaka_evm`` is a DVB-S2X beam-hopping EVM analyzer for one receive channel.
-It is one flat ASAP7 block of 87,184 placed cells (run r29), 1,425 of them
-spare cells, and seven SRAMs, built for 1.0 GHz at SS (0.63 V, 100 C) with
-hold at FF. Four modes are timed on one layout: func_a (clk_core from clk_a),
-func_b (clk_core from clk_b), and the scan modes shift and capture (clk_core
-from clk_scan). What the block does at its ports is specified in the
-interface document (*Sifaka-EVM interface*) and everything behind them in the
-specification (*Sifaka-EVM specification*).
+It is one flat ASAP7 block with seven SRAMs and a grid of spare cells, built
+for 1.0 GHz at SS (0.63 V, 100 C) with hold at FF. Parts that also pass at
+1.111 GHz are sold as speed grade 2. Six modes are timed on one layout. The
+base grade has four: func_a (clk_core from clk_a), func_b (clk_core from
+clk_b), and the scan modes shift and capture (clk_core from clk_scan). Grade 2
+adds func_a_g2 and func_b_g2, which are func_a and func_b with plan A at
+0.900 ns and plan B at 1.125 ns, and it uses the same shift and capture. What
+the block does at its ports is specified in the interface document
+(*Sifaka-EVM interface*) and everything behind them in the specification
+(*Sifaka-EVM specification*).
 
-This is release 2.0, a base-layer spin. The block is laid out again from its
-RTL inside release 1.4's outline, core and pins, so every base mask changes,
-and so do the cells, their places, the wires and the clock tree. The hand-off
-LEF in ``views/`` is byte for byte release 1.4's, with the same size, pins,
-pin order and obstructions, so the chip's floorplan and its routes to the
-block stand. The timing models are new, and there are now eight (*Timing
-models*). Release 1.4 was a metal-only change on release 1.3's base layers,
-and this release takes its carrier lock bits in as ordinary logic.
+This is release 2.1, which adds speed grade 2 to release 2.0. The same
+netlist and layout serve both grades, and a part's grade is set by test. The
+block was laid out again from release 2.0's RTL, with synthesis and placement
+aimed at grade 2's clock, inside release 2.0's outline, core and pins. Every
+base mask changes, and so do the cells, their places, the wires and the clock
+tree. The hand-off LEF in ``views/`` is byte for byte release 2.0's, with the
+same size, pins, pin order and obstructions, so the chip's floorplan and its
+routes to the block stand. The timing models are new, and there are now
+twelve (*Timing models*). The RTL is release 2.0's, so no port, register
+address, packet format or readout word changes.
 
-The RTL changes in two places that no port shows. The statistics banks write
-bits 127:64 of each entry as zero, because the sum I and sum Q fields and
-their adders served no output, and the carrier unit keeps one held-lock
-register (``symbol_lock``) instead of two. No port, register address, packet
-format or readout word changes. Capture is now a timed mode (*Capture*).
+Figures marked r31 come from the layout of record, run r31, a release run
+from a clean checkout, and from its clock report and hand-off views. These
+were made on trial r31a, built earlier by the same flow, whose routed DEF r31
+made again byte for byte. The sign-off of r31 ended in SIGNOFF PASS, with
+30 checks passed. Figures still marked r29 are those of release 2.0's layout
+and have not been taken again on r31 for these notes. See *Open items* for
+what is not checked.
 
-Figures marked r29 come from the layout of record (run r29, ``make final``
-on the layout inputs of commit 5e9bb36), its hand-off views and clock report,
-and its whole sign-off run with ``--record``. The release run r30 (commit
-4381c79, a clean checkout) rebuilt the same layout byte for byte and passed
-the sign-off in its release form with every own check. See *Open items* for what is not
-checked.
+Speed grades
+------------
+
+Both grades use the same GDS, netlist, SPEF and abstract. The chip picks the
+constraints and timing models of the grade that it is built for. Each mode
+has its own SDC (``build/handoff/sdc/MODE.sdc``) and a model at each corner
+(``views/sifaka_evm_MODE_ss.lib`` and ``views/sifaka_evm_MODE_ff.lib``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - grade
+     - clk_core from
+     - clk_core period
+   * - func_a
+     - base
+     - clk_a
+     - 1.000 ns
+   * - func_b
+     - base
+     - clk_b
+     - 1.250 ns
+   * - func_a_g2
+     - 2
+     - clk_a
+     - 0.900 ns
+   * - func_b_g2
+     - 2
+     - clk_b
+     - 1.125 ns
+   * - shift
+     - both
+     - clk_scan
+     - 10.0 ns
+   * - capture
+     - both
+     - clk_scan
+     - 10.0 ns
+
+A base-grade part is timed in func_a, func_b, shift and capture, and a
+grade-2 part in func_a_g2, func_b_g2, shift and capture. clk_host and
+clk_scan keep their periods in both grades. The abstract
+(``views/sifaka_evm.lef``) and the pins are release 2.0's, byte for byte, and
+serve both grades.
 
 Outline and pins
 ----------------
 
 The die is 213.300 x 178.470 um, the size in the LEF, with the core
 (208.980 x 174.150 um) 2.16 um inside it on every side. Both are those of
-releases 1.3 and 1.4. Signals are routed on M2 to M7 (run r29 has no signal
+releases 1.3 to 2.0. Signals are routed on M2 to M7 (run r31 has no signal
 wire on M1), and nothing of the block lies above M7. Every signal pin sits on
 the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
@@ -113,16 +159,18 @@ Clocks
      - relation
    * - clk_a
      - port, west
-     - 1.000 ns
+     - 1.000 ns (grade 2: 0.900 ns)
      - asynchronous to clk_b and clk_host
    * - clk_b
      - port, west
-     - 1.250 ns
+     - 1.250 ns (grade 2: 1.125 ns)
      - asynchronous to clk_a and clk_host
    * - clk_core
      - generated at the clock switch output (``u_clock_switch.u_or/Y``)
-     - 1.000 or 1.250 ns, 10.0 ns in shift and capture
-     - clk_a in func_a, clk_b in func_b, clk_scan in shift and capture
+     - 1.000 or 1.250 ns (grade 2: 0.900 or 1.125 ns), 10.0 ns in shift and
+       capture
+     - clk_a in func_a and func_a_g2, clk_b in func_b and func_b_g2, clk_scan
+       in shift and capture
    * - clk_host
      - port, east, through a test multiplexer
      - 2.000 ns
@@ -133,17 +181,19 @@ Clocks
      - shift and capture only, and it then also clocks the clk_host registers
 
 clk_core clocks every analyzer register, all seven SRAMs, the sample bus, the
-markers and scan chains 0 to 6. In func_a and func_b, clk_scan, scan_mode and
-scan_en must be held low.
+markers and scan chains 0 to 6. In the four functional modes clk_scan,
+scan_mode and scan_en must be held low.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers, so that is the latency that the front end and the host DMA blocks
 must be balanced against. The clock report's timing sessions give the mean
 over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
-over each clock's port registers alone. It extracts its own parasitics, and
+over each clock's registers, SRAMs and clock gates left out. It extracts its own parasitics, and
 we have not traced the difference between the two further, so the chip
-should allow for both figures (ps, run r29):
+should allow for both figures (ps, run r31). The grade-2 modes time the same
+tree as func_a and func_b, and the clock report gives the same arrivals for
+them.
 
 .. list-table::
    :header-rows: 1
@@ -153,41 +203,42 @@ should allow for both figures (ps, run r29):
      - FF, clock report
      - SS, sign-off
      - FF, sign-off
-   * - clk_core, func_a
-     - 289.5
-     - 179.4
-     - 264.4
-     - 165.0
-   * - clk_core, func_b
-     - 290.0
-     - 180.6
-     - 264.8
-     - 165.8
+   * - clk_core, func_a and func_a_g2
+     - 284.2
+     - 175.6
+     - 258.6
+     - 161.4
+   * - clk_core, func_b and func_b_g2
+     - 283.4
+     - 175.1
+     - 258.1
+     - 160.8
    * - clk_core, shift and capture (from clk_scan)
-     - 290.6
-     - 182.1
-     - 273.3
-     - 176.4
-   * - clk_host, func_a and func_b
-     - 174.2
-     - 101.5
-     - 159.5
-     - 92.6
+     - 281.8
+     - 175.6
+     - 266.4
+     - 171.2
+   * - clk_host, functional modes
+     - 177.7
+     - 103.3
+     - 162.8
+     - 94.3
    * - clk_scan to the clk_host registers, shift and capture
-     - 219.6 (capture)
-     - 132.1 (capture)
-     - 210.1
-     - 132.5
+     - 224.7 (capture)
+     - 136.5 (capture)
+     - 214.2
+     - 135.4
 
-Over the whole tree, clk_core reaches its registers and SRAMs at 260.3 to
-308.2 ps in func_a and 260.9 to 308.7 ps in func_b at SS, and at 162.7 to
-194.7 ps (func_a) and 163.9 to 195.9 ps (func_b) at FF (run r29, clock report,
-counted from the driver's edge). The limit is 350 ps. In shift and capture the
-range is 261.4 to 309.2 ps at SS and 165.4 to 197.5 ps at FF. The skew of
-clk_core is 47.9 ps at SS and 32.0 ps at FF, against 39.3 and 35.1 ps in
-release 1.4 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
-puts the spread of the clock over the port registers at 8.0 ps on clk_core and
-at most 2.0 ps on clk_host (run r29, func_a and func_b).
+Over the whole tree, clk_core reaches its registers and SRAMs at 255.2 to
+297.4 ps in func_a and 254.4 to 296.6 ps in func_b at SS, and at 157.7 to
+186.9 ps (func_a) and 157.2 to 186.4 ps (func_b) at FF (run r31, clock
+report, counted from the driver's edge). func_a_g2 and func_b_g2 have the
+same figures as func_a and func_b. The limit is 350 ps. In shift and capture
+the range is 252.8 to 295.0 ps at SS and 157.7 to 186.9 ps at FF. The skew of
+clk_core is 42.2 ps at SS and 29.2 ps at FF, against 47.9 and 32.0 ps in
+release 2.0 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
+puts the spread of the clock over the port registers at 10.4 ps on clk_core
+and at most 3.5 ps on clk_host (run r31, functional modes).
 
 Plan switch
 -----------
@@ -204,14 +255,17 @@ following steps:
 
 Both clocks must run through the switch, because each leg's enable changes on
 its own clock. During the switch clk_core stays low for a few cycles and never
-carries a pulse shorter than 0.5 ns. The sample bus follows clk_core, so the
-digitizer sends samples on the new plan's clock from then on. The analyzer
-relocked after 2,863 symbols going to plan B and 2,022 going back to A,
-against a limit of 4,000 (testbench in the sign-off of run r29). Over the 30
-switches of the plan-switch simulation on the RTL of release 1.3
-(commit 346ee91) it relocked within 2,504 symbols, and no clk_core pulse was
-shorter than 0.500 ns. That simulation was not run again on release 2.0's
-RTL, whose changes leave the clock switch and the plan select as they were.
+carries a pulse shorter than the shorter high phase of the two plan clocks,
+0.5 ns at the base grade and 0.45 ns at grade 2. The sample bus follows
+clk_core, so the digitizer sends samples on the new plan's clock from then
+on. The analyzer relocked after 2,863 symbols going to plan B and 2,022 going
+back to A, against a limit of 4,000 (testbench in the sign-off of run r31,
+at the base grade). The plan-switch simulation runs 30 switches on the RTL of
+release 2.1, which is release 2.0's. At the base grade (``make plan-switch``)
+the narrowest clk_core pulse was 0.500 ns, and the analyzer relocked within
+2,504 symbols on plan A and 2,208 on plan B. At grade 2
+(``make plan-switch-g2``) the narrowest pulse was 0.450 ns, and it relocked
+within 2,498 symbols on plan A and 2,211 on plan B.
 
 A PLAN that arrives during a switch is held as pending (PLAN_STATUS bit 1,
 with the pending plan in bit 2) and applied when the switch is done. A later
@@ -237,7 +291,7 @@ with the clocks running.
    * - rst_clock_n
      - the clock switch and the plan select (back to plan A), and the
        analyzer as rst_core_n does
-     - 10 ns (8 cycles of clk_b)
+     - 8 cycles of clk_b: 10 ns at the base grade, 9 ns at grade 2
    * - rst_core_n
      - the analyzer, its configuration, beam table and hop schedule
      - 16 ns (8 cycles of clk_host)
@@ -259,10 +313,10 @@ Port budgets
 
 The block was signed off with every input driven by BUFx4_ASAP7_75t_R, clocks
 included, and every port loaded with 10 fF. Input and output delays count from
-the mean clock arrival at the port registers (see *Clocks*). Every data port
-has a register at the boundary. A chip that drives an input more weakly or
-loads an output with more than 10 fF must time those ports again with its own
-drivers and loads.
+the mean clock arrival at the port registers (see *Clocks*), and each is the
+same share of the period at both grades. Every data port has a register at
+the boundary. A chip that drives an input more weakly or loads an output with
+more than 10 fF must time those ports again with its own drivers and loads.
 
 .. list-table::
    :header-rows: 1
@@ -274,25 +328,27 @@ drivers and loads.
      - min
    * - sample bus (smp_*)
      - clk_core
-     - 45%: 450 ps (func_a), 562.5 ps (func_b)
+     - 45%: 450 ps (func_a), 562.5 ps (func_b), 405 ps (func_a_g2),
+       506.25 ps (func_b_g2)
      -
      - 0
    * - markers (mrk_*)
      - clk_core
      -
-     - 50%: 500 ps (func_a), 625 ps (func_b)
+     - 50%: 500 ps (func_a), 625 ps (func_b), 450 ps (func_a_g2),
+       562.5 ps (func_b_g2)
      - 0
    * - host link (s_axis_*, m_axis_*)
      - clk_host
      - 50%: 1.0 ns
      - 50%: 1.0 ns
      - 0
-   * - scan_in[6:0], scan_out[6:0], in func_a and func_b
+   * - scan_in[6:0], scan_out[6:0], in the functional modes
      - clk_core
      - 50%
      - 50%
      - 0
-   * - scan_in[7], scan_out[7], in func_a and func_b
+   * - scan_in[7], scan_out[7], in the functional modes
      - clk_host
      - 50%
      - 50%
@@ -311,7 +367,7 @@ drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all four modes (run r29, sign-off timing):
+over all six modes (run r31, sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -320,45 +376,49 @@ over all four modes (run r29, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +327.7 ps
-     - +26.5 ps
+     - +261.5 ps
+     - +27.7 ps
    * - markers
-     - +262.2 ps
-     - +64.8 ps
+     - +205.9 ps
+     - +57.7 ps
    * - host ingress (and m_axis_tready)
-     - +451.0 ps
-     - +14.9 ps (shift, capture), +21.2 ps (func_a, func_b)
+     - +437.6 ps
+     - +13.6 ps (shift, capture), +20.1 ps (functional modes)
    * - host egress (and s_axis_tready)
-     - +583.8 ps
-     - +53.1 ps
+     - +694.3 ps
+     - +53.4 ps
    * - scan_in, scan_out
-     - +206.8 ps
-     - +16.0 ps
+     - +154.4 ps
+     - +17.7 ps
    * - scan_en (capture)
-     - +3,845.6 ps
-     - +66.3 ps
+     - +3,961.1 ps
+     - +74.4 ps
    * - resets (recovery)
-     - +54.1 ps
+     - +47.5 ps
      -
 
-The setup figures of the sample bus, the markers and the scan ports are those
-of func_a, where the period is shortest. The recovery figure is rst_clock_n's
-path to the clock switch in func_a, which is also the worst setup figure of
-the whole block.
+The setup figures of the sample bus, the markers, the scan ports and the
+resets are those of func_a_g2, where the period is shortest. The host link
+has the same setup figures in the four functional modes, because clk_host
+keeps its period at grade 2. The recovery figure is rst_clock_n's path to the
+clock switch (``u_clock_switch.enable_b_q``). The worst setup figure of the
+whole block, +46.5 ps in func_a_g2, lies inside the carrier unit
+(``u_car.qs_high[4]`` to ``u_car.scaled_i[14]``), not at a port.
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 14.9 ps (s_axis_tdata[14] in shift and
-capture, run r29) beyond the rule that an input must not change before the
-clock reaches the port registers. We suggest that the chip treat that rule as
-its own hold constraint and keep a hold margin of its own at the top. Outputs
-change no earlier than 53.1 ps (m_axis_tdata[61], run r29) after the mean
-clock arrival at the port registers at FF, and the receiver's hold and clock
-lateness must fit in that. The worst hold slack of the whole block, 12.1 ps at
-FF in every mode, lies on a scan link inside the block (``u_car.point[2]`` to
-the scan input of ``u_car.point_slot[1][7]``), not at a port.
+the block gives the chip no more than 13.6 ps (s_axis_tdata[63] in shift
+and capture, run r31) beyond the rule that an input must not change before
+the clock reaches the port registers. We suggest that the chip treat that
+rule as its own hold constraint and keep a hold margin of its own at the top.
+Outputs change no earlier than 53.4 ps (m_axis_tdata[57], run r31) after the
+mean clock arrival at the port registers at FF, and the receiver's hold and
+clock lateness must fit in that. The worst hold slack of the whole block,
+5.3 ps at FF in every mode (run r31), lies on a scan link inside the block
+(``u_eq.g_tap[1].u_tap.x_q[0]`` to the scan input of
+``u_eq.g_tap[1].u_tap.iq_low[10]``), not at a port.
 
 Supply
 ------
@@ -366,7 +426,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide, running over the
 whole core height (y = 2.151 to 176.319 um): 19 for VDD at x = 6.704 +
 10.8 k um (k = 0 to 18) and 20 for VSS at x = 4.160 + 10.8 k um (k = 0 to
-19), centre lines. They are those of releases 1.3 and 1.4. The chip's M8 grid
+19), centre lines. They are those of releases 1.3 to 2.0. The chip's M8 grid
 lands on them.
 
 The drop analysis assumed horizontal M8 straps of the chip alternating VDD and
@@ -379,28 +439,29 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r29, static, 0.7 V, 76.9 mW on the workload)
+   * - figure (run r31, static, 0.7 V, 77.4 mW on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.2 mV (1.17%), inside capture bank 1, at (43.22, 23.33) um
+     - 8.1 mV (1.16%), inside capture bank 1, at (43.22, 23.33) um
      - 9.0 mV (1.28%), inside capture bank 1, at (43.22, 22.94) um
    * - worst drop at a standard cell
-     - 5.7 mV, at a clock buffer near the west edge, at (14.63, 150.39) um
-     - 6.3 mV, at the bottom edge, at (55.94, 3.24) um
+     - 5.7 mV, at a clock buffer in the north-west of the core, at
+       (33.70, 146.61) um
+     - 6.8 mV, at the bottom edge, at (55.89, 2.70) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.83% (12.8 mV)
+     - 1.84% (12.9 mV)
      - 1.72% (12.0 mV)
 
 Capture bank 1 on the south edge sets the worst drop of both rails, at the
-same points and with the same figures as release 1.4 (run r25), and that
-figure rests on the estimated SRAM power (see *SRAMs*). The standard-cell
-figures were read from the sign-off's node voltages with the SRAMs and the
-fill, tap and end cells left out. The drop was computed at the typical
-supply of 0.7 V. Against the slow corner's 0.63 V the same 9.0 mV is 1.42%.
+same points as in releases 1.4 and 2.0, and that figure rests on the
+estimated SRAM power (see *SRAMs*). The standard-cell figures were read from
+the sign-off's node voltages with the SRAMs and the fill, tap and end cells
+left out. The drop was computed at the typical
+supply of 0.7 V. Against the slow corner's 0.63 V the same 9.0 mV is 1.43%.
 
 Scan
 ----
@@ -409,11 +470,12 @@ Shift runs with scan_mode and scan_en at 1 and clk_scan at 100 MHz. The
 synchronized resets are then held inactive and the plan clocks may run, since
 their switch legs are held off. Eight chains run from scan_in[i] to
 scan_out[i] and hold all 18,218 scan flops, the carrier lock registers of
-release 1.4 among them. The scan flop (SDFHx1) has only QN, so a chain
-inverts its data once per flop and per inverter, and the parity below tells
+release 1.4 among them. The scan flops (SDFH, in every size and threshold voltage that
+repair chose) have only QN, so a chain inverts its data once per flop and
+per inverter, and the parity below tells
 whether scan_out shows the loaded bit or its complement. The flops and
 inversions were counted by following each chain from scan_in to scan_out
-through the routed layout of run r29, with the netlist writer of the
+through the routed layout of run r31, with the netlist writer of the
 scan-shift simulation. The clock switch registers, the reset synchronizers
 and the spare flops are in no chain.
 
@@ -429,50 +491,52 @@ and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,576 (even)
+     - 2,510 (even)
    * - 1
      - clk_core
      - analyzer
      - 2,395
-     - 2,527 (odd)
+     - 2,469 (odd)
    * - 2
      - clk_core
      - analyzer
      - 2,395
-     - 2,473 (odd)
+     - 2,491 (odd)
    * - 3
      - clk_core
      - analyzer
      - 2,395
-     - 2,467 (odd)
+     - 2,441 (odd)
    * - 4
      - clk_core
      - analyzer
      - 2,395
-     - 2,425 (odd)
+     - 2,443 (odd)
    * - 5
      - clk_core
      - analyzer
      - 2,395
-     - 2,415 (odd)
+     - 2,433 (odd)
    * - 6
      - clk_core
      - analyzer
      - 2,395
-     - 2,397 (odd)
+     - 2,403 (odd)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,454
-     - 1,460 (even)
+     - 1,458 (even)
 
-The lengths and parities differ from release 1.4's, so scan patterns made
-for that release must be made again. A full load takes 2,395 shifts,
-23.95 us at 100 MHz. In shift the tester has half the period each way at the
-scan ports, with at least 4.37 ns of setup slack left and a worst hold slack
-of 16.0 ps (scan_in[1], run r29) at FF. Inside the block the worst shift hold
-slack is 12.1 ps at FF, on a scan link (``u_car.point[2]`` to
-``u_car.point_slot[1][7]``).
+The lengths and parities are those of release 2.0, but the inversion counts
+differ, because the chains were stitched again on the new placement. Scan
+patterns made for an earlier release must therefore be made again. A full
+load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half
+the period each way at the scan ports, with at least 4.43 ns of setup slack
+left and a worst hold slack of 17.7 ps (scan_in[2]) at FF (run r31). Inside
+the block the worst shift hold slack is 5.3 ps at FF, on a scan link
+(``u_eq.g_tap[1].u_tap.x_q[0]`` to ``u_eq.g_tap[1].u_tap.iq_low[10]``,
+run r31).
 
 Capture
 -------
@@ -505,7 +569,7 @@ paths into them remain bounded crossings. The tester has half the clk_scan
 period at every port. scan_en is left free with the same budget, so its tree
 to every SE pin is timed as well.
 
-The sign-off timing of capture on run r29 gives, for the two clocks of the
+The sign-off timing of capture on run r31 gives, for the two clocks of the
 block's registers:
 
 .. list-table::
@@ -515,18 +579,20 @@ block's registers:
      - setup, SS
      - hold, FF
    * - core (clk_core from clk_scan)
-     - +3,904.3 ps, scan_en to the result FIFO words
-     - +12.1 ps, ``u_car.point[2]`` to ``u_car.point_slot[1][7]``
+     - +3,961.1 ps, scan_en to ``u_acq.u_sof_correlator.line_i[14][10]``
+     - +5.3 ps, ``u_eq.g_tap[1].u_tap.x_q[0]`` to
+       ``u_eq.g_tap[1].u_tap.iq_low[10]``
    * - host (clk_scan)
-     - +3,845.6 ps, scan_en to the egress skid register
-     - +13.0 ps, ``u_host.u_crossing.bundle_data_q`` to
+     - +3,991.3 ps, scan_en to the parser's clock gate
+       (``u_host.u_parser.u_gate.u_icg``)
+     - +10.8 ps, ``u_host.u_crossing.bundle_addr_q`` to
        ``u_host.u_command_queue``
 
-The mode's worst setup slack, +504.6 ps at SS, lies on the clock switch's
-registers on clk_a. The core register mean lies 71.0 ps behind the host
-register mean at SS and 50.0 ps at FF (*Sifaka-EVM clock report*), so a path
-from a host register into the core needs that much more delay for hold. The
-figures above include it.
+The mode's worst setup slack, +506.0 ps at SS, lies on the clock switch's
+registers on clk_a (``u_clock_switch.enable_a_q``). The core register mean
+lies 57.1 ps behind the host register mean at SS and 39.0 ps at FF (run r31,
+*Sifaka-EVM clock report*), so a path from a host register into the core
+needs that much more delay for hold. The figures above include it.
 
 The patterns must treat the SRAMs as unknown sources. Their contents are not
 scanned, and the macro model leaves the read data undefined after an edge
@@ -541,7 +607,7 @@ the same rule.
 
 The capture SDC and the two capture models (*Timing models*) are meant for
 the chip's own test-mode timing of the top and for the timing that its ATPG
-tool reads.
+tool reads, at either grade.
 
 Spare cells
 -----------
@@ -549,7 +615,7 @@ Spare cells
 The block carries 1,425 spare cells for metal-only fixes, in 95 clusters
 spread over the core (gates, inverters, AO22 cells used as multiplexers, flops
 and tie cells, 173.1 um2 in all). Release 1.4 had used 12 of them for the
-carrier lock bits, which this release makes as ordinary logic, so all 1,425
+carrier lock bits, which release 2.0 made as ordinary logic, so all 1,425
 are free again. They drive nothing. Their inputs are tied low, their outputs
 are open and their flops get no clock, so they add no port, path or scan
 flop, and the chip sees them only in the netlist and the cell count. The
@@ -569,19 +635,19 @@ The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
 estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
-the 76.9 mW on the workload, which is the specification's 3 mW for each SRAM
-plus the views' own, about 2.8 mW each (run r29). The logic and the clock tree
-take the other 36.2 mW, against 37.46 mW in release 1.4. The activity comes
-from a simulation without cell delays, so glitch power is left out. The drop
-above carries the SRAM estimate. The SRAMs are empty cells in the GDS. The
-chip must put real memories in their place and run timing, power and the
-drop again with their views.
+the 77.4 mW on the workload, which is the specification's 3 mW for each SRAM
+plus the views' own, about 2.8 mW each (run r31). The logic and the clock tree
+take the other 36.7 mW, against 36.2 mW in release 2.0 and 37.46 mW in
+release 1.4. The activity comes from a simulation without cell delays, so
+glitch power is left out. The drop above carries the SRAM estimate. The
+SRAMs are empty cells in the GDS. The chip must put real memories in their
+place and run timing, power and the drop again with their views.
 
 Hand-off
 --------
 
 The block hands over its GDS, LEF, Liberty timing models and SDC for each of
-the four modes, the netlist, the SPEF and the clock report. ``make handoff``
+the six modes, the netlist, the SPEF and the clock report. ``make handoff``
 builds the views into ``build/handoff/``, and ``make clock-report`` writes the
 clock report (insertion delay, skew and SRAM clock lead per mode, from the
 routed database).
@@ -589,16 +655,17 @@ routed database).
 Timing models
 ~~~~~~~~~~~~~
 
-There is one model for each mode at SS and at FF, eight in all, each written
+There is one model for each mode at SS and at FF, twelve in all, each written
 in a timing session of its own on the routed netlist and its SPEF, because a
-session with both corners loaded gives the fast view slow delays. The func_a,
-func_b and shift models serve the chip's functional and shift timing, and the
-capture models its test-mode timing and ATPG (*Capture*). The model
-constraints are the mode's written SDC without the port budgets and without
-any ``set_driving_cell``. The arcs count from the pins, and a driver on a
-clock pin would otherwise add its delay to every arc. clk_core is replaced
-there by the clock that feeds it in the mode (clk_a, clk_b or clk_scan), so
-that every arc is related to a clock pin.
+session with both corners loaded gives the fast view slow delays. The func_a
+and func_b models serve the functional timing of a base-grade chip, the
+func_a_g2 and func_b_g2 models that of a grade-2 chip, and the shift models
+the shift timing of both. The capture models serve test-mode timing and ATPG
+at either grade (*Capture*). The model constraints are the mode's written SDC
+without the port budgets and without any ``set_driving_cell``. The arcs count
+from the pins, and a driver on a clock pin would otherwise add its delay to
+every arc. clk_core is replaced there by the clock that feeds it in the mode
+(clk_a, clk_b or clk_scan), so that every arc is related to a clock pin.
 
 The model writer gives the arcs, the index points of their tables, the pin
 capacitances and the output slews. Its setup, hold, pulse-width and period
@@ -645,8 +712,8 @@ clock-to-output time or clock arrival, or a smaller late (or a larger early)
 output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
-point. The largest difference per interface over the eight models, on the
-layout of run r29, model minus flat:
+point. The largest difference per interface over the twelve models, on the
+layout of run r31, model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -674,10 +741,10 @@ layout of run r29, model minus flat:
    * - egress (m_axis_*)
      - 67
      - -0.3 ps, late clock-to-output
-     - -1.3 ps
+     - -1.4 ps
    * - scan (scan_*)
      - 18
-     - -0.4 ps, late clock-to-output
+     - -0.3 ps, late clock-to-output
      - -1.1 ps
    * - resets (rst_*)
      - 3
@@ -685,8 +752,9 @@ layout of run r29, model minus flat:
      -
 
 Every model compares 531 arcs with none missing and no arc beyond 5 ps
-(run r29). Each model sees three of the four clock pins, and the func_a and
-func_b models leave out scan_en and scan_mode, which those modes hold at 0.
+(run r31). Each model sees three of the four clock pins, and the four
+functional models leave out scan_en and scan_mode, which those modes hold
+at 0.
 
 The writer's own models fail the same comparison. On func_a at SS (run r29)
 165 of its 531 arcs miss. Its late clock-to-output arcs are up to 30.2 ps
@@ -709,40 +777,53 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r29
+     - r31
+   * - power and static drop at grade 2
+     - upper bounds scaled from the base grade's workload run, not a run of
+       the workload at grade 2's clocks
+     - r31
+   * - the testbench at grade 2's clocks
+     - not run, as the locked bench runs at the base grade only. Grade 2's
+       clock ratios are simulated by the plan-switch and crossing
+       simulations on the RTL, without delays
+     - r31
    * - DRC
      - sampled on 80 of the die's 396 windows, with no marker outside the
-       14 rules that stock blocks also break (50,259 markers in those)
-     - r29
+       13 rules that stock blocks also break (50,180 markers in those)
+     - r31
    * - simulation of the routed netlist with delays
      - not run, as the sign-off command's gate simulation runs without delays
-     - r29
+     - r31
    * - clock gating of the queue entries, the capture words and the
        reducer's registers
      - gated as a whole, not entry by entry, because synthesis puts no gate
        behind a gate of the RTL, which the equivalence check cannot prove
-     - r29
+     - r31
    * - the load-sized clock-tree leaves split CORDIC stage pairs one tree
        level higher, which cost about 10 ps of func_a setup in release 1.3
      - not changed by any setting of the tree builder that was tried (trial
-       r29e), and func_a keeps +54.1 ps at SS
-     - r29
+       r29e), and func_a keeps +97.5 ps at SS (func_a_g2 +46.5 ps)
+     - r31
 
-The sign-off of run r29 ran every check that applies to the block, the frozen
-check against release 1.3's routed layout among them, and ended in SIGNOFF
-PASS. The kit has no antenna rules, and the sign-off's LVS traces the metal
-and vias of the GDS to the cells' pins without extracting devices, since
-ASAP7 has no LVS deck. The project's own checks and simulations (``make -k
+The sign-off of run r31 ended in SIGNOFF PASS, with 30 checks passed and four
+not applicable (antenna, levels, faults and record). It ran with ``--record``,
+which the sign-off command refuses in a release run, so r31 has not been
+signed off in the release form (``--release``). The kit has no antenna rules,
+and the sign-off's LVS traces the metal and vias of the GDS to the cells'
+pins without extracting devices, since ASAP7 has no LVS deck. On release
+2.0's layout the sign-off of run r29 ran every check that applies to the
+block, the frozen check against release 1.3's routed layout among them, and
+ended in SIGNOFF PASS. The project's own checks and simulations (``make -k
 sim-checks own-checks own-checks-bad``) were run on r29's routed layout and
 passed, and each failing twin failed: scan shift through the eight chains,
 plan switch, reset, equalizer comparison, insertion, skew, SLVT (9.98% of
 the cells), outline, contacts, feed points, spares, trunks and the power
 breakdown.
 
-Scan capture, the open item of release 1.4, is closed: capture is a timed
-mode with its own constraints and models, and scan_en is timed in it. The
-carrier lock registers are ordinary scan flops now, and a fall of pilot lock
-in a dwell record's own cycle is run in the bench (the stop_at_fall case).
-The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um on M6 and
-M7, and the clock report fails when a run falls back to the default width
+Release 2.0 closed scan capture, the open item of release 1.4. Capture is a
+timed mode with its own constraints and models, and scan_en is timed in it.
+The carrier lock registers are ordinary scan flops now, and a fall of pilot
+lock in a dwell record's own cycle is run in the bench (the stop_at_fall
+case). The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um on M6
+and M7, and the clock report fails when a run falls back to the default width
 (*Sifaka-EVM clock report*).

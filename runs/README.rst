@@ -375,3 +375,28 @@ something stands beside this table.
      - 0
      - 87,184 placed with 1,425 spares, all free
      - 13,841.5 with the spares
+   * - r31a (record: r31_release_2_1.rst), speed grade 2 trial
+     - the flow of 899c40a up to global route, of 67e6f35 from detailed
+       route on (changes that read the same numbers, see the record)
+     - routed, ECO unchanged (flow figures)
+     - +101.2 / +226.8 / +499.2, capture +499.2; func_a_g2 +40.1, func_b_g2
+       +164.3 (flow, SS)
+     - 0
+     - +5.6 (every mode, FF)
+     - 0
+     - 0 router violations
+     - 79,758 (synthesis)
+     - 14,059.5 with the spares
+   * - r31 (record: r31_release_2_1.rst), release 2.1 layout
+     - c6d1d43 (clean checkout, empty build folder), sign-off at a46bb6b
+     - routed, ECO unchanged, release 1.3 rebuilt and checked by hash, whole
+       sign-off with --record, SIGNOFF PASS (30 checks, frozen applied)
+     - +97.5 / +223.2 / +506.0, capture +506.0; func_a_g2 +46.5, func_b_g2
+       +160.7 (sign-off, SS)
+     - 0
+     - +5.3 (every mode, FF)
+     - 0
+     - 0
+     - 89,534 placed with 1,425 spares, all free
+     - 14,059.5 with the spares
+
