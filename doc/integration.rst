@@ -24,11 +24,13 @@ routes to the block stand. The timing models are new, and there are now
 twelve (*Timing models*). The RTL is release 2.0's, so no port, register
 address, packet format or readout word changes.
 
-Figures marked r31 come from the layout of record, run r31, a release run
-from a clean checkout, and from its clock report and hand-off views. These
-were made on trial r31a, built earlier by the same flow, whose routed DEF r31
-made again byte for byte. The sign-off of r31 ended in SIGNOFF PASS, with
-30 checks passed. Figures still marked r29 are those of release 2.0's layout
+Figures marked r31 come from the layout of record, run r31, built from a
+clean checkout with an empty build folder, and from its sign-off with
+``--record``, clock report and hand-off views. The views were made on trial
+r31a, built earlier by the same flow, whose routed DEF r31 made again byte
+for byte, and the release run r32 built them again from r31's layout and
+found them equal. The sign-off of r31 ended in SIGNOFF PASS with 30 checks
+passed, and r32's, in the release form, with 31. Figures still marked r29 are those of release 2.0's layout
 and have not been taken again on r31 for these notes. See *Open items* for
 what is not checked.
 
@@ -806,19 +808,17 @@ updates this table.
      - r31
 
 The sign-off of run r31 ended in SIGNOFF PASS, with 30 checks passed and four
-not applicable (antenna, levels, faults and record). It ran with ``--record``,
-which the sign-off command refuses in a release run, so r31 has not been
-signed off in the release form (``--release``). The kit has no antenna rules,
-and the sign-off's LVS traces the metal and vias of the GDS to the cells'
-pins without extracting devices, since ASAP7 has no LVS deck. On release
-2.0's layout the sign-off of run r29 ran every check that applies to the
-block, the frozen check against release 1.3's routed layout among them, and
-ended in SIGNOFF PASS. The project's own checks and simulations (``make -k
-sim-checks own-checks own-checks-bad``) were run on r29's routed layout and
+not applicable (antenna, levels, faults and record); it wrote the record.
+The release run r32 on the same layout ended in SIGNOFF PASS with 31 checks
+passed, the lock, frozen, rebuilt and record checks among them. The kit has
+no antenna rules, and the sign-off's LVS traces the metal and vias of the
+GDS to the cells' pins without extracting devices, since ASAP7 has no LVS
+deck. The project's own checks and simulations (``make -k sim-checks
+own-checks own-checks-bad``) were run in r32 on r31's routed layout and
 passed, and each failing twin failed: scan shift through the eight chains,
-plan switch, reset, equalizer comparison, insertion, skew, SLVT (9.98% of
-the cells), outline, contacts, feed points, spares, trunks and the power
-breakdown.
+plan switch at both grades, crossings at grade 2, reset, equalizer
+comparison, insertion and skew in all six modes, SLVT (7.99% of the cells),
+outline, contacts, feed points, spares, trunks and the power breakdown.
 
 Release 2.0 closed scan capture, the open item of release 1.4. Capture is a
 timed mode with its own constraints and models, and scan_en is timed in it.

@@ -399,4 +399,15 @@ something stands beside this table.
      - 0
      - 89,534 placed with 1,425 spares, all free
      - 14,059.5 with the spares
-
+   * - r32 (record: r31_release_2_1.rst), release 2.1
+     - 1bb04c5, r31's checkout
+     - release sign-off SIGNOFF PASS (31 checks, lock, frozen, rebuilt and
+       record among them); every own check passes; layout r31's
+     - +97.5 / +223.2 / +506.0, capture +506.0; func_a_g2 +46.5, func_b_g2
+       +160.7 (sign-off, SS)
+     - 0
+     - +5.3 (every mode, FF)
+     - 0
+     - 0
+     - 89,534 placed with 1,425 spares, all free
+     - 14,059.5 with the spares

@@ -1,13 +1,14 @@
-r31: speed grade 2, release 2.1
-===============================
+r31 and r32: speed grade 2, release 2.1
+=======================================
 
 Release 2.1 adds speed grade 2 to release 2.0's layout: the same netlist and
 layout sorted for a faster digitizer, with plan A at 0.900 ns and plan B at
 1.125 ns. One routed database is timed in six modes, func_a, func_b, shift
 and capture of the base grade and func_a_g2 and func_b_g2 of grade 2. The
 outline, core, pins, pin order and ports stay release 2.0's. Trial r31a
-decided the flow, and r31 is the release run from a clean checkout, which
-is also the layout of record.
+decided the flow; r31 is the layout of record, built from a clean checkout
+with an empty build folder, with its whole sign-off run with ``--record``;
+and r32 is the release run on it.
 
 Where grade 2 stood
 -------------------
@@ -124,6 +125,9 @@ memory. Flow figures, worst setup at SS and hold at FF:
 
 Grade 2 was met at every stage from placement on, so the flow was judged at
 placement and global route as planned and routed without a further change.
+The other levers were therefore not used: the macros, pins and unit
+placement are release 2.0's floorplan, the clock tree's settings are
+unchanged, and the RTL is release 2.0's, so no path needed an RTL change.
 The ECO stage found every scene at its aim and left the database unchanged.
 The clock tree stage's repair moved 1,489 of the 18,218 scan flops off
 SDFHx1 in RVT. The clock tree and placement checkpoints of r31 are byte for
@@ -340,8 +344,32 @@ launch side alone; after routing the flow reads it within 4 ps.
 The release run, r32
 --------------------
 
-r32 is ``make signoff SIGNOFF_ARGS=--release`` in r31's checkout at commit
-1bb04c5. It had not ended when this text was written.
+r32 is ``make signoff SIGNOFF_ARGS=--release`` in r31's checkout, pulled to
+commit 1bb04c5 (r31's record and the ECO stage's dating of its copies),
+standing beside the locked limits, then ``make clock-report``. make ran the
+ECO stage again, which found every aim met and left the database unchanged,
+made the GDS, picture and hand-off again from the same DEF, and ran the
+sign-off and the own checks; it exited 0 after 94 minutes::
+
+    PASS  rebuilt      13 of 13 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed, 501 s
+    PASS  slack        138 of 138 items passed, 2208 s
+    PASS  drc          3 of 3 items passed, 4243 s
+    PASS  mutants      2 of 2 items passed, 4523 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sifaka_evm: 31 passed; not applicable: antenna, levels, faults
+
+Every own simulation and check passed and each failing twin failed: the plan
+switch at both grades, the crossings at grade 2 (six runs, seven planted
+faults), reset from X, the equalizer comparison, scan shift through all
+eight chains as stitched, insertion and skew in all six modes at both
+corners, SLVT (7.99%), outline (54.00%), contacts, feed points, spares (all
+1,425 free), trunks and the power breakdown with grade 2's bounds. The
+clock report is line for line r31a's. The build folder of r32 is r31's, so
+r32 is not a rebuild from an empty folder; r31 was, and r32 ran on it after
+the record that a release run compares with had been written and
+committed.
 
 What was not checked
 --------------------
