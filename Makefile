@@ -193,16 +193,29 @@ check-floorplan-bad: $(FLOW_DIR)/placed.odb
 	else echo "check-floorplan-bad: failed as it should"; fi
 
 # The ECO stage on a copy of the routed database with setup and hold misses planted in it must
-# end with every miss repaired
+# end with every miss repaired and every mode at its setup aim. Then the failing case: the same
+# copy with shift's aim raised to 900 ps, more than its worst path can give (the clock-switch
+# register's own loop takes its clock latency and clock-to-output alone past the required time),
+# must end with the misses repaired and that aim reported as not reached.
 ECO_BAD_DIR := $(FLOW_DIR)/eco_bad
+ECO_BAD_AIM := shift 900
 eco-bad: $(FLOW_DIR)/routed.odb
-	@mkdir -p $(ECO_BAD_DIR)
+	@mkdir -p $(ECO_BAD_DIR)/aim
 	ECO_BAD_DIR=$(ECO_BAD_DIR) $(call run_layout_script,tests/cases/routed_misses.tcl,$(FLOW_DIR),$(ECO_BAD_DIR)/plant.log)
+	@cat $(ECO_BAD_DIR)/reports/plant.rpt
+	cp $(ECO_BAD_DIR)/routed.odb $(ECO_BAD_DIR)/routed.def $(ECO_BAD_DIR)/aim/
 	$(call run_stage,eco,$(ECO_BAD_DIR))
 	@sed -n '1,/^Cells added/p' $(ECO_BAD_DIR)/reports/eco.rpt
-	@if grep -q "^ECO: every miss repaired" $(ECO_BAD_DIR)/reports/eco.rpt; then \
-	    echo "eco-bad: the planted misses were repaired"; \
-	else echo "eco-bad: the planted misses were not repaired"; exit 1; fi
+	@if grep -q "^ECO: every miss repaired" $(ECO_BAD_DIR)/reports/eco.rpt \
+	    && grep -q "^ECO: every aim reached" $(ECO_BAD_DIR)/reports/eco.rpt; then \
+	    echo "eco-bad: the planted misses were repaired and every aim reached"; \
+	else echo "eco-bad: the planted misses were not repaired, or an aim was not reached"; exit 1; fi
+	ECO_SETUP_AIM="$(ECO_BAD_AIM)" $(call run_stage,eco,$(ECO_BAD_DIR)/aim)
+	@sed -n '1,/^Cells added/p' $(ECO_BAD_DIR)/aim/reports/eco.rpt
+	@if grep -q "^ECO: every miss repaired" $(ECO_BAD_DIR)/aim/reports/eco.rpt \
+	    && grep -q "^ECO: aim not reached in shift_slow" $(ECO_BAD_DIR)/aim/reports/eco.rpt; then \
+	    echo "eco-bad: with shift's aim at 900 ps the stage repaired the misses and reported the aim not reached"; \
+	else echo "eco-bad: with shift's aim at 900 ps the stage did not report the aim not reached apart from the misses"; exit 1; fi
 
 # Equivalence of the placed, stitched netlist with the RTL. Scan is held in functional mode,
 # and its outputs, which the RTL ties low, are left out.

@@ -5,6 +5,17 @@ source flow/common.tcl
 # +49 ps, as release 1.2 had; every other mode must meet its clock, and speed grade 2's modes
 # bind the same paths at the shorter periods.
 set eco_setup_aim {func_a 55 func_b 6 func_a_g2 6 func_b_g2 6 shift 6 capture 6}
+# ECO_SETUP_AIM (mode and ps pairs) raises or lowers a mode's aim, for the failing case of make
+# eco-bad, which asks for an aim that the repair cannot reach
+if {[info exists ::env(ECO_SETUP_AIM)] && $::env(ECO_SETUP_AIM) ne ""} {
+    foreach {mode aim} $::env(ECO_SETUP_AIM) {
+        if {![dict exists $eco_setup_aim $mode] || ![string is double -strict $aim]} {
+            error "ECO_SETUP_AIM: no mode $mode or no number $aim"
+        }
+        dict set eco_setup_aim $mode $aim
+        puts "ECO: setup aim of $mode set to $aim ps by ECO_SETUP_AIM"
+    }
+}
 open_stage_corners routed
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -165,15 +176,22 @@ if {[llength [missing_scenes $before]] == 0} {
     # Every scene's worst setup slack must then fall by exactly its aim, and come back after.
     set constrained [setup_figures]
     reread_modes $eco_setup_aim
-    dict for {scene slack} [setup_figures] {
+    set aimed [setup_figures]
+    reread_modes
+    set again [setup_figures]
+    set aim_lines {}
+    dict for {scene slack} $constrained {
         set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
-        if {abs([dict get $constrained $scene] - $slack - $aim) > 0.01} {
-            error "$scene: the aim of $aim ps moved the worst setup slack from [dict get $constrained $scene] to $slack ps"
+        set moved [expr {$slack - [dict get $aimed $scene]}]
+        lappend aim_lines [format "ECO aim check %-14s aim %6.1f ps: worst setup slack %8.1f ps, with the aim %8.1f ps (moved %6.1f ps), read again %8.1f ps" \
+            $scene $aim $slack [dict get $aimed $scene] $moved [dict get $again $scene]]
+        puts [lindex $aim_lines end]
+        if {abs($moved - $aim) > 0.01} {
+            error "$scene: the aim of $aim ps moved the worst setup slack from $slack to [dict get $aimed $scene] ps"
         }
     }
-    reread_modes
-    if {[setup_figures] ne $constrained} {
-        error "the constraints read again differ from the first reading: $constrained against [setup_figures]"
+    if {$again ne $constrained} {
+        error "the constraints read again differ from the first reading: $constrained against $again"
     }
     reread_modes $eco_setup_aim
     repair_timing -setup
@@ -290,14 +308,24 @@ if {[llength [missing_scenes $before]] == 0} {
     } else {
         set verdict "ECO: every miss repaired"
     }
-    set left [missing_scenes $after]
-    if {[llength $left] > 0} {
-        append verdict "\nECO: below the setup aim or missing in [join $left {, }]"
+    # Each scene's worst setup slack against its mode's aim, apart from the misses
+    set short {}
+    dict for {scene values} $after {
+        set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
+        if {[lindex $values 0] < $aim} {
+            lappend short [format "%s (%.1f ps of %g ps)" $scene [lindex $values 0] $aim]
+        }
+    }
+    if {[llength $short] > 0} {
+        append verdict "\nECO: aim not reached in [join $short {, }]"
     } else {
-        append verdict "\nECO: every scene at its setup aim, with no hold or limit miss"
+        append verdict "\nECO: every aim reached"
     }
     puts $verdict
     puts $report "$verdict\n$summary\n"
+    puts $report "Setup aims by mode: $eco_setup_aim"
+    puts $report "Each scene's worst setup slack with its aim read into the constraints, before the setup repair:"
+    puts $report "[join $aim_lines \n]\n"
     write_change $report $counts
     write_table $report [list routed $before eco $after]
     puts $report "Cells added, resized, removed and moved"

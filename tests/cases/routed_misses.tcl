@@ -1,4 +1,6 @@
-# Setup and hold misses planted in a copy of the routed database, for make eco-bad
+# Setup and hold misses planted in a copy of the routed database, for make eco-bad: the bound from
+# rst_clock_n to the clock switch and the worst clk_core path slowed by the weakest drives of their
+# cells, and hold buffers taken out. The plant report shows every scene before and after.
 source flow/common.tcl
 set bad_dir $::env(ECO_BAD_DIR)
 open_stage_corners routed
@@ -42,18 +44,20 @@ proc slowest_master {master} {
     return $best
 }
 
-# Cells of a path's data part, from the endpoint back to the launching cell
-proc path_instances {path_end} {
-    set start [sta::sta_to_db_inst [get_cells -quiet -of_objects [get_property $path_end startpoint]]]
+# Combinational cells of a path, from its start to its end; ports, registers, clock gates and
+# latches are left out
+proc path_logic {path_end} {
     set names {}
     set insts {}
     foreach pin [[$path_end path] pins] {
-        set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects $pin]]
-        if {$inst eq "NULL" || [$inst getName] in $names} {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
             continue
         }
-        if {$start ne "NULL" && [$inst getName] eq [$start getName]} {
-            break
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] in $names || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} {
+            continue
         }
         lappend names [$inst getName]
         lappend insts $inst
@@ -72,7 +76,8 @@ proc instance_nets {inst} {
     return $nets
 }
 
-# Ends that miss before the plant
+# Setup and hold figures of every scene: worst slack, ends that miss, and the worst slack of the
+# bound from rst_clock_n
 proc missing_ends {scene delay} {
     set count 0
     foreach path_end [find_timing_paths -scenes $scene -path_delay $delay -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
@@ -82,35 +87,88 @@ proc missing_ends {scene delay} {
     }
     return $count
 }
-set setup_missed [missing_ends func_a_slow max]
-set hold_missed [missing_ends func_a_fast min]
+proc reset_bound_slack {scene} {
+    set path_end [lindex [find_timing_paths -scenes $scene -path_delay max -from [get_ports rst_clock_n] -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        error "no timed path from rst_clock_n in $scene"
+    }
+    return [list [format %.1f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]]]
+}
+proc plant_figures {} {
+    set figures {}
+    foreach {mode file} $::mode_constraints {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            # The bound from rst_clock_n is read in the functional modes, where it binds
+            set bound [expr {[string match func* $mode] ? [reset_bound_slack $scene] : {- -}}]
+            dict set figures $scene [list [worst_slack -max -scene $scene] [missing_ends $scene max] \
+                [worst_slack -min -scene $scene] [missing_ends $scene min] {*}$bound]
+        }
+    }
+    return $figures
+}
+set clean [plant_figures]
 
 remove_fillers
 global_route -start_incremental
 set touched {}
 
-# Slowest drives on the worst setup path
-set weakened 0
-foreach inst [path_instances [lindex [find_timing_paths -scenes func_a_slow -path_delay max -sort_by_slack] 0]] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [$inst isDoNotTouch] || $weakened >= 6} {
-        continue
+# Weakest drive of each combinational cell on a path
+proc weaken_path {path_end label} {
+    set weakened 0
+    foreach inst [path_logic $path_end] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set weakest [slowest_master $master]
+        if {$weakest eq "" || [$weakest getName] eq $master || [$weakest getWidth] > [[$inst getMaster] getWidth]} {
+            continue
+        }
+        lappend ::touched {*}[instance_nets $inst]
+        $inst swapMaster $weakest
+        puts "weakened ($label) $name from $master to [$weakest getName]"
+        incr weakened
     }
-    set weakest [slowest_master $master]
-    if {$weakest eq "" || [$weakest getName] eq $master || [$weakest getWidth] > [[$inst getMaster] getWidth]} {
-        continue
+    if {$weakened == 0} {
+        error "routed_misses: no cell weakened on the $label path"
     }
-    lappend touched {*}[instance_nets $inst]
-    $inst swapMaster $weakest
-    puts "weakened $name from $master to [$weakest getName]"
-    incr weakened
+    return $weakened
 }
 
-# Hold buffers out of the worst hold paths, one a path
+# 1. The bound from rst_clock_n to the clock switch, in speed grade 2's plan A, where it is
+# tightest: every cell on its worst path
+set reset_path [lindex [find_timing_paths -scenes func_a_g2_slow -path_delay max -from [get_ports rst_clock_n] -sort_by_slack] 0]
+set reset_end [get_full_name [get_property $reset_path endpoint]]
+if {![string match u_clock_switch* $reset_end]} {
+    error "routed_misses: the worst path from rst_clock_n ends at $reset_end, not in the clock switch"
+}
+puts "rst_clock_n path to $reset_end: [weaken_path $reset_path rst_clock_n] cells weakened"
+
+# 2. The worst path between clk_core registers in speed grade 2's plan A: every cell on it, so
+# that it misses in both plans and both grades
+set core_path [lindex [find_timing_paths -scenes func_a_g2_slow -path_delay max -from [all_registers -clock clk_core] \
+    -to [all_registers -clock clk_core] -sort_by_slack] 0]
+puts "core path [get_full_name [get_property $core_path startpoint]] to [get_full_name [get_property $core_path endpoint]]: [weaken_path $core_path core] cells weakened"
+
+# Plan B at speed grade 2 has 225 ps more on those paths. While the timer (on the extracted wires,
+# with the new masters) still sees it meet, its own worst clk_core path is weakened too, up to four more.
+for {set extra 0} {$extra < 4 && [worst_slack -max -scene func_b_g2_slow] >= 0} {incr extra} {
+    set path_end [lindex [find_timing_paths -scenes func_b_g2_slow -path_delay max -from [all_registers -clock clk_core] \
+        -to [all_registers -clock clk_core] -sort_by_slack] 0]
+    if {[catch {weaken_path $path_end func_b_g2} count]} {
+        break
+    }
+    puts "func_b_g2 path [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]: $count cells weakened"
+}
+puts [format "before routing: setup WNS func_a %.1f, func_a_g2 %.1f, func_b_g2 %.1f ps" [worst_slack -max -scene func_a_slow] \
+    [worst_slack -max -scene func_a_g2_slow] [worst_slack -max -scene func_b_g2_slow]]
+
+# 3. Hold buffers out of the worst hold paths, one a path
 set buffers {}
 foreach path_end [find_timing_paths -scenes func_a_fast -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
-    foreach inst [path_instances $path_end] {
+    foreach inst [path_logic $path_end] {
         set name [$inst getName]
         if {[string match hold* $name] && $name ni [lmap buffer $buffers {$buffer getName}] && ![$inst isDoNotTouch]} {
             lappend buffers $inst
@@ -150,13 +208,41 @@ detailed_route -output_drc $bad_dir/plant_drc.rpt -bottom_routing_layer M2 -top_
 write_db $bad_dir/routed.odb
 write_def $bad_dir/routed.def
 
-# The copy must miss at more ends than the routed database, or make eco-bad would pass on a
-# repair that was never asked for
+# The copy must miss where the routed database met, in both plans and grades, and on the bound
+# from rst_clock_n, or make eco-bad would pass on a repair that was never asked for
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set setup_planted [expr {[missing_ends func_a_slow max] - $setup_missed}]
-set hold_planted [expr {[missing_ends func_a_fast min] - $hold_missed}]
-puts [format "planted: %d setup and %d hold ends missing in func_a, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $setup_planted $hold_planted [worst_slack -max -scene func_a_slow] [worst_slack -min -scene func_a_fast]]
-if {$setup_planted <= 0 || $hold_planted <= 0} {
-    error "routed_misses: the copy has no new setup miss or no new hold miss"
+set planted [plant_figures]
+file mkdir $bad_dir/reports
+set report [open $bad_dir/reports/plant.rpt w]
+puts $report "Misses planted in a copy of $flow_dir/routed.odb, timed after routing and extraction\n"
+puts $report [format "%-14s %-8s %10s %8s %10s %8s %12s  %s" scene database "setup WNS" "missing" "hold WNS" "missing" "rst_clock_n" "bound end"]
+dict for {scene values} $clean {
+    foreach {database figures} [list clean $values planted [dict get $planted $scene]] {
+        puts $report [format "%-14s %-8s %10.1f %8d %10.1f %8d %12s  %s" $scene $database {*}$figures]
+    }
 }
+puts $report "\nTimes in ps; missing counts the ends with negative slack; rst_clock_n is the worst slack of the bound from that port."
+set faults {}
+foreach scene {func_a_slow func_a_g2_slow func_b_g2_slow} {
+    if {[lindex [dict get $planted $scene] 1] <= [lindex [dict get $clean $scene] 1]} {
+        lappend faults "no new setup miss in $scene"
+    }
+}
+if {[lindex [dict get $planted func_a_g2_slow] 4] >= 0} {
+    lappend faults "the bound from rst_clock_n still met in func_a_g2_slow"
+}
+foreach scene {func_a_fast func_a_g2_fast func_b_g2_fast} {
+    if {[lindex [dict get $planted $scene] 3] <= [lindex [dict get $clean $scene] 3]} {
+        lappend faults "no new hold miss in $scene"
+    }
+}
+if {[llength $faults] > 0} {
+    puts $report "\nplant: FAILED, [join $faults {; }]"
+    close $report
+    error "routed_misses: [join $faults {; }]"
+}
+puts $report "\nplant: setup misses in func_a, func_a_g2 and func_b_g2 (the bound from rst_clock_n among them), hold misses at FF"
+close $report
+puts [format "planted: setup WNS func_a %.1f, func_a_g2 %.1f, func_b_g2 %.1f ps, rst_clock_n bound func_a_g2 %.1f ps, hold WNS func_a %.1f ps" \
+    [lindex [dict get $planted func_a_slow] 0] [lindex [dict get $planted func_a_g2_slow] 0] [lindex [dict get $planted func_b_g2_slow] 0] \
+    [lindex [dict get $planted func_a_g2_slow] 4] [lindex [dict get $planted func_a_fast] 2]]
