@@ -464,6 +464,91 @@ buffer then takes POST_COUNT more words and stops (done), keeping the last
 1,024 words, so a full buffer holds the trigger word at index 1023 -
 POST_COUNT. mrk_trigger pulses once when the trigger fires.
 
+Commands in flight at a reset
+-----------------------------
+
+A core-bound command (a WRITE or READ below 0x8000) crosses to clk_core one at
+a time. Its *acceptance edge* A is the clk_host edge at which the register
+crossing takes it from the command queue and raises its request. The command
+and its fields then stay in the crossing's holding registers, which no reset
+clears, until the next command is accepted; the core side takes them when its
+synchronizer has seen the request, two or three clk_core edges after A. With
+the command queue empty and the crossing idle, A is the fourth clk_host edge
+after the edge at which s_axis takes the command's word. Host registers,
+PLAN and BAD_COMMAND answers never cross and are not covered here.
+
+Each reset alone, with the other two released and every clock running, gives
+the outcomes below. The edge at which a reset *acts* is the first clk_host
+edge after its port falls: the reset synchronizers assert at once, and the
+crossing's registers take the reset at their next edge. A fall within the
+hold time after an edge acts at the edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - carried out
+     - answer
+     - free window
+   * - rst_host_n
+     - no, if the reset acts at or before A: the command is lost with the
+       ingress, parser and command queue. Yes, exactly once, if it acts after
+       A: the request has then been high for at least one clk_host cycle
+       (2.0 ns), longer than clk_core's period in every plan and grade.
+     - none leaves the egress after the reset. An answer whose egress
+       transfer had not completed when the reset acted is lost, and the
+       crossing drops the answer of a command still waiting.
+     - rst_host_n falling in the clk_host cycle that ends at A, up to A
+       itself (one clk_host cycle): carried out or not. Outside it the
+       outcome is fixed.
+   * - rst_core_n
+     - the register holds its reset value after the reset either way: a
+       WRITE carried out before the reset is undone by it, and the core side
+       never takes a request from before its reset (it waits for the request
+       to fall after its flush).
+     - exactly one: ACK CORE_DOWN if rst_core_n falls at or before A; the
+       command's own answer (ACK OK or DATA with the value before the reset)
+       if it falls after the answer has entered the crossing's answer slot.
+     - rst_core_n falling after A and before the answer enters the slot:
+       the own answer or ACK CORE_DOWN. The answer enters the slot at the
+       fifth clk_host edge after A in plan A and the sixth in plan B, at both
+       grades, and at most the eighth when each synchronizer on the way
+       resolves one edge late; the window is therefore at most eight clk_host
+       cycles from A.
+   * - rst_clock_n
+     - as for rst_core_n, since it resets the analyzer too: the register
+       holds its reset value. clk_core stops while the clock switch is in
+       reset, and the plan returns to A.
+     - as for rst_core_n.
+     - as for rst_core_n.
+
+Within a free window the command has one of the two outcomes and no other: a
+register holds either its value from before the command or the command's
+value, never a third, and at most one answer leaves the egress. No answer to
+a command accepted before a reset leaves the egress after it, except the
+single answer that rst_core_n and rst_clock_n give.
+
+The first command after each reset ends:
+
+- rst_host_n: s_axis_tready rises at the third clk_host edge after the port rises.
+  The first command taken is carried out and gets its own answer. The
+  crossing accepts no command until the core has been seen up for 16
+  clk_host cycles after the host reset, by which time the core side has
+  finished any command from before the reset, so the answer is never one
+  left over from that command.
+- rst_core_n: the core counts as up for the crossing from the second
+  clk_host edge after the core reset ends, and the core reset ends 18
+  clk_core edges after rst_core_n rises (two synchronizer edges and 16
+  held), each one edge later if its synchronizer resolves late. A core-bound
+  command that reaches the crossing before then is answered ACK CORE_DOWN;
+  one that reaches it later waits 16 clk_host cycles and is carried out, and
+  the registers hold their reset values until then.
+- rst_clock_n: plan A runs again once clk_a runs and the switch has turned
+  leg A on. From then on the analyzer comes up as after rst_core_n, with
+  its 18 clk_core edges counted from the switch's first edge, and the first
+  core-bound command is answered as after rst_core_n. PLAN_STATUS reads plan
+  A, with no plan pending.
+
 Where requests meet
 -------------------
 
@@ -489,6 +574,17 @@ Where requests meet
        replaces it
    * - a core-bound command while the core is in reset or has no clock
      - consumed, ACK CORE_DOWN
+   * - rst_host_n alone while a core-bound command crosses
+     - carried out once if the reset acts after the acceptance edge, lost if
+       at or before it; no answer after the reset; free only when the port
+       falls in the clk_host cycle that ends at the acceptance edge
+       (*Commands in flight at a reset*)
+   * - rst_core_n alone while a core-bound command crosses
+     - one answer, the command's own or ACK CORE_DOWN (free from the
+       acceptance edge until the answer enters the answer slot, at most
+       eight clk_host cycles); the register holds its reset value
+   * - rst_clock_n alone while a core-bound command crosses
+     - as for rst_core_n, and the plan returns to A
    * - a reduction ending at a dwell start
      - its result packet is sent, naming its own dwell; it does not become the
        new dwell's ring references
