@@ -1,15 +1,14 @@
-// Clock-domain crossings of sifaka_evm at speed grade 2's clocks, checked through the ports
+// Clock-domain crossings of sifaka_evm at the clocks of either speed grade, checked through the ports
 `timescale 1ns/1ps
 `include "bench_setup.svh"
 module crossings_tb;
   import sifaka_evm_tb_pkg::*;
 
-  localparam real PERIOD_A = 0.9;
-  localparam real PERIOD_B = 1.125;
   localparam real PERIOD_HOST = 2.0;
   localparam real SAMPLE_SKEW = 0.05;
   localparam real DRIVE_SKEW = 0.1;
   localparam real RESET_MIN_NS = 16.0;
+  localparam real CLOCK_RESET_MIN_NS = 10.0;
   localparam real POWER_UP_NS = 30.0;
   localparam real CLOCK_SEEN_NS = 60.0;
   localparam real CLOCK_STOP_NS = 400.0;
@@ -31,6 +30,22 @@ module crossings_tb;
   localparam int EGRESS_RANDOM = 1;
   localparam int EGRESS_STALL = 2;
 
+  // Register crossing latencies in clk_host edges, as the interface document states them
+  localparam int ACCEPT_EDGES = 4;
+  localparam int READY_EDGES = 3;
+  localparam int SLOT_EDGES_A = 5;
+  localparam int SLOT_EDGES_B = 6;
+  localparam int SLOT_EDGES_MAX = 8;
+  localparam int CORE_RESET_EDGES = 18;
+  localparam int CORE_SEEN_EDGES = 2;
+
+  // Reset sweeps, in clk_host cycles around the acceptance edge
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST = 10;
+  localparam int RESET_HOST = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_CLOCK = 2;
+
   `SIFAKA_EVM_SIGNALS(= 1'b0)
   `SIFAKA_EVM_DUT
   `SIFAKA_EVM_RESETS
@@ -42,6 +57,9 @@ module crossings_tb;
 
   // Run options, read by every initial block that needs them, since their order is free
   int seed = 1;
+  int grade = 1;
+  real period_a = 1.0;
+  real period_b = 1.25;
   int run_plan = 0;
   int slip_ps = 0;
   string case_root = "tests/cases";
@@ -49,6 +67,13 @@ module crossings_tb;
 
   function automatic void read_options();
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("grade=%d", grade));
+    if (grade == 2) begin
+      period_a = 0.9;
+      period_b = 1.125;
+    end else if (grade != 1) begin
+      $fatal(1, "CROSSINGS FAIL unknown speed grade %0d", grade);
+    end
     void'($value$plusargs("plan=%d", run_plan));
     void'($value$plusargs("slip_ps=%d", slip_ps));
     void'($value$plusargs("cases=%s", case_root));
@@ -91,34 +116,40 @@ module crossings_tb;
       $display("NOTE %0.3f ns: %s", $realtime, text);
   endfunction
 
-  // Clocks. clk_b alternates 562 and 563 ps phases, so that its period is exactly 1.125 ns on the
-  // 1 ps grid. slip_ps lengthens every low phase of clk_host, so that its phase against the plan
-  // clocks slides by that much each cycle.
+  // Clocks. At grade 2 clk_b alternates 562 and 563 ps phases, so that its period is exactly
+  // 1.125 ns on the 1 ps grid. slip_ps lengthens every low phase of clk_host, so that its phase
+  // against the plan clocks slides by that much each cycle. The clk_host edges are counted before
+  // the edge itself, so that every process woken by an edge sees its number.
   bit run_a = 1;
   bit run_b = 1;
   longint host_edges = 0;
+  longint host_rises = 0;
 
   initial begin
+    read_options();
     #(0.3);
     forever begin
       if (!run_a)
         wait (run_a);
       clk_a = 1'b1;
-      #(PERIOD_A / 2);
+      #(period_a / 2);
       clk_a = 1'b0;
-      #(PERIOD_A / 2);
+      #(period_a / 2);
     end
   end
 
   initial begin
+    real high;
+    read_options();
+    high = $floor(period_b * 1000.0 / 2) / 1000.0;
     #(0.3 + 0.41);
     forever begin
       if (!run_b)
         wait (run_b);
       clk_b = 1'b1;
-      #(0.562);
+      #(high);
       clk_b = 1'b0;
-      #(0.563);
+      #(period_b - high);
     end
   end
 
@@ -130,6 +161,7 @@ module crossings_tb;
     low = PERIOD_HOST / 2 + slip_ps / 1000.0;
     #(start);
     forever begin
+      host_rises++;
       clk_host = 1'b1;
       #(DRIVE_SKEW);
       host_drive();
@@ -165,6 +197,7 @@ module crossings_tb;
   int next_seq = 0;
   logic [63:0] reply_word[256];
   bit reply_seen[256];
+  longint take_edge[256];
 
   // Case answers by tag
   sifaka_case active_case;
@@ -237,7 +270,60 @@ module crossings_tb;
   int count_egress_words = 0;
   int count_stalled_cycles = 0;
   int count_sweeps = 0;
+  int count_ready_checked = 0;
   event setup_done;
+
+  // Register crossing seen from inside: the clk_host edge at which its request rises and the
+  // command it then holds, the edge at which an answer enters its slot, and the clk_core edges
+  longint request_edge = -1;
+  int request_tag = -1;
+  longint request_edge_of[256];
+  longint slot_edge = -1;
+  longint core_rises = 0;
+  int watch_tag = -1;
+  int watch_answers = 0;
+  logic [63:0] watch_word;
+  longint watch_edge = -1;
+
+  initial forever begin
+    @(posedge dut.u_host.u_crossing.request_q);
+    request_edge = host_rises;
+    #(0.002);
+    request_tag = int'(dut.u_host.u_crossing.bundle_tag_q);
+    request_edge_of[request_tag] = request_edge;
+  end
+
+  initial forever begin
+    @(posedge dut.u_host.u_crossing.answer_valid_q);
+    slot_edge = host_rises;
+  end
+
+  initial forever begin
+    @(posedge dut.clk_core);
+    core_rises++;
+  end
+
+  // s_axis_tready after every release of rst_host_n
+  initial forever begin
+    longint release_edge;
+    @(posedge rst_host_n);
+    release_edge = host_rises;
+    if (s_axis_tready !== 1'b1) begin
+      fork : ready_wait
+        @(posedge s_axis_tready);
+        #(20 * PERIOD_HOST);
+      join_any
+      disable ready_wait;
+      if (s_axis_tready !== 1'b1)
+        fail("reset", $sformatf("s_axis_tready still low %0d clk_host edges after rst_host_n rose",
+                                host_rises - release_edge));
+      else if (host_rises - release_edge != READY_EDGES)
+        fail("reset", $sformatf("s_axis_tready rose at clk_host edge %0d after rst_host_n rose, expected %0d",
+                                host_rises - release_edge, READY_EDGES));
+      else
+        count_ready_checked++;
+    end
+  end
 
   function automatic logic [7:0] opcode_of(command_t c);
     return c.word[63:56];
@@ -393,6 +479,7 @@ module crossings_tb;
       $fatal(1, "CROSSINGS FAIL bench: tag %02h accepted twice", tag);
     c.seq = next_seq++;
     c.accept_time = $realtime;
+    take_edge[tag] = host_rises + 1;
     c.core_epoch = core_resets;
     if (core_bound(c)) begin
       c.down_possible = core_window;
@@ -661,6 +748,11 @@ module crossings_tb;
     logic [31:0] value;
 
     tag = int'(word[55:48]);
+    if (tag == watch_tag) begin
+      watch_answers++;
+      watch_word = word;
+      watch_edge = host_rises + 1;
+    end
     if (!outstanding.exists(tag)) begin
       fail("register crossing", $sformatf("answer %016h carries tag %02h of no outstanding command (lost, repeated or stale)",
                                           word, tag));
@@ -1068,7 +1160,7 @@ module crossings_tb;
   endtask
 
   function automatic real stream_ns();
-    return active_case.samples.size() * (run_plan == 1 ? PERIOD_B : PERIOD_A);
+    return active_case.samples.size() * (run_plan == 1 ? period_b : period_a);
   endfunction
 
   // A reset at a random point of a clk_host cycle, the egress stalled inside a result if asked
@@ -1146,70 +1238,368 @@ module crossings_tb;
     return count;
   endfunction
 
-  // A write and a read behind it, with a reset asserted at every plan-clock cycle from the
-  // write's acceptance until well past its answer. The model decides what the read may return.
-  task automatic reset_sweep(bit core, realtime span_ns);
-    realtime step;
-    int steps;
-    int write_ok;
-    int write_down;
-    int write_lost;
-    int read_new;
-    int read_other;
+  // Commands in flight at a reset. Each sweep point sends one command of SCRATCH through the idle
+  // crossing and asserts one reset alone in a chosen clk_host cycle around its acceptance edge A,
+  // then reads SCRATCH back to learn the outcome.
+  typedef int count_map_t[int];
+  int tally[string];
+  count_map_t accept_seen;
+  count_map_t slot_seen;
+  count_map_t up_seen;
+  int last_accept_edges = ACCEPT_EDGES;
+
+  function automatic string reset_name(int reset);
+    case (reset)
+      RESET_HOST: return "rst_host_n";
+      RESET_CORE: return "rst_core_n";
+      default: return "rst_clock_n";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] fresh_value(logic [31:0] avoid);
+    logic [31:0] value;
+    do
+      value = draw(32'hFFFF_FFFF);
+    while (value == 0 || value == avoid);
+    return value;
+  endfunction
+
+  function automatic string counts_text(count_map_t counts);
+    string text;
+    text = "";
+    foreach (counts[n])
+      text = {text, (text == "") ? "" : ", ", $sformatf("%0d (%0d times)", n, counts[n])};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  function automatic string at(longint edges);
+    if (edges == 0)
+      return "A";
+    return $sformatf("A%s%0d", (edges < 0) ? "-" : "+", (edges < 0) ? -edges : edges);
+  endfunction
+
+  function automatic int count_of(string key);
+    return tally.exists(key) ? tally[key] : 0;
+  endfunction
+
+  function automatic bit core_down_word(logic [63:0] word);
+    return word[63:56] == TYPE_ACK && word[7:0] == STATUS_CORE_DOWN;
+  endfunction
+
+  // Every command through the idle crossing is timed, and a wrong latency fails once a sweep
+  function automatic void accept_check(string label, logic [63:0] word, int accept_edges);
+    if (accept_edges == ACCEPT_EDGES)
+      return;
+    tally["accept wrong"]++;
+    if (tally["accept wrong"] == 1)
+      fail("register crossing", (accept_edges < 0) ? $sformatf("no request rose for %s %016h", label, word)
+           : $sformatf("request for %s %016h rose at clk_host edge %0d after s_axis took it, expected %0d", label, word,
+                       accept_edges, ACCEPT_EDGES));
+  endfunction
+
+  // A write through the idle crossing, timed at its request and at its answer slot
+  task automatic timed_write(string label, logic [31:0] value);
+    command_t c;
+    logic [63:0] word;
+    longint mark;
+    int tag;
+    int accept_edges;
+    int slot_edges;
+    int slot_expected;
+    c = make_command(KIND_OWN, label, OP_WRITE, REG_SCRATCH, value);
+    tag = int'(c.word[55:48]);
+    mark = host_rises;
+    exchange(c, word, 4000);
+    if (request_edge <= mark || request_tag != tag) begin
+      fail("register crossing", $sformatf("no request rose for %s %016h", label, c.word));
+      return;
+    end
+    accept_edges = int'(request_edge - take_edge[tag]);
+    accept_seen[accept_edges]++;
+    last_accept_edges = accept_edges;
+    accept_check(label, c.word, accept_edges);
+    slot_expected = (current_plan == 1) ? SLOT_EDGES_B : SLOT_EDGES_A;
+    if (slot_edge <= request_edge) begin
+      fail("register crossing", $sformatf("answer to %s %016h never entered the answer slot", label, c.word));
+      return;
+    end
+    slot_edges = int'(slot_edge - request_edge);
+    slot_seen[slot_edges]++;
+    if ((slot_edges != slot_expected || slot_edges > SLOT_EDGES_MAX) && tally["slot wrong"]++ == 0)
+      fail("register crossing", $sformatf("answer to %s %016h entered the answer slot at clk_host edge A+%0d in plan %s, expected A+%0d",
+                                          label, c.word, slot_edges, current_plan == 1 ? "B" : "A", slot_expected));
+  endtask
+
+  // The first core-bound commands after a core or clock reset, one at a time: answered CORE_DOWN
+  // if they reach the crossing before the core is up for it, carried out if they reach it later.
+  // A clock reset counts its clk_core edges from the switch's first edge, which may itself be
+  // counted, so its late bound has one more edge.
+  task automatic core_comeback(int reset, output logic [31:0] value);
+    longint release_edge;
+    longint base;
+    longint up_early;
+    longint up_late;
+    longint arrivals[$];
+    bit downs[$];
+    int late_edges;
+    bit carried;
+    realtime limit;
+    release_edge = host_rises;
+    base = core_rises;
+    up_early = -1;
+    up_late = -1;
+    late_edges = (reset == RESET_CLOCK) ? 2 : 1;
+    fork
+      begin
+        wait (core_rises >= base + CORE_RESET_EDGES);
+        up_early = host_rises + CORE_SEEN_EDGES;
+        wait (core_rises >= base + CORE_RESET_EDGES + late_edges);
+        up_late = host_rises + CORE_SEEN_EDGES + 1;
+      end
+    join_none
+
+    carried = 0;
+    value = 'x;
+    limit = $realtime + 4000;
+    while (!carried && $realtime < limit) begin
+      command_t probe;
+      logic [63:0] word;
+      int tag;
+      probe = make_command(KIND_PROBE, {"first read after ", reset_name(reset)}, OP_READ, REG_SCRATCH, 32'd0);
+      tag = int'(probe.word[55:48]);
+      exchange(probe, word, 4000);
+      if (!reply_seen[tag])
+        break;
+      arrivals.push_back(take_edge[tag] + ACCEPT_EDGES);
+      downs.push_back(core_down_word(word));
+      if (!core_down_word(word)) begin
+        carried = 1;
+        value = word[31:0];
+        if (word[63:56] != TYPE_DATA)
+          fail("in flight", $sformatf("first read after %s answered %016h, expected DATA", reset_name(reset), word));
+      end else begin
+        host_cycles(draw(3));
+      end
+    end
+    if (!carried || up_late < 0)
+      stop_run("in flight", $sformatf("core not up for the crossing within 4000 ns after %s", reset_name(reset)));
+
+    foreach (arrivals[i]) begin
+      if (arrivals[i] < up_early) begin
+        tally["probe before up"]++;
+        if (!downs[i] && tally["probe wrong"]++ == 0)
+          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, before the core was up at edge %0d, and was carried out",
+                                      reset_name(reset), arrivals[i] - release_edge, up_early - release_edge));
+      end else if (arrivals[i] > up_late) begin
+        tally["probe after up"]++;
+        if (downs[i] && tally["probe wrong"]++ == 0)
+          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, after the core was up at edge %0d, and was answered CORE_DOWN",
+                                      reset_name(reset), arrivals[i] - release_edge, up_late - release_edge));
+      end else begin
+        tally["probe at up"]++;
+      end
+    end
+    up_seen[int'(up_early - release_edge)]++;
+  endtask
+
+  task automatic inflight_point(int reset, bit read, int cycle, int offset_ps);
     string name;
-    name = core ? "rst_core_n" : "rst_host_n";
+    string what;
+    command_t c;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [63:0] word;
+    logic [63:0] own_word;
+    int tag;
+    longint mark;
+    longint accept_edge;
+    longint fall_edge;
+    longint act_edge;
+    longint slot_before;
+    bit request_seen;
+    realtime limit;
+
+    name = reset_name(reset);
+    what = read ? "read" : "write";
+    old_value = fresh_value(0);
+    timed_write({name, " sweep old value"}, old_value);
+    host_cycles(10);
+
+    new_value = fresh_value(old_value);
+    if (read)
+      c = make_command(KIND_OWN, {name, " sweep read"}, OP_READ, REG_SCRATCH, 32'd0);
+    else
+      c = make_command(KIND_OWN, {name, " sweep write"}, OP_WRITE, REG_SCRATCH, new_value);
+    tag = int'(c.word[55:48]);
+    own_word = read ? {TYPE_DATA, 8'(tag), REG_SCRATCH, old_value} : {TYPE_ACK, 8'(tag), REG_SCRATCH, 32'(STATUS_OK)};
+    watch_tag = tag;
+    watch_answers = 0;
+    watch_edge = -1;
+    request_edge_of[tag] = -1;
+    mark = host_rises;
+    push(c);
+    limit = $realtime + 1000;
+    while (!outstanding.exists(tag) && $realtime < limit)
+      @(posedge clk_host);
+    if (!outstanding.exists(tag))
+      stop_run("in flight", $sformatf("%s sweep %s not taken within 1000 ns", name, what));
+
+    // The reset falls offset_ps after clk_host edge A + cycle
+    accept_edge = take_edge[tag] + last_accept_edges;
+    while (host_rises < accept_edge + cycle)
+      @(posedge clk_host);
+    #(offset_ps / 1000.0);
+    fall_edge = host_rises;
+    act_edge = fall_edge + 1;
+    slot_before = (slot_edge > mark) ? slot_edge : -1;
+    case (reset)
+      RESET_HOST: pulse_resets(0, 0, RESET_MIN_NS);
+      RESET_CORE: pulse_resets(0, RESET_MIN_NS, 0);
+      default: begin
+        plan_steady = 0;
+        pulse_resets(CLOCK_RESET_MIN_NS, 0, 0);
+        current_plan = 0;
+        u_source.plan = 0;
+      end
+    endcase
+
+    // What came of it
+    if (reset == RESET_HOST) begin
+      command_t readback;
+      readback = make_command(KIND_OWN, {name, " sweep read back"}, OP_READ, REG_SCRATCH, 32'd0);
+      exchange(readback, word, 4000);
+      value = word[31:0];
+      if (reply_seen[int'(readback.word[55:48])] && word[63:56] != TYPE_DATA)
+        fail("in flight", $sformatf("first read after %s answered %016h, expected DATA", name, word));
+    end else begin
+      core_comeback(reset, value);
+      limit = $realtime + 4000;
+      while (watch_answers == 0 && $realtime < limit)
+        @(posedge clk_host);
+    end
+    host_cycles(20);
+
+    request_seen = request_edge_of[tag] > mark && request_edge_of[tag] <= fall_edge;
+    if (request_seen)
+      accept_edge = request_edge_of[tag];
+    if (fall_edge >= accept_edge)
+      accept_check($sformatf("the %s sweep %s", name, what), c.word,
+                   request_seen ? int'(request_edge_of[tag] - take_edge[tag]) : -1);
+    if (watch_answers > 1)
+      fail("in flight", $sformatf("%s sweep %s answered %0d times around %s falling at %s", name, what,
+                                  watch_answers, name, at(fall_edge - accept_edge)));
+
+    if (reset == RESET_HOST) begin
+      expected = (read || act_edge < accept_edge) ? old_value : new_value;
+      if (watch_answers > 0 && watch_edge > act_edge)
+        fail("in flight", $sformatf("answer %016h to the %s sweep %s left the egress at clk_host edge %s, after %s acted at %s",
+                                    watch_word, name, what, at(watch_edge - accept_edge), name, at(act_edge - accept_edge)));
+      if (watch_answers > 0 && watch_word !== own_word)
+        fail("in flight", $sformatf("%s sweep %s answered %016h, expected %016h", name, what, watch_word, own_word));
+      if (act_edge == accept_edge) begin
+        tally["window"]++;
+        tally[(value === new_value && !read) ? "window new" : "window old"]++;
+        if (value !== old_value && (read || value !== new_value))
+          fail("in flight", $sformatf("%s acting at A: SCRATCH %08h, expected %08h or %08h", name, value, old_value,
+                                      read ? old_value : new_value));
+      end else begin
+        tally["fixed"]++;
+        tally[(act_edge < accept_edge) ? "fixed lost" : "fixed carried"]++;
+        if (act_edge < accept_edge && watch_answers > 0)
+          fail("in flight", $sformatf("%s acting at %s: the %s sweep %s was answered %016h", name,
+                                      at(act_edge - accept_edge), name, what, watch_word));
+        if (value !== expected)
+          fail("in flight", $sformatf("%s acting at %s: SCRATCH %08h, expected the %s value %08h", name,
+                                      at(act_edge - accept_edge), value, (expected == new_value) ? "new" : "old", expected));
+      end
+      if (watch_answers > 0)
+        tally["answered before"]++;
+    end else begin
+      bit down;
+      down = core_down_word(watch_word);
+      if (watch_answers == 0)
+        fail("in flight", $sformatf("%s sweep %s not answered after %s falling at %s", name, what, name,
+                                    at(fall_edge - accept_edge)));
+      else if (fall_edge < accept_edge) begin
+        tally["fixed"]++;
+        tally["fixed down"]++;
+        if (!down)
+          fail("in flight", $sformatf("%s falling at %s: the sweep %s answered %016h, expected CORE_DOWN", name,
+                                      at(fall_edge - accept_edge), what, watch_word));
+      end else if (slot_before >= 0) begin
+        tally["fixed"]++;
+        tally["fixed own"]++;
+        if (watch_word !== own_word)
+          fail("in flight", $sformatf("%s falling at %s, after the answer entered the slot at A+%0d: the sweep %s answered %016h, expected %016h",
+                                      name, at(fall_edge - accept_edge), slot_before - accept_edge, what, watch_word, own_word));
+      end else begin
+        tally["window"]++;
+        tally[down ? "window down" : "window own"]++;
+        if (fall_edge >= accept_edge + SLOT_EDGES_MAX)
+          fail("in flight", $sformatf("%s falling at %s: no answer in the slot by clk_host edge A+%0d", name,
+                                      at(fall_edge - accept_edge), SLOT_EDGES_MAX));
+        if (!down && watch_word !== own_word)
+          fail("in flight", $sformatf("%s falling at %s: the sweep %s answered %016h, expected CORE_DOWN or %016h",
+                                      name, at(fall_edge - accept_edge), what, watch_word, own_word));
+      end
+      if (value !== 32'd0)
+        fail("in flight", $sformatf("%s falling at %s: SCRATCH %08h after the reset, expected its reset value 0", name,
+                                    at(fall_edge - accept_edge), value));
+      if (reset == RESET_CLOCK) begin
+        command_t status;
+        status = make_command(KIND_OWN, "read PLAN_STATUS after rst_clock_n", OP_READ, REG_PLAN_STATUS, 32'd0);
+        status.check_value = 1;
+        status.value = steady_plan_status(0);
+        exchange(status, word, 4000);
+        if (run_plan != 0)
+          select_plan(run_plan);
+        else
+          plan_steady = 1;
+      end
+    end
+    watch_tag = -1;
+    count_sweeps++;
+  endtask
+
+  // One command at each clk_host cycle from A - 2 to A + 10, once at a random point of the cycle
+  // and once within 4 ps after its edge
+  task automatic inflight_sweep(int reset, bit read);
+    string name;
+    string text;
+    int ready_before;
+    int period_ps;
+    name = reset_name(reset);
     traffic_hold = 1;
     wait_idle(40000);
     egress_mode = EGRESS_FREE;
-    step = (current_plan == 1) ? PERIOD_B : PERIOD_A;
-    steps = int'(span_ns / step);
-    write_ok = 0;
-    write_down = 0;
-    write_lost = 0;
-    read_new = 0;
-    read_other = 0;
+    host_cycles(10);
+    tally.delete();
+    accept_seen.delete();
+    slot_seen.delete();
+    up_seen.delete();
+    ready_before = count_ready_checked;
+    period_ps = int'(PERIOD_HOST * 1000) + slip_ps;
     quiet = 1;
-    for (int k = 0; k < steps; k++) begin
-      command_t write_command;
-      command_t read_command;
-      logic [63:0] word;
-      int write_tag;
-      realtime limit;
-      write_command = make_command(KIND_OWN, $sformatf("%s sweep write", name), OP_WRITE, REG_SCRATCH,
-                                   draw(32'hFFFF_FFFF));
-      read_command = make_command(KIND_OWN, $sformatf("%s sweep read", name), OP_READ, REG_SCRATCH, 32'd0);
-      write_tag = int'(write_command.word[55:48]);
-      push(write_command);
-      push(read_command);
-      limit = $realtime + 1000;
-      while (!outstanding.exists(write_tag) && !reply_seen[write_tag] && $realtime < limit)
-        #(0.01);
-      #(k * step + draw(1000) * step / 1000.0);
-      if (core) begin
-        pulse_resets(0, RESET_MIN_NS, 0);
-        wait_core_up(name, 4000);
-      end else begin
-        pulse_resets(0, 0, RESET_MIN_NS);
-        host_cycles(8);
-      end
-      wait_idle(4000);
-      if (!reply_seen[write_tag])
-        write_lost++;
-      else if (reply_word[write_tag][7:0] == STATUS_CORE_DOWN)
-        write_down++;
-      else
-        write_ok++;
-      read_command = make_command(KIND_OWN, $sformatf("%s sweep read back", name), OP_READ, REG_SCRATCH, 32'd0);
-      exchange(read_command, word);
-      if (word[31:0] == write_command.word[31:0])
-        read_new++;
-      else
-        read_other++;
-      count_sweeps++;
-    end
+    for (int cycle = SWEEP_FIRST; cycle <= SWEEP_LAST; cycle++)
+      for (int early = 0; early < 2; early++)
+        inflight_point(reset, read, cycle, early ? 1 + draw(4) : 10 + draw(period_ps - 20));
     quiet = 0;
-    note($sformatf("%s at %0d offsets %0.3f ns apart: write answered OK %0d, CORE_DOWN %0d, lost %0d; read back the new value %0d, another %0d",
-                   name, steps, step, write_ok, write_down, write_lost, read_new, read_other));
+    if (reset == RESET_HOST)
+      text = $sformatf("fixed %0d (not carried out %0d, carried out %0d), in window %0d (old value %0d, new value %0d), answered before the reset %0d; s_axis_tready at edge %0d after release %0d times",
+                       count_of("fixed"), count_of("fixed lost"), count_of("fixed carried"), count_of("window"),
+                       count_of("window old"), count_of("window new"), count_of("answered before"), READY_EDGES,
+                       count_ready_checked - ready_before);
+    else
+      text = $sformatf("fixed %0d (CORE_DOWN %0d, own answer %0d), in window %0d (own answer %0d, CORE_DOWN %0d), SCRATCH 0 after each; first reads before the core was up %0d, after %0d, at the edge %0d, against the rule %0d; core up at edge %s after release",
+                       count_of("fixed"), count_of("fixed down"), count_of("fixed own"), count_of("window"),
+                       count_of("window own"), count_of("window down"), count_of("probe before up"),
+                       count_of("probe after up"), count_of("probe at up"), count_of("probe wrong"), counts_text(up_seen));
+    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at A+%0d)",
+             name, read ? "read" : "write", 2 * (SWEEP_LAST - SWEEP_FIRST + 1), at(SWEEP_FIRST), at(SWEEP_LAST), text,
+             counts_text(accept_seen), count_of("accept wrong"), ACCEPT_EDGES, counts_text(slot_seen),
+             count_of("slot wrong"), (current_plan == 1) ? SLOT_EDGES_B : SLOT_EDGES_A);
     egress_mode = EGRESS_RANDOM;
     traffic_hold = 0;
   endtask
@@ -1248,6 +1638,24 @@ module crossings_tb;
         force dut.u_host.rsp_data = dut.u_host.u_config.rsp_data | 32'h0000_0100;
         note("fault planted: bit 8 of the answer data crossing to clk_host stuck at 1");
       end
+      "bundle_reset": begin
+        note("fault planted: the crossing's command holding registers cleared by the host reset");
+        forever begin
+          @(posedge clk_host);
+          if (dut.u_host.u_crossing.rst_host === 1'b1) begin
+            #(0.01);
+            force dut.u_host.u_crossing.bundle_kind_q = '0;
+            force dut.u_host.u_crossing.bundle_tag_q = '0;
+            force dut.u_host.u_crossing.bundle_addr_q = '0;
+            force dut.u_host.u_crossing.bundle_data_q = '0;
+            #(0.01);
+            release dut.u_host.u_crossing.bundle_kind_q;
+            release dut.u_host.u_crossing.bundle_tag_q;
+            release dut.u_host.u_crossing.bundle_addr_q;
+            release dut.u_host.u_crossing.bundle_data_q;
+          end
+        end
+      end
       default:
         $fatal(1, "CROSSINGS FAIL unknown fault %s", fault);
     endcase
@@ -1277,9 +1685,9 @@ module crossings_tb;
       case_mask[int'(active_case.answers.data[first][55:48])] = active_case.answers.mask[first];
     end
     model_reset_all();
-    note($sformatf("plan %s at %0.3f ns, clk_host %0.3f ns with %0d ps slip a cycle, seed %0d, %0d samples",
-                   run_plan == 1 ? "B" : "A", run_plan == 1 ? PERIOD_B : PERIOD_A, PERIOD_HOST, slip_ps, seed,
-                   active_case.samples.size()));
+    note($sformatf("speed grade %0d: clk_a %0.3f ns, clk_b %0.3f ns, clk_host %0.3f ns with %0d ps slip a cycle",
+                   grade, period_a, period_b, PERIOD_HOST, slip_ps));
+    note($sformatf("plan %s, seed %0d, %0d samples", run_plan == 1 ? "B" : "A", seed, active_case.samples.size()));
 
     // Power-up, plan and setup
     pulse_resets(POWER_UP_NS, POWER_UP_NS, POWER_UP_NS);
@@ -1366,9 +1774,12 @@ module crossings_tb;
       host_cycles(40);
     end
 
-    // Each reset at every plan-clock cycle of a register transfer
-    reset_sweep(1, 60.0);
-    reset_sweep(0, 60.0);
+    // Each reset alone at every clk_host cycle around a command's acceptance edge
+    inflight_sweep(RESET_HOST, 0);
+    inflight_sweep(RESET_HOST, 1);
+    inflight_sweep(RESET_CORE, 0);
+    inflight_sweep(RESET_CORE, 1);
+    inflight_sweep(RESET_CLOCK, 0);
 
     // Plan switch there and back under traffic
     select_plan(1 - run_plan);
@@ -1428,6 +1839,8 @@ module crossings_tb;
              core_resets - 1, host_resets - 1, count_sweeps, count_lost, count_reset_values);
     $display("status synchronizers   %0d CORE_DOWN answers, %0d of them required (core in reset or clock stopped)",
              count_core_down, count_down_required);
+    $display("commands in flight     %0d sweep points, s_axis_tready timed after %0d releases of rst_host_n",
+             count_sweeps, count_ready_checked);
     $display("plan select            %0d plan commands completed and read back, %0d host-side answers",
              count_plan_switches, count_host_answers);
     $display("FIGURE host_edges %0d", host_edges);
