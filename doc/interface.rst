@@ -473,7 +473,7 @@ crossing takes it from the command queue and raises its request. The command
 and its fields then stay in the crossing's holding registers, which no reset
 clears, until the next command is accepted; the core side takes them when its
 synchronizer has seen the request, two or three clk_core edges after A. With
-the command queue empty and the crossing idle, A is the fourth clk_host edge
+the command queue empty and the crossing idle, A is the third clk_host edge
 after the edge at which s_axis takes the command's word. Host registers,
 PLAN and BAD_COMMAND answers never cross and are not covered here.
 
@@ -511,9 +511,10 @@ hold time after an edge acts at the edge after it.
        if it falls after the answer has entered the crossing's answer slot.
      - rst_core_n falling after A and before the answer enters the slot:
        the own answer or ACK CORE_DOWN. The answer enters the slot at the
-       fifth clk_host edge after A in plan A and the sixth in plan B, at both
-       grades, and at most the eighth when each synchronizer on the way
-       resolves one edge late; the window is therefore at most eight clk_host
+       fifth clk_host edge after A in plan A, and in plan B at the sixth at
+       the base grade and the fifth or sixth at speed grade 2, as clk_host's
+       phase falls. It is at most the eighth when each synchronizer on the
+       way resolves one edge late, so the window is at most eight clk_host
        cycles from A.
    * - rst_clock_n
      - as for rst_core_n, since it resets the analyzer too: the register
@@ -536,17 +537,25 @@ The first command after each reset ends:
   clk_host cycles after the host reset, by which time the core side has
   finished any command from before the reset, so the answer is never one
   left over from that command.
-- rst_core_n: the core counts as up for the crossing from the second
-  clk_host edge after the core reset ends, and the core reset ends 18
-  clk_core edges after rst_core_n rises (two synchronizer edges and 16
-  held), each one edge later if its synchronizer resolves late. A core-bound
-  command that reaches the crossing before then is answered ACK CORE_DOWN;
-  one that reaches it later waits 16 clk_host cycles and is carried out, and
-  the registers hold their reset values until then.
+- rst_core_n: the core reset ends 18 clk_core edges after rst_core_n rises
+  (two synchronizer edges and 16 held). The crossing counts the core as up
+  when the core-up synchronizer shows the reset ended, at the second
+  clk_host edge after it, and the clock monitor sees clk_core running. The
+  monitor's divider restarts with the core reset, and once the reset has
+  lasted 16 clk_host cycles past the divider's last change the monitor
+  reports no clock. It sees the clock again at the third clk_host edge after
+  the fourth clk_core edge after the reset ends. A core-bound command that
+  reaches the crossing before the second clk_host edge after the reset ends
+  is answered ACK CORE_DOWN. One that reaches it after the third clk_host
+  edge following the fourth clk_core edge is carried out, after a wait of 16
+  clk_host cycles. Between the two it gets either outcome. Each synchronizer
+  that resolves one edge late moves its edge one later. The registers hold
+  their reset values until the first WRITE.
 - rst_clock_n: plan A runs again once clk_a runs and the switch has turned
-  leg A on. From then on the analyzer comes up as after rst_core_n, with
-  its 18 clk_core edges counted from the switch's first edge, and the first
-  core-bound command is answered as after rst_core_n. PLAN_STATUS reads plan
+  leg A on. The analyzer then comes up as after rst_core_n. Its core reset
+  ends at the 18th clk_core edge after the port rises, the first of which
+  comes when leg A is on, and the first core-bound command is answered as
+  after rst_core_n, with the same window. PLAN_STATUS reads plan
   A, with no plan pending.
 
 Where requests meet
