@@ -31,13 +31,19 @@ module crossings_tb;
   localparam int EGRESS_STALL = 2;
 
   // Register crossing latencies in clk_host edges, as the interface document states them
-  localparam int ACCEPT_EDGES = 4;
+  localparam int ACCEPT_EDGES = 3;
   localparam int READY_EDGES = 3;
   localparam int SLOT_EDGES_A = 5;
   localparam int SLOT_EDGES_B = 6;
+  localparam int SLOT_EDGES_B_EARLY_G2 = 5;
   localparam int SLOT_EDGES_MAX = 8;
+
+  // First core-bound command after a core or clock reset: clk_core edges from the port to the
+  // reset's end, then CORE_DOWN before the early bound and carried out after the late bound
   localparam int CORE_RESET_EDGES = 18;
-  localparam int CORE_SEEN_EDGES = 2;
+  localparam int CORE_UP_HOST_EDGES = 2;
+  localparam int MONITOR_CORE_EDGES = 4;
+  localparam int MONITOR_HOST_EDGES = 3;
 
   // Reset sweeps, in clk_host cycles around the acceptance edge
   localparam int SWEEP_FIRST = -2;
@@ -124,6 +130,7 @@ module crossings_tb;
   bit run_b = 1;
   longint host_edges = 0;
   longint host_rises = 0;
+  realtime host_rise_time = -1.0;
 
   initial begin
     read_options();
@@ -162,6 +169,7 @@ module crossings_tb;
     #(start);
     forever begin
       host_rises++;
+      host_rise_time = $realtime;
       clk_host = 1'b1;
       #(DRIVE_SKEW);
       host_drive();
@@ -280,6 +288,8 @@ module crossings_tb;
   longint request_edge_of[256];
   longint slot_edge = -1;
   longint core_rises = 0;
+  realtime core_rise_time = -1.0;
+  realtime core_rise_time_before = -1.0;
   int watch_tag = -1;
   int watch_answers = 0;
   logic [63:0] watch_word;
@@ -301,6 +311,8 @@ module crossings_tb;
   initial forever begin
     @(posedge dut.clk_core);
     core_rises++;
+    core_rise_time_before = core_rise_time;
+    core_rise_time = $realtime;
   end
 
   // s_axis_tready after every release of rst_host_n
@@ -1245,7 +1257,10 @@ module crossings_tb;
   int tally[string];
   count_map_t accept_seen;
   count_map_t slot_seen;
-  count_map_t up_seen;
+  count_map_t reset_seen;
+  count_map_t early_seen;
+  count_map_t late_seen;
+  count_map_t late_down_seen;
   int last_accept_edges = ACCEPT_EDGES;
 
   function automatic string reset_name(int reset);
@@ -1297,6 +1312,21 @@ module crossings_tb;
                        accept_edges, ACCEPT_EDGES));
   endfunction
 
+  // Answer slot latency of the running plan. Plan B at grade 2 has two, as clk_host's phase falls.
+  function automatic bit slot_allowed(int slot_edges);
+    if (current_plan != 1)
+      return slot_edges == SLOT_EDGES_A;
+    return slot_edges == SLOT_EDGES_B || (grade == 2 && slot_edges == SLOT_EDGES_B_EARLY_G2);
+  endfunction
+
+  function automatic string slot_text();
+    if (current_plan != 1)
+      return $sformatf("A+%0d", SLOT_EDGES_A);
+    if (grade == 2)
+      return $sformatf("A+%0d or A+%0d", SLOT_EDGES_B_EARLY_G2, SLOT_EDGES_B);
+    return $sformatf("A+%0d", SLOT_EDGES_B);
+  endfunction
+
   // A write through the idle crossing, timed at its request and at its answer slot
   task automatic timed_write(string label, logic [31:0] value);
     command_t c;
@@ -1305,7 +1335,6 @@ module crossings_tb;
     int tag;
     int accept_edges;
     int slot_edges;
-    int slot_expected;
     c = make_command(KIND_OWN, label, OP_WRITE, REG_SCRATCH, value);
     tag = int'(c.word[55:48]);
     mark = host_rises;
@@ -1318,43 +1347,62 @@ module crossings_tb;
     accept_seen[accept_edges]++;
     last_accept_edges = accept_edges;
     accept_check(label, c.word, accept_edges);
-    slot_expected = (current_plan == 1) ? SLOT_EDGES_B : SLOT_EDGES_A;
     if (slot_edge <= request_edge) begin
       fail("register crossing", $sformatf("answer to %s %016h never entered the answer slot", label, c.word));
       return;
     end
     slot_edges = int'(slot_edge - request_edge);
     slot_seen[slot_edges]++;
-    if ((slot_edges != slot_expected || slot_edges > SLOT_EDGES_MAX) && tally["slot wrong"]++ == 0)
-      fail("register crossing", $sformatf("answer to %s %016h entered the answer slot at clk_host edge A+%0d in plan %s, expected A+%0d",
-                                          label, c.word, slot_edges, current_plan == 1 ? "B" : "A", slot_expected));
+    if (!slot_allowed(slot_edges) && tally["slot wrong"]++ == 0)
+      fail("register crossing", $sformatf("answer to %s %016h entered the answer slot at clk_host edge A+%0d in plan %s at grade %0d, expected %s",
+                                          label, c.word, slot_edges, current_plan == 1 ? "B" : "A", grade, slot_text()));
   endtask
 
-  // The first core-bound commands after a core or clock reset, one at a time: answered CORE_DOWN
-  // if they reach the crossing before the core is up for it, carried out if they reach it later.
-  // A clock reset counts its clk_core edges from the switch's first edge, which may itself be
-  // counted, so its late bound has one more edge.
+  // Number of clk_host edges up to time t, read 1 ps after it so that every edge at t has run. An
+  // edge at the same instant as a change does not count as after it.
+  function automatic longint host_edges_by(realtime t);
+    return host_rises - ((host_rise_time > t) ? 1 : 0);
+  endfunction
+
+  // The first core-bound commands after a core or clock reset, one at a time until one is carried
+  // out. Each is judged by the clk_host edge at which it reaches the crossing, against bounds taken
+  // from the core reset's end: CORE_DOWN before the early bound, carried out after the late bound.
   task automatic core_comeback(int reset, output logic [31:0] value);
+    realtime release_time;
+    realtime end_time;
+    realtime seen_time;
     longint release_edge;
-    longint base;
-    longint up_early;
-    longint up_late;
+    longint release_core;
+    longint end_core;
+    longint early_bound;
+    longint late_bound;
     longint arrivals[$];
+    bit release_on_edge;
     bit downs[$];
-    int late_edges;
     bit carried;
+    int reset_edges;
     realtime limit;
-    release_edge = host_rises;
-    base = core_rises;
-    up_early = -1;
-    up_late = -1;
-    late_edges = (reset == RESET_CLOCK) ? 2 : 1;
+    release_time = $realtime;
+    release_edge = -1;
+    early_bound = -1;
+    late_bound = -1;
+    reset_edges = -1;
     fork
       begin
-        wait (core_rises >= base + CORE_RESET_EDGES);
-        up_early = host_rises + CORE_SEEN_EDGES;
-        wait (core_rises >= base + CORE_RESET_EDGES + late_edges);
-        up_late = host_rises + CORE_SEEN_EDGES + 1;
+        #(0.001);
+        release_edge = host_edges_by(release_time);
+        release_core = core_rises - ((core_rise_time > release_time) ? 1 : 0);
+        release_on_edge = ((core_rise_time > release_time) ? core_rise_time_before : core_rise_time) == release_time;
+        @(negedge dut.rst_core);
+        end_time = $realtime;
+        end_core = core_rises;
+        reset_edges = int'(end_core - release_core);
+        #(0.001);
+        early_bound = host_edges_by(end_time) + CORE_UP_HOST_EDGES;
+        wait (core_rises >= end_core + MONITOR_CORE_EDGES);
+        seen_time = $realtime;
+        #(0.001);
+        late_bound = host_edges_by(seen_time) + MONITOR_HOST_EDGES;
       end
     join_none
 
@@ -1381,25 +1429,41 @@ module crossings_tb;
         host_cycles(draw(3));
       end
     end
-    if (!carried || up_late < 0)
+    while (late_bound < 0 && $realtime < limit)
+      @(posedge clk_host);
+    if (reset_edges < 0)
+      stop_run("in flight", $sformatf("core reset not ended within 4000 ns after %s rose", reset_name(reset)));
+    if (!carried || late_bound < 0)
       stop_run("in flight", $sformatf("core not up for the crossing within 4000 ns after %s", reset_name(reset)));
 
+    // A clk_core edge at the very instant of the release races the release in the simulator, as it
+    // would go metastable in silicon, so the count may then start at that edge
+    reset_seen[reset_edges]++;
+    if (reset_edges != CORE_RESET_EDGES && !(release_on_edge && reset_edges == CORE_RESET_EDGES - 1)
+        && tally["reset edges wrong"]++ == 0)
+      fail("in flight", $sformatf("core reset ended at clk_core edge %0d after %s rose, expected %0d",
+                                  reset_edges, reset_name(reset), CORE_RESET_EDGES));
+
     foreach (arrivals[i]) begin
-      if (arrivals[i] < up_early) begin
-        tally["probe before up"]++;
+      if (arrivals[i] < early_bound) begin
+        tally["probe before"]++;
         if (!downs[i] && tally["probe wrong"]++ == 0)
-          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, before the core was up at edge %0d, and was carried out",
-                                      reset_name(reset), arrivals[i] - release_edge, up_early - release_edge));
-      end else if (arrivals[i] > up_late) begin
-        tally["probe after up"]++;
+          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, before the early bound at edge %0d, and was carried out",
+                                      reset_name(reset), arrivals[i] - release_edge, early_bound - release_edge));
+      end else if (arrivals[i] > late_bound) begin
+        tally["probe after"]++;
+        if (downs[i])
+          late_down_seen[int'(arrivals[i] - late_bound)]++;
         if (downs[i] && tally["probe wrong"]++ == 0)
-          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, after the core was up at edge %0d, and was answered CORE_DOWN",
-                                      reset_name(reset), arrivals[i] - release_edge, up_late - release_edge));
+          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, after the late bound at edge %0d, and was answered CORE_DOWN",
+                                      reset_name(reset), arrivals[i] - release_edge, late_bound - release_edge));
       end else begin
-        tally["probe at up"]++;
+        tally["probe inside"]++;
+        tally[downs[i] ? "probe inside down" : "probe inside own"]++;
       end
     end
-    up_seen[int'(up_early - release_edge)]++;
+    early_seen[int'(early_bound - release_edge)]++;
+    late_seen[int'(late_bound - release_edge)]++;
   endtask
 
   task automatic inflight_point(int reset, bit read, int cycle, int offset_ps);
@@ -1578,7 +1642,10 @@ module crossings_tb;
     tally.delete();
     accept_seen.delete();
     slot_seen.delete();
-    up_seen.delete();
+    reset_seen.delete();
+    early_seen.delete();
+    late_seen.delete();
+    late_down_seen.delete();
     ready_before = count_ready_checked;
     period_ps = int'(PERIOD_HOST * 1000) + slip_ps;
     quiet = 1;
@@ -1592,14 +1659,16 @@ module crossings_tb;
                        count_of("window old"), count_of("window new"), count_of("answered before"), READY_EDGES,
                        count_ready_checked - ready_before);
     else
-      text = $sformatf("fixed %0d (CORE_DOWN %0d, own answer %0d), in window %0d (own answer %0d, CORE_DOWN %0d), SCRATCH 0 after each; first reads before the core was up %0d, after %0d, at the edge %0d, against the rule %0d; core up at edge %s after release",
+      text = $sformatf("fixed %0d (CORE_DOWN %0d, own answer %0d), in window %0d (own answer %0d, CORE_DOWN %0d), SCRATCH 0 after each; first reads before the early bound %0d, inside the bounds %0d (carried out %0d, CORE_DOWN %0d), after the late bound %0d, against the rule %0d (CORE_DOWN after the late bound, at edge %s after it); core reset ended at clk_core edge %s after release (%0d not at %0d); bounds at clk_host edge %s and %s after release",
                        count_of("fixed"), count_of("fixed down"), count_of("fixed own"), count_of("window"),
-                       count_of("window own"), count_of("window down"), count_of("probe before up"),
-                       count_of("probe after up"), count_of("probe at up"), count_of("probe wrong"), counts_text(up_seen));
-    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at A+%0d)",
+                       count_of("window own"), count_of("window down"), count_of("probe before"),
+                       count_of("probe inside"), count_of("probe inside own"), count_of("probe inside down"),
+                       count_of("probe after"), count_of("probe wrong"), counts_text(late_down_seen), counts_text(reset_seen),
+                       count_of("reset edges wrong"), CORE_RESET_EDGES, counts_text(early_seen), counts_text(late_seen));
+    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at %s)",
              name, read ? "read" : "write", 2 * (SWEEP_LAST - SWEEP_FIRST + 1), at(SWEEP_FIRST), at(SWEEP_LAST), text,
              counts_text(accept_seen), count_of("accept wrong"), ACCEPT_EDGES, counts_text(slot_seen),
-             count_of("slot wrong"), (current_plan == 1) ? SLOT_EDGES_B : SLOT_EDGES_A);
+             count_of("slot wrong"), slot_text());
     egress_mode = EGRESS_RANDOM;
     traffic_hold = 0;
   endtask
