@@ -7,6 +7,7 @@ open_stage_corners routed
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_modes
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -44,23 +45,37 @@ proc slowest_master {master} {
     return $best
 }
 
-# Combinational cells of a path, from its start to its end; ports, registers, clock gates and
-# latches are left out
+# Combinational cells of a path's data part, from the endpoint back to the startpoint. The pins
+# go on past it into the launch clock's tree, which is left out, as are ports, registers, clock
+# gates and latches.
 proc path_logic {path_end} {
     set names {}
     set insts {}
+    set start [get_full_name [get_property $path_end startpoint]]
+    set found 0
     foreach pin [[$path_end path] pins] {
+        if {[get_full_name $pin] eq $start} {
+            set found 1
+            break
+        }
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} {
             continue
         }
+        # A port's pin belongs to the top, which has no instance in the block
         set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+            continue
+        }
         set master [[$inst getMaster] getName]
         if {[$inst getName] in $names || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} {
             continue
         }
         lappend names [$inst getName]
         lappend insts $inst
+    }
+    if {!$found} {
+        error "routed_misses: the path's pins never reach its startpoint $start"
     }
     return $insts
 }
@@ -113,23 +128,28 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 
+# Weakest drive of a cell, where it has one that fits its place
+proc weaken_cell {inst label} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+        return 0
+    }
+    set weakest [slowest_master $master]
+    if {$weakest eq "" || [$weakest getName] eq $master || [$weakest getWidth] > [[$inst getMaster] getWidth]} {
+        return 0
+    }
+    lappend ::touched {*}[instance_nets $inst]
+    $inst swapMaster $weakest
+    puts "weakened ($label) $name from $master to [$weakest getName]"
+    return 1
+}
+
 # Weakest drive of each combinational cell on a path
 proc weaken_path {path_end label} {
     set weakened 0
     foreach inst [path_logic $path_end] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch]} {
-            continue
-        }
-        set weakest [slowest_master $master]
-        if {$weakest eq "" || [$weakest getName] eq $master || [$weakest getWidth] > [[$inst getMaster] getWidth]} {
-            continue
-        }
-        lappend ::touched {*}[instance_nets $inst]
-        $inst swapMaster $weakest
-        puts "weakened ($label) $name from $master to [$weakest getName]"
-        incr weakened
+        incr weakened [weaken_cell $inst $label]
     }
     if {$weakened == 0} {
         error "routed_misses: no cell weakened on the $label path"
@@ -153,14 +173,29 @@ set core_path [lindex [find_timing_paths -scenes func_a_g2_slow -path_delay max 
 puts "core path [get_full_name [get_property $core_path startpoint]] to [get_full_name [get_property $core_path endpoint]]: [weaken_path $core_path core] cells weakened"
 
 # Plan B at speed grade 2 has 225 ps more on those paths. While the timer (on the extracted wires,
-# with the new masters) still sees it meet, its own worst clk_core path is weakened too, up to four more.
+# with the new masters) still sees it meet, the core path's own registers are weakened, and then
+# the worst clk_core paths of that scene that have cells left to weaken, up to four.
+proc register_of {pin} {
+    return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+if {[worst_slack -max -scene func_b_g2_slow] >= 0} {
+    foreach pin [list [get_property $core_path startpoint] [get_property $core_path endpoint]] {
+        weaken_cell [register_of $pin] core_registers
+    }
+}
 for {set extra 0} {$extra < 4 && [worst_slack -max -scene func_b_g2_slow] >= 0} {incr extra} {
-    set path_end [lindex [find_timing_paths -scenes func_b_g2_slow -path_delay max -from [all_registers -clock clk_core] \
-        -to [all_registers -clock clk_core] -sort_by_slack] 0]
-    if {[catch {weaken_path $path_end func_b_g2} count]} {
+    set weakened 0
+    foreach path_end [find_timing_paths -scenes func_b_g2_slow -path_delay max -from [all_registers -clock clk_core] \
+        -to [all_registers -clock clk_core] -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+        if {![catch {weaken_path $path_end func_b_g2} count]} {
+            puts "func_b_g2 path [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]: $count cells weakened"
+            set weakened 1
+            break
+        }
+    }
+    if {!$weakened} {
         break
     }
-    puts "func_b_g2 path [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]: $count cells weakened"
 }
 puts [format "before routing: setup WNS func_a %.1f, func_a_g2 %.1f, func_b_g2 %.1f ps" [worst_slack -max -scene func_a_slow] \
     [worst_slack -max -scene func_a_g2_slow] [worst_slack -max -scene func_b_g2_slow]]
@@ -211,6 +246,7 @@ write_def $bad_dir/routed.def
 # The copy must miss where the routed database met, in both plans and grades, and on the bound
 # from rst_clock_n, or make eco-bad would pass on a repair that was never asked for
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_modes
 set planted [plant_figures]
 file mkdir $bad_dir/reports
 set report [open $bad_dir/reports/plant.rpt w]
