@@ -5,15 +5,18 @@ source flow/common.tcl
 # +49 ps, as release 1.2 had; every other mode must meet its clock, and speed grade 2's modes
 # bind the same paths at the shorter periods.
 set eco_setup_aim {func_a 55 func_b 6 func_a_g2 6 func_b_g2 6 shift 6 capture 6}
-# ECO_SETUP_AIM (mode and ps pairs) raises or lowers a mode's aim, for the failing case of make
-# eco-bad, which asks for an aim that the repair cannot reach
+# ECO_SETUP_AIM (mode and ps pairs) raises a mode's aim, for the failing case of make eco-bad,
+# which asks for an aim that the repair cannot reach. It may not lower one, so that a value left
+# in the environment cannot pass a layout below the specification's aims.
+set raised_aims {}
 if {[info exists ::env(ECO_SETUP_AIM)] && $::env(ECO_SETUP_AIM) ne ""} {
     foreach {mode aim} $::env(ECO_SETUP_AIM) {
-        if {![dict exists $eco_setup_aim $mode] || ![string is double -strict $aim]} {
-            error "ECO_SETUP_AIM: no mode $mode or no number $aim"
+        if {![dict exists $eco_setup_aim $mode] || ![string is double -strict $aim] || $aim < [dict get $eco_setup_aim $mode]} {
+            error "ECO_SETUP_AIM: $mode $aim is no mode, no number or below the mode's aim of [dict get $eco_setup_aim $mode] ps"
         }
         dict set eco_setup_aim $mode $aim
-        puts "ECO: setup aim of $mode set to $aim ps by ECO_SETUP_AIM"
+        lappend raised_aims "$mode $aim ps"
+        puts "ECO: setup aim of $mode raised to $aim ps by ECO_SETUP_AIM"
     }
 }
 open_stage_corners routed
@@ -62,6 +65,21 @@ proc setup_figures {} {
         }
     }
     return $figures
+}
+
+# Setup slack of the 100 worst ends of each path group in every scene, by end, to see that the aim
+# moves each of them, register paths, port paths and crossing and reset bounds alike
+proc end_slacks {} {
+    set slacks {}
+    foreach {mode file} $::mode_constraints {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            foreach path_end [find_timing_paths -scenes $scene -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+                dict set slacks "$scene [get_full_name [get_property $path_end endpoint]]" [get_property $path_end slack]
+            }
+        }
+    }
+    return $slacks
 }
 
 proc format_figures {values} {
@@ -172,13 +190,31 @@ if {[llength [missing_scenes $before]] == 0} {
     global_route -start_incremental
     repair_design
     # The repair takes one margin for all scenes, so each mode's aim is read into its constraints
-    # (uncertainty and bounds) for the setup repair, and taken out again before hold and the report.
+    # (uncertainty and bounds) for the repair, and taken out again before the report.
     # Every scene's worst setup slack must then fall by exactly its aim, and come back after.
     set constrained [setup_figures]
+    set constrained_ends [end_slacks]
     reread_modes $eco_setup_aim
     set aimed [setup_figures]
+    set aimed_ends [end_slacks]
     reread_modes
     set again [setup_figures]
+    # Every end read without the aims must move by exactly its mode's aim
+    set unmoved {}
+    dict for {key slack} $constrained_ends {
+        set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} [lindex $key 0] ""]]
+        if {![dict exists $aimed_ends $key]} {
+            continue
+        }
+        if {abs($slack - [dict get $aimed_ends $key] - $aim) > 0.01} {
+            lappend unmoved "$key [format %.1f $slack] to [format %.1f [dict get $aimed_ends $key]] ps (aim $aim ps)"
+        }
+    }
+    set compared [llength [lmap key [dict keys $constrained_ends] {expr {[dict exists $aimed_ends $key] ? $key : [continue]}}]]
+    puts "ECO aim check: $compared ends compared, [llength $unmoved] not moved by exactly their aim"
+    if {[llength $unmoved] > 0} {
+        error "the aims did not move these ends by exactly the aim: [join [lrange $unmoved 0 19] {; }]"
+    }
     set aim_lines {}
     dict for {scene slack} $constrained {
         set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
@@ -193,10 +229,11 @@ if {[llength [missing_scenes $before]] == 0} {
     if {$again ne $constrained} {
         error "the constraints read again differ from the first reading: $constrained against $again"
     }
+    # Hold is repaired with the aims still read, so that its buffers spend no setup slack below them
     reread_modes $eco_setup_aim
     repair_timing -setup
-    reread_modes
     repair_timing -hold -hold_margin $hold_margin
+    reread_modes
 
     # Unchanged cells are locked through legalization, so that only new and resized cells move
     set locked {}
@@ -321,10 +358,14 @@ if {[llength [missing_scenes $before]] == 0} {
     } else {
         append verdict "\nECO: every aim reached"
     }
+    if {[llength $raised_aims] > 0} {
+        append verdict " (aims raised by ECO_SETUP_AIM: [join $raised_aims {, }])"
+    }
     puts $verdict
     puts $report "$verdict\n$summary\n"
-    puts $report "Setup aims by mode: $eco_setup_aim"
-    puts $report "Each scene's worst setup slack with its aim read into the constraints, before the setup repair:"
+    puts $report "Setup aims by mode: $eco_setup_aim[expr {[llength $raised_aims] ? ", raised by ECO_SETUP_AIM: [join $raised_aims {, }]" : ""}]"
+    puts $report "Each scene's worst setup slack with its aim read into the constraints, before the setup repair,"
+    puts $report "and $compared ends (the 100 worst of each path group and scene, read both ways) each moved by exactly its aim:"
     puts $report "[join $aim_lines \n]\n"
     write_change $report $counts
     write_table $report [list routed $before eco $after]

@@ -109,6 +109,16 @@ proc reset_bound_slack {scene} {
     }
     return [list [format %.1f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]]]
 }
+proc missing_core_ends {scene} {
+    set count 0
+    foreach path_end [find_timing_paths -scenes $scene -path_delay max -from [all_registers -clock clk_core] \
+        -to [all_registers -clock clk_core] -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        if {[get_property $path_end slack] < 0} {
+            incr count
+        }
+    }
+    return $count
+}
 proc plant_figures {} {
     set figures {}
     foreach {mode file} $::mode_constraints {
@@ -116,7 +126,7 @@ proc plant_figures {} {
             set scene ${mode}_$corner
             # The bound from rst_clock_n is read in the functional modes, where it binds
             set bound [expr {[string match func* $mode] ? [reset_bound_slack $scene] : {- -}}]
-            dict set figures $scene [list [worst_slack -max -scene $scene] [missing_ends $scene max] \
+            dict set figures $scene [list [worst_slack -max -scene $scene] [missing_ends $scene max] [missing_core_ends $scene] \
                 [worst_slack -min -scene $scene] [missing_ends $scene min] {*}$bound]
         }
     }
@@ -166,8 +176,7 @@ if {![string match u_clock_switch* $reset_end]} {
 }
 puts "rst_clock_n path to $reset_end: [weaken_path $reset_path rst_clock_n] cells weakened"
 
-# 2. The worst path between clk_core registers in speed grade 2's plan A: every cell on it, so
-# that it misses in both plans and both grades
+# 2. The worst path between clk_core registers in speed grade 2's plan A: every cell on it
 set core_path [lindex [find_timing_paths -scenes func_a_g2_slow -path_delay max -from [all_registers -clock clk_core] \
     -to [all_registers -clock clk_core] -sort_by_slack] 0]
 puts "core path [get_full_name [get_property $core_path startpoint]] to [get_full_name [get_property $core_path endpoint]]: [weaken_path $core_path core] cells weakened"
@@ -251,24 +260,27 @@ set planted [plant_figures]
 file mkdir $bad_dir/reports
 set report [open $bad_dir/reports/plant.rpt w]
 puts $report "Misses planted in a copy of $flow_dir/routed.odb, timed after routing and extraction\n"
-puts $report [format "%-14s %-8s %10s %8s %10s %8s %12s  %s" scene database "setup WNS" "missing" "hold WNS" "missing" "rst_clock_n" "bound end"]
+puts $report [format "%-14s %-8s %10s %8s %8s %10s %8s %12s  %s" scene database "setup WNS" "missing" "core" "hold WNS" "missing" "rst_clock_n" "bound end"]
 dict for {scene values} $clean {
     foreach {database figures} [list clean $values planted [dict get $planted $scene]] {
-        puts $report [format "%-14s %-8s %10.1f %8d %10.1f %8d %12s  %s" $scene $database {*}$figures]
+        puts $report [format "%-14s %-8s %10.1f %8d %8d %10.1f %8d %12s  %s" $scene $database {*}$figures]
     }
 }
-puts $report "\nTimes in ps; missing counts the ends with negative slack; rst_clock_n is the worst slack of the bound from that port."
+puts $report "\nTimes in ps. Missing counts the ends with negative slack, core those of them between clk_core registers,"
+puts $report "and rst_clock_n is the worst slack of the bound from that port."
 set faults {}
 foreach scene {func_a_slow func_a_g2_slow func_b_g2_slow} {
-    if {[lindex [dict get $planted $scene] 1] <= [lindex [dict get $clean $scene] 1]} {
-        lappend faults "no new setup miss in $scene"
+    if {[lindex [dict get $planted $scene] 2] <= [lindex [dict get $clean $scene] 2]} {
+        lappend faults "no new miss between clk_core registers in $scene"
     }
 }
-if {[lindex [dict get $planted func_a_g2_slow] 4] >= 0} {
-    lappend faults "the bound from rst_clock_n still met in func_a_g2_slow"
+foreach scene {func_a_slow func_a_g2_slow} {
+    if {[lindex [dict get $planted $scene] 5] >= 0} {
+        lappend faults "the bound from rst_clock_n still met in $scene"
+    }
 }
 foreach scene {func_a_fast func_a_g2_fast func_b_g2_fast} {
-    if {[lindex [dict get $planted $scene] 3] <= [lindex [dict get $clean $scene] 3]} {
+    if {[lindex [dict get $planted $scene] 4] <= [lindex [dict get $clean $scene] 4]} {
         lappend faults "no new hold miss in $scene"
     }
 }
@@ -277,8 +289,10 @@ if {[llength $faults] > 0} {
     close $report
     error "routed_misses: [join $faults {; }]"
 }
-puts $report "\nplant: setup misses in func_a, func_a_g2 and func_b_g2 (the bound from rst_clock_n among them), hold misses at FF"
+puts $report "\nplant: new setup misses between clk_core registers in func_a, func_a_g2 and func_b_g2, the bound from rst_clock_n"
+puts $report "missed in func_a and func_a_g2, and new hold misses at FF in func_a, func_a_g2 and func_b_g2. func_b, shift and"
+puts $report "capture are not required to miss."
 close $report
 puts [format "planted: setup WNS func_a %.1f, func_a_g2 %.1f, func_b_g2 %.1f ps, rst_clock_n bound func_a_g2 %.1f ps, hold WNS func_a %.1f ps" \
     [lindex [dict get $planted func_a_slow] 0] [lindex [dict get $planted func_a_g2_slow] 0] [lindex [dict get $planted func_b_g2_slow] 0] \
-    [lindex [dict get $planted func_a_g2_slow] 4] [lindex [dict get $planted func_a_fast] 2]]
+    [lindex [dict get $planted func_a_g2_slow] 5] [lindex [dict get $planted func_a_fast] 3]]
