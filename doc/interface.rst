@@ -467,15 +467,19 @@ POST_COUNT. mrk_trigger pulses once when the trigger fires.
 Commands in flight at a reset
 -----------------------------
 
-A core-bound command (a WRITE or READ below 0x8000) crosses to clk_core one at
+A register command (a WRITE or READ below 0x8000) crosses to clk_core one at
 a time. Its *acceptance edge* A is the clk_host edge at which the register
 crossing takes it from the command queue and raises its request. The command
 and its fields then stay in the crossing's holding registers, which no reset
 clears, until the next command is accepted; the core side takes them when its
 synchronizer has seen the request, two or three clk_core edges after A. With
 the command queue empty and the crossing idle, A is the third clk_host edge
-after the edge at which s_axis takes the command's word. Host registers,
-PLAN and BAD_COMMAND answers never cross and are not covered here.
+after the edge at which s_axis takes the command's word. The parser judges
+the command one edge earlier, at the second edge after that transfer, and
+answers it ACK CORE_DOWN itself if it sees the core down then. Host
+registers, PLAN and BAD_COMMAND answers never cross and are not covered here.
+The readouts (CAPTURE_READ and DWELL_LOG_READ) cross in the same way and are
+covered at the end of this section.
 
 Each reset alone, with the other two released and every clock running, gives
 the outcomes below. The edge at which a reset *acts* is the first clk_host
@@ -523,11 +527,12 @@ hold time after an edge acts at the edge after it.
      - as for rst_core_n.
      - as for rst_core_n.
 
-Within a free window the command has one of the two outcomes and no other: a
-register holds either its value from before the command or the command's
-value, never a third, and at most one answer leaves the egress. No answer to
-a command accepted before a reset leaves the egress after it, except the
-single answer that rst_core_n and rst_clock_n give.
+Within rst_host_n's free window a WRITE has one of the two outcomes and no
+other: the register holds either its value from before the command or the
+command's value, never a third, and no answer leaves the egress. After
+rst_core_n or rst_clock_n the register holds its reset value, and exactly one
+answer leaves. No answer to a command accepted before a reset leaves the
+egress after it, except that single answer.
 
 The first command after each reset ends:
 
@@ -544,19 +549,35 @@ The first command after each reset ends:
   monitor's divider restarts with the core reset, and once the reset has
   lasted 16 clk_host cycles past the divider's last change the monitor
   reports no clock. It sees the clock again at the third clk_host edge after
-  the fourth clk_core edge after the reset ends. A core-bound command that
-  reaches the crossing before the second clk_host edge after the reset ends
-  is answered ACK CORE_DOWN. One that reaches it after the third clk_host
-  edge following the fourth clk_core edge is carried out, after a wait of 16
-  clk_host cycles. Between the two it gets either outcome. Each synchronizer
-  that resolves one edge late moves its edge one later. The registers hold
-  their reset values until the first WRITE.
+  the fourth clk_core edge after the reset ends. A register command that the
+  parser judges (at the second clk_host edge after its s_axis transfer) at
+  or before the second clk_host edge after the reset ends is answered ACK
+  CORE_DOWN. One that the parser judges after the third clk_host edge
+  following the fourth clk_core edge is carried out, after a wait of 16
+  clk_host cycles at the crossing. Between the two it gets either outcome.
+  Each synchronizer that resolves one edge late moves its edge one later.
+  The registers hold their reset values until the first WRITE.
 - rst_clock_n: plan A runs again once clk_a runs and the switch has turned
   leg A on. The analyzer then comes up as after rst_core_n. Its core reset
   ends at the 18th clk_core edge after the port rises, the first of which
   comes when leg A is on, and the first core-bound command is answered as
   after rst_core_n, with the same window. PLAN_STATUS reads plan
   A, with no plan pending.
+
+A readout in flight has no answer of its own. Its packet leaves through the
+result FIFO, whose reset is the AND of all three resets (specification,
+*Resets*):
+
+- rst_host_n acting after A: the core side takes the command, but the
+  FIFO's reset aborts the readout or empties what it has written, so no
+  packet is sent. If the packet's first words had already left the egress,
+  it is closed by the error trailer when the host side comes out of reset.
+  Acting at or before A, the command is lost as above.
+- rst_core_n or rst_clock_n falling at or before A, or before the crossing
+  has handed the command to the core side and seen its acknowledge: ACK
+  CORE_DOWN and no packet. Falling later: the packet is sent whole if it has
+  ended, closed by the error trailer if it is on its way, and not sent if it
+  has not started. The crossing simulation does not sweep readouts.
 
 Where requests meet
 -------------------
@@ -583,16 +604,16 @@ Where requests meet
        replaces it
    * - a core-bound command while the core is in reset or has no clock
      - consumed, ACK CORE_DOWN
-   * - rst_host_n alone while a core-bound command crosses
+   * - rst_host_n alone while a register command crosses
      - carried out once if the reset acts after the acceptance edge, lost if
        at or before it; no answer after the reset; free only when the port
        falls in the clk_host cycle that ends at the acceptance edge
        (*Commands in flight at a reset*)
-   * - rst_core_n alone while a core-bound command crosses
+   * - rst_core_n alone while a register command crosses
      - one answer, the command's own or ACK CORE_DOWN (free from the
        acceptance edge until the answer enters the answer slot, at most
        eight clk_host cycles); the register holds its reset value
-   * - rst_clock_n alone while a core-bound command crosses
+   * - rst_clock_n alone while a register command crosses
      - as for rst_core_n, and the plan returns to A
    * - a reduction ending at a dwell start
      - its result packet is sent, naming its own dwell; it does not become the
