@@ -39,7 +39,9 @@ module crossings_tb;
   localparam int SLOT_EDGES_MAX = 8;
 
   // First core-bound command after a core or clock reset: clk_core edges from the port to the
-  // reset's end, then CORE_DOWN before the early bound and carried out after the late bound
+  // reset's end, then CORE_DOWN if the parser judges it at or before the early bound and carried
+  // out if it judges it after the late bound. The parser judges one edge before acceptance.
+  localparam int PARSER_EDGES = 2;
   localparam int CORE_RESET_EDGES = 18;
   localparam int CORE_UP_HOST_EDGES = 2;
   localparam int MONITOR_CORE_EDGES = 4;
@@ -1365,8 +1367,9 @@ module crossings_tb;
   endfunction
 
   // The first core-bound commands after a core or clock reset, one at a time until one is carried
-  // out. Each is judged by the clk_host edge at which it reaches the crossing, against bounds taken
-  // from the core reset's end: CORE_DOWN before the early bound, carried out after the late bound.
+  // out. Each is judged by the clk_host edge at which the parser decides on it, against bounds taken
+  // from the core reset's end: CORE_DOWN at or before the early bound, carried out after the late
+  // bound.
   task automatic core_comeback(int reset, output logic [31:0] value);
     realtime release_time;
     realtime end_time;
@@ -1376,7 +1379,7 @@ module crossings_tb;
     longint end_core;
     longint early_bound;
     longint late_bound;
-    longint arrivals[$];
+    longint judged[$];
     bit release_on_edge;
     bit downs[$];
     bit carried;
@@ -1418,7 +1421,7 @@ module crossings_tb;
       exchange(probe, word, 4000);
       if (!reply_seen[tag])
         break;
-      arrivals.push_back(take_edge[tag] + ACCEPT_EDGES);
+      judged.push_back(take_edge[tag] + PARSER_EDGES);
       downs.push_back(core_down_word(word));
       if (!core_down_word(word)) begin
         carried = 1;
@@ -1444,19 +1447,19 @@ module crossings_tb;
       fail("in flight", $sformatf("core reset ended at clk_core edge %0d after %s rose, expected %0d",
                                   reset_edges, reset_name(reset), CORE_RESET_EDGES));
 
-    foreach (arrivals[i]) begin
-      if (arrivals[i] < early_bound) begin
+    foreach (judged[i]) begin
+      if (judged[i] <= early_bound) begin
         tally["probe before"]++;
         if (!downs[i] && tally["probe wrong"]++ == 0)
-          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, before the early bound at edge %0d, and was carried out",
-                                      reset_name(reset), arrivals[i] - release_edge, early_bound - release_edge));
-      end else if (arrivals[i] > late_bound) begin
+          fail("in flight", $sformatf("first read after %s judged by the parser at clk_host edge %0d after the release, at or before the early bound at edge %0d, and was carried out",
+                                      reset_name(reset), judged[i] - release_edge, early_bound - release_edge));
+      end else if (judged[i] > late_bound) begin
         tally["probe after"]++;
         if (downs[i])
-          late_down_seen[int'(arrivals[i] - late_bound)]++;
+          late_down_seen[int'(judged[i] - late_bound)]++;
         if (downs[i] && tally["probe wrong"]++ == 0)
-          fail("in flight", $sformatf("first read after %s reached the crossing at clk_host edge %0d after the release, after the late bound at edge %0d, and was answered CORE_DOWN",
-                                      reset_name(reset), arrivals[i] - release_edge, late_bound - release_edge));
+          fail("in flight", $sformatf("first read after %s judged by the parser at clk_host edge %0d after the release, after the late bound at edge %0d, and was answered CORE_DOWN",
+                                      reset_name(reset), judged[i] - release_edge, late_bound - release_edge));
       end else begin
         tally["probe inside"]++;
         tally[downs[i] ? "probe inside down" : "probe inside own"]++;
@@ -1659,7 +1662,7 @@ module crossings_tb;
                        count_of("window old"), count_of("window new"), count_of("answered before"), READY_EDGES,
                        count_ready_checked - ready_before);
     else
-      text = $sformatf("fixed %0d (CORE_DOWN %0d, own answer %0d), in window %0d (own answer %0d, CORE_DOWN %0d), SCRATCH 0 after each; first reads before the early bound %0d, inside the bounds %0d (carried out %0d, CORE_DOWN %0d), after the late bound %0d, against the rule %0d (CORE_DOWN after the late bound, at edge %s after it); core reset ended at clk_core edge %s after release (%0d not at %0d); bounds at clk_host edge %s and %s after release",
+      text = $sformatf("fixed %0d (CORE_DOWN %0d, own answer %0d), in window %0d (own answer %0d, CORE_DOWN %0d), SCRATCH 0 after each; first reads judged at or before the early bound %0d, inside the bounds %0d (carried out %0d, CORE_DOWN %0d), after the late bound %0d, against the rule %0d (CORE_DOWN after the late bound, at edge %s after it); core reset ended at clk_core edge %s after release (%0d not at %0d); bounds at clk_host edge %s and %s after release",
                        count_of("fixed"), count_of("fixed down"), count_of("fixed own"), count_of("window"),
                        count_of("window own"), count_of("window down"), count_of("probe before"),
                        count_of("probe inside"), count_of("probe inside own"), count_of("probe inside down"),
