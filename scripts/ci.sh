@@ -33,6 +33,8 @@ step floorplan_rules make check-floorplan
 step floorplan_rules_bad make check-floorplan-bad
 step equivalence make equiv
 step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 4
+step crossings make crossings crossings-g2
+step crossings_bad make crossings-g2-bad
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
