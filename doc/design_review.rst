@@ -631,3 +631,85 @@ markers 450 and 562.5 ps). Two faults were reported, G1 and G2.
        at a ratio of 0.75 and once on a copy of the run whose drop reads
        2.8% (3.11% at grade 2), and each time looks for its own message.
      - ``make power-breakdown-g2-bad``
+
+
+Release 2.2 reset and ECO review
+--------------------------------
+
+A reviewer who had no part in the change read the requirements, the
+interface's section on commands in flight at a reset with its rows in the
+conflict table, the specification's *Resets*, the RTL of the register
+crossing with the parser, queues, reset synchronizers, core-up path and
+configuration registers, and the ECO stage with its planted misses. The
+reviewer found the crossing sound under each reset alone: no stray, lost,
+repeated or stale answer to a WRITE or READ, no hang (abandon and complete
+never fire together, and a new command waits for the acknowledge to fall and
+for 16 cycles of core-up), a request of at least 2.0 ns against clk_core's
+longest period of 1.25 ns, and the answer slot at most seven clk_host edges
+after acceptance, inside the stated eight. Three faults of the first text of
+the rule, which the crossing simulation had already found (acceptance at the
+third edge, not the fourth; plan B's slot at the fifth or sixth edge at
+grade 2; the clock monitor holding the core down after its reset), were
+fixed while the review ran. Five more were reported, R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The readouts cross the register crossing too, but the rule named
+       only WRITE and READ. A CAPTURE_READ accepted at A with rst_host_n
+       acting at A+1 is taken by the core, and the result FIFO's reset
+       (the AND of all three resets) aborts the readout, so no packet
+       leaves, where the table said "carried out". Under rst_core_n after
+       the crossing completes, a readout gets no answer in the slot and its
+       packet may be cut with a trailer, not "one answer".
+     - medium
+     - The rule is stated for register commands, and a paragraph gives the
+       readouts' outcomes at each reset (*Commands in flight at a reset*).
+     - not simulated: the crossing simulation does not sweep readouts, and
+       its README lists that
+   * - R2
+     - The planted misses were checked by counts of failing ends only, so
+       the bound from rst_clock_n alone, which binds in every functional
+       mode, could stand for a miss between clk_core registers in plan B at
+       grade 2, and the report claimed misses in both plans and grades.
+     - medium
+     - The plant counts misses between clk_core registers apart from the
+       bound from rst_clock_n, requires new ones in func_a, func_a_g2 and
+       func_b_g2 and a missed bound in func_a and func_a_g2, and its report
+       names func_b, shift and capture as not required to miss.
+     - ``make eco-bad``, run r33 (plant report)
+   * - R3
+     - ECO_SETUP_AIM, read by every ECO run, could lower an aim: left in the
+       environment as ``func_a 0``, it lets ``make eco`` repair func_a to
+       0 ps and print "every aim reached".
+     - medium
+     - The stage stops on an aim below the mode's own and names every
+       raised aim in its verdict.
+     - the stage's stop on ``func_a 0`` (run record r33)
+   * - R4
+     - The aim check looked at each scene's worst path only, so an end that
+       the aim moved twice or not at all passed while it was not the worst.
+       Hold repair ran with the aims taken out, so its buffers could spend
+       setup slack below an aim.
+     - low
+     - The check compares the 100 worst ends of each path group and scene,
+       each of which must move by exactly its aim, and hold is repaired
+       with the aims read.
+     - ``make eco-bad``, run r33 (aim check lines)
+   * - R5
+     - The section said a register in a free window holds its old or new
+       value, never a third, while its own rows say that rst_core_n and
+       rst_clock_n leave the reset value: SCRATCH at 0x1234, a WRITE of
+       0x5678 accepted at A and rst_core_n at A+2 reads 0.
+     - low
+     - The rule of two values is stated for rst_host_n, and the reset value
+       for the other two.
+     - the crossing simulation's sweeps (``make crossings``,
+       ``make crossings-g2``)

@@ -82,6 +82,12 @@ proc end_slacks {} {
     return $slacks
 }
 
+# The repair aims 2 ps above each aim: the nets that it adds or changes are only estimated until
+# they are routed, and came out up to a picosecond slower once routed and extracted (0.3 ps short
+# of func_a_g2's aim in run r33's first ECO).
+set repair_guard 2
+set repair_aims [dict map {mode aim} $eco_setup_aim {expr {$aim + $repair_guard}}]
+
 proc format_figures {values} {
     format "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, violations: slew %d, capacitance %d, fanout %d" {*}$values
 }
@@ -194,7 +200,7 @@ if {[llength [missing_scenes $before]] == 0} {
     # Every scene's worst setup slack must then fall by exactly its aim, and come back after.
     set constrained [setup_figures]
     set constrained_ends [end_slacks]
-    reread_modes $eco_setup_aim
+    reread_modes $repair_aims
     set aimed [setup_figures]
     set aimed_ends [end_slacks]
     reread_modes
@@ -202,7 +208,7 @@ if {[llength [missing_scenes $before]] == 0} {
     # Every end read without the aims must move by exactly its mode's aim
     set unmoved {}
     dict for {key slack} $constrained_ends {
-        set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} [lindex $key 0] ""]]
+        set aim [dict get $repair_aims [regsub {_(slow|fast)$} [lindex $key 0] ""]]
         if {![dict exists $aimed_ends $key]} {
             continue
         }
@@ -217,9 +223,9 @@ if {[llength [missing_scenes $before]] == 0} {
     }
     set aim_lines {}
     dict for {scene slack} $constrained {
-        set aim [dict get $eco_setup_aim [regsub {_(slow|fast)$} $scene ""]]
+        set aim [dict get $repair_aims [regsub {_(slow|fast)$} $scene ""]]
         set moved [expr {$slack - [dict get $aimed $scene]}]
-        lappend aim_lines [format "ECO aim check %-14s aim %6.1f ps: worst setup slack %8.1f ps, with the aim %8.1f ps (moved %6.1f ps), read again %8.1f ps" \
+        lappend aim_lines [format "ECO aim check %-14s repair aim %6.1f ps: worst setup slack %8.1f ps, with the aim %8.1f ps (moved %6.1f ps), read again %8.1f ps" \
             $scene $aim $slack [dict get $aimed $scene] $moved [dict get $again $scene]]
         puts [lindex $aim_lines end]
         if {abs($moved - $aim) > 0.01} {
@@ -230,7 +236,7 @@ if {[llength [missing_scenes $before]] == 0} {
         error "the constraints read again differ from the first reading: $constrained against $again"
     }
     # Hold is repaired with the aims still read, so that its buffers spend no setup slack below them
-    reread_modes $eco_setup_aim
+    reread_modes $repair_aims
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     reread_modes
@@ -364,8 +370,8 @@ if {[llength [missing_scenes $before]] == 0} {
     puts $verdict
     puts $report "$verdict\n$summary\n"
     puts $report "Setup aims by mode: $eco_setup_aim[expr {[llength $raised_aims] ? ", raised by ECO_SETUP_AIM: [join $raised_aims {, }]" : ""}]"
-    puts $report "Each scene's worst setup slack with its aim read into the constraints, before the setup repair,"
-    puts $report "and $compared ends (the 100 worst of each path group and scene, read both ways) each moved by exactly its aim:"
+    puts $report "The repair aims $repair_guard ps above each aim. Each scene's worst setup slack with that read into the constraints,"
+    puts $report "before the setup repair, and $compared ends (the 100 worst of each path group and scene, read both ways) each moved by exactly it:"
     puts $report "[join $aim_lines \n]\n"
     write_change $report $counts
     write_table $report [list routed $before eco $after]
