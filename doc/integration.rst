@@ -305,7 +305,10 @@ After rst_clock_n, leg A starts once clk_a runs. A plan written before leg A
 is seen waits as pending, or is applied after 16 clk_host cycles if clk_a is
 absent, so plan B can be selected on a board that never runs clk_a.
 s_axis_tready is low while the host side is in reset, and a command for the
-core is answered CORE_DOWN while the core is in reset or has no clock. After
+core is answered CORE_DOWN while the core is in reset or has no clock. What
+becomes of a register command or readout in flight when one reset is asserted,
+and what the first command after each reset gets, is given in the interface
+document (*Commands in flight at a reset*). After
 the core reset the analyzer clears both statistics banks (256 cycles) before it
 adds any symbol. In shift and capture scan_mode holds every synchronized reset
 inactive.
