@@ -82,9 +82,8 @@ proc end_slacks {} {
     return $slacks
 }
 
-# The repair aims 2 ps above each aim: the nets that it adds or changes are only estimated until
-# they are routed, and came out up to a picosecond slower once routed and extracted (0.3 ps short
-# of func_a_g2's aim in run r33's first ECO).
+# The repair aims 2 ps above each aim, since the nets that it adds or changes are only estimated
+# until they are routed, and have come out up to a picosecond slower once routed and extracted.
 set repair_guard 2
 set repair_aims [dict map {mode aim} $eco_setup_aim {expr {$aim + $repair_guard}}]
 
