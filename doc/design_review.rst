@@ -619,8 +619,11 @@ markers 450 and 562.5 ps). Two faults were reported, G1 and G2.
        that each scene's worst slack falls by exactly its aim and comes back
        when the constraints are read again without it.
      - the ECO stage's own check, which runs only where a scene lies below
-       its aim and so did not run in r31; ``make eco-bad`` (planted misses)
-       was stopped by the machine's memory and has not run on this flow
+       its aim and so did not run in r31; from release 2.2 ``make eco-bad``
+       on r31's routed database (run r33), where the check moved 2,909 ends
+       by exactly their aims and the stage repaired misses planted in
+       func_a, func_a_g2 and func_b_g2, the bound from rst_clock_n among
+       them
    * - G2
      - The grade-2 estimate's failing twin only ever failed on power (at a
        period ratio of 0.75, 47.9 against 43.6 mW), since the drop bound
