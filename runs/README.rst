@@ -411,3 +411,25 @@ something stands beside this table.
      - 0
      - 89,534 placed with 1,425 spares, all free
      - 14,059.5 with the spares
+   * - r33a (record: r33_eco_aims.rst), ECO on planted misses
+     - a0e96bb, on r31's routed database
+     - ECO stage on a copy with misses planted in func_a, func_a_g2 and
+       func_b_g2: every miss repaired, func_a_g2 +5.7 ps of its 6 ps aim
+     - +55.7 / +181.4 / +499.4, capture +499.4; func_a_g2 +5.7, func_b_g2
+       +118.9 (flow, SS, after the ECO)
+     - 0
+     - +8.1 (every mode, FF)
+     - 0
+     - 0 router violations
+     - 212 cells added, 44 resized
+     - not measured
+   * - r33b (record: r33_eco_aims.rst), ECO on planted misses
+     - 46c895a (repair aims plus 2 ps)
+     - as r33a, func_a_g2 +5.7 ps of 6 ps (the repair's area price)
+     - as r33a
+     - 0
+     - +8.1 (every mode, FF)
+     - 0
+     - 0 router violations
+     - 212 cells added, 45 resized
+     - not measured
