@@ -14,8 +14,9 @@ The figures below were measured by ``make clock-report`` on the routed
 database of run r31, the release 2.1 layout, with the parasitics extracted
 for the hand-off. The report was made on trial r31a, whose routed DEF the
 clean-checkout build r31 made again byte for byte, so its figures are r31's;
-``make clock-report`` after the release run r32 in r31's checkout gave the
-same report line for line.
+``make clock-report`` after the release run r32 in r31's checkout, and after
+release 2.2's release run r34 in a clean checkout with an empty build
+folder, gave the same report line for line.
 There is one timing session for each of the six modes at SS and at FF. The
 full report, with every SRAM and the cell counts, is
 ``build/clock_report/clock_report.txt``, and the same figures are in

@@ -813,13 +813,15 @@ updates this table.
 The sign-off of run r31 ended in SIGNOFF PASS, with 30 checks passed and four
 not applicable (antenna, levels, faults and record); it wrote the record.
 The release run r32 on the same layout ended in SIGNOFF PASS with 31 checks
-passed, the lock, frozen, rebuilt and record checks among them. The kit has
+passed, the lock, frozen, rebuilt and record checks among them, and so did
+release 2.2's release run r34, which rebuilt the layout byte for byte from a
+clean checkout. The kit has
 no antenna rules, and the sign-off's LVS traces the metal and vias of the
 GDS to the cells' pins without extracting devices, since ASAP7 has no LVS
 deck. The project's own checks and simulations (``make -k sim-checks
 own-checks own-checks-bad``) were run in r32 on r31's routed layout and
 passed, and each failing twin failed: scan shift through the eight chains,
-plan switch at both grades, crossings at grade 2, reset, equalizer
+plan switch at both grades, crossings at grade 2 (both grades in r34), reset, equalizer
 comparison, insertion and skew in all six modes, SLVT (7.99% of the cells),
 outline, contacts, feed points, spares, trunks and the power breakdown.
 

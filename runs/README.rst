@@ -433,3 +433,17 @@ something stands beside this table.
      - 0 router violations
      - 212 cells added, 45 resized
      - not measured
+   * - r34 (record: r34_release_2_2.rst), release 2.2
+     - 17f0bf7 (clean checkout, empty build folder)
+     - flow to GDS, ECO unchanged, release 1.3 rebuilt and checked by hash,
+       release sign-off SIGNOFF PASS (31 checks, lock, frozen, rebuilt and
+       record among them); every own check passes; routed DEF byte for byte
+       r31's
+     - +97.5 / +223.2 / +506.0, capture +506.0; func_a_g2 +46.5, func_b_g2
+       +160.7 (sign-off, SS)
+     - 0
+     - +5.3 (every mode, FF)
+     - 0
+     - 0
+     - 89,534 placed with 1,425 spares, all free
+     - 14,059.5 with the spares
