@@ -191,10 +191,6 @@ if {[llength [missing_scenes $before]] == 0} {
 
     # Repair on the extracted wires, with the routes of changed nets kept open. The new nets are
     # only estimated here and came out up to a picosecond slower once routed and extracted.
-    # Area counts for little here: only new and resized cells move, and the rows have room. At the
-    # default price the setup repair stopped 2.5 ps short of func_a_g2's aim on the bound from
-    # rst_clock_n, judging further sizing not worth its area (run r33b).
-    set_opt_config -area_per_period 20
     remove_fillers
     global_route -start_incremental
     repair_design
