@@ -620,10 +620,12 @@ markers 450 and 562.5 ps). Two faults were reported, G1 and G2.
        when the constraints are read again without it.
      - the ECO stage's own check, which runs only where a scene lies below
        its aim and so did not run in r31; from release 2.2 ``make eco-bad``
-       on r31's routed database (run r33), where the check moved 2,909 ends
-       by exactly their aims and the stage repaired misses planted in
-       func_a, func_a_g2 and func_b_g2, the bound from rst_clock_n among
-       them
+       on r31's routed database (runs r33a to r33c), where the check moved
+       2,909 ends by exactly their aims and the stage repaired misses
+       planted in func_a, func_a_g2 and func_b_g2, the bound from
+       rst_clock_n among them. The repair left func_a_g2 at +5.7 ps against
+       its 6 ps aim, which the verdict reports, so the target fails (open
+       in the README)
    * - G2
      - The grade-2 estimate's failing twin only ever failed on power (at a
        period ratio of 0.75, 47.9 against 43.6 mW), since the drop bound
@@ -687,7 +689,7 @@ fixed while the review ran. Five more were reported, R1 to R5.
        bound from rst_clock_n, requires new ones in func_a, func_a_g2 and
        func_b_g2 and a missed bound in func_a and func_a_g2, and its report
        names func_b, shift and capture as not required to miss.
-     - ``make eco-bad``, run r33 (plant report)
+     - ``make eco-bad``, runs r33a to r33c (plant report)
    * - R3
      - ECO_SETUP_AIM, read by every ECO run, could lower an aim: left in the
        environment as ``func_a 0``, it lets ``make eco`` repair func_a to
@@ -705,7 +707,7 @@ fixed while the review ran. Five more were reported, R1 to R5.
      - The check compares the 100 worst ends of each path group and scene,
        each of which must move by exactly its aim, and hold is repaired
        with the aims read.
-     - ``make eco-bad``, run r33 (aim check lines)
+     - ``make eco-bad``, runs r33a to r33c (aim check lines)
    * - R5
      - The section said a register in a free window holds its old or new
        value, never a third, while its own rows say that rst_core_n and

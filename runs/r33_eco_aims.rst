@@ -10,7 +10,8 @@ it on a copy of r31's routed database with misses planted in it, alone on
 the machine, and then once more with an aim that no repair can reach. All
 runs here are on r31's routed database (``build/flow/routed.odb`` of the
 clean-checkout build of release 2.1), from the eco-bad target of this
-release, with four threads.
+release, with four threads. The plant came out byte for byte the same in
+r33a, r33b and r33c.
 
 The plant
 ---------
@@ -135,17 +136,49 @@ against its aim (r33a, and -2.5 ps against aim plus 2 in r33b):
     [INFO RSZ-9933] Room was not short (13462 um^2 free, 94.7 % of the cells): further steps gained less than they cost
 
 The four weakened cells of the reset path had gone back to SLVT but not to
-their drive, because the repair priced the larger cells' area above the
-slack. The 2 ps guard of r33b (the repair aiming above the aim, for nets
+their drive, and the repair's table names its area price as the reason it
+stopped. The 2 ps guard of r33b (the repair aiming above the aim, for nets
 only estimated until routed) was therefore not the cause, and stays for the
-reason it gives. The stage now prices area at 20% per 1% of period in its
-repair (``set_opt_config -area_per_period 20``), since on a routed database
-only the new and resized cells move and the rows have room.
+reason it gives.
 
-Run r33
--------
+Run r33c: a higher area price
+-----------------------------
 
-RUN_R33
+Run r33c priced area at 20% per 1% of period in the ECO's repair
+(``set_opt_config -area_per_period 20``, commit 17f0bf7, the release
+commit), since on a routed database only the new and resized cells move and
+the rows have room. The plant came out byte for byte as before. The setup
+repair then stopped further from the aim, at -5.0 ps against aim plus 2
+(53 cells resized, 4 up, 1 down and 48 by threshold voltage), where the
+default price had stopped at -2.5 ps:
+
+::
+
+          5c |       0 |      53 |        0 |      0 |     0 |    +0.0% |   -4.985 |      -37.3 |      8 | u_clock_switch.enable_b_q$_DFF_PN0_/RESETN
+       final |       0 |      53 |        0 |      0 |     0 |    +0.0% |   -4.985 |      -37.3 |      8 | u_clock_switch.enable_b_q$_DFF_PN0_/RESETN
+
+The run was stopped after the repair, and the stage is back at the default
+price (commit 6ef863e), which is r33b's ECO stage. So ``make eco-bad`` does
+not pass on this release: the planted misses are all repaired, every mode but
+func_a_g2 is at its aim, and func_a_g2 ends at +5.7 ps against 6 ps, on the
+bound from rst_clock_n to the clock switch. In each run the repair restored
+the weakened cells' threshold voltage and did not give them back their
+drive, and it ended without a move left. We have not found why it does not
+size those four cells up, and the ECO stage stays short of its aim on this
+plant. The stage's verdict says so apart from the repaired misses, as the
+release asks of it, and ``make eco-bad`` fails on it.
+
+Run r33d: the failing case
+--------------------------
+
+Since ``make eco-bad`` stops at its first verdict, the failing case was run
+as the target runs it, on the same planted copy, with the stage of commit
+6ef863e: ``ECO_SETUP_AIM="shift 900"`` raises shift's aim to 900 ps, which
+no repair can give, because shift's worst path, the clock switch's own loop
+on u_clock_switch.enable_a_q, spends 81.1 ps of clock latency and 90.8 ps
+from clock to output against a required time of 1,004.8 ps.
+
+RUN_R33D
 
 What was not run
 ----------------
