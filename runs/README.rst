@@ -447,3 +447,26 @@ something stands beside this table.
      - 0
      - 89,534 placed with 1,425 spares, all free
      - 14,059.5 with the spares
+   * - r33c (record: r33_eco_aims.rst), ECO on planted misses
+     - 17f0bf7 (area priced at 20% per 1% of period)
+     - stopped after the setup repair, which ended 5.0 ps short of
+       func_a_g2's aim plus 2; price taken back in 6ef863e
+     - not measured after routing
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 53 cells resized
+     - not measured
+   * - r33d (record: r33_eco_aims.rst), failing case of eco-bad
+     - 6ef863e, shift's aim raised to 900 ps, same plant
+     - misses left in func_a and func_a_g2, aims not reached there and in
+       shift (+698.9 ps of 900 ps)
+     - -85.9 / +95.1 / +698.9, capture +698.9; func_a_g2 -182.9, func_b_g2
+       +32.6 (flow, SS, after the ECO)
+     - -585.0
+     - +8.1 (every mode, FF)
+     - 0
+     - 0 router violations
+     - 211 cells added, 25 resized
+     - not measured

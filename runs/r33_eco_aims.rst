@@ -178,12 +178,35 @@ no repair can give, because shift's worst path, the clock switch's own loop
 on u_clock_switch.enable_a_q, spends 81.1 ps of clock latency and 90.8 ps
 from clock to output against a required time of 1,004.8 ps.
 
-RUN_R33D
+It did not end as the target requires. The setup repair took on shift's
+loop first (worst slack -402.4 ps with the raised aim), resized 39 cells
+(15 up, 23 by threshold voltage), and stopped after four rounds with its
+worst end still that loop, so the planted misses of func_a and func_a_g2
+were left:
+
+::
+
+    ECO: 211 cells added, 0 removed, 25 resized, 5 moved; 446 nets rerouted (430 with new or changed pins) in 7 s, 0 router violations
+    ECO: misses left in func_a_slow, func_a_g2_slow
+    ECO: aim not reached in func_a_slow (-85.9 ps of 55 ps), func_a_g2_slow (-182.9 ps of 6 ps), shift_slow (698.9 ps of 900 ps), shift_fast (832.5 ps of 900 ps) (aims raised by ECO_SETUP_AIM: shift 900 ps)
+
+Shift rose from +499.6 to +698.9 ps at SS, hold was repaired (+8.1 ps at FF
+in every mode), and there were 0 router violations. The run took 23.8 min
+and peaked at 43.1 GB. The verdict keeps the misses and the aims apart, as
+it should, but the case shows that the repair, which takes one margin for
+all scenes, spends its rounds on the worst end whatever its mode: an aim out
+of reach in one mode leaves misses in the others. The failing case of
+``make eco-bad`` therefore fails on this release too, and the stage would
+need to repair the misses before it reaches for the aims, or each mode
+apart, to pass it.
+
 
 What was not run
 ----------------
 
-The plant reaches func_b, shift and capture only through hold. The repaired
+The plant reaches func_b, shift and capture only through hold. Neither part
+of ``make eco-bad`` passes on this release, and no change to the stage was
+tried after r33d. The repaired
 copies were not signed off: the figures are the flow's extraction and
 timer, as the ECO stage judges them. ``make eco-bad`` needs about 40 GB and
 was run alone; it is not part of ``make signoff`` or CI.
