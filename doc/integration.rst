@@ -301,7 +301,9 @@ with the clocks running.
      - the host side of the host link, but not the plan select
      - 16 ns (8 cycles of clk_host)
 
-After rst_clock_n, leg A starts once clk_a runs. A plan written before leg A
+After rst_clock_n, leg A starts once clk_a runs. clk_core's first edge is
+the fourth clk_a rising edge after the port rises, or the fifth when the
+release meets a clk_a edge. A plan written before leg A
 is seen waits as pending, or is applied after 16 clk_host cycles if clk_a is
 absent, so plan B can be selected on a board that never runs clk_a.
 s_axis_tready is low while the host side is in reset, and a command for the

@@ -46,13 +46,15 @@ Ports
      - 1
      - clk_core
      - north
-     - one-cycle pulse at the first symbol of every frame while locked
+     - one-cycle pulse at the first symbol of every frame while locked,
+       the locking frame excepted
    * - mrk_dwell
      - out
      - 1
      - clk_core
      - north
-     - one-cycle pulse at the first symbol of every dwell
+     - one-cycle pulse at the first symbol of every dwell but the first
+       of a lock
    * - mrk_trigger
      - out
      - 1
@@ -104,6 +106,11 @@ Ports
      - active-low resets (specification, *Resets*)
 
 clk_core is clk_a in plan A and clk_b in plan B, switched inside the block.
+mrk_frame and mrk_dwell are high in core cycle s + 11, where s is the centre
+sample of the symbol that they mark and cycle n is the one in which sample n
+stands at smp_i and smp_q. The locking frame is frame 0 of the lock's first
+dwell, and its first symbol has passed about 90 symbols before the unit
+locks, so that frame and that dwell have no pulse.
 Every data port has a register at the boundary. The egress follows AXI4-Stream:
 m_axis_tvalid never waits for m_axis_tready, and data holds while it is
 stalled. s_axis_tready is low only while the host side is in reset; the
@@ -151,19 +158,25 @@ Every command is a packet of one 64-bit word with s_axis_tlast set.
      - a dwell-log packet, or ACK with an error status
 
 A packet of more than one word is consumed whole and answered once, at its
-last word, with ACK BAD_COMMAND, as is an unknown opcode. Commands are carried
+last word, with ACK BAD_COMMAND carrying its first word's tag and address. An
+unknown opcode gets the same answer. Fields that the table does not name are
+ignored: bits 47:1 of PLAN, and bits 47:0 of CAPTURE_READ and
+DWELL_LOG_READ. Commands are carried
 out in arrival order, and answers from the core leave in that order. An answer
 that the host side gives alone (host registers, PLAN, BAD_COMMAND, OVERFLOW,
 CORE_DOWN) can overtake them, so a host matches answers by their tags. A queue of eight commands waits for the core side; a
 core-bound command that finds the queue full is consumed and answered with
-ACK OVERFLOW.
+ACK OVERFLOW. While the egress stalls, eight answers wait in the response
+queue and two more in the egress register slice. An answer of the host side
+that finds those ten places taken is dropped and counted in HOST_STATUS.
 
 Status codes: 0 OK, 1 CORE_DOWN (the core is in reset or has no clock),
 2 BAD_COMMAND, 3 BAD_ADDRESS, 4 BUSY, 5 OVERFLOW.
 
 Plan commands never enter the queue. A plan command during a clock switch is
 held in a one-deep pending register and applied when the switch is done; a
-later plan command replaces a pending one.
+later plan command replaces a pending one. A PLAN taken while rst_clock_n
+holds the plan select in reset is answered ACK OK and has no effect.
 
 Egress packets
 --------------
@@ -235,7 +248,8 @@ One result packet follows each reduced frame of a running schedule.
      - field
    * - 0
      - 63:59, 58:54, 53:51
-     - beam, hop-schedule entry, modulation
+     - beam, hop-schedule entry, modulation code of the beam as written
+       (the reserved code 7 reads 7)
    * - 0
      - 50
      - the reduction entered the waiting reference set
@@ -264,6 +278,11 @@ One result packet follows each reduced frame of a running schedule.
      - ring i: number of symbols
 
 Unused bits are 0. A ring with no symbols reports 0 power and 0 offset.
+
+The frame in progress when a lock ends, by a loss of frame lock or by
+CTRL.run = 0, stays in the statistics bank. It is reduced at the next lock's
+first data symbol, and its result, with its own frame ids, is sent then,
+ahead of the new lock's results.
 
 Capture packet
 --------------
@@ -295,7 +314,8 @@ One 64-bit record is written at the end of each dwell.
    * - 52
      - dwell ended by loss of lock or by CTRL.run = 0
    * - 51:44
-     - frames of the dwell whose SOF was found, the locking frame included
+     - frames of the dwell whose SOF was found, the locking frame included,
+       modulo 256 (a 256-frame dwell with every SOF found records 0)
    * - 43:36
      - dwell_id
    * - 35
@@ -382,7 +402,8 @@ register, is answered with ACK BAD_ADDRESS.
      - CAPTURE_CTRL
      - RW
      - 0
-     - 0 arm (write 1), 1 force trigger (write 1), 3:2 trigger source
+     - 0 arm (write 1, reads 0), 1 force trigger (write 1, reads 0), 3:2
+       trigger source
        (0 at arm, 1 next frame, 2 next dwell, 3 force only),
        25:16 POST_COUNT in words
    * - 0x0024
@@ -405,7 +426,8 @@ register, is answered with ACK BAD_ADDRESS.
      - FRAME_COUNT
      - RO
      - 0
-     - frames reduced since reset
+     - results made since the core reset, whether sent, dropped or taken
+       by a reset; a swap that closes no frame does not count
    * - 0x0034
      - SCRATCH
      - RW
@@ -433,7 +455,7 @@ register, is answered with ACK BAD_ADDRESS.
      - RO
      - 0
      - 15:0 answers dropped for lack of response-queue room,
-       31:16 commands answered OVERFLOW
+       31:16 commands answered OVERFLOW; each count stops at 65535
 
 A value outside a field's stated range is stored as written; slots below 4
 and a pilot spacing of 0 act as 4 and 16.
@@ -459,7 +481,10 @@ Writing CAPTURE_CTRL with arm = 1 clears the word count and starts writing
 equalized symbols, two a word, one word every four core cycles. The trigger
 fires at arm (source 0), at the next frame's first symbol (1, frame position
 0), at the next dwell's first symbol (2), or when force trigger is written
-(any source). The trigger word is the word that holds the trigger symbol. The
+(any source). The locking frame and the first dwell of a lock do not count
+as a next frame or dwell, so a capture armed before a lock fires at frame 1's
+first symbol with source 1, and at the first symbol of the lock's second
+dwell with source 2. The trigger word is the word that holds the trigger symbol. The
 buffer then takes POST_COUNT more words and stops (done), keeping the last
 1,024 words, so a full buffer holds the trigger word at index 1023 -
 POST_COUNT. mrk_trigger pulses once when the trigger fires.
@@ -558,10 +583,12 @@ The first command after each reset ends:
   Each synchronizer that resolves one edge late moves its edge one later.
   The registers hold their reset values until the first WRITE.
 - rst_clock_n: plan A runs again once clk_a runs and the switch has turned
-  leg A on. The analyzer then comes up as after rst_core_n. Its core reset
-  ends at the 18th clk_core edge after the port rises, the first of which
-  comes when leg A is on, and the first core-bound command is answered as
-  after rst_core_n, with the same window. PLAN_STATUS reads plan
+  leg A on. clk_core's first edge is the fourth clk_a rising edge after the
+  port rises, or the fifth when the release meets a clk_a edge. The analyzer
+  then comes up as after rst_core_n. Its core reset ends at the 18th
+  clk_core edge, counting that first one, so at the 21st or 22nd clk_a edge
+  after the port rises, and the first core-bound command is answered as
+  after rst_core_n, with the same window counted from there. PLAN_STATUS reads plan
   A, with no plan pending.
 
 A readout in flight has no answer of its own. Its packet leaves through the
@@ -604,6 +631,19 @@ Where requests meet
        replaces it
    * - a core-bound command while the core is in reset or has no clock
      - consumed, ACK CORE_DOWN
+   * - core-bound commands waiting in the command queue when the core goes
+       down
+     - one answer each: the command's own if it was carried out before the
+       host side saw the core down, otherwise ACK CORE_DOWN
+   * - the core clock stops while a register command crosses
+     - ACK CORE_DOWN once the host side sees the core down. The command may
+       or may not have been carried out by then, so the host reads the
+       register back
+   * - a core-bound command after a host reset, while the core has never had
+       a clock
+     - ACK CORE_DOWN from the parser or the crossing, at most 21 clk_host
+       cycles after the command's transfer, so it can follow the answers to
+       later commands for the host side
    * - rst_host_n alone while a register command crosses
      - carried out once if the reset acts after the acceptance edge, lost if
        at or before it; no answer after the reset; free only when the port

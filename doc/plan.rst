@@ -361,13 +361,19 @@ F the sum of abs(D_I) + abs(D_Q) over the same 63 symbols.
 States:
 
 1. SEARCH. Every detection starts a marker check against SF_ROW0 on the frame
-   that the detection starts. If it is confirmed, the unit locks with the hop
-   schedule at entry 0, and that frame is frame 0 of the first dwell. The
-   schedule starts only while CTRL.run is 1.
+   that the detection starts. A detection during a check restarts it on the
+   new frame, and the earlier check is dropped. If the check is confirmed,
+   the unit locks with the hop schedule at entry 0, and that frame is frame 0
+   of the first dwell. The schedule starts only while CTRL.run is 1. Because
+   of the restart, ACQ_THRESHOLD must keep data symbols from detecting. On a
+   clean QPSK stream a threshold of 13 or below gives a detection on the data
+   every few symbols, the check never completes and the unit never locks,
+   while 14 and up (the default is 20) lock.
 2. LOCKED. A flywheel counts symbol positions through the frame, with the
    frame length of the current dwell's beam. At each expected SOF end it
-   looks for a detection at the expected sample or one sample either side,
-   and moves the symbol phase to a detection found there. Four consecutive
+   looks for a detection at the expected sample first, then at the one
+   before and then at the one after, and moves the symbol phase to the first
+   detection found. Four consecutive
    misses return the unit to SEARCH and end the dwell as lost.
    The dwell advances by frame count alone: after the dwell's last frame the
    next schedule entry starts, whether or not its SOF or marker was seen. The
@@ -378,6 +384,8 @@ At each dwell start the unit reads the next schedule entry and that beam's
 table entry and holds them for the dwell, as they stand before any write in
 the same cycle. It pulses mrk_dwell on the first symbol of the dwell and
 mrk_frame on the first symbol of every frame, both as seen at the flywheel.
+The locking frame and the dwell that it starts get no pulse, because their
+first symbol has passed when the unit locks.
 At each dwell end it writes a dwell-log record (interface document, *Dwell
 log*).
 
@@ -412,8 +420,9 @@ A loss of frame lock or CTRL.run = 0 in the cycle of a frame-count end takes
 precedence: one record is made, with bit 52 set, and no next dwell starts. A
 dwell starts in the cycle after the one in which the flywheel locks, which is
 the first cycle with frame lock at 1. Note that the dwell's first cycle is not
-its first symbol, which bits 31:0 and mrk_dwell refer to: after a lock the
-first symbol comes about 90 symbols later.
+its first symbol, which bits 31:0 refer to. The first dwell of a lock begins
+with the locking frame, so its first symbol is that frame's position 0,
+about 90 symbols before the lock.
 
 Pilot lock falls in a cycle when it is 1 in the cycle before and 0 in that
 cycle. Bit 35 is pilot lock in the record's cycle. Bit 34 is 1 when pilot lock
@@ -454,7 +463,7 @@ the unit drives and t_c = EQ_TAPS / 2 - 1.
 Equalizer (u_eq)
 ----------------
 
-A T/2-spaced complex FIR of EQ_TAPS taps (default 6, range 4 to 8) produces
+A T/2-spaced complex FIR of EQ_TAPS taps (default 4, range 4 to 8) produces
 one output per strobe. With X_t(k) = x[n - o - t] for symbol k, t = 0 to
 EQ_TAPS - 1:
 
@@ -1137,6 +1146,11 @@ set only if its dwell_id is the current dwell's, every ring of the modulation
 has a nonzero count, and pilot lock applied to the frame's first data symbol.
 Without the last condition a frame sliced before the carrier had locked would
 replace good references with smeared ones.
+
+The frame in progress when a lock ends, by a loss of frame lock or by
+CTRL.run = 0, stays in the filling bank until the next lock's first data
+symbol swaps the banks. It is reduced then, and its result, with its own
+frame ids, leaves ahead of the new lock's results.
 
 After the core reset the unit clears both banks in parallel (256 writes) and
 adds no symbol until that is done.
