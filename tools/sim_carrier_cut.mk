@@ -1,0 +1,23 @@
+# Frames cut by CTRL.run = 0 or by a loss of frame lock, whole block, in poppy's four-state mode.
+# Uses sim_pass and the variables of sim.mk, which must be included first.
+CARRIER_CUT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+CARRIER_CUT_FILES := $(SIM_COMMON) tests/carrier_cut/carrier_cut_tb.sv
+CARRIER_CUT_DIR := $(SIM_DIR)/carrier_cut
+CARRIER_CUT_SEEDS := 1 2 3
+CARRIER_CUT_SIM = poppy sim $(POPPY_FLAGS) -f $(CARRIER_CUT_DIR)/files.f --top carrier_cut_tb \
+    +streams=$(CARRIER_CUT_DIR)/streams +seeds=$(words $(CARRIER_CUT_SEEDS))
+
+.PHONY: carrier-cut
+
+$(CARRIER_CUT_DIR)/files.f: $(CARRIER_CUT_FILES) $(SIM_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
+	@mkdir -p $(dir $@)
+	@printf '%s\n' +incdir+$(SIM_INCDIR) $(CARRIER_CUT_FILES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@
+
+# The streams are drawn again at every run, so that they always follow the seeds and the model
+carrier-cut: $(CARRIER_CUT_DIR)/files.f
+	rm -rf $(CARRIER_CUT_DIR)/streams
+	$(PYTHON) tests/carrier_cut/make_streams.py --output $(CARRIER_CUT_DIR)/streams --seeds $(CARRIER_CUT_SEEDS)
+	$(call sim_pass,$(CARRIER_CUT_DIR)/run.log,CARRIER CUT PASS,$(CARRIER_CUT_SIM))
+
+# Including this file leaves the including makefile's default goal as it was
+.DEFAULT_GOAL := $(CARRIER_CUT_DEFAULT_GOAL)
