@@ -13,6 +13,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/sim_crossings.mk
+include tools/sim_host_port.mk
+include tools/sim_carrier_cut.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
 

@@ -1,0 +1,559 @@
+// Frames cut by CTRL.run = 0 or by a loss of frame lock, and the reference sets of the next lock
+`timescale 1ns/1ps
+`include "bench_setup.svh"
+module carrier_cut_tb;
+
+  localparam real RESET_NS = 30.0;
+  localparam real WATCHDOG_NS = 2.0e6;
+  localparam logic [31:0] ID_VALUE = 32'h51FA_0100;
+
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_BEAM = 16'h0100;
+  localparam logic [31:0] CTRL_RUN = 32'h5;
+  localparam logic [31:0] CTRL_STOP = 32'h4;
+
+  localparam logic [7:0] TYPE_ACK = 8'h81;
+  localparam logic [7:0] TYPE_DATA = 8'h82;
+  localparam logic [7:0] TYPE_RESULT = 8'h90;
+  localparam logic [7:0] TYPE_CAPTURE = 8'h91;
+  localparam logic [7:0] TYPE_DWELL_LOG = 8'h92;
+  localparam logic [63:0] TRAILER_WORD = 64'hEE00_0000_0000_0000;
+
+  // Frame layout: the first data symbol's centre is 180 samples after the SOF's first centre
+  localparam int FIRST_DATA_SAMPLES = 180;
+  localparam int SLOT_SYMBOLS = 90;
+  localparam int CUT_SYMBOL = 30;
+
+  // The reducer reads every one of the 256 entries after the swap, which comes after the first
+  // data symbol's sample has left the port. A stop acknowledged before the port reaches that
+  // sample plus 256 therefore took effect before the reduction of the frame ahead completed.
+  localparam int REDUCER_ENTRIES = 256;
+
+  // Figures of a frame sliced with the ideal geometry of a clean stream
+  localparam int EVM_LIMIT = 1311;
+  localparam int OFFSET_LIMIT = 128;
+
+  `SIFAKA_EVM_SIGNALS(= 1'b0)
+  `SIFAKA_EVM_DUT
+  `SIFAKA_EVM_CLOCKS(0)
+  `SIFAKA_EVM_RESETS
+  `SIFAKA_EVM_RESET_NOTES
+
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = 8'h00;
+
+  `SIFAKA_EVM_HOST_LINK(0)
+  `SIFAKA_EVM_SAMPLE_SOURCE(0)
+
+  // Verdict, counted by check
+  int errors[3];
+  string error_lines[$];
+  string scene = "bench";
+  int scene_check = 0;
+
+  function automatic void fail(string text);
+    errors[scene_check]++;
+    error_lines.push_back($sformatf("%s: %s", scene, text));
+    $display("ERROR %0.3f ns %s: %s", $realtime, scene, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %0.3f ns %s: %s", $realtime, scene, text);
+  endfunction
+
+  // Result packets from the egress
+  class result_packet;
+    logic [63:0] header;
+    logic [63:0] words[$];
+    int position;
+
+    function int frame_seq();
+      return int'(header[31:16]);
+    endfunction
+
+    function int dwell_id();
+      return int'(header[15:8]);
+    endfunction
+
+    function int frame_in_dwell();
+      return int'(header[7:0]);
+    endfunction
+
+    function int modulation();
+      return int'(words[0][53:51]);
+    endfunction
+
+    function bit entered();
+      return words[0][50];
+    endfunction
+
+    function int symbols();
+      return int'(words[0][31:0]);
+    endfunction
+
+    function int evm();
+      return int'(words[3][15:0]);
+    endfunction
+
+    function int rings();
+      return words.size() - 4;
+    endfunction
+
+    function int ring_power(int ring);
+      return int'(words[4 + ring][63:48]);
+    endfunction
+
+    function int ring_offset(int ring);
+      return int'($signed(words[4 + ring][47:32]));
+    endfunction
+
+    function int ring_count(int ring);
+      return int'(words[4 + ring][31:0]);
+    endfunction
+
+    function string ids();
+      return $sformatf("frame_seq %0d (dwell_id %0d, frame_in_dwell %0d)", frame_seq(), dwell_id(), frame_in_dwell());
+    endfunction
+
+    function string figures();
+      string text;
+      text = $sformatf("modulation %0d, bit 50 %0d, %0d symbols, word 2 %0h, EVM %04h (%0.2f%%), rings", modulation(),
+                       entered(), symbols(), words[2][47:0], evm(), 100.0 * evm() / 65536);
+      for (int ring = 0; ring < rings(); ring++)
+        text = {text, $sformatf(" [power %0d offset %0d count %0d]", ring_power(ring), ring_offset(ring),
+                                ring_count(ring))};
+      return text;
+    endfunction
+  endclass
+
+  result_packet results[$];
+  result_packet open_result;
+  int payload_left = 0;
+  bit payload_kept = 0;
+
+  function automatic int port_position();
+    return u_source.running ? int'(u_source.sent) - 1 : -1;
+  endfunction
+
+  function automatic void take(logic [63:0] word, logic last);
+    if (payload_left > 0) begin
+      if (word === TRAILER_WORD && last === 1'b1) begin
+        fail("a packet was cut by an error trailer");
+        payload_left = 0;
+        return;
+      end
+      payload_left--;
+      if (last !== (payload_left == 0))
+        fail($sformatf("egress word %016h with tlast %b, %0d payload words left", word, last, payload_left));
+      if (payload_kept) begin
+        open_result.words.push_back(word);
+        if (payload_left == 0)
+          results.push_back(open_result);
+      end
+      return;
+    end
+    case (word[63:56])
+      TYPE_ACK, TYPE_DATA: ;
+      TYPE_RESULT: begin
+        open_result = new();
+        open_result.header = word;
+        open_result.position = port_position();
+        payload_left = int'(word[47:32]);
+        payload_kept = 1;
+        if (payload_left < 5)
+          fail($sformatf("result header %016h with %0d payload words", word, payload_left));
+      end
+      TYPE_CAPTURE, TYPE_DWELL_LOG: begin
+        payload_left = int'(word[47:32]);
+        payload_kept = 0;
+      end
+      default: fail($sformatf("egress word %016h of unknown type at a packet start", word));
+    endcase
+  endfunction
+
+  // Sampled like the host link, half a clk_host cycle from the block's edge
+  always @(negedge clk_host)
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+      take(m_axis_tdata, m_axis_tlast);
+
+  // Streams, with the figures of each frame decided without error
+  int frame_starts[$];
+  int frame_symbols[$];
+  int frame_rings[$][8];
+  logic [47:0] frame_ideal_sum[$];
+  int ideal_power[8];
+
+  function automatic string load_stream(string folder);
+    int fd;
+    string line;
+    string problem;
+    int number;
+    int modulation;
+    int count;
+    int rings[8];
+    logic [47:0] ideal_sum;
+
+    u_source.samples.delete();
+    u_source.frame_starts.delete();
+    u_source.setup_words.delete();
+    problem = u_source.load(folder);
+    if (problem != "")
+      return problem;
+    frame_starts = u_source.frame_starts;
+
+    frame_symbols.delete();
+    frame_rings.delete();
+    frame_ideal_sum.delete();
+    foreach (ideal_power[i])
+      ideal_power[i] = -1;
+    fd = $fopen({folder, "/frames.txt"}, "r");
+    if (fd == 0)
+      return {"no ", folder, "/frames.txt"};
+    while ($fgets(line, fd)) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if (line.substr(0, 4) == "ideal") begin
+        if ($sscanf(line, "ideal %d %d %d %d %d %d %d %d", ideal_power[0], ideal_power[1], ideal_power[2],
+                    ideal_power[3], ideal_power[4], ideal_power[5], ideal_power[6], ideal_power[7]) != 8) begin
+          $fclose(fd);
+          return {"unparsed line in ", folder, "/frames.txt: ", line};
+        end
+        continue;
+      end
+      if ($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %h", number, modulation, count, rings[0], rings[1],
+                  rings[2], rings[3], rings[4], rings[5], rings[6], rings[7], ideal_sum) != 12
+          || number != frame_symbols.size()) begin
+        $fclose(fd);
+        return {"unparsed line in ", folder, "/frames.txt: ", line};
+      end
+      frame_symbols.push_back(count);
+      frame_rings.push_back(rings);
+      frame_ideal_sum.push_back(ideal_sum);
+    end
+    $fclose(fd);
+    if (frame_symbols.size() != frame_starts.size() || ideal_power[0] < 0)
+      return {"frames.txt does not match the stream in ", folder};
+    return "";
+  endfunction
+
+  // Host commands
+  task automatic wait_core_up();
+    logic [31:0] value;
+    int status;
+    realtime limit;
+    limit = $realtime + 4000;
+    status = 1;
+    while (status != 0 && $realtime < limit) begin
+      u_link.read_register(REG_ID, value, status);
+      if (status != 0)
+        u_link.idle(20);
+    end
+    if (status != 0 || value != ID_VALUE)
+      fail($sformatf("the core is not up after the resets: ID read status %0d value %08h", status, value));
+  endtask
+
+  task automatic send_words(logic [63:0] words[$]);
+    logic [63:0] reply;
+    bit answered;
+    foreach (words[i])
+      u_link.push(words[i]);
+    foreach (words[i]) begin
+      u_link.wait_answer(int'(words[i][55:48]), 20000, reply, answered);
+      if (!answered || reply[63:56] != TYPE_ACK || reply[7:0] != 8'd0)
+        fail($sformatf("setup write %016h answered %016h (answered %0d)", words[i], reply, answered));
+    end
+  endtask
+
+  task automatic write_checked(logic [15:0] address, logic [31:0] value);
+    int status;
+    u_link.write_register(address, value, status);
+    if (status != 0)
+      fail($sformatf("WRITE %04h = %08h answered status %0d", address, value, status));
+  endtask
+
+  task automatic wait_position(int sample);
+    while (u_source.running && port_position() < sample)
+      @(posedge clk_a);
+    if (!u_source.running)
+      fail($sformatf("the stream stopped before sample %0d", sample));
+  endtask
+
+  // STATUS at a sample of the stream: 0 frame lock, 1 schedule running, 2 pilot lock, 31:24 dwell_id
+  task automatic read_status(int sample, output logic [31:0] value);
+    int status;
+    wait_position(sample);
+    u_link.read_register(REG_STATUS, value, status);
+    if (status != 0) begin
+      fail($sformatf("READ STATUS answered status %0d", status));
+      value = '1;
+    end
+  endtask
+
+  task automatic require_status(string what, int sample, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] value;
+    read_status(sample, value);
+    if ((value & mask) != expected)
+      fail($sformatf("cannot run: STATUS %08h at sample %0d, expected %s", value, sample, what));
+    else
+      note($sformatf("STATUS %08h at sample %0d: %s", value, sample, what));
+  endtask
+
+  // WRITE CTRL = 0x4 at CUT_SYMBOL of the first slot of a frame, and the sample on the port when
+  // its answer came back
+  task automatic stop_in_first_slot(int frame, output int answered_at);
+    int first_data;
+    first_data = frame_starts[frame] + FIRST_DATA_SAMPLES;
+    wait_position(first_data + 2 * CUT_SYMBOL);
+    write_checked(REG_CTRL, CTRL_STOP);
+    answered_at = port_position();
+    note($sformatf("CTRL = 0x4 written at sample %0d, answered at sample %0d, %0d after frame %0d's first data",
+                   first_data + 2 * CUT_SYMBOL, answered_at, answered_at - first_data, frame));
+    if (answered_at < 0 || answered_at >= first_data + REDUCER_ENTRIES)
+      fail($sformatf("cannot run: CTRL = 0x4 answered at sample %0d, not before sample %0d, so the reduction of frame %0d may have completed first",
+                     answered_at, first_data + REDUCER_ENTRIES, frame - 1));
+  endtask
+
+  function automatic void list_results(int first);
+    for (int i = first; i < results.size(); i++)
+      note($sformatf("result %0d at sample %0d: %s, %s", i, results[i].position, results[i].ids(), results[i].figures()));
+  endfunction
+
+  task automatic start_scene(int check, int seed, string name, string folder);
+    string problem;
+    scene = $sformatf("check %0d (seed %0d)", check, seed);
+    scene_check = check;
+    u_source.stop();
+    problem = load_stream(folder);
+    if (problem != "")
+      $fatal(1, "CARRIER CUT FAIL %s: %s", scene, problem);
+    note($sformatf("%s: %s, %0d samples, %0d frames of %0d samples", name, folder, u_source.samples.size(),
+                   frame_starts.size(), u_source.frame_samples));
+    pulse_resets(RESET_NS, RESET_NS, RESET_NS);
+    u_link.idle(4);
+    wait_core_up();
+    results.delete();
+    payload_left = 0;
+    send_words(u_source.setup_words);
+  endtask
+
+  // A frame of the new lock sliced with the ideal geometry: its decisions, and so its ring counts
+  // and ideal power sum, are those of the sent points, and its offsets and EVM are small
+  function automatic void check_ideal(result_packet result, int frame);
+    string problem;
+    problem = "";
+    if (result.symbols() != frame_symbols[frame])
+      problem = {problem, $sformatf(", %0d symbols, sent %0d", result.symbols(), frame_symbols[frame])};
+    if (result.words[2][47:0] != frame_ideal_sum[frame])
+      problem = {problem, $sformatf(", word 2 %0h, the sent points give %0h", result.words[2][47:0],
+                                    frame_ideal_sum[frame])};
+    if (result.evm() >= EVM_LIMIT)
+      problem = {problem, $sformatf(", EVM %04h (%0.2f%%), limit %04h (2%%)", result.evm(),
+                                    100.0 * result.evm() / 65536, EVM_LIMIT)};
+    for (int ring = 0; ring < result.rings(); ring++) begin
+      if (result.ring_count(ring) != frame_rings[frame][ring])
+        problem = {problem, $sformatf(", ring %0d count %0d, sent %0d", ring, result.ring_count(ring),
+                                      frame_rings[frame][ring])};
+      if (result.ring_offset(ring) > OFFSET_LIMIT || result.ring_offset(ring) < -OFFSET_LIMIT)
+        problem = {problem, $sformatf(", ring %0d offset %0d (%04h), limit %0d", ring, result.ring_offset(ring),
+                                      16'(result.ring_offset(ring)), OFFSET_LIMIT)};
+      if (8 * (result.ring_power(ring) - ideal_power[ring]) > ideal_power[ring]
+          || 8 * (ideal_power[ring] - result.ring_power(ring)) > ideal_power[ring])
+        problem = {problem, $sformatf(", ring %0d power %0d, ideal %0d", ring, result.ring_power(ring),
+                                      ideal_power[ring])};
+    end
+    if (problem != "")
+      fail($sformatf("new lock %s not sliced with the ideal geometry%s", result.ids(), problem));
+  endfunction
+
+  // Check 1. QPSK, CTRL.run = 0 in frame 3's first slot, the beam changed to 16APSK and the
+  // stream started again from entry 0.
+  task automatic check_configuration_change(int seed, string folder);
+    int answered_at;
+    int new_first;
+    int dwell_frames;
+    int found_cut;
+    int found_before;
+    int frames_checked;
+    logic [63:0] beam_word[$];
+    result_packet result;
+
+    start_scene(1, seed, "QPSK stream", {folder, $sformatf("/cut_qpsk_%0d", seed)});
+    u_source.start();
+    require_status("frame lock, schedule running and pilot lock in frame 3's header, dwell_id 0", frame_starts[3] + 60,
+                   32'hFF00_0007, 32'h0000_0007);
+    stop_in_first_slot(3, answered_at);
+    u_source.stop();
+    u_link.idle(1000);
+
+    if (load_stream({folder, $sformatf("/cut_16apsk_%0d", seed)}) != "")
+      $fatal(1, "CARRIER CUT FAIL %s: no 16APSK stream", scene);
+    foreach (u_source.setup_words[i])
+      if (u_source.setup_words[i][47:32] >= REG_BEAM && u_source.setup_words[i][47:32] < REG_BEAM + 128)
+        beam_word.push_back(u_source.setup_words[i]);
+    note($sformatf("16APSK stream, %0d frames; BEAM write %016h, then CTRL = 0x5", frame_starts.size(), beam_word[0]));
+    send_words(beam_word);
+    write_checked(REG_CTRL, CTRL_RUN);
+    new_first = results.size();
+    u_source.start();
+    require_status("frame lock and schedule running in frame 1, dwell_id 0, so the lock is on frame 0", frame_starts[1] + 60,
+                   32'hFF00_0003, 32'h0000_0003);
+    dwell_frames = int'(u_source.loop_distance / u_source.frame_samples);
+    wait_position(frame_starts[dwell_frames + 2] + FIRST_DATA_SAMPLES + 1400);
+    u_source.stop();
+    u_link.idle(200);
+    list_results(0);
+
+    // The frames cut by the stop: frame 3, and frame 2 whose reduction completed after it
+    found_cut = 0;
+    found_before = 0;
+    foreach (results[i]) begin
+      result = results[i];
+      if (result.modulation() != 0)
+        continue;
+      if (result.frame_seq() == 3) begin
+        found_cut++;
+        if (result.dwell_id() != 0 || result.frame_in_dwell() != 3 || result.symbols() == 0
+            || result.symbols() >= SLOT_SYMBOLS)
+          fail($sformatf("the cut frame's result is %s with %0d symbols, expected dwell_id 0, frame_in_dwell 3 and fewer than %0d",
+                         result.ids(), result.symbols(), SLOT_SYMBOLS));
+        if (result.entered())
+          fail($sformatf("the cut QPSK frame's result, %s with %0d symbols, has bit 50 set: its reduction entered the new lock's waiting reference set",
+                         result.ids(), result.symbols()));
+      end
+      if (result.frame_seq() == 2) begin
+        found_before++;
+        if (result.entered())
+          fail($sformatf("QPSK %s, whose reduction completed after CTRL.run = 0 ended the lock, has bit 50 set",
+                         result.ids()));
+      end
+    end
+    if (found_cut != 1)
+      fail($sformatf("cannot run: %0d QPSK results of frame_seq 3, the cut frame, expected 1", found_cut));
+    if (found_before != 1)
+      fail($sformatf("cannot run: %0d QPSK results of frame_seq 2, expected 1", found_before));
+
+    // The new lock: frames 0 and 1 of each dwell sliced with the ideal 16APSK geometry, and no
+    // EVM far above the clean stream's
+    frames_checked = 0;
+    for (int i = new_first; i < results.size(); i++) begin
+      result = results[i];
+      if (result.modulation() != 2)
+        continue;
+      if (result.frame_seq() >= frame_starts.size()) begin
+        fail($sformatf("new lock result of %s beyond the stream's frames", result.ids()));
+        continue;
+      end
+      if (result.frame_in_dwell() <= 1) begin
+        check_ideal(result, result.frame_seq());
+        frames_checked++;
+      end else if (result.evm() >= EVM_LIMIT) begin
+        fail($sformatf("new lock %s: EVM %04h (%0.2f%%), above 2%% on a clean stream", result.ids(), result.evm(),
+                       100.0 * result.evm() / 65536));
+      end
+    end
+    if (frames_checked != 4)
+      fail($sformatf("cannot run: %0d new lock results of frames 0 and 1 of a dwell, expected 4 (two dwells)",
+                     frames_checked));
+    note($sformatf("%0d results, %0d of the new lock's dwell frames 0 and 1 checked against the ideal geometry",
+                   results.size(), frames_checked));
+  endtask
+
+  // Check 2. QPSK with four SOF checks missed in dwell 0, which ends the lock with pilot lock
+  // standing; the relock on the next SF_ROW0 frame starts dwell_id 0 again. Then CTRL.run = 0 in
+  // the first slot of the new lock's frame 3.
+  task automatic check_lock_loss(int seed, string folder);
+    int answered_at;
+    int relock;
+    int found_cut;
+    int second_lock;
+    int found_after;
+    result_packet result;
+
+    start_scene(2, seed, "QPSK stream with four missed SOF checks", {folder, $sformatf("/loss_qpsk_%0d", seed)});
+    relock = int'(u_source.loop_distance / u_source.frame_samples);
+    u_source.start();
+    require_status("frame lock, schedule running and pilot lock in frame 5's first slot, dwell_id 0",
+                   frame_starts[5] + FIRST_DATA_SAMPLES + 60, 32'hFF00_0007, 32'h0000_0007);
+    require_status("no frame lock in frame 7, after the fourth missed SOF check", frame_starts[7] + 60,
+                   32'h0000_0001, 32'h0000_0000);
+    require_status($sformatf("frame lock and schedule running again in frame %0d, dwell_id 0", relock + 1),
+                   frame_starts[relock + 1] + 60, 32'hFF00_0003, 32'h0000_0003);
+    stop_in_first_slot(relock + 3, answered_at);
+    u_source.stop();
+    u_link.idle(1000);
+    list_results(0);
+
+    // The cut frame is frame 5, complete, and reduced at the next lock's first swap
+    found_cut = 0;
+    second_lock = -1;
+    foreach (results[i]) begin
+      result = results[i];
+      if (result.frame_seq() == 5 && second_lock < 0) begin
+        found_cut++;
+        second_lock = i + 1;
+        if (result.dwell_id() != 0 || result.frame_in_dwell() != 5)
+          fail($sformatf("the cut frame's result is %s, expected dwell_id 0 and frame_in_dwell 5", result.ids()));
+        if (result.entered())
+          fail($sformatf("the result of %s, cut by the loss of frame lock and reduced in the next lock, has bit 50 set",
+                         result.ids()));
+      end
+    end
+    if (found_cut != 1)
+      fail("cannot run: no result of frame_seq 5, the frame cut by the loss of frame lock");
+
+    // Frame 2 of the second lock, whose reduction completed after CTRL.run = 0 ended that lock
+    found_after = 0;
+    if (second_lock >= 0)
+      for (int i = second_lock; i < results.size(); i++) begin
+        result = results[i];
+        if (result.frame_seq() != 2)
+          continue;
+        found_after++;
+        if (result.dwell_id() != 0 || result.frame_in_dwell() != 2)
+          fail($sformatf("the second lock's frame 2 gave %s, expected dwell_id 0 and frame_in_dwell 2", result.ids()));
+        if (result.entered())
+          fail($sformatf("second lock %s, whose reduction completed after CTRL.run = 0 ended the lock, has bit 50 set",
+                         result.ids()));
+      end
+    if (found_after != 1)
+      fail($sformatf("cannot run: %0d results of the second lock's frame_seq 2, expected 1", found_after));
+  endtask
+
+  initial begin
+    string folder;
+    int seeds;
+
+    folder = "build/tests/carrier_cut/streams";
+    seeds = 1;
+    void'($value$plusargs("streams=%s", folder));
+    void'($value$plusargs("seeds=%d", seeds));
+    foreach (errors[i])
+      errors[i] = 0;
+
+    for (int seed = 1; seed <= seeds; seed++) begin
+      check_configuration_change(seed, folder);
+      check_lock_loss(seed, folder);
+    end
+
+    scene = "summary";
+    $display("");
+    foreach (error_lines[i])
+      $display("failed: %s", error_lines[i]);
+    $display("check 1, configuration change after CTRL.run = 0: %0d errors", errors[1]);
+    $display("check 2, loss of frame lock in dwell_id 0: %0d errors", errors[2]);
+    $display("bench: %0d errors", errors[0]);
+    if (errors[0] + errors[1] + errors[2] > 0)
+      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, bench %0d errors)", errors[1], errors[2], errors[0]);
+    $display("CARRIER CUT PASS");
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $fatal(1, "CARRIER CUT FAIL watchdog at %0.0f ns in %s", WATCHDOG_NS, scene);
+  end
+
+endmodule
