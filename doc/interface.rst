@@ -252,7 +252,9 @@ One result packet follows each reduced frame of a running schedule.
        (the reserved code 7 reads 7)
    * - 0
      - 50
-     - the reduction entered the waiting reference set
+     - the reduction entered the waiting reference set; 0 for a reduction
+       that ends after its lock has ended (by CTRL.run = 0 or a loss of
+       frame lock) and for the frame cut by that end
    * - 0
      - 31:0
      - number of data symbols added
@@ -485,9 +487,12 @@ fires at arm (source 0), at the next frame's first symbol (1, frame position
 as a next frame or dwell, so a capture armed before a lock fires at frame 1's
 first symbol with source 1, and at the first symbol of the lock's second
 dwell with source 2. The trigger word is the word that holds the trigger symbol. The
-buffer then takes POST_COUNT more words and stops (done), keeping the last
+buffer then takes POST_COUNT more words and stops, keeping the last
 1,024 words, so a full buffer holds the trigger word at index 1023 -
-POST_COUNT. mrk_trigger pulses once when the trigger fires.
+POST_COUNT. mrk_trigger pulses once when the trigger fires. CAPTURE_STATUS
+shows done from the core cycle in which the last word is written, so done
+always comes with the final word count. In the one cycle before it, armed
+has already fallen and done is not yet set.
 
 Commands in flight at a reset
 -----------------------------

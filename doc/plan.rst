@@ -73,6 +73,18 @@ carries a pulse shorter than the shorter high phase (0.5 ns, and 0.45 ns at
 grade 2). scan_mode holds
 both plan enables off.
 
+Each leg also keeps two-flop copies of the plan select, and those copies are
+held cleared while the select names the other leg. Without that, a copy taken
+just before the select left a leg could still turn the leg on later, while
+the other leg, seeing its enable still low, started as well. That happens
+when clk_a starts in the very cycles in which the start-up timeout below
+selects plan B. With the copies held, a leg can raise its enable at most at
+the one edge that meets the select's change, and it drops the enable at its
+next edge. The other leg raises its enable no sooner than two of its own
+periods after the change, and each plan's period is more than half of the
+other's, so the two enables are never high together, and clk_core stays low
+between the last pulse of one leg and the first of the other.
+
 The plan select is a register in the clk_host domain, written by a plan
 packet (interface document, *Ingress commands*). The switch reports the
 running leg back to clk_host through two-flop synchronizers. A plan write that
@@ -1142,10 +1154,15 @@ the sweep is complete.
 
 The result goes to the host unit as a result packet (interface document,
 *Result packet*). The reduction becomes the carrier unit's waiting reference
-set only if its dwell_id is the current dwell's, every ring of the modulation
-has a nonzero count, and pilot lock applied to the frame's first data symbol.
-Without the last condition a frame sliced before the carrier had locked would
-replace good references with smeared ones.
+set only if the schedule is still running when the reduction ends and has not
+stopped since the frame's first data symbol, its dwell_id is the current
+dwell's, every ring of the modulation has a nonzero count, and pilot lock
+applied to the frame's first data symbol. Without the last condition a frame
+sliced before the carrier had locked would replace good references with
+smeared ones. Dwell ids start from 0 at every lock, so the first condition is
+what keeps a reduction of an earlier lock out, the frame cut by the lock's
+end among them. Bit 50 of the result reads 1 exactly when the reduction
+entered.
 
 The frame in progress when a lock ends, by a loss of frame lock or by
 CTRL.run = 0, stays in the filling bank until the next lock's first data

@@ -689,6 +689,7 @@ class Bank:
         self.ref_sum = 0
         self.count = 0
         self.first_pilot_lock = 0
+        self.lock_ended = False
 
     def start(self, tag):
         self.frame = (tag.beam, tag.sched_index, tag.modulation, tag.dwell_id,
@@ -698,6 +699,7 @@ class Bank:
         self.ref_sum = 0
         self.count = 0
         self.first_pilot_lock = 0
+        self.lock_ended = False
 
 
 class Statistics:
@@ -750,6 +752,10 @@ class Statistics:
     def idle_strobe(self):
         self.commit()
 
+    def lock_end(self):
+        # The filling frame stays in its bank until the next lock's first swap
+        self.banks[self.accumulating].lock_ended = True
+
     def reduce(self, bank):
         """Sweep one bank; returns the result fields and clears the bank."""
         frame = bank.frame
@@ -792,6 +798,7 @@ class Statistics:
             "evm": evm, "rings": rings, "common": common,
             "complete": all(count for _, _, count in rings),
             "pilot_lock": bank.first_pilot_lock,
+            "lock_ended": bank.lock_ended,
         }
 
 
@@ -1140,12 +1147,26 @@ class Analyzer:
                 if self.carrier.pilot_target:
                     self.pilot_lock_history.set(strobe.time + PILOT_LOCK_LAG, 0)
                 self.carrier.clear_lock()
+                self.statistics.lock_end()
+                self.withdraw_reduction(strobe.time)
             was_locked = bool(tag.locked)
 
         for _, _, word in pending_commands:
             self.execute(word, stream_end)
         self.finish_dwell_log()
         return self
+
+    def withdraw_reduction(self, time):
+        """A reduction still running when the lock ends does not enter the waiting set."""
+        if not self.reductions:
+            return
+        result = self.reductions[-1]
+        if not result["accepted"] or result["done"] <= time:
+            return
+        result["accepted"] = False
+        self.carrier.waiting = None
+        words = [(word, MASK64) for word in result_packet(result, False)]
+        self.results[result["packet"]] = (result["done"], words)
 
     def step(self, strobe, trace):
         registers = self.registers
@@ -1166,7 +1187,7 @@ class Analyzer:
             self.events.append(("first_data", strobe.time, tag.frame_seq))
             if result is not None:
                 accepted = False
-                if result["complete"] and result["pilot_lock"]:
+                if result["complete"] and result["pilot_lock"] and not result["lock_ended"]:
                     geometry = GEOMETRY[result["modulation"]]
                     power = [p for p, _, _ in result["rings"]]
                     phase = [(geometry.PHI_IDEAL[r] + offset - result["common"]) & MASK16
@@ -1176,9 +1197,11 @@ class Analyzer:
                 self.frame_count += 1
                 done = strobe.time + REDUCE_CYCLES
                 self.reduction_ends.append(done)
+                result["packet"] = len(self.results)
                 self.results.append((done, [(word, MASK64) for word in result_packet(result, accepted)]))
                 self.events.append(("reduced", done, result["frame_seq"]))
                 result["accepted"] = accepted
+                result["done"] = done
                 self.reductions.append(result)
 
         out = {}

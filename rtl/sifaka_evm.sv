@@ -189,7 +189,6 @@ module sifaka_evm
 
   logic         ref_load_valid;
   ring_ref_t    ref_load;
-  logic [7:0]   ref_load_dwell_id;
   logic         res_valid;
   logic [63:0]  res_data;
   logic         res_last;
@@ -268,7 +267,6 @@ module sifaka_evm
     .cfg               (cfg),
     .ref_load_valid    (ref_load_valid),
     .ref_load          (ref_load),
-    .ref_load_dwell_id (ref_load_dwell_id),
     .miss_valid        (miss_valid),
     .miss_update       (miss_update),
     .miss_decided      (miss_decided),
@@ -303,7 +301,7 @@ module sifaka_evm
     .s_pilot_lock      (s_pilot_lock),
     .ref_load_valid    (ref_load_valid),
     .ref_load          (ref_load),
-    .ref_load_dwell_id (ref_load_dwell_id),
+    .sched_running     (sched_running),
     .cur_dwell_id      (cur_dwell_id),
     .res_valid         (res_valid),
     .res_data          (res_data),

@@ -13,7 +13,6 @@ module ring_slicer
   input  logic [15:0] power,
   input  logic        ref_load_valid,
   input  ring_ref_t   ref_load,
-  input  logic [7:0]  ref_load_dwell_id,
   output logic [2:0]  ring,
   output logic [2:0]  modulation,
   output logic [15:0] ideal_pow,
@@ -52,16 +51,11 @@ module ring_slicer
   logic [15:0] active_ideal [8];
   logic [6:0]  active_mask;
   logic [2:0]  active_modulation;
-  logic [7:0]  active_dwell;
   logic [16:0] waiting_threshold [7];
   logic [15:0] waiting_phase [8];
   logic        waiting_full;
-  logic [7:0]  current_dwell;
-  logic        accept;
 
   assign swap_waiting = symbol_valid && symbol_tag.first_data && !symbol_tag.dwell_first && waiting_full;
-  assign current_dwell = load_ideal ? symbol_tag.dwell_id : active_dwell;
-  assign accept = ref_load_valid && (ref_load_dwell_id == current_dwell);
 
   // The active and waiting sets are clocked only when they load
   logic active_clk;
@@ -77,7 +71,7 @@ module ring_slicer
 
   clock_gate u_waiting_gate (
     .clk_in     (clk),
-    .enable     (accept),
+    .enable     (ref_load_valid),
     .force_open (rst),
     .scan_en    (scan_en),
     .clk_out    (waiting_clk)
@@ -94,7 +88,6 @@ module ring_slicer
         active_ideal[i] <= ideal_power[i];
       end
       active_modulation <= ideal_modulation;
-      active_dwell <= rst ? 8'd0 : symbol_tag.dwell_id;
     end else if (swap_waiting) begin
       for (int i = 0; i < 7; i++) begin
         active_threshold[i] <= waiting_threshold[i];
@@ -105,10 +98,12 @@ module ring_slicer
     end
   end
 
+  // Every load enters, because the statistics unit sends only the sets that meet the entry
+  // conditions, its own dwell and lock checks included.
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_full <= 1'b0;
-    end else if (accept) begin
+    end else if (ref_load_valid) begin
       waiting_full <= 1'b1;
     end else if (load_ideal || swap_waiting) begin
       waiting_full <= 1'b0;
@@ -116,7 +111,7 @@ module ring_slicer
   end
 
   always_ff @(posedge waiting_clk) begin
-    if (accept) begin
+    if (ref_load_valid) begin
       for (int i = 0; i < 7; i++) begin
         waiting_threshold[i] <= 17'(ref_load.power[i]) + 17'(ref_load.power[i + 1]);
       end

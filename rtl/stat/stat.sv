@@ -24,7 +24,7 @@ module stat
 
   output logic         ref_load_valid,
   output ring_ref_t    ref_load,
-  output logic [7:0]   ref_load_dwell_id,
+  input  logic         sched_running,
   input  logic [7:0]   cur_dwell_id,
 
   output logic         res_valid,
@@ -245,6 +245,27 @@ module stat
     .rings_counted  (reducer_rings_counted)
   );
 
+  // Frames of an ended lock
+  // Dwell ids restart at every lock, so a frame cut by the end of its lock, which waits in the
+  // filling bank for the next lock's first swap, can carry the id of the new lock's dwell. We
+  // flag the filling and the reduced frame while the schedule is not running, move the flag with
+  // the frame at the swap, and let no flagged reduction enter the references.
+  logic fill_lock_ended;
+  logic frame_lock_ended;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_lock_ended <= 1'b1;
+      frame_lock_ended <= 1'b1;
+    end else if (take_swap) begin
+      fill_lock_ended <= ~sched_running;
+      frame_lock_ended <= fill_lock_ended | ~sched_running;
+    end else if (~sched_running) begin
+      fill_lock_ended <= 1'b1;
+      frame_lock_ended <= 1'b1;
+    end
+  end
+
   // Reduction complete
   logic reducer_busy_q;
   logic reduce_done;
@@ -253,7 +274,8 @@ module stat
   logic result_loaded;
 
   assign reduce_done = reducer_busy_q & ~reducer_busy;
-  assign ref_ok = reducer_rings_counted & frame_pilot_lock & (frame_dwell_id == cur_dwell_id);
+  assign ref_ok = reducer_rings_counted & frame_pilot_lock & sched_running & ~frame_lock_ended &
+                  (frame_dwell_id == cur_dwell_id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,7 +298,6 @@ module stat
   // The reference set takes the measured phases less their common offset, because a common
   // offset would otherwise return through the carrier loop and grow from frame to frame.
   assign ref_load.power = ring_power;
-  assign ref_load_dwell_id = frame_dwell_id;
 
   for (genvar r = 0; r < 8; r++) begin : g_reference_phase
     assign ref_load.phase[r] = ring_phase[r] - common_offset;
