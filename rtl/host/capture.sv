@@ -47,6 +47,7 @@ module capture
   // Control, on the free-running clock
   logic armed_q;
   logic triggered_q;
+  logic stopping_q;
   logic done_q;
   logic mrk_trigger_q;
   logic [1:0] source_q;
@@ -127,6 +128,7 @@ module capture
     if (rst) begin
       armed_q <= 1'b0;
       triggered_q <= 1'b0;
+      stopping_q <= 1'b0;
       done_q <= 1'b0;
       mrk_trigger_q <= 1'b0;
       source_q <= '0;
@@ -136,6 +138,7 @@ module capture
       if (arm) begin
         armed_q <= 1'b1;
         triggered_q <= fire_at_arm;
+        stopping_q <= 1'b0;
         done_q <= 1'b0;
         source_q <= arm_source;
         post_q <= arm_post;
@@ -143,8 +146,12 @@ module capture
         if (fire) begin
           triggered_q <= 1'b1;
         end
+        // Done waits for the last word's write, which moves the word count one edge later
+        stopping_q <= stop;
         if (stop) begin
           armed_q <= 1'b0;
+        end
+        if (stopping_q) begin
           done_q <= 1'b1;
         end
       end
