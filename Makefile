@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/sim_crossings.mk
 include tools/sim_host_port.mk
 include tools/sim_carrier_cut.mk
+include tools/sim_clock_start.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
 
