@@ -331,11 +331,15 @@ module plan_switch_tb #(
       $display("TRACE %0.3f ns: plan_sel %b leg A %b leg B %b", $realtime, dut.u_clock_switch.plan_sel,
                dut.u_clock_switch.leg_a_on, dut.u_clock_switch.leg_b_on);
 
-  // Fault case: the switch legs no longer wait for each other
+  // Fault case: the switch legs no longer wait for each other, and a leg's select copies are
+  // no longer held while the select names the other leg, which alone keeps running switches
+  // from overlapping
   initial
     if ($test$plusargs("fault_overlap")) begin
       force dut.u_clock_switch.leg_a_seen_stage1_q = 1'b0;
       force dut.u_clock_switch.leg_b_seen_stage1_q = 1'b0;
+      force dut.u_clock_switch.clear_a_n = dut.u_clock_switch.clear_n;
+      force dut.u_clock_switch.clear_b_n = dut.u_clock_switch.clear_n;
       $display("NOTE fault planted: each switch leg ignores the other");
     end
 
