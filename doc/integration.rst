@@ -281,7 +281,11 @@ Resets
 Three asynchronous active-low resets enter on the south edge. Each passes a
 reset synchronizer on every clock it serves, so the chip needs no timing
 relation between a reset and any clock. Each reset works alone and at any
-time, and at power-up all three are asserted together. The lengths are counted
+time, and at power-up all three are asserted together. The three together
+also clear the host side's record of a packet open at the egress, so a packet
+cut by them ends without the error trailer, while every other reset or pair
+of resets closes it with the trailer (interface document, *Commands in flight
+at a reset*). The lengths are counted
 with the clocks running.
 
 .. list-table::

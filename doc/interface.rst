@@ -232,8 +232,15 @@ readouts) is free: each is sent whole, in the order it becomes ready.
      - 0
 
 m_axis_tlast is set on the last word of each packet (on the header when there
-is no payload). The error trailer is a single word that ends a packet cut
-short by a reset of either side of the result FIFO.
+is no payload). A packet cut short, by a reset of either side of the result
+FIFO or by the core going down while the packet is on its way, ends with the
+error trailer. A cut packet never has the length that its header gives. When
+only its last payload word is missing, two trailer words close it, the first
+without m_axis_tlast and the second with it. Otherwise one trailer word with
+m_axis_tlast closes it. A host therefore takes a packet as whole exactly when
+the number of payload words up to m_axis_tlast equals the payload count in
+its header, and discards the trailer words that end any other. Answers are
+single words and are never cut.
 
 Result packet
 -------------
@@ -611,6 +618,15 @@ result FIFO, whose reset is the AND of all three resets (specification,
   ended, closed by the error trailer if it is on its way, and not sent if it
   has not started. The crossing simulation does not sweep readouts.
 
+The host side keeps its record of a packet open at the egress across its own
+reset. When the host side comes out of reset, the trailer (two words when
+only the last payload word is missing) leaves before any other word. This
+holds for rst_host_n alone, with rst_core_n and with rst_clock_n. The three
+resets together are the power-up reset, which must start the egress clean
+from an unknown state, and the block cannot tell them from the same reset in
+mid-traffic. They clear the record, so a packet open then ends without a
+trailer, and the next word on the egress starts a new packet or is an answer.
+
 Where requests meet
 -------------------
 
@@ -636,6 +652,17 @@ Where requests meet
        replaces it
    * - a core-bound command while the core is in reset or has no clock
      - consumed, ACK CORE_DOWN
+   * - the core clock stops while a core packet is on its way
+     - the host side sees the core down 16 clk_host cycles after clk_core's
+       divided toggle last changed, and the packet ends at once with the
+       trailer. With m_axis_tready high the trailer is on the egress 18 to
+       21 clk_host cycles after clk_core's last edge, 22 when a synchronizer
+       resolves late. The rest of the packet is never sent, even when the
+       clock runs again. Host registers and PLAN are answered meanwhile. A
+       packet whose header has reached the host side but has not started
+       waits and is sent whole once the core is up again. A pause of
+       clk_core shorter than about 25 ns, such as a plan switch, cuts no
+       packet
    * - core-bound commands waiting in the command queue when the core goes
        down
      - one answer each: the command's own if it was carried out before the

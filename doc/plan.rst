@@ -217,8 +217,15 @@ and clk_host, so either side's reset empties both pointers. A side whose clock i
 cannot take its reset, so each side waits until it has seen, through a
 synchronizer, the other side's reset released. Before that the write side
 admits no word and the read side shows none. If the egress was
-in the middle of a packet, the host side ends it with one error trailer word
-(interface document, *Egress packets*).
+in the middle of a packet, the host side ends it with the error trailer
+(interface document, *Egress packets*). The host side keeps the packet's open
+state and its payload words still due in two registers that only the three
+resets together clear, through a fourth synchronizer on clk_host whose input
+is asserted only while all three are. Every other reset or pair of resets
+therefore leaves them, and the trailer follows when the host side comes out
+of reset. The same trailer ends a packet on its way when the clock monitor
+reports clk_core gone, and the rest of that packet is popped from the FIFO
+and dropped as it arrives.
 
 A port accepts no transfer while the logic behind it is in reset.
 s_axis_tready is low while the host side is in reset. A core-bound command

@@ -82,6 +82,9 @@ module sifaka_evm
   logic fifo_host_sync_n;
   logic fifo_rst_core;
   logic fifo_rst_host;
+  logic all_reset_in_n;
+  logic all_reset_sync_n;
+  logic rst_all;
   logic core_up_host;
 
   assign core_reset_in_n = rst_core_n & rst_clock_n;
@@ -118,6 +121,18 @@ module sifaka_evm
   );
 
   assign rst_plan = ~plan_reset_sync_n;
+
+  // All three resets at once, as at power-up, seen on the host side
+  assign all_reset_in_n = rst_core_n | rst_host_n | rst_clock_n;
+
+  reset_sync u_rst_sync_all (
+    .clk       (clk_host_root),
+    .rst_in_n  (all_reset_in_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (all_reset_sync_n)
+  );
+
+  assign rst_all = ~all_reset_sync_n;
 
   reset_sync u_rst_sync_fifo_core (
     .clk       (clk_core),
@@ -322,6 +337,7 @@ module sifaka_evm
     .fifo_rst_core    (fifo_rst_core),
     .fifo_rst_host    (fifo_rst_host),
     .rst_plan         (rst_plan),
+    .rst_all          (rst_all),
     .scan_en          (scan_en),
     .core_up_host     (core_up_host),
     .s_axis_tdata     (s_axis_tdata),

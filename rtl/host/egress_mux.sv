@@ -1,13 +1,14 @@
 // Shares the egress between answers and FIFO packets, each sent whole in the order it became
 // ready. A FIFO packet counts as ready when its header reaches the FIFO output, and the answers
-// queued before that go first. A FIFO packet cut by a FIFO reset is ended with one error trailer
-// word, and so is a packet left open at the port by a host reset, which the port_open flag
-// remembers across that reset.
+// queued before that go first. A FIFO packet cut by a FIFO reset or by the core going down is
+// ended with the error trailer, and so is a packet left open at the port by a host reset, which
+// the port_open flag remembers across every reset but the whole-block reset.
 module egress_mux (
   input  logic        clk_host,
   input  logic        rst_host,
-  input  logic        rst_plan,
+  input  logic        rst_all,
   input  logic        fifo_rst_host,
+  input  logic        core_up,
 
   input  logic        answer_valid,
   input  logic [56:0] answer_word,
@@ -26,31 +27,44 @@ module egress_mux (
 
   input  logic        port_valid,
   input  logic        port_ready,
-  input  logic        port_last
+  input  logic        port_last,
+  input  logic [10:0] port_count
 );
 
   localparam logic [63:0] TRAILER = 64'hEE00_0000_0000_0000;
 
   logic in_packet_q;
   logic cut_q;
+  logic skip_q;
+  logic [10:0] words_due_q;
   logic port_open_q;
+  logic [10:0] port_words_due_q;
   logic noted_q;
   logic [3:0] ahead_q;
   logic trailer_due;
+  logic trailer_last;
   logic start_fifo;
   logic send_answer;
   logic send_trailer;
   logic forward;
+  logic drop;
   logic [63:0] answer_data;
 
   assign trailer_due = cut_q | (port_open_q & slice_empty);
   assign start_fifo = ~in_packet_q
                     & ~trailer_due
+                    & ~skip_q
+                    & core_up
                     & fifo_valid
                     & (noted_q ? (ahead_q == 4'd0) : ~answer_valid);
   assign send_answer = ~in_packet_q & ~trailer_due & answer_valid & ~start_fifo;
   assign send_trailer = ~in_packet_q & trailer_due;
-  assign forward = in_packet_q & fifo_valid & ~fifo_rst_host;
+  assign forward = in_packet_q & fifo_valid & ~fifo_rst_host & core_up;
+  assign drop = skip_q & fifo_valid;
+
+  // A cut packet never has its header's length, so a cut that leaves exactly one payload word
+  // missing is closed by two trailers, the first without tlast.
+  assign trailer_last = cut_q ? (words_due_q != 11'd1) : (port_words_due_q != 11'd1);
 
   assign answer_data = {answer_word[56] ? 8'h82 : 8'h81, answer_word[55:0]};
 
@@ -61,6 +75,7 @@ module egress_mux (
     if (send_trailer) begin
       up_valid = 1'b1;
       up_data = TRAILER;
+      up_last = trailer_last;
     end else if (start_fifo | forward) begin
       up_valid = 1'b1;
       up_data = fifo_word[63:0];
@@ -71,20 +86,42 @@ module egress_mux (
   end
 
   assign answer_pop = send_answer & up_ready;
-  assign fifo_pop = (start_fifo | forward) & up_ready;
+  assign fifo_pop = ((start_fifo | forward) & up_ready) | drop;
 
   // Packet state
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       in_packet_q <= 1'b0;
       cut_q <= 1'b0;
-    end else if (in_packet_q & fifo_rst_host) begin
+    end else if (in_packet_q & (fifo_rst_host | ~core_up)) begin
       in_packet_q <= 1'b0;
       cut_q <= 1'b1;
-    end else if (fifo_pop) begin
+    end else if ((start_fifo | forward) & up_ready) begin
       in_packet_q <= ~fifo_word[64];
-    end else if (send_trailer & up_ready) begin
+    end else if (send_trailer & up_ready & trailer_last) begin
       cut_q <= 1'b0;
+    end
+  end
+
+  // Payload words still due from the FIFO packet, counted as they enter the slice. No payload
+  // count exceeds 1,024, so header bits 42:32 hold it.
+  always_ff @(posedge clk_host) begin
+    if (start_fifo & up_ready) begin
+      words_due_q <= fifo_word[42:32];
+    end else if ((forward | send_trailer) & up_ready) begin
+      words_due_q <= words_due_q - 11'd1;
+    end
+  end
+
+  // Rest of a packet cut by the core going down. Its words may still come once the clock runs
+  // again, so they are popped and dropped up to its last word.
+  always_ff @(posedge clk_host) begin
+    if (rst_host | fifo_rst_host) begin
+      skip_q <= 1'b0;
+    end else if (in_packet_q & ~core_up) begin
+      skip_q <= 1'b1;
+    end else if (drop & fifo_word[64]) begin
+      skip_q <= 1'b0;
     end
   end
 
@@ -95,7 +132,7 @@ module egress_mux (
       ahead_q <= '0;
     end else if (start_fifo & up_ready) begin
       noted_q <= 1'b0;
-    end else if (~in_packet_q & fifo_valid & ~noted_q) begin
+    end else if (~in_packet_q & ~skip_q & fifo_valid & ~noted_q) begin
       noted_q <= 1'b1;
       ahead_q <= answer_count - {3'd0, answer_pop};
     end else if (noted_q & answer_pop & (ahead_q != 4'd0)) begin
@@ -103,13 +140,17 @@ module egress_mux (
     end
   end
 
-  // Packet open at the port. Only a host reset together with the plan reset, as at power-up,
-  // clears it, because after a host reset alone it decides the trailer.
+  // Packet open at the port, with its payload words still due. Only the reset of all three
+  // resets together clears them, because after any other reset they decide the trailer. That
+  // one must clear them: power-up asserts the three together from an unknown state, and the
+  // block cannot tell it from the same reset in mid-traffic.
   always_ff @(posedge clk_host) begin
-    if (rst_host & rst_plan) begin
+    if (rst_all) begin
       port_open_q <= 1'b0;
+      port_words_due_q <= '0;
     end else if (port_valid & port_ready) begin
       port_open_q <= ~port_last;
+      port_words_due_q <= port_open_q ? (port_words_due_q - 11'd1) : port_count;
     end
   end
 

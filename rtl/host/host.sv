@@ -13,6 +13,7 @@ module host
   input  logic         fifo_rst_core,
   input  logic         fifo_rst_host,
   input  logic         rst_plan,
+  input  logic         rst_all,
   input  logic         scan_en,
   input  logic         core_up_host,
 
@@ -420,8 +421,9 @@ module host
   egress_mux u_egress_mux (
     .clk_host      (clk_host),
     .rst_host      (rst_host),
-    .rst_plan      (rst_plan),
+    .rst_all       (rst_all),
     .fifo_rst_host (fifo_rst_host),
+    .core_up       (core_up),
     .answer_valid  (~answer_empty),
     .answer_word   (answer_head),
     .answer_count  (answer_count),
@@ -436,7 +438,8 @@ module host
     .slice_empty   (slice_empty),
     .port_valid    (m_axis_tvalid),
     .port_ready    (m_axis_tready),
-    .port_last     (m_axis_tlast)
+    .port_last     (m_axis_tlast),
+    .port_count    (m_axis_tdata[42:32])
   );
 
   axis_slice u_egress (
