@@ -9,6 +9,8 @@ CARRIER_CUT_SIM = poppy sim $(POPPY_FLAGS) -f $(CARRIER_CUT_DIR)/files.f --top c
 
 .PHONY: carrier-cut
 
+sim-checks: carrier-cut
+
 $(CARRIER_CUT_DIR)/files.f: $(CARRIER_CUT_FILES) $(SIM_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
 	@mkdir -p $(dir $@)
 	@printf '%s\n' +incdir+$(SIM_INCDIR) $(CARRIER_CUT_FILES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@

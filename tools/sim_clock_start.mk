@@ -9,6 +9,8 @@ CLOCK_START_SIM = poppy sim $(POPPY_FLAGS) -f $(CLOCK_START_DIR)/files.f --top c
 
 .PHONY: clock-start clock-start-g2
 
+sim-checks: clock-start clock-start-g2
+
 $(CLOCK_START_DIR)/files.f: $(CLOCK_START_FILES) $(CLOCK_START_RTL) $(SIM_RTL_CELLS)
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(CLOCK_START_FILES) $(CLOCK_START_RTL) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@

@@ -7,6 +7,8 @@ HOST_PORT_SIM = poppy sim $(POPPY_FLAGS) -f $(HOST_PORT_DIR)/files.f --top host_
 
 .PHONY: host-port host-port-g2
 
+sim-checks: host-port host-port-g2
+
 $(HOST_PORT_DIR)/files.f: $(HOST_PORT_FILES) $(SIM_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
 	@mkdir -p $(dir $@)
 	@printf '%s\n' +incdir+$(SIM_INCDIR) $(HOST_PORT_FILES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(addprefix '-v ',$(SIM_RTL_CELLS)) > $@
