@@ -35,6 +35,9 @@ step equivalence make equiv
 step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 4
 step crossings make crossings crossings-g2
 step crossings_bad make crossings-g2-bad
+step host_port make host-port host-port-g2
+step cut_frames make carrier-cut
+step clock_start make clock-start clock-start-g2
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
