@@ -73,17 +73,21 @@ carries a pulse shorter than the shorter high phase (0.5 ns, and 0.45 ns at
 grade 2). scan_mode holds
 both plan enables off.
 
-Each leg also keeps two-flop copies of the plan select, and those copies are
-held cleared while the select names the other leg. Without that, a copy taken
-just before the select left a leg could still turn the leg on later, while
-the other leg, seeing its enable still low, started as well. That happens
-when clk_a starts in the very cycles in which the start-up timeout below
-selects plan B. With the copies held, a leg can raise its enable at most at
-the one edge that meets the select's change, and it drops the enable at its
-next edge. The other leg raises its enable no sooner than two of its own
-periods after the change, and each plan's period is more than half of the
-other's, so the two enables are never high together, and clk_core stays low
-between the last pulse of one leg and the first of the other.
+Each leg also keeps a two-flop copy of the plan select, and the first flop of
+that copy is held cleared while the select names the other leg. Without that,
+a copy taken just before the select left a leg could still turn the leg on
+later, while the other leg, seeing its enable still low, started as well.
+That happens when clk_a starts in the very cycles in which the start-up
+timeout below selects plan B. With the first flop held, a leg can raise its
+enable at most at its first edge after the select's change, and it drops the
+enable at its second edge, so its last pulse ends within two and a half of
+its periods. The other leg raises its enable no sooner than two of its own
+periods after the change and starts its first pulse a period later. Plan B's
+period is longer than plan A's, so the two enables are never high together
+and clk_core stays low between the two legs' pulses. Only the start-up
+timeout moves the select while a leg may still be starting, and that
+leg is always A. The second flop of the copy keeps the plain clear, so the
+enable register's input changes only at its own clock's edges.
 
 The plan select is a register in the clk_host domain, written by a plan
 packet (interface document, *Ingress commands*). The switch reports the

@@ -68,7 +68,7 @@ reason = "scan flops are swapped in and stitched into eight chains in the layout
 scheme = "synchroniser"
 from = ["u_host.u_plan_select.select_q"]
 gated_by = ["u_host.u_plan_select.select_q"]
-reason = "plan select from clk_host into each switch leg, through two flops on that leg's clock; a leg's two copies are held cleared while the select names the other leg"
+reason = "plan select from clk_host into each switch leg, through two flops on that leg's clock; a leg's first flop is held cleared while the select names the other leg"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -47,12 +47,13 @@ module clock_switch (
   // so at release only a first synchronizer stage can see its input differ from its output.
   assign clear_n = rst_clock_n & ~scan_mode;
 
-  // A leg's copies of the select are also held cleared while the select names the other leg.
+  // A leg's first copy of the select is also held cleared while the select names the other leg.
   // A copy taken just before the select left this leg would otherwise still turn the leg on
   // later, for instance when its clock starts at that moment after rst_clock_n, while the
-  // other leg sees it off and starts too. Held cleared, the leg can raise its enable at most
-  // at the edge that meets the select's change, and it drops it at its next edge, long before
-  // the other leg has seen the select and this leg's enable through its synchronizers.
+  // other leg sees it off and starts too. With the first copy held, the leg can raise its
+  // enable at most at its first edge after the change and drops it at the second, before the
+  // other leg can start. The second copy stays on the plain clear, so that the enable register's
+  // input changes only at the leg's own edges.
   assign clear_a_n = clear_n & ~plan_sel;
   assign clear_b_n = clear_n & plan_sel;
 
@@ -60,18 +61,18 @@ module clock_switch (
   always_ff @(posedge clk_a or negedge clear_a_n) begin
     if (!clear_a_n) begin
       plan_sel_a_stage1_q <= 1'b1;
-      plan_sel_a_stage2_q <= 1'b1;
     end else begin
       plan_sel_a_stage1_q <= plan_sel;
-      plan_sel_a_stage2_q <= plan_sel_a_stage1_q;
     end
   end
 
   always_ff @(posedge clk_a or negedge clear_n) begin
     if (!clear_n) begin
+      plan_sel_a_stage2_q <= 1'b1;
       leg_b_seen_stage1_q <= 1'b0;
       leg_b_seen_stage2_q <= 1'b0;
     end else begin
+      plan_sel_a_stage2_q <= plan_sel_a_stage1_q;
       leg_b_seen_stage1_q <= enable_b_q;
       leg_b_seen_stage2_q <= leg_b_seen_stage1_q;
     end
@@ -91,18 +92,18 @@ module clock_switch (
   always_ff @(posedge clk_b or negedge clear_b_n) begin
     if (!clear_b_n) begin
       plan_sel_b_stage1_q <= 1'b0;
-      plan_sel_b_stage2_q <= 1'b0;
     end else begin
       plan_sel_b_stage1_q <= plan_sel;
-      plan_sel_b_stage2_q <= plan_sel_b_stage1_q;
     end
   end
 
   always_ff @(posedge clk_b or negedge clear_n) begin
     if (!clear_n) begin
+      plan_sel_b_stage2_q <= 1'b0;
       leg_a_seen_stage1_q <= 1'b0;
       leg_a_seen_stage2_q <= 1'b0;
     end else begin
+      plan_sel_b_stage2_q <= plan_sel_b_stage1_q;
       leg_a_seen_stage1_q <= enable_a_q;
       leg_a_seen_stage2_q <= leg_a_seen_stage1_q;
     end
