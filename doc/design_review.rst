@@ -718,3 +718,53 @@ fixed while the review ran. Five more were reported, R1 to R5.
        for the other two.
      - the crossing simulation's sweeps (``make crossings``,
        ``make crossings-g2``)
+
+Release 2.3 port faults review
+------------------------------
+
+Release 2.3 mends six faults seen at the ports (the run record of release
+2.3 lists them with the simulations that show each). The review had the
+changed RTL, the documents and the fault cases, and no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The hold-clear of a leg's select copies reached both flops, so the
+       second flop, and with it the D input of the leg's enable register,
+       changed whenever the plan select changed on clk_host, not at the
+       leg's own edge. With clk_a at 1.0 ns and the select rising at
+       100.3 ns, enable_a_d fell at 100.3 ns, mid-cycle. A change inside
+       the enable register's setup window could leave the clock gate's
+       enable metastable.
+     - medium
+     - Only the first flop of each copy takes the hold-clear. A stale copy
+       then lets a leg run to its second edge after the change, still
+       ahead of the other leg's first pulse at both grades.
+     - ``make clock-start``, ``make clock-start-g2`` (no trial with both
+       legs on or a short pulse), and the sign-off's crossing check
+   * - T2
+     - m_axis_tvalid falls at once when rst_host_n is asserted, because the
+       egress register slice clears asynchronously. A receiver that takes
+       a word at an edge close to the reset and the block's record of the
+       open packet could then disagree on that word, giving a missing or
+       an extra trailer word. Older than this release and not shown in
+       simulation.
+     - low
+     - none in this release; listed as open
+     - not simulated
+   * - T3
+     - A frame of an ended lock is flagged from the live sched_running,
+       while the swap that moves it into the reducer comes with the symbol
+       tags, which lag it. The flag is exact only if that lag is shorter
+       than the quickest relock (about 128 cycles of header after a loss).
+       The lag was judged from the pipeline, not measured.
+     - low
+     - none needed if the lag holds; listed as not measured
+     - ``make carrier-cut`` (relocks after a stop and after a loss)
