@@ -19,6 +19,9 @@ module clock_switch (
   output logic leg_b_on
 );
 
+  logic scan_mode_n;
+  logic hold_a_n;
+  logic hold_b_n;
   logic clear_n;
   logic clear_a_n;
   logic clear_b_n;
@@ -45,7 +48,13 @@ module clock_switch (
   // in shift even while clk_a and clk_b are stopped. The clear is released without
   // synchronization. That is safe because each copy of plan_sel clears to the other leg's plan,
   // so at release only a first synchronizer stage can see its input differ from its output.
-  assign clear_n = rst_clock_n & ~scan_mode;
+  assign scan_mode_n = ~scan_mode;
+
+  AND2x2_ASAP7_75t_SL u_clear (
+    .A (rst_clock_n),
+    .B (scan_mode_n),
+    .Y (clear_n)
+  );
 
   // A leg's first copy of the select is also held cleared while the select names the other leg.
   // A copy taken just before the select left this leg would otherwise still turn the leg on
@@ -54,8 +63,22 @@ module clock_switch (
   // enable at most at its first edge after the change and drops it at the second, before the
   // other leg can start. The second copy stays on the plain clear, so that the enable register's
   // input changes only at the leg's own edges.
-  assign clear_a_n = clear_n & ~plan_sel;
-  assign clear_b_n = clear_n & plan_sel;
+  assign hold_a_n = ~(scan_mode | plan_sel);
+  assign hold_b_n = scan_mode_n & plan_sel;
+
+  // The clears are kit gates, so that they are placed with the switch and rst_clock_n, whose
+  // bound is the tightest path of the block, passes a single gate on its way to these flops
+  AND2x2_ASAP7_75t_SL u_clear_a (
+    .A (rst_clock_n),
+    .B (hold_a_n),
+    .Y (clear_a_n)
+  );
+
+  AND2x2_ASAP7_75t_SL u_clear_b (
+    .A (rst_clock_n),
+    .B (hold_b_n),
+    .Y (clear_b_n)
+  );
 
   // Plan A leg
   always_ff @(posedge clk_a or negedge clear_a_n) begin
