@@ -67,8 +67,14 @@ reason = "scan flops are swapped in and stitched into eight chains in the layout
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host.u_plan_select.select_q"]
-gated_by = ["u_host.u_plan_select.select_q"]
-reason = "plan select from clk_host into each switch leg, through two flops on that leg's clock; a leg's first flop is held cleared while the select names the other leg"
+reason = "plan select from clk_host into each switch leg, through two flops on that leg's clock"
+
+# The same select holds each leg's first flop cleared while it names the other leg
+[[crossing]]
+scheme = "reset"
+from = ["u_host.u_plan_select.select_q"]
+to = ["u_clock_switch.plan_sel_a_stage1_q", "u_clock_switch.plan_sel_b_stage1_q"]
+reason = "asynchronous clear of each leg's first select flop while the select names the other leg; the second flop, on the leg's clock, is its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
