@@ -11,22 +11,17 @@ capture. The structure and its budget are in the specification
 (*Sifaka-EVM specification*, *Clocks* and *Clock structure*).
 
 The figures below were measured by ``make clock-report`` on the routed
-database of run r31, the release 2.1 layout, with the parasitics extracted
-for the hand-off. The report was made on trial r31a, whose routed DEF the
-clean-checkout build r31 made again byte for byte, so its figures are r31's;
-``make clock-report`` after the release run r32 in r31's checkout, and after
-release 2.2's release run r34 in a clean checkout with an empty build
-folder, gave the same report line for line.
-There is one timing session for each of the six modes at SS and at FF. The
-full report, with every SRAM and the cell counts, is
+database of run r35, the release 2.3 layout, with the parasitics extracted
+for the hand-off. There is one timing session for each of the six modes at
+SS and at FF. The full report, with every SRAM and the cell counts, is
 ``build/clock_report/clock_report.txt``, and the same figures are in
 ``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
 clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.
 
-Release 2.1 lays the block out again from release 2.0's RTL, with synthesis
-and placement aimed at speed grade 2's clock, so every figure here is new.
-Where a figure is compared, the comparison is with run r29, the release 2.0
-layout.
+Release 2.3 lays the block out again from its changed RTL (the clock switch,
+the egress, the statistics and the capture), from synthesis in the same
+outline, pins and flow, so every figure here is new. Where a figure is
+compared, the comparison is with run r31, the layout of releases 2.1 and 2.2.
 
 The grade-2 modes func_a_g2 and func_b_g2 differ from func_a and func_b only
 in their clock periods. They time the same tree from the same pins, and their
@@ -60,20 +55,21 @@ wire.
    :header-rows: 1
 
    * - run
-     - r29 (release 2.0)
-     - r31 (release 2.1)
+     - r31 (releases 2.1 and 2.2)
+     - r35 (release 2.3)
    * - clk_a
-     - 105.3 um (99.9 um on M6, 3.5 um on M7)
      - 105.2 um (101.8 um on M6, 2.4 um on M7)
+     - 107.9 um (102.1 um on M6, 5.0 um on M7)
    * - clk_b
-     - 104.7 um (99.7 um on M6, 0.3 um on M7)
      - 103.7 um (100.9 um on M6, 0.6 um on M7)
+     - 106.7 um (101.6 um on M6, 3.3 um on M7)
    * - clk_scan
-     - 199.2 um (90.9 um on M6, 107.0 um on M7)
      - 199.6 um (76.1 um on M6, 104.3 um on M7)
+     - 199.4 um (91.1 um on M6, 106.2 um on M7)
 
-Every M6 and M7 segment of the three runs is 0.160 um wide with 0.144 um
-spacing, the rule's width, in both layouts, so the check passes on r31.
+The rest of each run in r35 is 2.1 um at most, on M4 and M5. Every M6 and M7
+segment of the three runs is 0.160 um wide, the rule's width (the rule also
+sets 0.144 um spacing), in both layouts, so the check passes on r35.
 
 Skew is the spread of the arrivals over a domain's registers and SRAM clock
 pins, against the specification's 80 ps. An SRAM's lead is how far its clock
@@ -99,7 +95,7 @@ arrivals are those of the mode.
 Insertion
 ---------
 
-.. list-table:: clk_core insertion from the pin, run r31 (ps)
+.. list-table:: clk_core insertion from the pin, run r35 (ps)
    :header-rows: 1
 
    * - mode
@@ -112,77 +108,77 @@ Insertion
      - tree
    * - func_a, func_a_g2
      - SS
-     - 229.5
-     - 258.4
-     - 271.6
-     - 57.3
-     - 34.5
-     - 137.7 to 179.9
+     - 234.8
+     - 262.1
+     - 280.9
+     - 56.0
+     - 34.9
+     - 143.9 to 190.1
    * - func_a, func_a_g2
      - FF
-     - 145.8
-     - 163.6
-     - 175.0
-     - 34.8
-     - 20.3
-     - 90.7 to 119.9
-   * - func_b, func_b_g2
-     - SS
-     - 228.5
-     - 257.5
-     - 270.7
-     - 56.1
-     - 34.6
-     - 137.8 to 179.9
-   * - func_b, func_b_g2
-     - FF
-     - 145.2
-     - 163.0
-     - 174.3
-     - 34.0
+     - 149.8
+     - 165.9
+     - 179.1
+     - 33.6
      - 20.5
-     - 90.7 to 119.9
+     - 95.8 to 125.1
+   * - func_b, func_b_g2
+     - SS
+     - 234.5
+     - 261.8
+     - 280.6
+     - 55.9
+     - 34.6
+     - 144.0 to 190.1
+   * - func_b, func_b_g2
+     - FF
+     - 149.9
+     - 166.0
+     - 179.2
+     - 33.7
+     - 20.5
+     - 95.8 to 125.1
    * - shift, capture
      - SS
-     - 222.5
-     - 251.5
-     - 264.7
-     - 44.7
-     - 39.9
-     - 137.9 to 180.0
+     - 227.9
+     - 255.2
+     - 274.0
+     - 45.3
+     - 38.6
+     - 144.0 to 190.2
    * - shift, capture
      - FF
-     - 143.1
-     - 161.0
-     - 172.3
-     - 28.5
-     - 23.8
-     - 90.7 to 119.9
+     - 147.5
+     - 163.5
+     - 176.8
+     - 28.6
+     - 23.1
+     - 95.8 to 125.1
 
 Shift and capture take clk_core along the same path, and their sessions give
 the same figures to the tenth of a ps.
 
 The specification limits insertion to 350 ps in every functional mode, and
-the largest figure is 271.6 ps (func_a and func_a_g2, SS). With the 25.8 ps
-of the port driver it is 297.4 ps, 52.6 ps inside the limit. func_b has
-270.7 ps, or 296.6 ps with its driver's 25.9 ps. The report gives shift and
-capture without a limit. Their first cell is the clk_scan buffer, 30.3 ps
+the largest figure is 280.9 ps (func_a and func_a_g2, SS). With the 25.8 ps
+of the port driver it is 306.7 ps, 43.3 ps inside the limit. func_b has
+280.6 ps, or 306.4 ps with the same 25.8 ps of driver. The report gives shift
+and capture without a limit. Their first cell is the clk_scan buffer, 30.5 ps
 (SS) after the driver's edge, and with the driver the latest register is
-295.0 ps behind that edge at SS.
+304.6 ps behind that edge at SS.
 
-Against r29 the latest register in func_a arrives 10.8 ps earlier with the
-driver (297.4 against 308.2 ps at SS). The trunk is 2.4 ps slower (57.3
-against 54.9 ps) and the switch about the same (34.5 against 34.2 ps), so the
-gain is all in the tree, whose latest sink moved from 193.3 to 179.9 ps and
-whose mean from 174.6 to 166.7 ps. The new tree has more cells than r29's
-(1,259 against 1,144), mostly BUFx6f where r29 had BUFx8, and more registers
-have six cells above them (8,081 against 7,379), so it is not shallower. We
-have not traced why it came out faster.
+Against r31 the latest register in func_a arrives 9.3 ps later with the
+driver (306.7 against 297.4 ps at SS). The trunk is 1.3 ps faster (56.0
+against 57.3 ps) and the switch about the same (34.9 against 34.5 ps), so the
+loss is in the tree, whose latest sink moved from 179.9 to 190.1 ps and whose
+mean from 166.7 to 171.2 ps. The new tree has fewer cells than r31's (1,234
+against 1,259) but more clock gates (303 against 276), and 240 registers
+have seven cells above them, where no register in r31 had more than six. We
+have not traced why it came out slower.
 
 Skew, SRAM lead and slew
 ------------------------
 
-.. list-table:: Skew, SRAM lead and clock pin slew, run r31 (ps)
+.. list-table:: Skew, SRAM lead and clock pin slew, run r35 (ps)
    :header-rows: 1
 
    * - mode
@@ -194,77 +190,84 @@ Skew, SRAM lead and slew
      - largest slew at a clock pin
    * - func_a, func_b, func_a_g2, func_b_g2
      - SS
-     - 42.2
-     - 27.3
-     - 21.3 to 29.0
-     - 5.7 (clk_host)
-     - 39.7
+     - 46.1
+     - 30.7
+     - 17.3 to 27.3
+     - 15.7 (clk_host)
+     - 40.0
    * - func_a, func_b, func_a_g2, func_b_g2
      - FF
-     - 29.2
-     - 26.1
-     - 8.1 to 17.9
-     - 7.4 (clk_host)
-     - 25.5
+     - 29.3
+     - 22.7
+     - 7.7 to 16.1
+     - 13.1 (clk_host)
+     - 26.8
    * - shift
      - SS
-     - 42.2
-     - 27.3
-     - 21.3 to 29.0
+     - 46.1
+     - 30.7
+     - 17.3 to 27.3
      - no host domain
-     - 39.7
+     - 40.0
    * - shift
      - FF
-     - 29.2
-     - 26.1
-     - 8.1 to 17.9
+     - 29.3
+     - 22.7
+     - 7.7 to 16.1
      - no host domain
-     - 25.5
+     - 26.8
    * - capture
      - SS
-     - 42.2
-     - 27.3
-     - 21.3 to 29.0
-     - 5.7 (clk_scan)
-     - 39.7
+     - 46.1
+     - 30.7
+     - 17.3 to 27.3
+     - 15.7 (clk_scan)
+     - 40.0
    * - capture
      - FF
-     - 29.2
-     - 26.1
-     - 8.1 to 17.9
-     - 7.4 (clk_scan)
-     - 25.5
+     - 29.3
+     - 22.7
+     - 7.7 to 16.1
+     - 13.1 (clk_scan)
+     - 26.8
 
 Every domain is within 80 ps in every mode and corner, and every session of
-the report says so. In r29 clk_core had 47.9 ps at SS and 32.0 ps at FF, so
-the band is 5.7 ps narrower at SS and 2.8 ps narrower at FF. clk_host had
-8.8 ps at SS and 7.2 ps at FF in r29.
+the report says so. In r31 clk_core had 42.2 ps at SS and 29.2 ps at FF, so
+the band is 3.9 ps wider at SS and 0.1 ps wider at FF. clk_host has widened
+more, to 15.7 ps at SS and 13.1 ps at FF against 5.7 and 7.4 ps in r31. At
+SS its earliest register is ``u_host.u_answer_queue.write_q[2]`` and its
+latest ``u_host.u_command_queue.entry_q[1][42]``.
 
-The earliest sink at both corners is statistics bank 1
-(``u_stat.u_bank1.u_macro``), which leads the register mean by 29.0 ps at SS
-and 17.9 ps at FF. The band with the SRAMs is 14.9 ps wider than over the
-registers alone at SS and 3.1 ps wider at FF. In r29 every SRAM lay inside the
-register band at FF, and here statistics bank 1 does not. Capture bank 1
-(``u_host.u_capture.u_bank1.u_macro``) keeps the least lead at SS (21.3 ps)
-and the dwell log (``u_host.u_dwell_log.u_bank.u_macro``) at FF (8.1 ps).
-Every SRAM still arrives ahead of the register mean. The latest sink is a
-carrier register (``u_car.z_slot_i[1][10]``) in every mode and corner. The
-spread over the registers alone is 27.3 ps at SS (36.1 ps in r29), inside the
-50 ps to which the tree builder is bounded.
+The earliest sink is capture bank 3 (``u_host.u_capture.u_bank3.u_macro``)
+at SS and capture bank 0 (``u_host.u_capture.u_bank0.u_macro``) at FF. They
+lead the register mean by 27.3 ps and 16.1 ps. In r31 statistics bank 1
+(``u_stat.u_bank1.u_macro``) was the earliest at both corners, with 29.0 ps
+at SS and 17.9 ps at FF, and it now leads by 25.2 ps and 10.0 ps. The band
+with the SRAMs is 15.4 ps wider than over the registers alone at SS and
+6.6 ps wider at FF (r31: 14.9 and 3.1 ps). Capture bank 2
+(``u_host.u_capture.u_bank2.u_macro``) keeps the least lead at SS (17.3 ps)
+and statistics bank 0 (``u_stat.u_bank0.u_macro``) at FF (7.7 ps). Every
+SRAM still arrives ahead of the register mean. The latest sink is a carrier
+register (``u_car.constants[4][55]``) in every mode and corner. The spread
+over the registers alone is 30.7 ps at SS (27.3 ps in r31), inside the 50 ps
+to which the tree builder is bounded.
 
-The largest slew at a clock pin is at a configuration register
-(``u_host.u_config.sched_q[25][3]``) at SS and at an equalizer tap register
-(``u_eq.g_tap[3].u_tap.correlation_q[15]``) at FF. On the host registers it
-is 33.6 ps at SS (``u_host.dropped_q[1]``) and 22.6 ps at FF
-(``u_host.u_ingress.data_q[1]``), from clk_host or from clk_scan alike.
+At SS the largest slew at a clock pin is 40.0 ps, at capture bank 1
+(``u_host.u_capture.u_bank1.u_macro``). At FF it is 26.8 ps, at a statistics
+register (``u_stat.u_frame.fill_delta_sum[103]``). On the host registers the
+largest is 39.7 ps at SS and 23.4 ps at FF, both at
+``u_host.u_crossing.answer_word_q[38]`` and the same from clk_host or from
+clk_scan.
 
-Inside the trees the slew is larger. At SS it reaches 68.3 ps at the clk_host
-input of the test multiplexer, 66.3 ps at its clk_scan input in shift and
-capture, and 64.4 ps at a leaf buffer of the clk_core tree
-(``clkbuf_leaf_6__018829_``). At FF the largest is 54.8 ps, at the input of
-the BUFx12f that clocks statistics bank 0 (``sram_clock14365``). In r29 the
-largest was 75.6 ps at SS, at the BUFx24 that clocked capture bank 2. The
-constraints set no slew limit on clock paths.
+Inside the trees the slew is larger. The largest is at the input of the
+BUFx16f that clocks the dwell log (``sram_clock20525``), 73.2 ps at SS and
+67.1 ps at FF. In the clk_host tree it reaches 66.8 ps at SS at the clk_host
+input of the test multiplexer, and at FF 31.6 ps at a leaf buffer
+(``clkbuf_leaf_1__018841_``). Seen from clk_scan in capture, the host tree
+has 63.7 ps at SS at the input of the clk_scan head buffer and 46.6 ps at FF
+at the multiplexer's clk_scan input. In r31 the
+largest was 68.3 ps at SS, at the clk_host input of the test multiplexer.
+The constraints set no slew limit on clock paths.
 
 Capture
 -------
@@ -276,7 +279,7 @@ the offset between the two trees counts directly against hold on the paths
 from the host registers into the core. The figures count from the first cell
 behind the pin:
 
-.. list-table:: clk_scan insertion to the host registers in capture, run r31 (ps)
+.. list-table:: clk_scan insertion to the host registers in capture, run r35 (ps)
    :header-rows: 1
 
    * - corner
@@ -285,41 +288,44 @@ behind the pin:
      - max
      - core register mean behind the host register mean
    * - SS
-     - 191.0
-     - 194.4
-     - 196.7
-     - 57.1 (r29: 71.0)
+     - 181.9
+     - 192.2
+     - 197.6
+     - 63.0 (r31: 57.1)
    * - FF
-     - 117.2
-     - 121.9
-     - 124.6
-     - 39.0 (r29: 50.0)
+     - 109.9
+     - 118.1
+     - 123.1
+     - 45.5 (r31: 39.0)
 
-With the port driver (30.3 ps at SS, 14.6 ps at FF) the host register mean
-is 224.7 ps at SS and 136.5 ps at FF after the driver's edge. The same tree
+With the port driver (30.5 ps at SS, 14.7 ps at FF) the host register mean
+is 222.7 ps at SS and 132.8 ps at FF after the driver's edge. The same tree
 clocks the host registers in shift, but the shift session has no host domain
-and does not report it. The offset is smaller than in r29 because the core
-tree came out faster while the host tree is a little slower (host register
-mean 194.4 against 189.1 ps at SS).
+and does not report it. The offset is larger than in r31 because the core
+tree came out slower while the host tree is a little faster (host register
+mean 192.2 against 194.4 ps at SS, core register mean 255.2 against
+251.5 ps).
 
 Tree
 ----
 
-Below the switch the tree is the same in every mode. It has 1,259 cells: 983
-SLVT buffers and 276 clock gates. 14 of the gates (ICGx2) are those of the
-``clock_gate`` wrapper in the RTL and 262 (ICGx1) were added by synthesis from
-register enables, as in r29. The buffers are 255 BUFx4, 579 BUFx6f, 39
-BUFx8, 105 BUFx12f, 4 BUFx16f and one BUFx24 (r29: 261, 215, 290, 97, 4 and
-one). The tree reaches 16,773 registers and the seven SRAMs. 8,692 registers
-have five cells above them, 8,081 have six and the SRAMs four.
+Below the switch the tree is the same in every mode. It has 1,234 cells: 931
+SLVT buffers and 303 clock gates. 14 of the gates (ICGx2) are those of the
+``clock_gate`` wrapper in the RTL and 289 (ICGx1) were added by synthesis from
+register enables, as in r31 (14 and 262). The buffers are 253 BUFx4, 502
+BUFx6f, 47 BUFx8, 120 BUFx12f, 7 BUFx16f and two BUFx24 (r31: 255, 579, 39,
+105, 4 and one). The tree reaches 16,768 registers and the seven SRAMs.
+9,267 registers have five cells above them, 7,261 have six, 240 have seven
+and the SRAMs four. In r31 8,692 registers had five and 8,081 had six.
 
 The clk_a and clk_b trunks are one BUFx12f and one BUFx6f each, and the
-clk_scan trunk is one BUFx12f. clk_host's tree has 74 cells over 1,460
-registers: 63 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
-7 from synthesis). 1,311 of its registers have five cells above them and 149
-have six. Seen from the clk_scan pin in capture, the same tree has the
-clk_scan buffer above it, so 1,311 host registers have six cells above them
-and 149 have seven.
+clk_scan trunk is one BUFx12f. clk_host's tree has 96 cells over 1,485
+registers: 85 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
+7 from synthesis). 416 of its registers have four cells above them and 1,069
+have five. In r31 it had 74 cells over 1,460 registers, of which 1,311 had
+five cells above them and 149 had six. Seen from the clk_scan pin in capture,
+the same tree has the clk_scan buffer above it, so 416 host registers have
+five cells above them and 1,069 have six.
 
 Plan switch
 -----------
