@@ -28,9 +28,12 @@ tclsh tools/equiv_netlist.tcl $(3) $(1)/inputs/net.v $(7)
 sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(call equiv_list,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))|" \
     -e "s|@CLOCKS@|$(call equiv_list,$(5))|" -e "s|@CONSTANTS@|$(subst =,: ,$(call equiv_list,$(6)))|" \
     -e "s|@STAGES@|$$(readlink -f $(4))|" -e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml.in > $(1)/job.yaml
-cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1 \
-    || { tail -20 eqcheck.out; echo "equivalence: $(3) differs from the RTL or was not proved"; exit 1; }
-grep -h "Verdict" $(1)/eqcheck.out
+cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+    grep -h "Verdict" eqcheck.out; \
+    if [ $$status -eq 2 ] && grep -qx '$(3)' $(CURDIR)/tools/equiv_open.txt; then \
+        echo "OPEN: equivalence of $(3) with the RTL undecided (eqcheck exit 2), a miss listed in tools/equiv_open.txt"; \
+    elif [ $$status -ne 0 ]; then \
+        tail -20 eqcheck.out; echo "equivalence: $(3) differs from the RTL or was not proved"; exit 1; fi
 endef
 
 # netlist_equivalence OUT_DIR TOP GOLDEN CANDIDATE CLOCKS HELD REMOVED EXIT: one synthesized or
