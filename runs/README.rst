@@ -470,3 +470,38 @@ something stands beside this table.
      - 0 router violations
      - 211 cells added, 25 resized
      - not measured
+   * - r35a (record: r35_release_2_3.rst), release 2.3 first layout
+     - a9c9927 (the switch's hold-clear on both select flops)
+     - clock tree; stopped for review item T1
+     - +87.2 / +301.7 / +762.7 (placed), func_a_g2 -9.8
+     - 0
+     - +32.3 (placed)
+     - not reached
+     - not reached
+     - not measured
+     - not measured
+   * - r35b (record: r35_release_2_3.rst), release 2.3 second layout
+     - 9420209 (hold-clear on the first flop only)
+     - global route; stopped, rst_clock_n's bound -43.9 ps in func_a_g2 after
+       the clock tree
+     - +6.7 / +130.7 / +547.3 (clock tree), func_a_g2 -43.9
+     - 0
+     - +7.4 (FF, clock tree)
+     - not reached
+     - not reached
+     - not measured
+     - not measured
+   * - r35 (record: r35_release_2_3.rst), release 2.3 layout
+     - 650ad2d (layout), 442a3f1 (whole sign-off), eb7f11f (--only
+       crossings)
+     - flow to GDS, ECO unchanged; whole sign-off with --record SIGNOFF FAIL
+       (29 passed, crossings 19 of 23), then --only crossings 24 of 24;
+       every own simulation and check of make signoff as listed in the record
+     - +98.3 / +223.8 / +569.4, capture +569.4; func_a_g2 +45.9, func_b_g2
+       +161.3 (sign-off, SS)
+     - 0
+     - +6.4 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 89,671 placed with 1,425 spares (79,331 synthesized)
+     - 14,083.8
