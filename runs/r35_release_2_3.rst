@@ -233,10 +233,12 @@ an equalizer tap. The testbench's relock after the switch back to plan A
 takes 86 symbols (r31: 2,022); the limit is 4,000. The cause was not traced.
 After the command, ``make signoff`` ran the own simulations and checks:
 every simulation passed and every planted fault failed as it must, the host
-port simulation with its one open case. Of the own checks, those that had
-ended when this record was written passed (clock insertion in every mode,
-SLVT at 8.89% of the cells, the outline); the rest were still running and
-are not reported here.
+port simulation with its one open case. Every own check passed and every
+failing twin failed as it should: clock insertion and skew in all six modes
+at SS and FF, SLVT at 8.89% of the cells, the outline (starting utilization
+53.92%), contacts, feed points, spares (all free), trunks, and the power
+breakdown with grade 2's bounds (at most 40.49 mW and 1.43%). ``make
+signoff`` exited 1, from the sign-off command's FAIL.
 
 The equivalence step of CI (``make equiv``) ended undecided on r35's placed
 netlist within its 600 s, and again within 1,800 s, with the three resets
