@@ -115,8 +115,10 @@ proc remove_unread {net} {
 # Scan flops by tree
 set core_flops {}
 set host_flops {}
+# Placement may already have given a scan flop another threshold voltage or drive, so every SDFH
+# cell is taken, not only the swap stage's own master
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     switch [clock_root $inst] {
         core { lappend core_flops $inst }
         host { lappend host_flops $inst }
