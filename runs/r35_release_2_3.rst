@@ -244,6 +244,24 @@ The equivalence step of CI (``make equiv``) ended undecided on r35's placed
 netlist within its 600 s, and again within 1,800 s, with the three resets
 named and on the synthesized netlist. It is listed as an open miss.
 
+Scan chains
+-----------
+
+After the sign-off, CI's floorplan check on a clean clone of commit 00db5af
+found 2,252 scan flops in no chain::
+
+    MISS: scan flop u_stat.u_reducer.u_power_divider.remainder\[9\]$_DFFE_PP_ is in no chain
+    check_floorplan: 2252 misses
+
+The chains held 15,984 of the 18,236 scan flops (seven of 2,072 or 2,073
+and the host chain of 1,477). Global placement had given the 2,252 the LVT
+master (SDFHx1_ASAP7_75t_L) before stitching, and the stitcher took only the
+swap stage's SDFHx1_ASAP7_75t_R. The layout r35 therefore has them off the
+chains. The sign-off's checks do not count chain membership, and the
+scan-shift simulation shifts through the chains as they are, so neither saw
+it. Commit 149c7e6 makes the stitcher take every SDFH flop. r35 was not laid
+out again with it.
+
 Not run or not checked
 ----------------------
 
