@@ -259,8 +259,11 @@ master (SDFHx1_ASAP7_75t_L) before stitching, and the stitcher took only the
 swap stage's SDFHx1_ASAP7_75t_R. The layout r35 therefore has them off the
 chains. The sign-off's checks do not count chain membership, and the
 scan-shift simulation shifts through the chains as they are, so neither saw
-it. Commit 149c7e6 makes the stitcher take every SDFH flop. r35 was not laid
-out again with it.
+it. Commit 149c7e6 makes the stitcher take every SDFH flop. With it, a
+placement of the same RTL (``make place`` on r35's stages up to global
+placement, then ``make check-floorplan``) stitched all 18,236 in chains of
+2,394 or 2,395 and 1,477, and the check passed. r35 was not laid out again
+with it.
 
 Not run or not checked
 ----------------------
