@@ -232,8 +232,18 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb ;
 equiv: $(FLOW_DIR)/placed.v
 	$(call equivalence,$(FLOW_DIR)/equiv,$(TOP),$(EQUIV_NETLIST),$(FLOW_DIR)/synth/stages,$(EQUIV_CLOCKS),$(SCAN_HELD),$(SCAN_OUTPUTS),$(RTL_FILES))
 
+# No clock gate of the synthesis behind a clock gate of the RTL (the equivalence proof finds no
+# register relation through such pairs), and the check must report a hand-written pair
+check-gate-nesting: $(FLOW_DIR)/synth/$(TOP).v
+	$(PYTHON) scripts/check_gate_nesting.py $<
+
+check-gate-nesting-bad:
+	@if $(PYTHON) scripts/check_gate_nesting.py tests/gate_nesting/nested.v; then \
+	    echo "check-gate-nesting-bad: the check passed a gate behind a gate"; exit 1; \
+	else echo "check-gate-nesting-bad: failed as it should"; fi
+
 # Checks of every landing
-.PHONY: equiv ci
+.PHONY: equiv ci check-gate-nesting check-gate-nesting-bad
 ci:
 	bash scripts/ci.sh
 

@@ -31,6 +31,8 @@ step lock_design_bench signoff run signoff/sifaka_evm.toml --only lock,design,be
 step place make place
 step floorplan_rules make check-floorplan
 step floorplan_rules_bad make check-floorplan-bad
+step gate_nesting make check-gate-nesting
+step gate_nesting_bad make check-gate-nesting-bad
 step equivalence make equiv
 step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --out build/signoff-early -j 4
 step crossings make crossings crossings-g2
