@@ -60,7 +60,8 @@ read_sdc -read_dir /opt/signoff constraints/flow.sdc
 # Their SE pins are tied low here, and the scan swap connects them to scan_en. Registers that
 # already stand behind a gate of the RTL get none, since eqcheck proves no gate behind a gate.
 set_clock_gating -cells ICGx1_ASAP7_75t_SL -except {u_host.u_command_queue.entry_q* \
-    u_host.u_answer_queue.entry_q* u_host.u_capture.word_q* u_host.u_capture.low_q* u_stat.u_reducer}
+    u_host.u_answer_queue.entry_q* u_host.u_capture.word_q* u_host.u_capture.low_q* u_stat.u_reducer \
+    u_car.u_slicer.waiting_threshold* u_car.u_slicer.waiting_phase*}
 
 synthesize -stages $out_dir/stages
 
