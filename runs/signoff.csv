@@ -5,17 +5,17 @@ sifaka_evm,bench_relock_symbols_plan_b,2863
 sifaka_evm,bench_symbols_per_kcycle,500
 sifaka_evm,bench_traffic_end_ns,18150.1
 sifaka_evm,bench_traffic_start_ns,590.1
-sifaka_evm,cell_area_um2,14083.8
+sifaka_evm,cell_area_um2,14178.8
 sifaka_evm,core_area_um2,36393.9
 sifaka_evm,die_area_um2,38067.7
 sifaka_evm,excepted_endpoints,2680
 sifaka_evm,exceptions,20
-sifaka_evm,hold_slack_ns,0.006445
-sifaka_evm,logic_power_mw,36.4565
+sifaka_evm,hold_slack_ns,0.006587
+sifaka_evm,logic_power_mw,37.7435
 sifaka_evm,max_delays_ns,16.275
 sifaka_evm,period_ns,1
-sifaka_evm,power_mw,77.1666
-sifaka_evm,setup_slack_ns,0.045877
-sifaka_evm,synth_cells,79331
-sifaka_evm,timed_endpoints,242911
-sifaka_evm,wire_length_um,506748
+sifaka_evm,power_mw,78.4557
+sifaka_evm,setup_slack_ns,0.024833
+sifaka_evm,synth_cells,79752
+sifaka_evm,timed_endpoints,242722
+sifaka_evm,wire_length_um,525292
