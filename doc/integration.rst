@@ -16,10 +16,12 @@ the block does at its ports is specified in the interface document
 This is release 2.3. It mends six faults seen at the ports (the interface
 document gives the behaviour) and lays the block out again from synthesis
 in the kept outline, core and pins, with the hand-off LEF byte for byte
-release 2.2's. Its timing models are new. Release 2.3 is not signed off
-(README, *Status*), and the figures in these notes marked r31 are those of
-release 2.1 and 2.2's layout, not taken again on release 2.3's layout r35,
-whose sign-off figures are in its run record. The text below was written for
+release 2.2's. Its timing models are new (``views/``). Release 2.3's layout
+of record is run r36, whose sign-off figures are in the README and its run
+record; the figures in these notes marked r31 are those of release 2.1 and
+2.2's layout and were not taken again on r36, so they are not release 2.3's.
+The integrator should read r36's timing models and clock report
+(*Sifaka-EVM clock report*) for release 2.3. The text below was written for
 release 2.1, which added speed grade 2 to release 2.0. The same
 netlist and layout serve both grades, and a part's grade is set by test. The
 block was laid out again from release 2.0's RTL, with synthesis and placement

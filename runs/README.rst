@@ -491,7 +491,8 @@ something stands beside this table.
      - not reached
      - not measured
      - not measured
-   * - r35 (record: r35_release_2_3.rst), release 2.3 layout
+   * - r35 (record: r35_release_2_3.rst), release 2.3 first layout,
+       superseded (2,252 scan flops off the chains)
      - 650ad2d (layout), 442a3f1 (whole sign-off), eb7f11f (--only
        crossings)
      - flow to GDS, ECO unchanged; whole sign-off with --record SIGNOFF FAIL
@@ -505,3 +506,27 @@ something stands beside this table.
      - 0 router violations; sign-off DRC passed
      - 89,671 placed with 1,425 spares (79,331 synthesized)
      - 14,083.8
+   * - r36 (record: r36_release_2_3_layout.rst), release 2.3 layout of
+       record
+     - 6d55320 (layout), 4fd6c4f (whole sign-off)
+     - flow to GDS, ECO unchanged; whole sign-off with --record SIGNOFF PASS
+       (30 passed)
+     - +74.8 / +200.7 / +569.2, capture +569.2; func_a_g2 +24.8, func_b_g2
+       +138.2 (sign-off, SS)
+     - 0
+     - +6.6 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 90,500 placed with 1,425 spares (79,752 synthesized)
+     - 14,178.8
+   * - r37 (record: r36_release_2_3_layout.rst), release 2.3 release run
+     - 2ad0067
+     - whole sign-off in the release form on r36: SIGNOFF PASS (31 passed,
+       record 22 of 22); power breakdown with grade 2's bounds
+     - as r36
+     - 0
+     - +6.6 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - as r36
+     - 14,178.8

@@ -1,5 +1,5 @@
-r35 and r36: release 2.3, six port faults
-=========================================
+r35: release 2.3, six port faults
+=================================
 
 Simulation at the ports against the interface document and the
 specification of release 2.2 found six faults in the RTL, which release 2.0
@@ -7,8 +7,10 @@ had brought and releases 2.1 and 2.2 kept. Release 2.3 mends all six in one
 RTL change and lays the block out again from synthesis, in the kept outline,
 core and pins. Each fault has a simulation of the project's own that failed
 on release 2.2's RTL and passes now. Runs r35a and r35b were stopped after
-the clock tree; r35 is the layout of record, with its whole sign-off run with
-``--record``, and r36 is the release run on it.
+the clock tree. r35 was laid out to GDS and signed off with ``--record``, and
+was then superseded, because it left 2,252 scan flops off the scan chains
+(*Scan chains* below). Release 2.3's layout of record is r36, whose record is
+*r36: release 2.3 laid out again*.
 
 The faults and their tests
 --------------------------
