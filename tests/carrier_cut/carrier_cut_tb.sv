@@ -179,6 +179,266 @@ module carrier_cut_tb;
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       take(m_axis_tdata, m_axis_tlast);
 
+  // Ends of lock, timed in clk_core cycles
+  // The statistics unit flags the frame of an ended lock from the live sched_running, while the
+  // frame's swap travels with the symbol tags. Every symbol that the ended lock tagged must
+  // therefore reach the statistics unit before sched_running can rise again. A relock needs a
+  // detection and then a marker confirmed on the 64 header symbols after it, so we take 128
+  // cycles after the fall as the quickest relock.
+  localparam int QUICKEST_RELOCK = 128;
+
+  class lock_end;
+    int number;
+    string scene;
+    string cause;
+    longint fall;
+    longint last_count;
+    longint last_sent;
+    sifaka_pkg::sym_tag_t last_tag;
+    longint lag = -1;
+    longint relock = -1;
+    string relock_text = "";
+    bit relock_closed = 0;
+  endclass
+
+  lock_end lock_ends[$];
+  lock_end ending;
+  lock_end arriving[$];
+  lock_end relocking;
+  lock_end following;
+  longint core_cycle = 0;
+  longint acq_locked = 0;
+  longint stat_locked = 0;
+  sifaka_pkg::sym_tag_t acq_tag;
+  longint acq_tag_cycle = 0;
+  logic running_before = 1'b0;
+  string lock_scene = "bench";
+  bit running_unknown = 0;
+  int lag_bound_fault = 0;
+  int lag_errors = 0;
+
+  function automatic void lag_fail(lock_end event_end, string text);
+    lag_errors++;
+    error_lines.push_back($sformatf("%s: %s", event_end.scene, text));
+    $display("ERROR %0.3f ns %s: %s", $realtime, event_end.scene, text);
+  endfunction
+
+  function automatic string tag_text(sifaka_pkg::sym_tag_t tag);
+    string kinds[4] = '{"none", "header", "pilot", "data"};
+    return $sformatf("frame_seq %0d, dwell_id %0d, frame_in_dwell %0d, %s", tag.frame_seq, tag.dwell_id,
+                     tag.frame_in_dwell, kinds[tag.kind]);
+  endfunction
+
+  function automatic string lock_end_text(lock_end event_end);
+    string text;
+    text = $sformatf("lock end %0d: sched_running fell at core cycle %0d (%s)", event_end.number, event_end.fall,
+                     event_end.cause);
+    if (event_end.cause == "core reset")
+      return {text, ", not measured, since the reset also clears the statistics unit"};
+    if (event_end.lag < 0)
+      text = {text, ", last symbol of the ended lock not measured"};
+    else
+      text = {text, $sformatf(", last symbol of the ended lock (%s) out of the acquisition unit %0d and at the statistics unit %0d cycles after the fall",
+                              tag_text(event_end.last_tag), event_end.last_sent, event_end.lag)};
+    if (event_end.relock >= 0)
+      return {text, $sformatf(", relock %0d cycles after the fall", event_end.relock)};
+    return {text, ", ", event_end.relock_text};
+  endfunction
+
+  // The lag is held to the relock that follows, and to the quickest relock that any stream allows
+  function automatic void judge(lock_end event_end);
+    int bound;
+    string bound_text;
+    bound = QUICKEST_RELOCK;
+    bound_text = $sformatf("the quickest relock of %0d cycles", QUICKEST_RELOCK);
+    if (event_end.relock >= 0 && event_end.relock < bound) begin
+      bound = int'(event_end.relock);
+      bound_text = $sformatf("the relock gap of %0d cycles", event_end.relock);
+    end
+    if (lag_bound_fault > 0) begin
+      bound = lag_bound_fault;
+      bound_text = $sformatf("the planted bound of %0d cycles", lag_bound_fault);
+    end
+    $display("NOTE %0.3f ns %s: %s", $realtime, event_end.scene, lock_end_text(event_end));
+    if (event_end.lag >= bound)
+      lag_fail(event_end, $sformatf("lock end %0d: the last symbol of the ended lock reached the statistics unit %0d cycles after sched_running fell, not shorter than %s",
+                                    event_end.number, event_end.lag, bound_text));
+  endfunction
+
+  function automatic void close_relock(string text);
+    if (relocking == null)
+      return;
+    relocking.relock_text = text;
+    relocking.relock_closed = 1;
+    if (relocking.lag >= 0)
+      judge(relocking);
+    relocking = null;
+  endfunction
+
+  // Lock ends still in flight when a core reset or the end of the run stops the count
+  function automatic void close_lock_ends(string text);
+    if (ending != null) begin
+      lag_fail(ending, $sformatf("cannot run: lock end %0d: the acquisition unit sent no symbol without frame lock before %s",
+                                 ending.number, text));
+      ending = null;
+    end
+    foreach (arriving[i])
+      lag_fail(arriving[i], $sformatf("cannot run: lock end %0d: the last symbol of the ended lock had not reached the statistics unit before %s",
+                                      arriving[i].number, text));
+    arriving.delete();
+    close_relock({"no relock before ", text});
+  endfunction
+
+  // Every lock end of the run with its figures, and the counts that the scenes must give
+  function automatic void report_lock_ends(int seeds);
+    lock_end summary_end;
+    int stops;
+    int losses;
+    int resets;
+    int relocks;
+    longint largest_lag;
+    longint smallest_relock;
+    int largest_at;
+    int smallest_at;
+
+    stops = 0;
+    losses = 0;
+    resets = 0;
+    relocks = 0;
+    largest_lag = -1;
+    smallest_relock = -1;
+    largest_at = 0;
+    smallest_at = 0;
+    foreach (lock_ends[i]) begin
+      $display("lag, %s: %s", lock_ends[i].scene, lock_end_text(lock_ends[i]));
+      if (lock_ends[i].cause == "core reset")
+        resets++;
+      if (lock_ends[i].lag >= 0) begin
+        if (lock_ends[i].cause == "CTRL.run = 0")
+          stops++;
+        else
+          losses++;
+        if (lock_ends[i].lag > largest_lag) begin
+          largest_lag = lock_ends[i].lag;
+          largest_at = lock_ends[i].number;
+        end
+      end
+      if (lock_ends[i].relock >= 0) begin
+        relocks++;
+        if (smallest_relock < 0 || lock_ends[i].relock < smallest_relock) begin
+          smallest_relock = lock_ends[i].relock;
+          smallest_at = lock_ends[i].number;
+        end
+      end
+    end
+    $display("lag summary: %0d lock ends measured (%0d by CTRL.run = 0, %0d by loss of frame lock), largest lag %0d cycles (lock end %0d); %0d relocks, smallest relock gap %0d cycles (lock end %0d); quickest relock %0d cycles; %0d lock ends by a core reset not measured",
+             stops + losses, stops, losses, largest_lag, largest_at, relocks, smallest_relock, smallest_at,
+             QUICKEST_RELOCK, resets);
+
+    summary_end = new();
+    summary_end.scene = scene;
+    if (stops + losses == 0)
+      lag_fail(summary_end, "cannot run: no fall of sched_running measured");
+    if (stops != 2 * seeds)
+      lag_fail(summary_end, $sformatf("cannot run: %0d lock ends by CTRL.run = 0 measured, expected %0d", stops, 2 * seeds));
+    if (losses != seeds)
+      lag_fail(summary_end, $sformatf("cannot run: %0d lock ends by a loss of frame lock measured, expected %0d", losses,
+                                      seeds));
+    if (relocks != 2 * seeds)
+      lag_fail(summary_end, $sformatf("cannot run: %0d relocks measured, expected %0d", relocks, 2 * seeds));
+  endfunction
+
+  always @(negedge dut.clk_core) begin
+    lock_end event_end;
+    core_cycle++;
+
+    // A core reset clears the acquisition unit, the pipeline and the statistics unit together
+    if (dut.rst_core !== 1'b0) begin
+      if (running_before === 1'b1) begin
+        event_end = new();
+        event_end.number = lock_ends.size() + 1;
+        event_end.scene = lock_scene;
+        event_end.cause = "core reset";
+        event_end.fall = core_cycle;
+        lock_ends.push_back(event_end);
+        $display("NOTE %0.3f ns %s: %s", $realtime, lock_scene, lock_end_text(event_end));
+      end
+      close_lock_ends("the core reset");
+      following = null;
+      running_before = 1'b0;
+      acq_locked = 0;
+      stat_locked = 0;
+    end else begin
+      if (dut.u_acq.sched_running !== 1'b0 && dut.u_acq.sched_running !== 1'b1 && !running_unknown) begin
+        running_unknown = 1;
+        fail($sformatf("cannot run: sched_running is %b at core cycle %0d, outside the core reset",
+                       dut.u_acq.sched_running, core_cycle));
+      end
+
+      // sched_running at the acquisition unit's output
+      if (running_before === 1'b1 && dut.u_acq.sched_running === 1'b0) begin
+        event_end = new();
+        event_end.number = lock_ends.size() + 1;
+        event_end.scene = scene;
+        event_end.cause = dut.u_acq.u_frame_flywheel.run === 1'b0 ? "CTRL.run = 0" : "loss of frame lock";
+        event_end.fall = core_cycle;
+        lock_ends.push_back(event_end);
+        ending = event_end;
+        relocking = event_end;
+      end
+      if (running_before === 1'b0 && dut.u_acq.sched_running === 1'b1) begin
+        lock_scene = scene;
+        if (relocking != null)
+          relocking.relock = core_cycle - relocking.fall;
+        close_relock("");
+      end
+      running_before = dut.u_acq.sched_running;
+
+      // The ended lock's symbols leave the acquisition unit up to its first strobe without frame lock
+      if (dut.u_acq.sym_strobe === 1'b1) begin
+        if (dut.u_acq.sym_tag.locked === 1'b1) begin
+          acq_locked++;
+          acq_tag = dut.u_acq.sym_tag;
+          acq_tag_cycle = core_cycle;
+        end else if (ending != null) begin
+          ending.last_count = acq_locked;
+          ending.last_tag = acq_tag;
+          ending.last_sent = acq_tag_cycle - ending.fall;
+          if (acq_locked == 0 || stat_locked >= acq_locked)
+            lag_fail(ending, $sformatf("cannot run: lock end %0d: %0d symbols with frame lock sent and %0d received at the statistics unit when the acquisition unit sent its first symbol without frame lock",
+                                       ending.number, acq_locked, stat_locked));
+          else
+            arriving.push_back(ending);
+          ending = null;
+        end
+      end
+
+      // The pipeline keeps its order and drops nothing, so the ended lock's last symbol is the
+      // one whose count of symbols with frame lock matches the acquisition unit's. The symbol
+      // after it must be without frame lock, else the two counts have slipped.
+      if (dut.u_stat.s_valid === 1'b1 && following != null) begin
+        if (dut.u_stat.s_tag.locked !== 1'b0)
+          lag_fail(following, $sformatf("lock end %0d: the symbol after the last of the ended lock at the statistics unit has frame lock (%s)",
+                                        following.number, tag_text(dut.u_stat.s_tag)));
+        following = null;
+      end
+      if (dut.u_stat.s_valid === 1'b1 && dut.u_stat.s_tag.locked === 1'b1) begin
+        stat_locked++;
+        if (arriving.size() > 0 && stat_locked == arriving[0].last_count) begin
+          event_end = arriving.pop_front();
+          event_end.lag = core_cycle - event_end.fall;
+          following = event_end;
+          if (dut.u_stat.s_tag !== event_end.last_tag)
+            lag_fail(event_end, $sformatf("lock end %0d: symbol %0d with frame lock at the statistics unit has the tag %h (%s), the acquisition unit sent %h (%s)",
+                                          event_end.number, stat_locked, dut.u_stat.s_tag, tag_text(dut.u_stat.s_tag),
+                                          event_end.last_tag, tag_text(event_end.last_tag)));
+          if (event_end.relock_closed)
+            judge(event_end);
+        end
+      end
+    end
+  end
+
   // Streams, with the figures of each frame decided without error
   int frame_starts[$];
   int frame_symbols[$];
@@ -530,6 +790,7 @@ module carrier_cut_tb;
     seeds = 1;
     void'($value$plusargs("streams=%s", folder));
     void'($value$plusargs("seeds=%d", seeds));
+    void'($value$plusargs("fault_lag_bound=%d", lag_bound_fault));
     foreach (errors[i])
       errors[i] = 0;
 
@@ -539,14 +800,19 @@ module carrier_cut_tb;
     end
 
     scene = "summary";
+    close_lock_ends("the end of the run");
+    $display("");
+    report_lock_ends(seeds);
     $display("");
     foreach (error_lines[i])
       $display("failed: %s", error_lines[i]);
     $display("check 1, configuration change after CTRL.run = 0: %0d errors", errors[1]);
     $display("check 2, loss of frame lock in dwell_id 0: %0d errors", errors[2]);
+    $display("lag of the ended lock against the relock: %0d errors", lag_errors);
     $display("bench: %0d errors", errors[0]);
-    if (errors[0] + errors[1] + errors[2] > 0)
-      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, bench %0d errors)", errors[1], errors[2], errors[0]);
+    if (errors[0] + errors[1] + errors[2] + lag_errors > 0)
+      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, lag %0d, bench %0d errors)", errors[1], errors[2],
+             lag_errors, errors[0]);
     $display("CARRIER CUT PASS");
     $finish;
   end
