@@ -770,7 +770,7 @@ changed RTL, the documents and the fault cases, and no part in the change.
        last symbol reaches the statistics unit at most 28 cycles after
        sched_running falls, against a smallest relock gap of 1,928 cycles in
        the run and a quickest relock of 128 cycles.
-     - ``make carrier-cut`` at commit e897619 (largest lag 28 cycles,
+     - ``make carrier-cut`` at commit e6891b3 (largest lag 28 cycles,
        smallest relock gap 1,928 cycles, nine falls by CTRL.run = 0 or a
        loss of frame lock over three seeds); ``make carrier-cut-lag-bad``
        fails the lag check on a planted bound
