@@ -27,6 +27,8 @@ module axis_egress_monitor (
   bit in_packet = 0;
   int packet_words = 0;
   logic [7:0] packet_type;
+  bit in_trailers = 0;              // trailer words that end no packet, up to the one with tlast
+  realtime last_close = -1.0e9;
 
   initial tready = 1'b0;
 
@@ -41,10 +43,19 @@ module axis_egress_monitor (
   function void close_packet();
     packets.push_back(current);
     in_packet = 0;
+    last_close = $realtime;
   endfunction
 
   function void take_word(logic [63:0] data, logic last, realtime last_reset);
     int position;
+    // After a reset, with no packet since, trailer words that end no packet
+    // are dropped, up to the one with tlast
+    if (!in_packet && (in_trailers || (data == TRAILER_WORD && last_reset >= last_close - 40.0))) begin
+      if (data != TRAILER_WORD)
+        error($sformatf("trailer words outside a packet ended by %016h", data));
+      in_trailers = !last;
+      return;
+    end
     if (!in_packet) begin
       current = new();
       current.cut = 0;
@@ -89,13 +100,31 @@ module axis_egress_monitor (
     end
     position = current.words.size() - 1;
 
-    // An error trailer closes a cut packet. In the last position it could
-    // be payload, so it is taken as a trailer only after a reset.
-    if (position > 0 && data == TRAILER_WORD && last
-        && (position < packet_words - 1 || last_reset >= current.start - 40.0)) begin
+    // A cut packet never has its header's length. Error trailer words end
+    // it: one with tlast before the last word's place, or a run from that
+    // place on whose final word has tlast. A packet of its header's length
+    // is whole, whatever its last word holds.
+    if (position > 0 && data == TRAILER_WORD && last && position < packet_words - 1) begin
       current.cut = 1;
       void'(current.words.pop_back());
       close_packet();
+      return;
+    end
+    if (position > 0 && position >= packet_words - 1 && !(position == packet_words - 1 && last)) begin
+      if (data != TRAILER_WORD) begin
+        if (position == packet_words - 1)
+          error($sformatf("type %02h packet of %0d words without tlast on its last word", packet_type, packet_words));
+        else
+          error($sformatf("type %02h packet of %0d words runs on with %016h", packet_type, packet_words, data));
+        close_packet();
+        return;
+      end
+      if (last) begin
+        current.cut = 1;
+        while (current.words.size() > packet_words - 1)
+          void'(current.words.pop_back());
+        close_packet();
+      end
       return;
     end
 
