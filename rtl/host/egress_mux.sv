@@ -2,7 +2,8 @@
 // ready. A FIFO packet counts as ready when its header reaches the FIFO output, and the answers
 // queued before that go first. A FIFO packet cut by a FIFO reset or by the core going down is
 // ended with the error trailer, and so is a packet left open at the port by a host reset, which
-// the port_open flag remembers across every reset but the whole-block reset.
+// the port_open flag remembers across every reset but the whole-block reset. The whole-block
+// reset instead starts a closing run of trailers, one longer than the longest payload.
 module egress_mux (
   input  logic        clk_host,
   input  logic        rst_host,
@@ -32,6 +33,7 @@ module egress_mux (
 );
 
   localparam logic [63:0] TRAILER = 64'hEE00_0000_0000_0000;
+  localparam logic [10:0] RUN_WORDS = 11'd1025;
 
   logic in_packet_q;
   logic cut_q;
@@ -39,6 +41,10 @@ module egress_mux (
   logic [10:0] words_due_q;
   logic port_open_q;
   logic [10:0] port_words_due_q;
+  logic [10:0] run_words_q;
+  logic [10:0] port_run_words_q;
+  logic run_due;
+  logic port_run_due;
   logic noted_q;
   logic [3:0] ahead_q;
   logic trailer_due;
@@ -50,7 +56,9 @@ module egress_mux (
   logic drop;
   logic [63:0] answer_data;
 
-  assign trailer_due = cut_q | (port_open_q & slice_empty);
+  assign run_due = (run_words_q != 11'd0);
+  assign port_run_due = (port_run_words_q != 11'd0);
+  assign trailer_due = cut_q | (port_open_q & slice_empty) | run_due;
   assign start_fifo = ~in_packet_q
                     & ~trailer_due
                     & ~skip_q
@@ -58,13 +66,21 @@ module egress_mux (
                     & fifo_valid
                     & (noted_q ? (ahead_q == 4'd0) : ~answer_valid);
   assign send_answer = ~in_packet_q & ~trailer_due & answer_valid & ~start_fifo;
-  assign send_trailer = ~in_packet_q & trailer_due;
+  assign send_trailer = ~in_packet_q & trailer_due & ~rst_all;
   assign forward = in_packet_q & fifo_valid & ~fifo_rst_host & core_up;
   assign drop = skip_q & fifo_valid;
 
   // A cut packet never has its header's length, so a cut that leaves exactly one payload word
-  // missing is closed by two trailers, the first without tlast.
-  assign trailer_last = cut_q ? (words_due_q != 11'd1) : (port_words_due_q != 11'd1);
+  // missing is closed by two trailers, the first without tlast. The closing run has tlast on its
+  // last word only.
+  always_comb begin
+    if (run_due)
+      trailer_last = (run_words_q == 11'd1);
+    else if (cut_q)
+      trailer_last = (words_due_q != 11'd1);
+    else
+      trailer_last = (port_words_due_q != 11'd1);
+  end
 
   assign answer_data = {answer_word[56] ? 8'h82 : 8'h81, answer_word[55:0]};
 
@@ -148,9 +164,32 @@ module egress_mux (
     if (rst_all) begin
       port_open_q <= 1'b0;
       port_words_due_q <= '0;
-    end else if (port_valid & port_ready) begin
+    end else if (port_valid & port_ready & ~port_run_due) begin
       port_open_q <= ~port_last;
       port_words_due_q <= port_open_q ? (port_words_due_q - 11'd1) : port_count;
+    end
+  end
+
+  // Closing run after the whole-block reset. It must close a packet open at the port at any of
+  // its words, and the block keeps no record of one across that reset, so the run is 1,025
+  // trailers: any open packet then runs past its header's count, and with none open the host
+  // discards the run. Its words are counted at the port, so that a host reset during the run
+  // restarts the sending side from the words that have not yet left.
+  always_ff @(posedge clk_host) begin
+    if (rst_all) begin
+      port_run_words_q <= RUN_WORDS;
+    end else if (port_valid & port_ready & port_run_due) begin
+      port_run_words_q <= port_run_words_q - 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    if (rst_all) begin
+      run_words_q <= RUN_WORDS;
+    end else if (rst_host) begin
+      run_words_q <= port_run_words_q;
+    end else if (run_due & send_trailer & up_ready) begin
+      run_words_q <= run_words_q - 11'd1;
     end
   end
 
