@@ -290,11 +290,13 @@ Resets
 Three asynchronous active-low resets enter on the south edge. Each passes a
 reset synchronizer on every clock it serves, so the chip needs no timing
 relation between a reset and any clock. Each reset works alone and at any
-time, and at power-up all three are asserted together. The three together
-also clear the host side's record of a packet open at the egress, so a packet
-cut by them ends without the error trailer, while every other reset or pair
-of resets closes it with the trailer (interface document, *Commands in flight
-at a reset*). The lengths are counted
+time, and at power-up all three are asserted together. A packet open at the
+egress when rst_host_n is asserted is closed by the error trailer whatever
+resets come with it. After the three together the egress first sends a
+closing run of 1,025 trailer words, the last with m_axis_tlast, which a host
+discards when no packet was open (interface document, *Egress packets* and
+*Commands in flight at a reset*), so the first answer after power-up comes
+at least 1,025 clk_host cycles after the release. The lengths are counted
 with the clocks running.
 
 .. list-table::

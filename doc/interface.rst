@@ -242,6 +242,22 @@ the number of payload words up to m_axis_tlast equals the payload count in
 its header, and discards the trailer words that end any other. Answers are
 single words and are never cut.
 
+After the three resets have been asserted together, power-up among them,
+the egress sends a closing run of 1,025 trailer words before any other word,
+with m_axis_tlast on the last one only. The block keeps no record of an open
+packet across that reset, so the run is one word longer than the longest
+payload (1,024 words). A packet that was open at the port, at any of its
+words, then runs past its header's count and is cut by the rule above. When
+no packet was open, the run stands where a packet would start. A trailer
+word never starts a packet, so a host discards a trailer word found at a
+packet start together with the words after it, up to and including the one
+with m_axis_tlast. For example, a dwell-log readout of 20 records cut after
+its header and first record (3 words of 41) is followed by 1,025 trailer
+words, so the host counts 1,027 payload words against 40 and discards the
+packet, and the first answer after the run starts a new packet. Commands are
+taken during the run and their answers follow it. With m_axis_tready high
+the run takes 1,025 clk_host cycles.
+
 Result packet
 -------------
 
@@ -622,10 +638,13 @@ The host side keeps its record of a packet open at the egress across its own
 reset. When the host side comes out of reset, the trailer (two words when
 only the last payload word is missing) leaves before any other word. This
 holds for rst_host_n alone, with rst_core_n and with rst_clock_n. The three
-resets together are the power-up reset, which must start the egress clean
-from an unknown state, and the block cannot tell them from the same reset in
-mid-traffic. They clear the record, so a packet open then ends without a
-trailer, and the next word on the egress starts a new packet or is an answer.
+resets together are also the power-up reset, which starts the egress from an
+unknown state, so they clear the record. The closing run of 1,025 trailer
+words (*Egress packets*) then leaves before any other word and closes a
+packet that was open, wherever the reset fell in it. rst_host_n alone or
+with one other reset during the run does not restart it: after the release
+the run goes on with the words that had not yet left the port, so the port
+gives exactly 1,025. The three together during the run start it again.
 
 Where requests meet
 -------------------

@@ -227,7 +227,13 @@ state and its payload words still due in two registers that only the three
 resets together clear, through a fourth synchronizer on clk_host whose input
 is asserted only while all three are. Every other reset or pair of resets
 therefore leaves them, and the trailer follows when the host side comes out
-of reset. The same trailer ends a packet on its way when the clock monitor
+of reset. The three together, which power-up also uses, start instead a
+closing run of 1,025 trailer words, one more than the longest payload, so
+that a packet open at the port at any of its words runs past its header's
+count and is seen as cut. Two 11-bit counters, loaded by the same
+synchronizer, count the run's words as they enter the egress slice and as
+they leave the port. A host reset during the run reloads the first from the
+second, because the slice loses its words at that reset. The same trailer ends a packet on its way when the clock monitor
 reports clk_core gone, and the rest of that packet is popped from the FIFO
 and dropped as it arrives.
 
