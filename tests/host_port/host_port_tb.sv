@@ -14,6 +14,8 @@ module host_port_tb;
   localparam int ANSWER_CYCLES = 60;
   localparam int CUT_CYCLES = 60;
   localparam int STOP_PROBE_CYCLES = 40;
+  localparam int RUN_WORDS = 1025;
+  localparam int RUN_BREAK_WORDS = 300;
   localparam logic [15:0] REG_SCRATCH = 16'h0034;
 
   localparam string CHECK_A = "A core clock stopped";
@@ -66,16 +68,7 @@ module host_port_tb;
   int errors = 0;
   int errors_of[string];
 
-  // A listed miss is reported as open, not counted as an error
-  string listed_miss = "";
-  int open_misses = 0;
-
   function automatic void fail_in(string check, string text);
-    if (listed_miss != "" && check == area) begin
-      open_misses++;
-      $display("OPEN %0.3f ns [%s] %s (listed miss: %s)", $realtime, check, text, listed_miss);
-      return;
-    end
     errors++;
     if (!errors_of.exists(check))
       errors_of[check] = 0;
@@ -144,7 +137,8 @@ module host_port_tb;
   // Egress monitor. Every word is kept with its tlast and time. Packets are split at tlast and
   // judged by the header's payload count: a packet is whole exactly when its payload words up to
   // tlast number the count, and a cut one ends with the error trailer, twice when only its last
-  // payload word is missing.
+  // payload word is missing. After the three resets together the closing run of error trailers
+  // is taken apart from the packets, up to its word with tlast.
   typedef struct {
     logic [63:0] data;
     logic        last;
@@ -156,7 +150,15 @@ module host_port_tb;
   logic [63:0] head;
   logic [63:0] body[$];
   realtime head_time;
+  int head_index;
   realtime disturb_time = -1.0e9;
+
+  // Closing run: due from the assertion of the three resets together until a trailer with tlast.
+  // run_first is the index in beats at the last such assertion, and run_words counts the trailers
+  // since the run began, across restarts.
+  bit run_due = 0;
+  int run_first = 0;
+  int run_words = 0;
 
   // Answers by tag. They are taken even inside an open packet, where a capture word can never
   // stand for one (its top byte is a sign extension), so that a faulty packet loses no answer.
@@ -229,14 +231,34 @@ module host_port_tb;
                        words));
       note($sformatf("%s cut: %0d payload words up to tlast, count %0d", packet_text(), words, count));
     end
+    record_closed(whole, whole ? words : ((words == count + 1) ? words - 2 : words - 1));
+  endfunction
+
+  function automatic void record_closed(bit whole, int data_words);
+    int tag;
     tag = int'(head[55:48]);
     if (head[63:56] == TYPE_RESULT)
       tag = -1;
     closed_head[tag] = head;
     closed_whole[tag] = whole;
-    closed_data[tag] = whole ? words : ((words == count + 1) ? words - 2 : words - 1);
+    closed_data[tag] = data_words;
     closed_time[tag] = $realtime + SAMPLE_SKEW;
     open = 0;
+  endfunction
+
+  // A packet open at the three resets ends at the closing run's tlast. The host's length rule
+  // counts the run as its payload, so the packet is cut unless the run is too short.
+  function automatic void close_by_run();
+    int count;
+    count = int'(head[47:32]);
+    cut_packets++;
+    if (body.size() + run_words == count)
+      fail($sformatf("%s taken as whole by the length rule: %0d payload words and a closing run of %0d up to tlast make its count",
+                     packet_text(), body.size(), run_words));
+    compare_data(body.size());
+    note($sformatf("%s cut by the closing run: %0d payload words, then %0d run words up to tlast, count %0d",
+                   packet_text(), body.size(), run_words, count));
+    record_closed(0, body.size());
   endfunction
 
   function automatic void take_beat(logic [63:0] data, logic last);
@@ -247,6 +269,25 @@ module host_port_tb;
     beats.push_back(beat);
     if ((data[63:56] == TYPE_ACK || data[63:56] == TYPE_DATA) && last === 1'b1)
       answer_of[int'(data[55:48])] = data;
+
+    // Closing run. Any other word ends it, and is then taken as the host would take it, after
+    // the run's words as payload of a packet left open.
+    if (run_due) begin
+      if (data === TRAILER_WORD) begin
+        run_words++;
+        if (last === 1'b1) begin
+          run_due = 0;
+          if (open)
+            close_by_run();
+        end
+        return;
+      end
+      run_due = 0;
+      if (open)
+        repeat (run_words)
+          body.push_back(TRAILER_WORD);
+    end
+
     if (open) begin
       body.push_back(data);
       if (last === 1'b1)
@@ -265,6 +306,7 @@ module host_port_tb;
       TYPE_RESULT, TYPE_CAPTURE, TYPE_DWELL: begin
         head = data;
         head_time = beat.at;
+        head_index = beats.size() - 1;
         body.delete();
         open = 1;
         if (last === 1'b1)
@@ -297,6 +339,12 @@ module host_port_tb;
     disturb_time = $realtime;
     if (host)
       host_act_pending = 1;
+    if (clock && core && host) begin
+      if (!run_due)
+        run_words = 0;
+      run_due = 1;
+      run_first = beats.size();
+    end
   endfunction
 
   function automatic void resets_released(bit clock, bit core, bit host);
@@ -447,15 +495,221 @@ module host_port_tb;
     end
   endtask
 
-  // B: the power-up reset sends no trailer
-  task automatic check_power_up();
-    area = CHECK_B;
-    host_cycles(100);
-    if (beats.size() > 0)
-      fail($sformatf("power-up: egress word %016h last %b at %0.3f ns before any command, expected none",
-                     beats[0].data, beats[0].last, beats[0].at));
+  // B: closing run after the three resets together
+
+  // Wait for the run's word with tlast, or for a word that ends it early
+  task automatic wait_run(string label, int cycles);
+    realtime limit;
+    limit = $realtime + cycles * PERIOD_HOST;
+    while (run_due && $realtime < limit)
+      @(posedge clk_host);
+    if (run_due) begin
+      fail($sformatf("%s: closing run still without tlast after %0d words", label, run_words));
+      run_due = 0;
+    end
+  endtask
+
+  // The words from index first on must be exactly the run, with tlast on its last word alone.
+  // Returns the index after the run, or -1.
+  function automatic int run_end(int first, string label);
+    for (int i = 0; i < RUN_WORDS; i++) begin
+      if (first + i >= beats.size()) begin
+        fail($sformatf("%s: closing run of %0d error trailers, expected %0d", label, i, RUN_WORDS));
+        return -1;
+      end
+      if (beats[first + i].data !== TRAILER_WORD || beats[first + i].last !== ((i == RUN_WORDS - 1) ? 1'b1 : 1'b0)) begin
+        fail($sformatf("%s: egress word %0d after the three resets is %016h last %b at %0.3f ns, expected error trailer %0d of %0d %s tlast",
+                       label, i + 1, beats[first + i].data, beats[first + i].last, beats[first + i].at, i + 1,
+                       RUN_WORDS, (i == RUN_WORDS - 1) ? "with" : "without"));
+        return -1;
+      end
+    end
+    return first + RUN_WORDS;
+  endfunction
+
+  // A command sent during the run is answered by the first word after it
+  function automatic void answer_after_run(int next, int probe, string label);
+    if (next < 0)
+      return;
+    if (next >= beats.size())
+      fail($sformatf("%s: no egress word after the closing run, expected the answer to READ PLAN_STATUS", label));
+    else if (beats[next].data[63:32] != {TYPE_DATA, 8'(probe), REG_PLAN_STATUS} || beats[next].last !== 1'b1)
+      fail($sformatf("%s: egress word after the closing run is %016h last %b at %0.3f ns, expected DATA for READ PLAN_STATUS (tag %02h) with tlast",
+                     label, beats[next].data, beats[next].last, beats[next].at, probe));
     else
-      note("power-up: no egress word in 100 clk_host cycles after the resets");
+      note($sformatf("%s: closing run of %0d words from %0.3f to %0.3f ns, then the answer", label, RUN_WORDS,
+                     beats[next - RUN_WORDS].at, beats[next - 1].at));
+  endfunction
+
+  // The host's view of the packet with its header at index start: it runs to the first tlast
+  // and is whole exactly when its payload words there number the header's count. Returns the
+  // index after it.
+  function automatic int host_packet_end(int start, output bit whole);
+    int index;
+    index = start;
+    while (index < beats.size() && beats[index].last !== 1'b1)
+      index++;
+    whole = index < beats.size() && index - start == int'(beats[start].data[47:32]);
+    return index + 1;
+  endfunction
+
+  function automatic int answer_index(int start, int tag);
+    for (int i = start; i < beats.size(); i++)
+      if (beats[i].data[63:48] == {TYPE_DATA, 8'(tag)} && beats[i].last === 1'b1)
+        return i;
+    return -1;
+  endfunction
+
+  // The power-up reset: the run before any other word, and a command sent at the release
+  // answered after it
+  task automatic check_power_up();
+    int probe;
+    int next;
+    bit answered;
+    logic [63:0] reply;
+    area = CHECK_B;
+    probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
+    wait_run("power-up", RUN_WORDS + ANSWER_CYCLES);
+    answer(probe, ANSWER_CYCLES, reply, answered);
+    next = run_end(0, "power-up");
+    answer_after_run(next, probe, "power-up");
+  endtask
+
+  // A capture readout of post + 1 words cut by the three resets, 1 ns after the clk_host edge
+  // at which point payload words had left
+  task automatic closing_run_cut(int post, int point);
+    string label;
+    int tag;
+    int probe;
+    int header;
+    int packet_end;
+    int probe_at;
+    int next;
+    bit ok;
+    bit reached;
+    bit whole;
+    bit answered;
+    logic [63:0] reply;
+    area = CHECK_B;
+    label = $sformatf("three resets after %0d of %0d payload words", point, post + 1);
+    arm_capture(post, ok);
+    if (ok)
+      reference_readout(post + 1, ok);
+    if (!ok)
+      return;
+    tag = send(OP_CAPTURE, 16'h0000, 32'd0);
+    wait_words(tag, point, 4000, reached);
+    if (!reached) begin
+      fail($sformatf("%s: capture readout did not reach %0d payload words", label, point));
+      wait_egress_quiet(20);
+      return;
+    end
+    header = head_index;
+    #(RESET_AFTER_EDGE_NS);
+    pulse_resets(PAIR_RESET_NS, PAIR_RESET_NS, PAIR_RESET_NS);
+    probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
+    wait_run(label, RUN_WORDS + ANSWER_CYCLES);
+    answer(probe, ANSWER_CYCLES, reply, answered);
+    next = run_end(run_first, label);
+    answer_after_run(next, probe, label);
+
+    // The host's length rule on the cut packet
+    packet_end = host_packet_end(header, whole);
+    probe_at = answer_index(header, probe);
+    if (whole)
+      fail($sformatf("%s: the length rule takes packet %016h as whole, with %0d payload words up to tlast", label,
+                     beats[header].data, packet_end - header - 1));
+    if (probe_at >= 0 && probe_at < packet_end)
+      fail($sformatf("%s: the length rule takes the answer %016h as payload word %0d of packet %016h", label,
+                     beats[probe_at].data, probe_at - header, beats[header].data));
+    expect_valid = 0;
+    wait_egress_quiet(20);
+    wait_core_up(label, ok);
+  endtask
+
+  // Three resets together 1 ns after a clk_host edge, with no packet open, and a wait until the
+  // run has sent RUN_BREAK_WORDS words
+  task automatic start_run(string label, output bit reached);
+    realtime limit;
+    @(posedge clk_host);
+    #(RESET_AFTER_EDGE_NS);
+    pulse_resets(PAIR_RESET_NS, PAIR_RESET_NS, PAIR_RESET_NS);
+    limit = $realtime + (RUN_BREAK_WORDS + ANSWER_CYCLES) * PERIOD_HOST;
+    while (run_due && beats.size() - run_first < RUN_BREAK_WORDS && $realtime < limit)
+      @(posedge clk_host);
+    reached = run_due && beats.size() - run_first >= RUN_BREAK_WORDS;
+    if (!reached) begin
+      fail($sformatf("%s: the closing run did not reach %0d words, %0d egress words after the three resets", label,
+                     RUN_BREAK_WORDS, beats.size() - run_first));
+      run_due = 0;
+      wait_egress_quiet(20);
+    end
+  endtask
+
+  // rst_host_n, alone or with rst_core_n, during the run: the port still sends the run once
+  task automatic run_host_reset(bit core);
+    string label;
+    int first;
+    int probe;
+    int next;
+    int sent;
+    bit ok;
+    bit reached;
+    bit answered;
+    logic [63:0] reply;
+    area = CHECK_B;
+    label = {"rst_host_n", core ? " with rst_core_n" : " alone", " during the closing run"};
+    start_run(label, reached);
+    if (!reached)
+      return;
+    first = run_first;
+    sent = beats.size() - first;
+    #(RESET_AFTER_EDGE_NS);
+    pulse_resets(0, core ? PAIR_RESET_NS : 0, PAIR_RESET_NS);
+    probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
+    wait_run(label, RUN_WORDS + ANSWER_CYCLES);
+    answer(probe, ANSWER_CYCLES, reply, answered);
+    note($sformatf("%s: reset after %0d run words", label, sent));
+    next = run_end(first, label);
+    answer_after_run(next, probe, label);
+    wait_egress_quiet(20);
+    wait_core_up(label, ok);
+  endtask
+
+  // The three resets again during the run: the run starts again from its first word
+  task automatic run_restart();
+    string label;
+    int first;
+    int second;
+    int probe;
+    int next;
+    bit ok;
+    bit reached;
+    bit answered;
+    logic [63:0] reply;
+    area = CHECK_B;
+    label = "three resets again during the closing run";
+    start_run(label, reached);
+    if (!reached)
+      return;
+    first = run_first;
+    #(RESET_AFTER_EDGE_NS);
+    pulse_resets(PAIR_RESET_NS, PAIR_RESET_NS, PAIR_RESET_NS);
+    second = run_first;
+    probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
+    wait_run(label, RUN_WORDS + ANSWER_CYCLES);
+    answer(probe, ANSWER_CYCLES, reply, answered);
+    note($sformatf("%s: second reset after %0d run words", label, second - first));
+    for (int i = first; i < second; i++)
+      if (beats[i].data !== TRAILER_WORD || beats[i].last !== 1'b0) begin
+        fail($sformatf("%s: egress word %0d of the first run is %016h last %b, expected the error trailer without tlast",
+                       label, i - first + 1, beats[i].data, beats[i].last));
+        break;
+      end
+    next = run_end(second, label);
+    answer_after_run(next, probe, label);
+    wait_egress_quiet(20);
+    wait_core_up(label, ok);
   endtask
 
   // C: every CAPTURE_STATUS read that shows done shows the final count
@@ -622,7 +876,8 @@ module host_port_tb;
     end
   endtask
 
-  // B: one packet open at the port when resets fall together, 1 ns after a clk_host edge
+  // B: one packet open at the port when rst_host_n falls with one other reset or alone, 1 ns after
+  // a clk_host edge
   task automatic pair_case(bit clock, bit core);
     string name;
     int tag;
@@ -634,13 +889,7 @@ module host_port_tb;
     logic [63:0] reply;
     realtime release_time;
     area = CHECK_B;
-    name = {"rst_host_n", core ? " with rst_core_n" : "", clock ? (core ? " and rst_clock_n" : " with rst_clock_n") : ""};
-
-    // The three resets together are the power-up reset, which must start the egress clean from
-    // an unknown state, so the block forgets the open packet there. The trailer that the
-    // interface would want is checked all the same and reported as an open miss.
-    if (clock && core)
-      listed_miss = "all three resets together clear the record of the open packet, as at power-up";
+    name = {"rst_host_n", core ? " with rst_core_n" : "", clock ? " with rst_clock_n" : ""};
     arm_capture(7, ok);
     if (ok)
       reference_readout(8, ok);
@@ -670,7 +919,6 @@ module host_port_tb;
       fail($sformatf("%s: no answer to READ PLAN_STATUS after the release", name));
     expect_valid = 0;
     wait_egress_quiet(20);
-    listed_miss = "";
     if (clock || core)
       wait_core_up(name, ok);
   endtask
@@ -787,9 +1035,15 @@ module host_port_tb;
     cut_sweep(0, 7);
     cut_sweep(1, 5);
     pair_case(1, 0);
-    pair_case(1, 1);
     pair_case(0, 0);
     pair_case(0, 1);
+    for (int point = 0; point < 8; point++)
+      closing_run_cut(7, point);
+    closing_run_cut(1023, 0);
+    closing_run_cut(1023, 1023);
+    run_host_reset(0);
+    run_host_reset(1);
+    run_restart();
     clock_stop_case(40);
     clock_stop_case(120);
     clock_stop_case(300);
@@ -803,9 +1057,6 @@ module host_port_tb;
     report_check(CHECK_D);
     report_check(CHECK_BENCH);
     $display("FIGURE egress_words %0d", beats.size());
-    if (open_misses > 0)
-      $display("OPEN: host port check B, %0d lines: rst_host_n with rst_core_n and rst_clock_n closes no packet with the error trailer",
-               open_misses);
     if (errors > 0)
       $fatal(1, "HOST PORT FAIL %0d errors in%s", errors, failed_checks());
     $display("HOST PORT PASS");
