@@ -18,6 +18,7 @@ module crossings_tb;
   localparam int STALL_MAX_CYCLES = 1500;
   localparam int CAPTURE_POST = 1023;
   localparam int CAPTURE_WORDS = 1024;
+  localparam int RUN_WORDS = 1025;
   localparam logic [15:0] REG_SCRATCH = 16'h0034;
   localparam logic [15:0] REG_UNLISTED = 16'h0038;
   localparam logic [7:0] OP_UNKNOWN = 8'h7E;
@@ -260,6 +261,7 @@ module crossings_tb;
   int last_frame_seq = -1;
   logic [63:0] capture_first[$];
   int captures_seen = 0;
+  int run_left = 0;
 
   // Counts for the summary
   int count_core_reads = 0;
@@ -278,6 +280,7 @@ module crossings_tb;
   int count_plan_switches = 0;
   int count_reset_values = 0;
   int count_egress_words = 0;
+  int count_run_words = 0;
   int count_stalled_cycles = 0;
   int count_sweeps = 0;
   int count_ready_checked = 0;
@@ -611,6 +614,22 @@ module crossings_tb;
 
   function automatic void take_word(logic [63:0] word, logic last);
     count_egress_words++;
+
+    // Closing run after the three resets together: exactly RUN_WORDS error trailers before any
+    // other word, tlast on the last alone
+    if (run_left > 0) begin
+      if (word === TRAILER_WORD && last === ((run_left == 1) ? 1'b1 : 1'b0)) begin
+        run_left--;
+        count_run_words++;
+        if (run_left == 0)
+          note($sformatf("closing run of %0d error trailers ended", RUN_WORDS));
+        return;
+      end
+      fail("egress", $sformatf("word %016h last %b after %0d words of the closing run, expected error trailer %0d of %0d",
+                               word, last, RUN_WORDS - run_left, RUN_WORDS - run_left + 1, RUN_WORDS));
+      run_left = 0;
+    end
+
     if (!in_packet) begin
       packet_words.delete();
       packet_words.push_back(word);
@@ -894,6 +913,16 @@ module crossings_tb;
     note($sformatf("resets asserted (clock %b, core %b, host %b), %0d commands outstanding, crossing %s",
                    clock, core, host, outstanding.num(), crossing_state()));
     resets_seen++;
+
+    // The three resets together end a packet open at the port with the closing run
+    if (clock && core && host) begin
+      run_left = RUN_WORDS;
+      if (in_packet) begin
+        in_packet = 0;
+        packet_cut();
+      end
+    end
+
     if (core || clock) begin
       core_resets++;
       model_before = model_now;
@@ -1896,6 +1925,8 @@ module crossings_tb;
       host_cycles(1);
     if (in_packet)
       fail("egress", "packet left open at the end");
+    if (run_left > 0)
+      fail("egress", $sformatf("closing run still open at the end, %0d words short", run_left));
     if (count_down_required == 0)
       fail("reset", "no command was taken while the core was down");
 
@@ -1905,8 +1936,8 @@ module crossings_tb;
              count_core_reads, count_core_writes, count_bad_address, count_case_answers);
     $display("result FIFO            %0d results bit for bit (%0d skipped after rst_host_n), %0d framed only, %0d cut by a trailer",
              count_results_exact, count_results_skipped, count_results_framed, count_cut);
-    $display("result FIFO            %0d capture words against the first readout, %0d egress words, %0d stalled cycles",
-             count_capture_words, count_egress_words, count_stalled_cycles);
+    $display("result FIFO            %0d capture words against the first readout, %0d egress words (%0d of closing runs), %0d stalled cycles",
+             count_capture_words, count_egress_words, count_run_words, count_stalled_cycles);
     $display("reset synchronizers    %0d core and %0d host resets after power-up (%0d in the sweeps), %0d lost to rst_host_n, %0d registers at reset value",
              core_resets - 1, host_resets - 1, count_sweeps, count_lost, count_reset_values);
     $display("status synchronizers   %0d CORE_DOWN answers, %0d of them required (core in reset or clock stopped)",
