@@ -20,6 +20,7 @@ module carrier_cut_tb;
   localparam logic [7:0] TYPE_CAPTURE = 8'h91;
   localparam logic [7:0] TYPE_DWELL_LOG = 8'h92;
   localparam logic [63:0] TRAILER_WORD = 64'hEE00_0000_0000_0000;
+  localparam int RUN_WORDS = 1025;
 
   // Frame layout: the first data symbol's centre is 180 samples after the SOF's first centre
   localparam int FIRST_DATA_SAMPLES = 180;
@@ -133,12 +134,24 @@ module carrier_cut_tb;
   result_packet open_result;
   int payload_left = 0;
   bit payload_kept = 0;
+  int run_left = 0;
 
   function automatic int port_position();
     return u_source.running ? int'(u_source.sent) - 1 : -1;
   endfunction
 
   function automatic void take(logic [63:0] word, logic last);
+    // Closing run after the three resets together: exactly RUN_WORDS error trailers before any
+    // other word, tlast on the last alone
+    if (run_left > 0) begin
+      if (word === TRAILER_WORD && last === ((run_left == 1) ? 1'b1 : 1'b0)) begin
+        run_left--;
+        return;
+      end
+      fail($sformatf("egress word %016h with tlast %b after %0d words of the closing run, expected error trailer %0d of %0d",
+                     word, last, RUN_WORDS - run_left, RUN_WORDS - run_left + 1, RUN_WORDS));
+      run_left = 0;
+    end
     if (payload_left > 0) begin
       if (word === TRAILER_WORD && last === 1'b1) begin
         fail("a packet was cut by an error trailer");
@@ -591,11 +604,17 @@ module carrier_cut_tb;
       $fatal(1, "CARRIER CUT FAIL %s: %s", scene, problem);
     note($sformatf("%s: %s, %0d samples, %0d frames of %0d samples", name, folder, u_source.samples.size(),
                    frame_starts.size(), u_source.frame_samples));
+
+    // A packet open at the three resets ends with the closing run, which comes before any answer
+    payload_left = 0;
+    run_left = RUN_WORDS;
     pulse_resets(RESET_NS, RESET_NS, RESET_NS);
     u_link.idle(4);
     wait_core_up();
+    if (run_left > 0)
+      fail($sformatf("closing run after the three resets %0d words short", run_left));
+    run_left = 0;
     results.delete();
-    payload_left = 0;
     send_words(u_source.setup_words);
   endtask
 
