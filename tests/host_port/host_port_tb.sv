@@ -40,6 +40,7 @@ module host_port_tb;
   real period_b = 1.25;
   int slip_ps = 0;
   string case_root = "tests/cases";
+  bit fault_short_run = 0;
 
   function automatic void read_options();
     void'($value$plusargs("grade=%d", grade));
@@ -51,6 +52,7 @@ module host_port_tb;
     end
     void'($value$plusargs("slip_ps=%d", slip_ps));
     void'($value$plusargs("cases=%s", case_root));
+    fault_short_run = $test$plusargs("fault_short_run");
   endfunction
 
   // Bench random numbers, independent of the simulator's generator
@@ -922,6 +924,22 @@ module host_port_tb;
     if (clock || core)
       wait_core_up(name, ok);
   endtask
+
+  // Planted fault: tlast forced onto word 1,024 of every closing run, which ends it one word short
+  initial begin
+    read_options();
+    if (fault_short_run) begin
+      note("fault planted: m_axis_tlast forced high on word 1,024 of each closing run");
+      forever begin
+        @(posedge clk_host);
+        #(0.1);
+        if (run_due && beats.size() - run_first == RUN_WORDS - 1)
+          force m_axis_tlast = 1'b1;
+        else
+          release m_axis_tlast;
+      end
+    end
+  end
 
   // A: clk_a stopped low while a readout of 1,025 words is on its way
   task automatic clock_stop_case(int stop_words);
