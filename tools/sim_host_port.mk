@@ -5,9 +5,9 @@ HOST_PORT_FILES := $(SIM_COMMON) tb/sifaka_evm_tb_pkg.sv tests/host_port/host_po
 HOST_PORT_DIR := $(SIM_DIR)/host_port
 HOST_PORT_SIM = poppy sim $(POPPY_FLAGS) -f $(HOST_PORT_DIR)/files.f --top host_port_tb
 
-.PHONY: host-port host-port-g2
+.PHONY: host-port host-port-g2 host-port-bad
 
-sim-checks: host-port host-port-g2
+sim-checks: host-port host-port-g2 host-port-bad
 
 $(HOST_PORT_DIR)/files.f: $(HOST_PORT_FILES) $(SIM_INCLUDES) $(SIM_RTL_FILES) $(SIM_SRAM_MODELS) $(SIM_RTL_CELLS) design.json
 	@mkdir -p $(dir $@)
@@ -24,6 +24,10 @@ host-port: $(HOST_PORT_DIR)/files.f
 
 host-port-g2: $(HOST_PORT_DIR)/files.f
 	$(call host_port_run,2,$(HOST_PORT_DIR)/g2_run.log)
+
+# A closing run one word short lets a 1,024-word readout cut after its header pass as whole
+host-port-bad: $(HOST_PORT_DIR)/files.f
+	$(call sim_fail,$(HOST_PORT_DIR)/bad.log,ERROR .*\[B resets together\] packet 91[0-9a-f]{2}0400[0-9a-f]{8} .*taken as whole by the length rule: 0 payload words and a closing run of 1024,$(HOST_PORT_SIM) +grade=1 +fault_short_run)
 
 # Including this file leaves the including makefile's default goal as it was
 .DEFAULT_GOAL := $(HOST_PORT_DEFAULT_GOAL)
