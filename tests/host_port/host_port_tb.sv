@@ -930,10 +930,12 @@ module host_port_tb;
     read_options();
     if (fault_short_run) begin
       note("fault planted: m_axis_tlast forced high on word 1,024 of each closing run");
+
+      // After each clk_host edge the port holds the word that follows those already taken
       forever begin
         @(posedge clk_host);
         #(0.1);
-        if (run_due && beats.size() - run_first == RUN_WORDS - 1)
+        if (run_due && beats.size() - run_first == RUN_WORDS - 2)
           force m_axis_tlast = 1'b1;
         else
           release m_axis_tlast;
