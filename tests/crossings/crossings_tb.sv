@@ -173,6 +173,8 @@ module crossings_tb;
     forever begin
       host_rises++;
       host_rise_time = $realtime;
+      if (core_rise_time == $realtime)
+        coincident_edge = host_rises;
       clk_host = 1'b1;
       #(DRIVE_SKEW);
       host_drive();
@@ -292,6 +294,7 @@ module crossings_tb;
   int request_tag = -1;
   longint request_edge_of[256];
   longint slot_edge = -1;
+  longint coincident_edge = -1;
   longint core_rises = 0;
   realtime core_rise_time = -1.0;
   realtime core_rise_time_before = -1.0;
@@ -318,6 +321,8 @@ module crossings_tb;
     core_rises++;
     core_rise_time_before = core_rise_time;
     core_rise_time = $realtime;
+    if (host_rise_time == $realtime)
+      coincident_edge = host_rises;
   end
 
   // s_axis_tready after every release of rst_host_n
@@ -1384,7 +1389,15 @@ module crossings_tb;
     end
     slot_edges = int'(slot_edge - request_edge);
     slot_seen[slot_edges]++;
-    if (!slot_allowed(slot_edges) && tally["slot wrong"]++ == 0)
+
+    // A clk_core edge at the very instant of a clk_host edge on the way races it in the simulator,
+    // as a synchronizer would go metastable in silicon, so the slot may then come one edge late
+    if (!slot_allowed(slot_edges) && slot_allowed(slot_edges - 1) && coincident_edge >= request_edge
+        && coincident_edge <= slot_edge) begin
+      tally["slot raced"]++;
+      note($sformatf("answer to %s %016h entered the answer slot at A+%0d, one edge late after a clk_core edge at the instant of clk_host edge A+%0d",
+                     label, c.word, slot_edges, coincident_edge - request_edge));
+    end else if (!slot_allowed(slot_edges) && tally["slot wrong"]++ == 0)
       fail("register crossing", $sformatf("answer to %s %016h entered the answer slot at clk_host edge A+%0d in plan %s at grade %0d, expected %s",
                                           label, c.word, slot_edges, current_plan == 1 ? "B" : "A", grade, slot_text()));
   endtask
@@ -1697,10 +1710,10 @@ module crossings_tb;
                        count_of("probe inside"), count_of("probe inside own"), count_of("probe inside down"),
                        count_of("probe after"), count_of("probe wrong"), counts_text(late_down_seen), counts_text(reset_seen),
                        count_of("reset edges wrong"), CORE_RESET_EDGES, counts_text(early_seen), counts_text(late_seen));
-    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at %s)",
+    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at %s, %0d one edge late on a coincident clk_core edge)",
              name, read ? "read" : "write", 2 * (SWEEP_LAST - SWEEP_FIRST + 1), at(SWEEP_FIRST), at(SWEEP_LAST), text,
              counts_text(accept_seen), count_of("accept wrong"), ACCEPT_EDGES, counts_text(slot_seen),
-             count_of("slot wrong"), slot_text());
+             count_of("slot wrong"), slot_text(), count_of("slot raced"));
     egress_mode = EGRESS_RANDOM;
     traffic_hold = 0;
   endtask
