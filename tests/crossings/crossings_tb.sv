@@ -18,6 +18,7 @@ module crossings_tb;
   localparam int STALL_MAX_CYCLES = 1500;
   localparam int CAPTURE_POST = 1023;
   localparam int CAPTURE_WORDS = 1024;
+  localparam int RUN_WORDS = 1025;
   localparam logic [15:0] REG_SCRATCH = 16'h0034;
   localparam logic [15:0] REG_UNLISTED = 16'h0038;
   localparam logic [7:0] OP_UNKNOWN = 8'h7E;
@@ -172,6 +173,8 @@ module crossings_tb;
     forever begin
       host_rises++;
       host_rise_time = $realtime;
+      if (core_rise_time == $realtime)
+        coincident_edge = host_rises;
       clk_host = 1'b1;
       #(DRIVE_SKEW);
       host_drive();
@@ -260,6 +263,7 @@ module crossings_tb;
   int last_frame_seq = -1;
   logic [63:0] capture_first[$];
   int captures_seen = 0;
+  int run_left = 0;
 
   // Counts for the summary
   int count_core_reads = 0;
@@ -278,6 +282,7 @@ module crossings_tb;
   int count_plan_switches = 0;
   int count_reset_values = 0;
   int count_egress_words = 0;
+  int count_run_words = 0;
   int count_stalled_cycles = 0;
   int count_sweeps = 0;
   int count_ready_checked = 0;
@@ -289,6 +294,7 @@ module crossings_tb;
   int request_tag = -1;
   longint request_edge_of[256];
   longint slot_edge = -1;
+  longint coincident_edge = -1;
   longint core_rises = 0;
   realtime core_rise_time = -1.0;
   realtime core_rise_time_before = -1.0;
@@ -315,6 +321,8 @@ module crossings_tb;
     core_rises++;
     core_rise_time_before = core_rise_time;
     core_rise_time = $realtime;
+    if (host_rise_time == $realtime)
+      coincident_edge = host_rises;
   end
 
   // s_axis_tready after every release of rst_host_n
@@ -611,6 +619,22 @@ module crossings_tb;
 
   function automatic void take_word(logic [63:0] word, logic last);
     count_egress_words++;
+
+    // Closing run after the three resets together: exactly RUN_WORDS error trailers before any
+    // other word, tlast on the last alone
+    if (run_left > 0) begin
+      if (word === TRAILER_WORD && last === ((run_left == 1) ? 1'b1 : 1'b0)) begin
+        run_left--;
+        count_run_words++;
+        if (run_left == 0)
+          note($sformatf("closing run of %0d error trailers ended", RUN_WORDS));
+        return;
+      end
+      fail("egress", $sformatf("word %016h last %b after %0d words of the closing run, expected error trailer %0d of %0d",
+                               word, last, RUN_WORDS - run_left, RUN_WORDS - run_left + 1, RUN_WORDS));
+      run_left = 0;
+    end
+
     if (!in_packet) begin
       packet_words.delete();
       packet_words.push_back(word);
@@ -894,6 +918,16 @@ module crossings_tb;
     note($sformatf("resets asserted (clock %b, core %b, host %b), %0d commands outstanding, crossing %s",
                    clock, core, host, outstanding.num(), crossing_state()));
     resets_seen++;
+
+    // The three resets together end a packet open at the port with the closing run
+    if (clock && core && host) begin
+      run_left = RUN_WORDS;
+      if (in_packet) begin
+        in_packet = 0;
+        packet_cut();
+      end
+    end
+
     if (core || clock) begin
       core_resets++;
       model_before = model_now;
@@ -1355,7 +1389,15 @@ module crossings_tb;
     end
     slot_edges = int'(slot_edge - request_edge);
     slot_seen[slot_edges]++;
-    if (!slot_allowed(slot_edges) && tally["slot wrong"]++ == 0)
+
+    // A clk_core edge at the very instant of a clk_host edge on the way races it in the simulator,
+    // as a synchronizer would go metastable in silicon, so the slot may then come one edge late
+    if (!slot_allowed(slot_edges) && slot_allowed(slot_edges - 1) && coincident_edge >= request_edge
+        && coincident_edge <= slot_edge) begin
+      tally["slot raced"]++;
+      note($sformatf("answer to %s %016h entered the answer slot at A+%0d, one edge late after a clk_core edge at the instant of clk_host edge A+%0d",
+                     label, c.word, slot_edges, coincident_edge - request_edge));
+    end else if (!slot_allowed(slot_edges) && tally["slot wrong"]++ == 0)
       fail("register crossing", $sformatf("answer to %s %016h entered the answer slot at clk_host edge A+%0d in plan %s at grade %0d, expected %s",
                                           label, c.word, slot_edges, current_plan == 1 ? "B" : "A", grade, slot_text()));
   endtask
@@ -1668,10 +1710,10 @@ module crossings_tb;
                        count_of("probe inside"), count_of("probe inside own"), count_of("probe inside down"),
                        count_of("probe after"), count_of("probe wrong"), counts_text(late_down_seen), counts_text(reset_seen),
                        count_of("reset edges wrong"), CORE_RESET_EDGES, counts_text(early_seen), counts_text(late_seen));
-    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at %s)",
+    $display("SWEEP %s %s, %0d points from %s to %s: %s; A at edge %s after s_axis (%0d not at %0d), answer slot at A+%s (%0d not at %s, %0d one edge late on a coincident clk_core edge)",
              name, read ? "read" : "write", 2 * (SWEEP_LAST - SWEEP_FIRST + 1), at(SWEEP_FIRST), at(SWEEP_LAST), text,
              counts_text(accept_seen), count_of("accept wrong"), ACCEPT_EDGES, counts_text(slot_seen),
-             count_of("slot wrong"), slot_text());
+             count_of("slot wrong"), slot_text(), count_of("slot raced"));
     egress_mode = EGRESS_RANDOM;
     traffic_hold = 0;
   endtask
@@ -1896,6 +1938,8 @@ module crossings_tb;
       host_cycles(1);
     if (in_packet)
       fail("egress", "packet left open at the end");
+    if (run_left > 0)
+      fail("egress", $sformatf("closing run still open at the end, %0d words short", run_left));
     if (count_down_required == 0)
       fail("reset", "no command was taken while the core was down");
 
@@ -1905,8 +1949,8 @@ module crossings_tb;
              count_core_reads, count_core_writes, count_bad_address, count_case_answers);
     $display("result FIFO            %0d results bit for bit (%0d skipped after rst_host_n), %0d framed only, %0d cut by a trailer",
              count_results_exact, count_results_skipped, count_results_framed, count_cut);
-    $display("result FIFO            %0d capture words against the first readout, %0d egress words, %0d stalled cycles",
-             count_capture_words, count_egress_words, count_stalled_cycles);
+    $display("result FIFO            %0d capture words against the first readout, %0d egress words (%0d of closing runs), %0d stalled cycles",
+             count_capture_words, count_egress_words, count_run_words, count_stalled_cycles);
     $display("reset synchronizers    %0d core and %0d host resets after power-up (%0d in the sweeps), %0d lost to rst_host_n, %0d registers at reset value",
              core_resets - 1, host_resets - 1, count_sweeps, count_lost, count_reset_values);
     $display("status synchronizers   %0d CORE_DOWN answers, %0d of them required (core in reset or clock stopped)",
