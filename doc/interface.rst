@@ -255,8 +255,10 @@ with m_axis_tlast. For example, a dwell-log readout of 20 records cut after
 its header and first record (3 words of 41) is followed by 1,025 trailer
 words, so the host counts 1,027 payload words against 40 and discards the
 packet, and the first answer after the run starts a new packet. Commands are
-taken during the run and their answers follow it. With m_axis_tready high
-the run takes 1,025 clk_host cycles.
+taken during the run and their answers wait behind it in the response
+queue. The egress register slice holds run words meanwhile, so an answer of
+the host side that finds the queue's eight places taken is dropped as
+above. With m_axis_tready high the run takes 1,025 clk_host cycles.
 
 Result packet
 -------------
