@@ -1,18 +1,23 @@
-// Frames cut by CTRL.run = 0 or by a loss of frame lock, and the reference sets of the next lock
+// Frames cut by CTRL.run = 0 or a loss of frame lock, and a dwell-log readout cut by the three resets
 `timescale 1ns/1ps
 `include "bench_setup.svh"
 module carrier_cut_tb;
 
   localparam real RESET_NS = 30.0;
-  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real WATCHDOG_NS = 4.0e6;
   localparam logic [31:0] ID_VALUE = 32'h51FA_0100;
 
   localparam logic [15:0] REG_CTRL = 16'h0004;
   localparam logic [15:0] REG_STATUS = 16'h0008;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_BEAM = 16'h0100;
+  localparam logic [15:0] REG_DWELL_COUNT = 16'h002C;
+  localparam logic [15:0] REG_PLAN_STATUS = 16'h8000;
   localparam logic [31:0] CTRL_RUN = 32'h5;
   localparam logic [31:0] CTRL_STOP = 32'h4;
+
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_DWELL_LOG_READ = 8'h11;
 
   localparam logic [7:0] TYPE_ACK = 8'h81;
   localparam logic [7:0] TYPE_DATA = 8'h82;
@@ -36,6 +41,12 @@ module carrier_cut_tb;
   localparam int EVM_LIMIT = 1311;
   localparam int OFFSET_LIMIT = 128;
 
+  // Dwell-log readout cut by the three resets
+  localparam int LOG_RECORDS = 20;
+  localparam real CUT_RESET_NS = 24.0;
+  localparam real RESET_AFTER_EDGE_NS = 1.0;
+  localparam int CUT_WAIT_CYCLES = 4000;
+
   `SIFAKA_EVM_SIGNALS(= 1'b0)
   `SIFAKA_EVM_DUT
   `SIFAKA_EVM_CLOCKS(0)
@@ -50,7 +61,7 @@ module carrier_cut_tb;
   `SIFAKA_EVM_SAMPLE_SOURCE(0)
 
   // Verdict, counted by check
-  int errors[3];
+  int errors[4];
   string error_lines[$];
   string scene = "bench";
   int scene_check = 0;
@@ -136,11 +147,27 @@ module carrier_cut_tb;
   bit payload_kept = 0;
   int run_left = 0;
 
+  // Every egress word as taken, and the index of the last header
+  typedef struct {
+    logic [63:0] data;
+    logic        last;
+    realtime     at;
+  } beat_t;
+
+  beat_t beats[$];
+  int open_index = -1;
+
   function automatic int port_position();
     return u_source.running ? int'(u_source.sent) - 1 : -1;
   endfunction
 
   function automatic void take(logic [63:0] word, logic last);
+    beat_t beat;
+    beat.data = word;
+    beat.last = last;
+    beat.at = $realtime;
+    beats.push_back(beat);
+
     // Closing run after the three resets together: exactly RUN_WORDS error trailers before any
     // other word, tlast on the last alone
     if (run_left > 0) begin
@@ -171,6 +198,7 @@ module carrier_cut_tb;
     case (word[63:56])
       TYPE_ACK, TYPE_DATA: ;
       TYPE_RESULT: begin
+        open_index = beats.size() - 1;
         open_result = new();
         open_result.header = word;
         open_result.position = port_position();
@@ -180,6 +208,7 @@ module carrier_cut_tb;
           fail($sformatf("result header %016h with %0d payload words", word, payload_left));
       end
       TYPE_CAPTURE, TYPE_DWELL_LOG: begin
+        open_index = beats.size() - 1;
         payload_left = int'(word[47:32]);
         payload_kept = 0;
       end
@@ -187,8 +216,10 @@ module carrier_cut_tb;
     endcase
   endfunction
 
-  // Sampled like the host link, half a clk_host cycle from the block's edge
-  always @(negedge clk_host)
+  // Words are taken at the rising edge that completes their transfer. A reset that falls half a
+  // cycle later then drops the word shown after that edge, which a sample at the falling edge
+  // would have counted.
+  always @(posedge clk_host)
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       take(m_axis_tdata, m_axis_tlast);
 
@@ -801,6 +832,122 @@ module carrier_cut_tb;
       fail($sformatf("cannot run: %0d results of the second lock's frame_seq 2, expected 1", found_after));
   endtask
 
+  // Check 3. The 16APSK stream runs until the dwell log holds LOG_RECORDS records or more, then a
+  // DWELL_LOG_READ is cut by the three resets after its first record, or before its last.
+  task automatic check_dwell_log_cut(int seed, string folder, bit before_last);
+    string label;
+    logic [31:0] records;
+    int status;
+    int tag;
+    int probe;
+    int header;
+    int count;
+    int cut_after;
+    int run_first;
+    int answer_at;
+    int packet_end;
+    realtime limit;
+
+    label = before_last ? "before the last record" : "after the first record";
+    start_scene(3, seed, {"16APSK stream, dwell-log readout cut ", label}, {folder, $sformatf("/cut_16apsk_%0d", seed)});
+    u_source.start();
+
+    // Twenty dwells and a frame
+    wait_position(frame_starts[0] + LOG_RECORDS * u_source.loop_distance + u_source.frame_samples);
+    u_link.read_register(REG_DWELL_COUNT, records, status);
+    if (status != 0 || records < LOG_RECORDS) begin
+      fail($sformatf("cannot run: DWELL_COUNT %0d (status %0d) after %0d dwells, expected at least %0d", records,
+                     status, LOG_RECORDS, LOG_RECORDS));
+      u_source.stop();
+      return;
+    end
+
+    // Words are taken at the rising edge, so the count is read a quarter cycle after it
+    tag = u_link.push_command(OP_DWELL_LOG_READ, 16'h0000, 32'd0);
+    header = -1;
+    count = 0;
+    cut_after = 1;
+    limit = $realtime + CUT_WAIT_CYCLES * PERIOD_HOST;
+    while ($realtime < limit && !u_link.answers.exists(tag)) begin
+      @(posedge clk_host);
+      #(PERIOD_HOST / 4);
+      if (header < 0 && open_index >= 0 && beats[open_index].data[63:48] == {TYPE_DWELL_LOG, 8'(tag)}) begin
+        header = open_index;
+        count = int'(beats[header].data[47:32]);
+        if (before_last)
+          cut_after = count - 1;
+      end
+      if (header >= 0 && beats.size() - 1 - header >= cut_after)
+        break;
+    end
+    if (header < 0 || count < LOG_RECORDS || beats.size() - 1 - header != cut_after) begin
+      fail($sformatf("cannot run: dwell-log packet %016h (answer %016h), %0d payload words taken, expected at least %0d records and a cut after %0d",
+                     (header < 0) ? 64'd0 : beats[header].data, u_link.answers.exists(tag) ? u_link.answers[tag] : 64'd0,
+                     (header < 0) ? 0 : beats.size() - 1 - header, LOG_RECORDS, cut_after));
+      u_source.stop();
+      u_link.idle(2 * count + 100);
+      return;
+    end
+
+    // The three resets together, 1 ns after the edge that took payload word cut_after
+    #(RESET_AFTER_EDGE_NS - PERIOD_HOST / 4);
+    note($sformatf("DWELL_COUNT %0d, dwell-log packet %016h, three resets after %0d of its %0d payload words", records,
+                   beats[header].data, cut_after, count));
+    payload_left = 0;
+    run_left = RUN_WORDS;
+    run_first = beats.size();
+    pulse_resets(CUT_RESET_NS, CUT_RESET_NS, CUT_RESET_NS);
+
+    // READ PLAN_STATUS once the ingress takes commands again. Its answer is looked for among the
+    // words taken here, since a host link that takes it into the open packet never sees it.
+    wait (s_axis_tready === 1'b1);
+    probe = u_link.push_command(OP_READ, REG_PLAN_STATUS, 32'd0);
+    answer_at = -1;
+    limit = $realtime + (RUN_WORDS + 200) * PERIOD_HOST;
+    while (answer_at < 0 && $realtime < limit) begin
+      @(posedge clk_host);
+      #(PERIOD_HOST / 4);
+      for (int i = run_first; i < beats.size() && answer_at < 0; i++)
+        if (beats[i].data[63:48] == {TYPE_DATA, 8'(probe)})
+          answer_at = i;
+    end
+    u_source.stop();
+    u_link.idle(20);
+    if (run_left > 0)
+      fail($sformatf("closing run after the three resets %0d words short", run_left));
+    run_left = 0;
+
+    // The answer is the first word after the run
+    if (answer_at < 0)
+      fail("no answer to READ PLAN_STATUS after the three resets");
+    else if (answer_at != run_first + RUN_WORDS)
+      fail($sformatf("the answer to READ PLAN_STATUS is egress word %0d after the three resets, expected word %0d, the first after the closing run",
+                     answer_at - run_first + 1, RUN_WORDS + 1));
+    else if (beats[answer_at].data[47:32] != REG_PLAN_STATUS || beats[answer_at].data[1:0] != 2'b00
+             || beats[answer_at].last !== 1'b1)
+      fail($sformatf("answer %016h with tlast %b to READ PLAN_STATUS, expected plan A, no plan pending and tlast",
+                     beats[answer_at].data, beats[answer_at].last));
+    else
+      note($sformatf("closing run of %0d words from %0.3f to %0.3f ns, then the answer %016h", RUN_WORDS,
+                     beats[run_first].at, beats[answer_at - 1].at, beats[answer_at].data));
+
+    // The host's length rule: the packet runs to its first tlast, and is whole only with its count
+    packet_end = header;
+    while (packet_end < beats.size() && beats[packet_end].last !== 1'b1)
+      packet_end++;
+    if (packet_end == beats.size())
+      fail($sformatf("dwell-log packet %016h has no word with tlast", beats[header].data));
+    else if (packet_end - header == count)
+      fail($sformatf("the length rule takes dwell-log packet %016h as whole: %0d payload words up to tlast, its count",
+                     beats[header].data, count));
+    else
+      note($sformatf("dwell-log packet %016h cut: %0d payload words up to tlast against its count of %0d",
+                     beats[header].data, packet_end - header, count));
+    if (answer_at >= 0 && answer_at <= packet_end)
+      fail($sformatf("the length rule takes the answer %016h as payload word %0d of dwell-log packet %016h",
+                     beats[answer_at].data, answer_at - header, beats[header].data));
+  endtask
+
   initial begin
     string folder;
     int seeds;
@@ -816,6 +963,8 @@ module carrier_cut_tb;
     for (int seed = 1; seed <= seeds; seed++) begin
       check_configuration_change(seed, folder);
       check_lock_loss(seed, folder);
+      check_dwell_log_cut(seed, folder, 0);
+      check_dwell_log_cut(seed, folder, 1);
     end
 
     scene = "summary";
@@ -827,11 +976,12 @@ module carrier_cut_tb;
       $display("failed: %s", error_lines[i]);
     $display("check 1, configuration change after CTRL.run = 0: %0d errors", errors[1]);
     $display("check 2, loss of frame lock in dwell_id 0: %0d errors", errors[2]);
+    $display("check 3, dwell-log readout cut by the three resets: %0d errors", errors[3]);
     $display("lag of the ended lock against the relock: %0d errors", lag_errors);
     $display("bench: %0d errors", errors[0]);
-    if (errors[0] + errors[1] + errors[2] + lag_errors > 0)
-      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, lag %0d, bench %0d errors)", errors[1], errors[2],
-             lag_errors, errors[0]);
+    if (errors[0] + errors[1] + errors[2] + errors[3] + lag_errors > 0)
+      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, check 3 %0d, lag %0d, bench %0d errors)", errors[1],
+             errors[2], errors[3], lag_errors, errors[0]);
     $display("CARRIER CUT PASS");
     $finish;
   end
