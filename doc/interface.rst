@@ -252,8 +252,8 @@ no packet was open, the run stands where a packet would start. A trailer
 word never starts a packet, so a host discards a trailer word found at a
 packet start together with the words after it, up to and including the one
 with m_axis_tlast. For example, a dwell-log readout of 20 records cut after
-its header and first record (3 words of 41) is followed by 1,025 trailer
-words, so the host counts 1,027 payload words against 40 and discards the
+its header and first record (2 words of 21) is followed by 1,025 trailer
+words, so the host counts 1,026 payload words against 20 and discards the
 packet, and the first answer after the run starts a new packet. Commands are
 taken during the run and their answers wait behind it in the response
 queue. The egress register slice holds run words meanwhile, so an answer of
