@@ -38,6 +38,7 @@ step early signoff run signoff/sifaka_evm.toml --early build/flow/placed.def --o
 step crossings make crossings crossings-g2
 step crossings_bad make crossings-g2-bad
 step host_port make host-port host-port-g2
+step host_port_bad make host-port-bad
 step cut_frames make carrier-cut
 step clock_start make clock-start clock-start-g2
 
