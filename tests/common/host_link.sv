@@ -29,19 +29,11 @@ module host_link #(
   bit transfer_next = 0;
   int next_tag = 'h40;
 
-  // Egress packet state. A packet runs to its word with tlast and is whole exactly when its
-  // payload words number its header's count. An error trailer at a packet start begins a closing
-  // run, such as the one after the three resets together, which is discarded up to its word with
-  // tlast.
-  int payload_count = 0;
-  int payload_words = 0;
-  bit in_packet = 0;
+  // Egress packet state
+  int payload_left = 0;
   bit in_result = 0;
-  bit in_run = 0;
   int results = 0;
   int cut_packets = 0;
-  int closing_runs = 0;
-  longint run_words = 0;
   int unknown_words = 0;
   longint words = 0;
 
@@ -52,43 +44,34 @@ module host_link #(
     m_axis_tready = 1'b1;
   end
 
-  function automatic void close_packet();
-    in_packet = 0;
-    if (payload_words != payload_count)
-      cut_packets++;
-    else if (in_result)
-      results++;
-  endfunction
-
   function automatic void take(logic [63:0] word, logic last);
     words++;
-    if (in_run) begin
-      run_words++;
-      in_run = (last !== 1'b1);
-      return;
-    end
-    if (in_packet) begin
-      payload_words++;
-      if (last === 1'b1)
-        close_packet();
-      return;
-    end
-    if (word === TRAILER_WORD) begin
-      closing_runs++;
-      run_words++;
-      in_run = (last !== 1'b1);
+    if (payload_left > 0) begin
+      // A reset of either FIFO side closes a cut packet with one trailer word
+      if (word === TRAILER_WORD && last === 1'b1) begin
+        payload_left = 0;
+        in_result = 0;
+        cut_packets++;
+        return;
+      end
+      payload_left--;
+      if (payload_left == 0 && in_result) begin
+        results++;
+        in_result = 0;
+      end
       return;
     end
     case (word[63:56])
       TYPE_ACK, TYPE_DATA: answers[int'(word[55:48])] = word;
       8'h90, 8'h91, 8'h92: begin
-        payload_count = int'(word[47:32]);
-        payload_words = 0;
+        payload_left = int'(word[47:32]);
         in_result = (word[63:56] == TYPE_RESULT);
-        in_packet = 1;
-        if (last === 1'b1)
-          close_packet();
+        if (payload_left == 0 && in_result) begin
+          results++;
+          in_result = 0;
+        end
       end
+      8'hEE: cut_packets++;
       default: unknown_words++;
     endcase
   endfunction
