@@ -16,12 +16,15 @@ module host_port_tb;
   localparam int STOP_PROBE_CYCLES = 40;
   localparam int RUN_WORDS = 1025;
   localparam int RUN_BREAK_WORDS = 300;
+  localparam int STALL_CYCLES = 4;
+  localparam int STALL_AFTER_RELEASE = 10;
   localparam logic [15:0] REG_SCRATCH = 16'h0034;
 
   localparam string CHECK_A = "A core clock stopped";
   localparam string CHECK_B = "B resets together";
   localparam string CHECK_C = "C capture done count";
   localparam string CHECK_D = "D cut packet rule";
+  localparam string CHECK_E = "E stalled port at a reset";
   localparam string CHECK_BENCH = "bench";
 
   `SIFAKA_EVM_SIGNALS(= 1'b0)
@@ -324,7 +327,7 @@ module host_port_tb;
   function automatic void egress_sample();
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       take_beat(m_axis_tdata, m_axis_tlast);
-    else if (m_axis_tvalid !== 1'b0 && rst_host_n === 1'b1 && $realtime > POWER_UP_NS)
+    else if ($isunknown(m_axis_tvalid) && rst_host_n === 1'b1 && $realtime > POWER_UP_NS)
       fail($sformatf("m_axis_tvalid %b", m_axis_tvalid));
     if (host_act_pending) begin
       host_act_pending = 0;
@@ -878,6 +881,138 @@ module host_port_tb;
     end
   endtask
 
+  // The host link keeps m_axis_tready high, so the bench sets the link's variable itself, at a
+  // falling edge of clk_host as the link changes its own outputs
+  task automatic set_ready(bit ready);
+    @(negedge clk_host);
+    u_link.m_axis_tready = ready;
+  endtask
+
+  // E: m_axis_tready held low while the port shows word shown of a readout of words payload
+  // words (0 is the header), rst_host_n alone acting there, and m_axis_tready held low for
+  // hold_cycles more after the release
+  task automatic stall_cut(int words, int shown, int hold_cycles);
+    string label;
+    int tag;
+    int probe;
+    int first;
+    int waited;
+    int errors_before;
+    bit ok;
+    bit reached;
+    bit answered;
+    bit closed;
+    logic [63:0] reply;
+    logic [63:0] shown_data;
+    logic shown_last;
+    logic [63:0] expect_data[$];
+    logic expect_last[$];
+    area = CHECK_E;
+    label = shown == 0 ? $sformatf("rst_host_n with the header of a %0d-word readout stalled", words)
+                       : $sformatf("rst_host_n with payload word %0d of %0d stalled", shown, words);
+    label = $sformatf("%s, %0d cycles more after the release", label, hold_cycles);
+    arm_capture(words - 1, ok);
+    if (ok)
+      reference_readout(words, ok);
+    if (!ok)
+      return;
+
+    errors_before = errors;
+
+    // Stall the port on the chosen word
+    if (shown == 0) begin
+      set_ready(0);
+      tag = send(OP_CAPTURE, 16'h0000, 32'd0);
+    end else begin
+      tag = send(OP_CAPTURE, 16'h0000, 32'd0);
+      wait_words(tag, shown - 1, 4000, reached);
+      if (!reached) begin
+        fail($sformatf("%s: capture readout did not reach %0d payload words", label, shown - 1));
+        wait_egress_quiet(20);
+        return;
+      end
+      set_ready(0);
+    end
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 4000) begin
+      @(negedge clk_host);
+      waited++;
+    end
+    shown_data = m_axis_tdata;
+    shown_last = m_axis_tlast;
+    if (m_axis_tvalid !== 1'b1)
+      fail($sformatf("%s: the port showed no word within %0d clk_host cycles", label, waited));
+    else if (shown == 0 && (shown_data[63:48] !== {TYPE_CAPTURE, 8'(tag)} || shown_last !== 1'b0))
+      fail($sformatf("%s: the port shows %016h last %b, expected the readout's header", label, shown_data, shown_last));
+    else if (shown > 0 && (shown_data !== expect_words[shown - 1] || shown_last !== (shown == words)))
+      fail($sformatf("%s: the port shows %016h last %b, expected payload word %0d %016h last %b", label, shown_data,
+                     shown_last, shown, expect_words[shown - 1], shown == words));
+    repeat (STALL_CYCLES) begin
+      @(negedge clk_host);
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== shown_data || m_axis_tlast !== shown_last)
+        fail($sformatf("%s: stalled word %016h last %b changed to %016h last %b valid %b before the reset", label,
+                       shown_data, shown_last, m_axis_tdata, m_axis_tlast, m_axis_tvalid));
+    end
+
+    // rst_host_n alone, then the port stays stalled a while after the release
+    first = beats.size();
+    @(posedge clk_host);
+    #(RESET_AFTER_EDGE_NS);
+    pulse_resets(0, 0, HOST_RESET_NS);
+    probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
+    host_cycles(hold_cycles);
+    set_ready(1);
+    answer(probe, ANSWER_CYCLES, reply, answered);
+    wait_closed(tag, 20, closed);
+    host_cycles(10);
+
+    // Trailers first, then the answer
+    if (shown == words) begin
+      expect_data = '{TRAILER_WORD, TRAILER_WORD};
+      expect_last = '{1'b0, 1'b1};
+    end else if (shown > 0) begin
+      expect_data = '{TRAILER_WORD};
+      expect_last = '{1'b1};
+    end
+    expect_data.push_back({TYPE_DATA, 8'(probe), REG_PLAN_STATUS, 32'd0});
+    expect_last.push_back(1'b1);
+    foreach (expect_data[i]) begin
+      bit match;
+      if (first + i >= beats.size()) begin
+        fail($sformatf("%s: %0d egress words after the release, expected %0d", label, i, expect_data.size()));
+        break;
+      end
+      if (i == expect_data.size() - 1)
+        match = beats[first + i].data[63:32] === expect_data[i][63:32];
+      else
+        match = beats[first + i].data === expect_data[i];
+      if (!match || beats[first + i].last !== expect_last[i]) begin
+        fail($sformatf("%s: egress word %0d after the release is %016h last %b at %0.3f ns, expected %s last %b", label,
+                       i + 1, beats[first + i].data, beats[first + i].last, beats[first + i].at,
+                       (i == expect_data.size() - 1) ? "DATA for READ PLAN_STATUS" : "the error trailer", expect_last[i]));
+        break;
+      end
+    end
+
+    // The host's length rule on the stalled packet
+    if (shown == 0 && closed_head.exists(tag))
+      fail($sformatf("%s: packet %016h seen, expected none", label, closed_head[tag]));
+    else if (shown > 0 && !closed)
+      fail($sformatf("%s: capture packet not closed after the release", label));
+    else if (shown > 0 && closed_whole[tag])
+      fail($sformatf("%s: the length rule takes packet %016h as whole", label, closed_head[tag]));
+    else if (shown > 0 && closed_data[tag] != shown - 1)
+      fail($sformatf("%s: cut packet %016h keeps %0d data words, expected %0d", label, closed_head[tag],
+                     closed_data[tag], shown - 1));
+    else if (errors == errors_before)
+      note($sformatf("%s: %s, then the answer", label,
+                     shown == 0 ? "no packet" : $sformatf("cut after %0d data words", shown - 1)));
+    if (!answered)
+      fail($sformatf("%s: no answer to READ PLAN_STATUS after the release", label));
+    expect_valid = 0;
+    wait_egress_quiet(20);
+  endtask
+
   // B: one packet open at the port when rst_host_n falls with one other reset or alone, 1 ns after
   // a clk_host edge
   task automatic pair_case(bit clock, bit core);
@@ -1054,6 +1189,11 @@ module host_port_tb;
     cut_sweep(0, 2);
     cut_sweep(0, 7);
     cut_sweep(1, 5);
+    stall_cut(8, 8, 0);
+    stall_cut(8, 4, 0);
+    stall_cut(8, 8, STALL_AFTER_RELEASE);
+    stall_cut(8, 4, STALL_AFTER_RELEASE);
+    stall_cut(8, 0, STALL_AFTER_RELEASE);
     pair_case(1, 0);
     pair_case(0, 0);
     pair_case(0, 1);
@@ -1075,6 +1215,7 @@ module host_port_tb;
     report_check(CHECK_B);
     report_check(CHECK_C);
     report_check(CHECK_D);
+    report_check(CHECK_E);
     report_check(CHECK_BENCH);
     $display("FIGURE egress_words %0d", beats.size());
     if (errors > 0)
