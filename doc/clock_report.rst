@@ -11,21 +11,18 @@ capture. The structure and its budget are in the specification
 (*Sifaka-EVM specification*, *Clocks* and *Clock structure*).
 
 The figures below were measured by ``make clock-report`` on the routed
-database of run r36, the release 2.3 layout, with the parasitics extracted
+database of run r38, the release 2.4 layout, with the parasitics extracted
 for the hand-off. There is one timing session for each of the six modes at
 SS and at FF. The full report, with every SRAM and the cell counts, is
 ``build/clock_report/clock_report.txt``, and the same figures are in
 ``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
 clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.
 
-Release 2.3 lays the block out again from its changed RTL (the clock switch,
-the egress, the statistics and the capture), from synthesis in the same
-outline, pins and flow, so every figure here is new. Run r36 is the layout
-of record of release 2.3. It replaces r35 (superseded), which left 2,252 scan
-flops off the scan chains. r36 comes from the same RTL and flow with the scan
-stitching mended, and synthesis no longer adds clock gates behind the RTL
-gate of the ring slicer's waiting set. Where a figure is compared, the
-comparison is with run r31, the layout of releases 2.1 and 2.2.
+Release 2.4 changes the RTL of the egress alone (the closing run of trailer
+words after the three resets together) and lays the block out again from
+synthesis in the same outline, pins and flow, so every figure here is new.
+Run r38 is the layout of record of release 2.4. Where a figure is compared,
+the comparison is with run r36, the layout of release 2.3.
 
 The grade-2 modes func_a_g2 and func_b_g2 differ from func_a and func_b only
 in their clock periods. They time the same tree from the same pins, and their
@@ -59,22 +56,22 @@ wire.
    :header-rows: 1
 
    * - run
-     - r31 (releases 2.1 and 2.2)
      - r36 (release 2.3)
+     - r38 (release 2.4)
    * - clk_a
-     - 105.2 um (101.8 um on M6, 2.4 um on M7)
      - 109.8 um (101.3 um on M6, 7.0 um on M7)
+     - 109.8 um (98.8 um on M6, 7.3 um on M7)
    * - clk_b
-     - 103.7 um (100.9 um on M6, 0.6 um on M7)
      - 107.6 um (101.0 um on M6, 6.3 um on M7)
+     - 107.6 um (100.0 um on M6, 7.4 um on M7)
    * - clk_scan
-     - 199.6 um (76.1 um on M6, 104.3 um on M7)
      - 196.6 um (91.3 um on M6, 101.1 um on M7)
+     - 202.4 um (94.3 um on M6, 106.8 um on M7)
 
-The rest of each run in r36 is on M4 and M5, and clk_scan has the most of it
-(0.2 um on M4 and 3.8 um on M5). Every M6 and M7 segment of the three runs is
+The rest of each run in r38 is on M4 and M5, and clk_a has the most of it
+(0.7 um on M4 and 2.9 um on M5). Every M6 and M7 segment of the three runs is
 0.160 um wide, the rule's width (the rule also sets 0.144 um spacing), in
-both layouts, so the check passes on r36.
+both layouts, so the check passes on r38.
 
 Skew is the spread of the arrivals over a domain's registers and SRAM clock
 pins, against the specification's 80 ps. An SRAM's lead is how far its clock
@@ -100,7 +97,7 @@ arrivals are those of the mode.
 Insertion
 ---------
 
-.. list-table:: clk_core insertion from the pin, run r36 (ps)
+.. list-table:: clk_core insertion from the pin, run r38 (ps)
    :header-rows: 1
 
    * - mode
@@ -113,77 +110,74 @@ Insertion
      - tree
    * - func_a, func_a_g2
      - SS
-     - 235.2
-     - 260.1
-     - 276.0
-     - 57.2
-     - 34.8
-     - 143.2 to 184.1
+     - 233.3
+     - 260.2
+     - 275.1
+     - 57.6
+     - 33.1
+     - 142.5 to 184.3
    * - func_a, func_a_g2
      - FF
-     - 149.2
-     - 164.7
-     - 180.9
-     - 34.7
+     - 148.5
+     - 165.5
+     - 178.5
+     - 35.1
+     - 19.5
+     - 93.9 to 123.9
+   * - func_b, func_b_g2
+     - SS
+     - 234.2
+     - 261.1
+     - 276.0
+     - 57.3
+     - 34.4
+     - 142.6 to 184.3
+   * - func_b, func_b_g2
+     - FF
+     - 148.8
+     - 165.8
+     - 178.7
+     - 34.6
      - 20.3
-     - 94.2 to 125.9
-   * - func_b, func_b_g2
-     - SS
-     - 234.0
-     - 258.9
-     - 274.8
-     - 55.9
-     - 34.8
-     - 143.3 to 184.1
-   * - func_b, func_b_g2
-     - FF
-     - 148.2
-     - 163.6
-     - 179.9
-     - 33.5
-     - 20.5
-     - 94.2 to 125.9
+     - 93.9 to 123.9
    * - shift, capture
      - SS
-     - 227.2
-     - 252.1
-     - 268.0
-     - 44.9
-     - 38.9
-     - 143.4 to 184.2
+     - 229.0
+     - 255.9
+     - 270.7
+     - 47.0
+     - 39.4
+     - 142.6 to 184.4
    * - shift, capture
      - FF
-     - 145.6
-     - 161.1
-     - 177.3
-     - 28.3
-     - 23.1
-     - 94.2 to 125.9
+     - 148.1
+     - 165.1
+     - 178.1
+     - 30.8
+     - 23.4
+     - 94.0 to 123.9
 
 Shift and capture take clk_core along the same path, and their sessions give
 the same figures to the tenth of a ps.
 
 The specification limits insertion to 350 ps in every functional mode, and
-the largest figure is 276.0 ps (func_a and func_a_g2, SS). With the 25.8 ps
-of the port driver it is 301.8 ps, 48.2 ps inside the limit. func_b has
-274.8 ps, or 300.7 ps with its driver's 25.9 ps. The report gives shift and
-capture without a limit. Their first cell is the clk_scan buffer, 31.0 ps
+the largest figure is 276.0 ps (func_b and func_b_g2, SS). With the 25.8 ps
+of the port driver it is 301.8 ps, 48.2 ps inside the limit. func_a has
+275.1 ps, or 300.9 ps with its driver's 25.8 ps. The report gives shift and
+capture without a limit. Their first cell is the clk_scan buffer, 30.5 ps
 (SS) after the driver's edge, and with the driver the latest register is
-299.0 ps behind that edge at SS.
+301.3 ps behind that edge at SS.
 
-Against r31 the latest register in func_a arrives 4.4 ps later with the
-driver (301.8 against 297.4 ps at SS). The trunk is about the same (57.2
-against 57.3 ps), and so is the switch (34.8 against 34.5 ps), so nearly all
-of the loss is in the tree, whose latest sink moved from 179.9 to 184.1 ps
-and whose mean from 166.7 to 168.2 ps. The new tree has one cell fewer than
-r31's (1,258 against 1,259) and the same 276 clock gates. No register has
-more than six cells above it, as in r31, and more of them have five (9,397
-against 8,692). We have not traced why it came out slower.
+Against r36 the latest sink moved by about a picosecond. With the driver it
+arrives at 300.9 ps in func_a (r36: 301.8 ps) and 301.8 ps in func_b (r36:
+300.7 ps) at SS. The new tree has 92 cells fewer than r36's (1,166 against
+1,258) and the same 276 clock gates, and no register has more than six cells
+above it, as in r36.
 
 Skew, SRAM lead and slew
 ------------------------
 
-.. list-table:: Skew, SRAM lead and clock pin slew, run r36 (ps)
+.. list-table:: Skew, SRAM lead and clock pin slew, run r38 (ps)
    :header-rows: 1
 
    * - mode
@@ -195,87 +189,85 @@ Skew, SRAM lead and slew
      - largest slew at a clock pin
    * - func_a, func_b, func_a_g2, func_b_g2
      - SS
-     - 40.8
-     - 32.2
-     - 13.8 to 24.9
-     - 13.6 (clk_host)
-     - 41.2
+     - 41.8
+     - 30.5
+     - 22.1 to 26.9
+     - 8.7 (clk_host)
+     - 49.6
    * - func_a, func_b, func_a_g2, func_b_g2
      - FF
-     - 31.7
-     - 31.7
-     - 3.3 to 14.2
-     - 12.8 (clk_host)
-     - 28.8
+     - 29.9
+     - 24.1
+     - 10.6 to 17.0
+     - 7.5 (clk_host)
+     - 30.7
    * - shift
      - SS
-     - 40.8
-     - 32.2
-     - 13.8 to 24.9
+     - 41.8
+     - 30.5
+     - 22.1 to 26.9
      - no host domain
-     - 41.2
+     - 49.6
    * - shift
      - FF
-     - 31.7
-     - 31.7
-     - 3.3 to 14.2
+     - 29.9
+     - 24.1
+     - 10.6 to 17.0
      - no host domain
-     - 28.8
+     - 30.7
    * - capture
      - SS
-     - 40.8
-     - 32.2
-     - 13.8 to 24.9
-     - 13.6 (clk_scan)
-     - 41.2
+     - 41.8
+     - 30.5
+     - 22.1 to 26.9
+     - 8.7 (clk_scan)
+     - 49.6
    * - capture
      - FF
-     - 31.7
-     - 31.7
-     - 3.3 to 14.2
-     - 12.8 (clk_scan)
-     - 28.8
+     - 29.9
+     - 24.1
+     - 10.6 to 17.0
+     - 7.5 (clk_scan)
+     - 30.7
 
 Every domain is within 80 ps in every mode and corner, and every session of
-the report says so. In r31 clk_core had 42.2 ps at SS and 29.2 ps at FF, so
-the band is 1.4 ps narrower at SS and 2.5 ps wider at FF. clk_host is wider
-than in r31, 13.6 ps at SS and 12.8 ps at FF against 5.7 and 7.4 ps. Its
-earliest register is ``u_host.u_ingress.data_q[43]`` at both corners, and its
-latest is ``u_host.u_answer_queue.entry_q[4][12]`` at SS and
-``u_host.u_command_queue.entry_q[1][15]`` at FF.
+the report says so. In r36 clk_core had 40.8 ps at SS and 31.7 ps at FF, so
+the band is 1.0 ps wider at SS and 1.8 ps narrower at FF. clk_host is
+narrower than in r36, 8.7 ps at SS and 7.5 ps at FF against 13.6 and
+12.8 ps. Its earliest register is ``u_host.u_plan_select.u_sync_legs.stage1_q[0]``
+at both corners, and its latest is ``u_host.u_parser.first_tag_q[7]`` at SS
+and ``u_host.u_answer_queue.entry_q[7][39]`` at FF.
 
-The earliest sink at SS is statistics bank 0 (``u_stat.u_bank0.u_macro``),
-which leads the register mean by 24.9 ps. At FF it is a carrier register
-(``u_car.u_lock.sum[20]``), 15.5 ps ahead of the register mean, and every
-SRAM lies inside the register band. The band with the SRAMs is 8.6 ps wider
-than over the registers alone at SS and no wider at FF (r31: 14.9 and
-3.1 ps). In r31 statistics bank 1 (``u_stat.u_bank1.u_macro``) was the
-earliest at both corners, with 29.0 ps at SS and 17.9 ps at FF, and it now
-leads by 24.1 ps and 8.6 ps. Of the SRAMs, capture bank 1
-(``u_host.u_capture.u_bank1.u_macro``) leads most at FF, by 14.2 ps. Capture
-bank 2 (``u_host.u_capture.u_bank2.u_macro``) keeps the least lead at SS
-(13.8 ps) and the dwell log (``u_host.u_dwell_log.u_bank.u_macro``) at FF
-(3.3 ps). Every SRAM still arrives ahead of the register mean. The latest
-sink is a register of the dwell log (``u_host.u_dwell_log.hold_q[38]``) in
-every mode and corner. The spread over the registers alone is 32.2 ps at SS
-(27.3 ps in r31), inside the 50 ps to which the tree builder is bounded.
+The earliest sink is an SRAM at both corners. At SS it is capture bank 2
+(``u_host.u_capture.u_bank2.u_macro``), which leads the register mean by
+26.9 ps, and at FF capture bank 1 (``u_host.u_capture.u_bank1.u_macro``),
+17.0 ps ahead. The band with the SRAMs is 11.3 ps wider than over the
+registers alone at SS and 5.8 ps wider at FF (r36: 8.6 ps and none). Of the
+SRAMs, statistics bank 1 (``u_stat.u_bank1.u_macro``) keeps the least lead
+at SS (22.1 ps) and statistics bank 0 (``u_stat.u_bank0.u_macro``) at FF
+(10.6 ps). Every SRAM still arrives ahead of the register mean. The latest
+sink is a register of the statistics unit (``u_stat.u_frame.done_ideal_sum[17]``)
+at SS and a register of the dwell log (``u_host.u_dwell_log.hold_q[37]``) at
+FF, in every mode. The spread over the registers alone is 30.5 ps at SS
+(32.2 ps in r36), inside the 50 ps to which the tree builder is bounded.
 
-The largest slew at a clock pin is at a configuration register
-(``u_host.u_config.beam_q[27][9]``) at both corners, 41.2 ps at SS and
-28.8 ps at FF. On the host registers the largest is 33.7 ps at SS
-(``u_host.u_crossing.answer_word_q[51]``) and 21.1 ps at FF
-(``u_host.u_command_queue.entry_q[0][21]``), the same from clk_host or from
+The largest slew at a clock pin is 49.6 ps at SS, at an equalizer register
+(``u_eq.g_tap[3].u_tap.factor_q[15]``), and 30.7 ps at FF, at a word register
+of the result FIFO (``u_host.u_result_fifo.word_q[23][9]``). On the host
+registers the largest is 43.2 ps at SS and 26.1 ps at FF, both at
+``u_host.u_result_fifo.read_gray_q[1]``, the same from clk_host or from
 clk_scan.
 
-Inside the trees the slew is larger. The largest is 71.4 ps at SS, at the
-clock input of a clock gate (``clockgate$_94``), and 58.4 ps at FF, at the
-input of an SRAM clock buffer (``sram_clock13703``). In the clk_host tree it
-reaches 66.1 ps at SS at the clk_host input of the test multiplexer, and at
-FF 32.6 ps at a leaf buffer (``clkbuf_leaf_8__018848_``). Seen from clk_scan
-in capture, the host tree has 64.8 ps at SS at the input of the clk_scan head
-buffer and 47.2 ps at FF at the multiplexer's clk_scan input. In r31 the
-largest was 68.3 ps at SS, at the clk_host input of the test multiplexer.
-The constraints set no slew limit on clock paths.
+Inside the trees the slew is larger. The largest is 70.6 ps at SS and
+57.3 ps at FF, each at the input of a leaf buffer (``clkbuf_leaf_23__018867_``
+and ``clkbuf_leaf_9__018870_``). In the clk_host tree it reaches 67.5 ps at
+SS at the clk_host input of the test multiplexer, and at FF 33.4 ps at a leaf
+buffer (``clkbuf_leaf_0__018872_``). Seen from clk_scan in capture, the host
+tree has 68.3 ps at SS and 53.9 ps at FF, both at the clock input of the
+switch's scan-leg gate (``u_clock_switch.u_gate_scan``), which the clk_scan
+trunk drives together with the multiplexer. In r36 the largest was 71.4 ps
+at SS, at the clock input of a clock gate. The constraints set no slew limit
+on clock paths.
 
 Capture
 -------
@@ -287,7 +279,7 @@ the offset between the two trees counts directly against hold on the paths
 from the host registers into the core. The figures count from the first cell
 behind the pin:
 
-.. list-table:: clk_scan insertion to the host registers in capture, run r36 (ps)
+.. list-table:: clk_scan insertion to the host registers in capture, run r38 (ps)
    :header-rows: 1
 
    * - corner
@@ -296,47 +288,48 @@ behind the pin:
      - max
      - core register mean behind the host register mean
    * - SS
-     - 185.7
-     - 194.4
-     - 199.3
-     - 57.7 (r31: 57.1)
+     - 187.0
+     - 191.8
+     - 195.8
+     - 64.1 (r36: 57.7)
    * - FF
-     - 112.1
-     - 119.9
-     - 124.9
-     - 41.2 (r31: 39.0)
+     - 115.5
+     - 120.4
+     - 123.0
+     - 44.7 (r36: 41.2)
 
-With the port driver (31.0 ps at SS, 14.9 ps at FF) the report puts the host
-register mean 225.4 ps at SS and 134.7 ps at FF after the driver's edge. The
+With the port driver (30.5 ps at SS, 14.7 ps at FF) the report puts the host
+register mean 222.3 ps at SS and 135.1 ps at FF after the driver's edge. The
 same tree clocks the host registers in shift, but the shift session has no
-host domain and does not report it. The offset is a little larger than in
-r31. At SS the host register mean is the same 194.4 ps and the core register
-mean is 252.1 against 251.5 ps. At FF the core register mean is about the
-same (161.1 against 161.0 ps) and the host tree is faster (119.9 against
-121.9 ps).
+host domain and does not report it. The offset is larger than in r36. At SS
+the host register mean is 191.8 against 194.4 ps and the core register mean
+255.9 against 252.1 ps. At FF the host register mean is about the same
+(120.4 against 119.9 ps) and the core register mean is 165.1 against
+161.1 ps.
 
 Tree
 ----
 
-Below the switch the tree is the same in every mode. It has 1,258 cells: 982
+Below the switch the tree is the same in every mode. It has 1,166 cells: 890
 SLVT buffers and 276 clock gates. 14 of the gates (ICGx2) are those of the
 ``clock_gate`` wrapper in the RTL and 262 (ICGx1) were added by synthesis from
-register enables, the same counts as in r31. r35 (superseded) had 289 from
-synthesis, 27 more, which stood behind the RTL gate of the ring slicer's
-waiting set. The buffers are 262 BUFx4, 561 BUFx6f, 56 BUFx8, 99 BUFx12f,
-3 BUFx16f and one BUFx24 (r31: 255, 579, 39, 105, 4 and one). The tree
-reaches 16,768 registers and the seven SRAMs. 9,397 registers have five cells
-above them, 7,371 have six and the SRAMs four. In r31 8,692 registers had
-five and 8,081 had six.
+register enables, the same counts as in r36. The buffers are 288 BUFx4,
+497 BUFx6f, 34 BUFx8, 69 BUFx12f and 2 BUFx16f (r36: 262 BUFx4, 561 BUFx6f,
+56 BUFx8, 99 BUFx12f, 3 BUFx16f and one BUFx24). The tree reaches 16,768
+registers and the seven SRAMs. 8,316 registers have five cells above them
+and 8,452 have six. Six of the SRAMs have four cells above them and capture
+bank 0 has five, so the report, which counts the SRAMs with the registers,
+gives 8,317 sinks with five. In r36 9,397 registers had five, 7,371 had six
+and every SRAM four.
 
 The clk_a and clk_b trunks are one BUFx12f and one BUFx6f each, and the
-clk_scan trunk is one BUFx12f. clk_host's tree has 93 cells over 1,485
-registers: 82 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
-7 from synthesis). 416 of its registers have four cells above them and 1,069
-have five. In r31 it had 74 cells over 1,460 registers, of which 1,311 had
-five cells above them and 149 had six. Seen from the clk_scan pin in capture,
-the same tree has the clk_scan buffer above it, so 416 host registers have
-five cells above them and 1,069 have six.
+clk_scan trunk is one BUFx12f. clk_host's tree has 78 cells over 1,507
+registers: 67 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
+7 from synthesis). 1,358 of its registers have five cells above them and 149
+have six. In r36 it had 93 cells over 1,485 registers, of which 416 had four
+cells above them and 1,069 had five. Seen from the clk_scan pin in capture,
+the same tree has the clk_scan buffer above it, so 1,358 host registers have
+six cells above them and 149 have seven.
 
 Plan switch
 -----------
@@ -347,7 +340,7 @@ and that the analyzer relock within 4,000 symbols. Half a clk_a period is
 0.500 ns at the base grade and 0.450 ns at grade 2. The plan-switch check
 (``make plan-switch``, and ``make plan-switch-g2`` at grade 2's clocks) runs
 the RTL with a pulse-width checker on the switch output. Both were run on
-release 2.1's RTL, which is release 2.0's, with every clock gate in:
+release 2.4's RTL, with every clock gate in:
 
 .. list-table::
    :header-rows: 1
@@ -362,21 +355,22 @@ release 2.1's RTL, which is release 2.0's, with every clock gate in:
      - 0.450 / 0.450 ns
    * - relock (STATUS locked) on plan A, in symbols of the new plan
      - 4,000
-     - 2,504 at most
+     - 2,493 at most
      - 2,498 at most
    * - relock on plan B
      - 4,000
      - 2,208 at most
-     - 2,211 at most
+     - 2,205 at most
    * - first mrk_frame on the frames again
      - 12,000 (the check's own bound)
-     - 2,902 symbols at most
-     -
+     - 2,893 symbols at most
+     - 2,898 symbols at most
 
 The 30 switches are two single ones, 24 two-command bursts at gaps of 0 to 5
 clk_host cycles, two three-command bursts, and a switch to plan B while clk_a
 is stopped low, recovered by rst_clock_n, with the switch back once clk_a runs
-again. At the base grade the largest relock came after the three-command
-burst A, B, A. Both checks end with PLAN SWITCH PASS. The base grade's failing
-twin, in which each switch leg ignores the other, gave low pulses down to
-0.005 ns on the same RTL and failed, as it must (r29).
+again. At both grades the largest relock on plan A came after a
+two-command burst B, A at a gap of 4 clk_host cycles. Both checks end with
+PLAN SWITCH PASS. The failing twins, in which each switch leg ignores the
+other, gave low pulses down to 0.005 ns at the base grade and 0.145 ns at
+grade 2 on the same RTL and failed, as they must.
