@@ -13,35 +13,28 @@ the block does at its ports is specified in the interface document
 (*Sifaka-EVM interface*) and everything behind them in the specification
 (*Sifaka-EVM specification*).
 
-This is release 2.3. It mends six faults seen at the ports (the interface
-document gives the behaviour) and lays the block out again from synthesis
-in the kept outline, core and pins, with the hand-off LEF byte for byte
-release 2.2's. Its timing models are new (``views/``). Release 2.3's layout
-of record is run r36, whose sign-off figures are in the README and its run
-record; the figures in these notes marked r31 are those of release 2.1 and
-2.2's layout and were not taken again on r36, so they are not release 2.3's.
-The integrator should read r36's timing models and clock report
-(*Sifaka-EVM clock report*) for release 2.3. The text below was written for
-release 2.1, which added speed grade 2 to release 2.0. The same
-netlist and layout serve both grades, and a part's grade is set by test. The
-block was laid out again from release 2.0's RTL, with synthesis and placement
-aimed at grade 2's clock, inside release 2.0's outline, core and pins. Every
-base mask changes, and so do the cells, their places, the wires and the clock
-tree. The hand-off LEF in ``views/`` is byte for byte release 2.0's, with the
+This is release 2.4. It changes one thing in the RTL: after the three resets
+together (rst_clock_n, rst_core_n and rst_host_n), which power-up asserts,
+the egress sends a closing run of 1,025 error trailer words, with
+m_axis_tlast on the last only, before any other word (interface document,
+*Egress packets* and *Commands in flight at a reset*). No port, register
+address or readout word changes. The block was laid out again from synthesis
+in the kept outline, core and pins, so the base masks, the cells, their
+places, the wires and the clock tree are new. The hand-off LEF in ``views/``
+is byte for byte release 2.3's, which is that of releases 1.3 to 2.3, with the
 same size, pins, pin order and obstructions, so the chip's floorplan and its
-routes to the block stand. The timing models are new, and there are now
-twelve (*Timing models*). The RTL is release 2.0's, so no port, register
-address, packet format or readout word changes.
+routes to the block stand. The twelve timing models are new (*Timing
+models*), and the chip should read them and the clock report (*Sifaka-EVM
+clock report*) of release 2.4.
 
-Figures marked r31 come from the layout of record, run r31, built from a
-clean checkout with an empty build folder, and from its sign-off with
-``--record``, clock report and hand-off views. The views were made on trial
-r31a, built earlier by the same flow, whose routed DEF r31 made again byte
-for byte, and the release run r32 built them again from r31's layout and
-found them equal. The sign-off of r31 ended in SIGNOFF PASS with 30 checks
-passed, and r32's, in the release form, with 31. Figures still marked r29 are those of release 2.0's layout
-and have not been taken again on r31 for these notes. See *Open items* for
-what is not checked.
+Speed grade 2 came with release 2.1. The same netlist and layout serve both
+grades, and a part's grade is set by test.
+
+Release 2.4's layout of record is run r38. Its flow ran from synthesis to
+GDS, and its hand-off views, clock report and sign-off with ``--record`` ran
+on that layout in the same build folder. Every figure in these notes comes
+from r38 unless it names another run, and the few that do were not taken
+again on r38. See *Open items* for what is not checked.
 
 Speed grades
 ------------
@@ -86,15 +79,14 @@ has its own SDC (``build/handoff/sdc/MODE.sdc``) and a model at each corner
 A base-grade part is timed in func_a, func_b, shift and capture, and a
 grade-2 part in func_a_g2, func_b_g2, shift and capture. clk_host and
 clk_scan keep their periods in both grades. The abstract
-(``views/sifaka_evm.lef``) and the pins are release 2.0's, byte for byte, and
-serve both grades.
+(``views/sifaka_evm.lef``) and the pins serve both grades.
 
 Outline and pins
 ----------------
 
 The die is 213.300 x 178.470 um, the size in the LEF, with the core
-(208.980 x 174.150 um) 2.16 um inside it on every side. Both are those of
-releases 1.3 to 2.0. Signals are routed on M2 to M7 (run r31 has no signal
+(208.980 x 174.150 um) 2.16 um inside it on every side. Both have been the
+same since release 1.3. Signals are routed on M2 to M7 (run r38 has no signal
 wire on M1), and nothing of the block lies above M7. Every signal pin sits on
 the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
@@ -202,7 +194,7 @@ over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
 over each clock's registers, SRAMs and clock gates left out. It extracts its own parasitics, and
 we have not traced the difference between the two further, so the chip
-should allow for both figures (ps, run r31). The grade-2 modes time the same
+should allow for both figures (ps, run r38). The grade-2 modes time the same
 tree as func_a and func_b, and the clock report gives the same arrivals for
 them.
 
@@ -215,41 +207,42 @@ them.
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a and func_a_g2
-     - 284.2
-     - 175.6
-     - 258.6
-     - 161.4
+     - 286.0
+     - 177.5
+     - 260.5
+     - 162.9
    * - clk_core, func_b and func_b_g2
-     - 283.4
-     - 175.1
-     - 258.1
-     - 160.8
-   * - clk_core, shift and capture (from clk_scan)
-     - 281.8
-     - 175.6
-     - 266.4
-     - 171.2
-   * - clk_host, functional modes
+     - 286.9
      - 177.7
-     - 103.3
-     - 162.8
-     - 94.3
+     - 262.4
+     - 164.2
+   * - clk_core, shift and capture (from clk_scan)
+     - 286.4
+     - 179.8
+     - 266.5
+     - 171.6
+   * - clk_host, functional modes
+     - 175.2
+     - 102.1
+     - 160.3
+     - 93.1
    * - clk_scan to the clk_host registers, shift and capture
-     - 224.7 (capture)
-     - 136.5 (capture)
-     - 214.2
-     - 135.4
+     - 222.3 (capture)
+     - 135.1 (capture)
+     - 208.4
+     - 131.6
 
-Over the whole tree, clk_core reaches its registers and SRAMs at 255.2 to
-297.4 ps in func_a and 254.4 to 296.6 ps in func_b at SS, and at 157.7 to
-186.9 ps (func_a) and 157.2 to 186.4 ps (func_b) at FF (run r31, clock
+Over the whole tree, clk_core reaches its registers and SRAMs at 259.1 to
+300.9 ps in func_a and 260.0 to 301.8 ps in func_b at SS, and at 160.5 to
+190.4 ps (func_a) and 160.7 to 190.7 ps (func_b) at FF (run r38, clock
 report, counted from the driver's edge). func_a_g2 and func_b_g2 have the
 same figures as func_a and func_b. The limit is 350 ps. In shift and capture
-the range is 252.8 to 295.0 ps at SS and 157.7 to 186.9 ps at FF. The skew of
-clk_core is 42.2 ps at SS and 29.2 ps at FF, against 47.9 and 32.0 ps in
-release 2.0 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
-puts the spread of the clock over the port registers at 10.4 ps on clk_core
-and at most 3.5 ps on clk_host (run r31, functional modes).
+the range is 259.5 to 301.3 ps at SS and 162.8 to 192.8 ps at FF. The skew of
+clk_core is 41.8 ps at SS and 29.9 ps at FF, against 40.8 and 31.7 ps in
+release 2.3 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
+puts the clock at every port register within 8.8 ps of the mean on clk_core
+(42 registers) and within 1.8 ps on clk_host (224 registers) in the
+functional modes (run r38).
 
 Plan switch
 -----------
@@ -269,14 +262,14 @@ its own clock. During the switch clk_core stays low for a few cycles and never
 carries a pulse shorter than the shorter high phase of the two plan clocks,
 0.5 ns at the base grade and 0.45 ns at grade 2. The sample bus follows
 clk_core, so the digitizer sends samples on the new plan's clock from then
-on. The analyzer relocked after 2,863 symbols going to plan B and 2,022 going
-back to A, against a limit of 4,000 (testbench in the sign-off of run r31,
+on. The analyzer relocked after 2,863 symbols going to plan B and 2,023 going
+back to A, against a limit of 4,000 (testbench in the sign-off of run r38,
 at the base grade). The plan-switch simulation runs 30 switches on the RTL of
-release 2.1, which is release 2.0's. At the base grade (``make plan-switch``)
-the narrowest clk_core pulse was 0.500 ns, and the analyzer relocked within
-2,504 symbols on plan A and 2,208 on plan B. At grade 2
-(``make plan-switch-g2``) the narrowest pulse was 0.450 ns, and it relocked
-within 2,498 symbols on plan A and 2,211 on plan B.
+release 2.4. At the base grade (``make plan-switch``) the narrowest clk_core
+pulse was 0.500 ns, and the analyzer relocked within 2,493 symbols on plan A
+and 2,208 on plan B. At grade 2 (``make plan-switch-g2``) the narrowest pulse
+was 0.450 ns, and it relocked within 2,498 symbols on plan A and 2,205 on
+plan B.
 
 A PLAN that arrives during a switch is held as pending (PLAN_STATUS bit 1,
 with the pending plan in bit 2) and applied when the switch is done. A later
@@ -389,7 +382,7 @@ more than 10 fF must time those ports again with its own drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all six modes (run r31, sign-off timing):
+over all six modes (run r38, sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -398,49 +391,51 @@ over all six modes (run r31, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +261.5 ps
-     - +27.7 ps
+     - +263.5 ps
+     - +32.5 ps
    * - markers
-     - +205.9 ps
-     - +57.7 ps
+     - +211.5 ps
+     - +63.9 ps
    * - host ingress (and m_axis_tready)
-     - +437.6 ps
-     - +13.6 ps (shift, capture), +20.1 ps (functional modes)
+     - +515.2 ps
+     - +12.7 ps (shift, capture), +18.9 ps (functional modes)
    * - host egress (and s_axis_tready)
-     - +694.3 ps
-     - +53.4 ps
+     - +490.3 ps
+     - +54.7 ps
    * - scan_in, scan_out
-     - +154.4 ps
-     - +17.7 ps
+     - +196.0 ps
+     - +30.8 ps
    * - scan_en (capture)
-     - +3,961.1 ps
-     - +74.4 ps
+     - +3,907.2 ps
+     - +92.7 ps
    * - resets (recovery)
-     - +47.5 ps
+     - +12.3 ps
      -
 
 The setup figures of the sample bus, the markers, the scan ports and the
 resets are those of func_a_g2, where the period is shortest. The host link
 has the same setup figures in the four functional modes, because clk_host
 keeps its period at grade 2. The recovery figure is rst_clock_n's path to the
-clock switch (``u_clock_switch.enable_b_q``). The worst setup figure of the
-whole block, +46.5 ps in func_a_g2, lies inside the carrier unit
-(``u_car.qs_high[4]`` to ``u_car.scaled_i[14]``), not at a port.
+clock switch (``u_clock_switch.leg_a_seen_stage2_q``), and it is the worst
+setup figure of the whole block in each of the four functional modes
+(+12.3 ps in func_a_g2, +62.3 ps in func_a). The worst path between
+registers, +51.3 ps in func_a_g2, lies in the carrier unit's CORDIC
+(``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``).
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 13.6 ps (s_axis_tdata[63] in shift
-and capture, run r31) beyond the rule that an input must not change before
+the block gives the chip no more than 12.7 ps (s_axis_tdata[53] in shift
+and capture, run r38) beyond the rule that an input must not change before
 the clock reaches the port registers. We suggest that the chip treat that
 rule as its own hold constraint and keep a hold margin of its own at the top.
-Outputs change no earlier than 53.4 ps (m_axis_tdata[57], run r31) after the
+Outputs change no earlier than 54.7 ps (m_axis_tdata[14], run r38) after the
 mean clock arrival at the port registers at FF, and the receiver's hold and
 clock lateness must fit in that. The worst hold slack of the whole block,
-5.3 ps at FF in every mode (run r31), lies on a scan link inside the block
-(``u_eq.g_tap[1].u_tap.x_q[0]`` to the scan input of
-``u_eq.g_tap[1].u_tap.iq_low[10]``), not at a port.
+4.7 ps at FF in every mode (run r38), lies on a scan link inside the block
+(``u_car.miss_i[8]`` to the scan input of ``u_car.miss_q_high[2]``), not at
+a port.
 
 Supply
 ------
@@ -461,29 +456,29 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r31, static, 0.7 V, 77.4 mW on the workload)
+   * - figure (run r38, static, 0.7 V, on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.1 mV (1.16%), inside capture bank 1, at (43.22, 23.33) um
-     - 9.0 mV (1.28%), inside capture bank 1, at (43.22, 22.94) um
+     - 8.4 mV (1.20%), inside capture bank 0, at (26.50, 23.33) um
+     - 9.3 mV (1.32%), inside capture bank 1, at (43.22, 22.94) um
    * - worst drop at a standard cell
-     - 5.7 mV, at a clock buffer in the north-west of the core, at
-       (33.70, 146.61) um
-     - 6.8 mV, at the bottom edge, at (55.89, 2.70) um
+     - 6.4 mV, at a clock buffer near the west edge, at (4.43, 28.35) um
+     - 8.0 mV, at a clock buffer near the bottom edge, at (61.56, 7.02) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.84% (12.9 mV)
-     - 1.72% (12.0 mV)
+     - 1.80% (12.6 mV)
+     - 1.68% (11.7 mV)
 
-Capture bank 1 on the south edge sets the worst drop of both rails, at the
-same points as in releases 1.4 and 2.0, and that figure rests on the
-estimated SRAM power (see *SRAMs*). The standard-cell figures were read from
-the sign-off's node voltages with the SRAMs and the fill, tap and end cells
-left out. The drop was computed at the typical
-supply of 0.7 V. Against the slow corner's 0.63 V the same 9.0 mV is 1.43%.
+The two capture banks at the west end of the south edge set the worst drop,
+bank 0 on VDD and bank 1 on VSS, and on VDD bank 1 comes within 0.1 mV of
+bank 0. These figures rest on the estimated SRAM power (see *SRAMs*). The
+standard-cell figures were read from the sign-off's node voltages with the
+SRAMs and the fill, tap and end cells left out. The drop was computed at the
+typical supply of 0.7 V. Against the slow corner's 0.63 V the same 9.3 mV is
+1.47%.
 
 Scan
 ----
@@ -491,13 +486,13 @@ Scan
 Shift runs with scan_mode and scan_en at 1 and clk_scan at 100 MHz. The
 synchronized resets are then held inactive and the plan clocks may run, since
 their switch legs are held off. Eight chains run from scan_in[i] to
-scan_out[i] and hold all 18,218 scan flops, the carrier lock registers of
+scan_out[i] and hold all 18,258 scan flops, the carrier lock registers of
 release 1.4 among them. The scan flops (SDFH, in every size and threshold voltage that
 repair chose) have only QN, so a chain inverts its data once per flop and
 per inverter, and the parity below tells
 whether scan_out shows the loaded bit or its complement. The flops and
 inversions were counted by following each chain from scan_in to scan_out
-through the routed layout of run r31, with the netlist writer of the
+through the routed layout of run r38, with the netlist writer of the
 scan-shift simulation. The clock switch registers, the reset synchronizers
 and the spare flops are in no chain.
 
@@ -513,52 +508,51 @@ and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,510 (even)
+     - 2,484 (even)
    * - 1
      - clk_core
      - analyzer
-     - 2,395
-     - 2,469 (odd)
+     - 2,394
+     - 2,470 (even)
    * - 2
      - clk_core
      - analyzer
-     - 2,395
-     - 2,491 (odd)
+     - 2,394
+     - 2,500 (even)
    * - 3
      - clk_core
      - analyzer
-     - 2,395
-     - 2,441 (odd)
+     - 2,394
+     - 2,474 (even)
    * - 4
      - clk_core
      - analyzer
-     - 2,395
-     - 2,443 (odd)
+     - 2,394
+     - 2,422 (even)
    * - 5
      - clk_core
      - analyzer
-     - 2,395
-     - 2,433 (odd)
+     - 2,394
+     - 2,424 (even)
    * - 6
      - clk_core
      - analyzer
      - 2,395
-     - 2,403 (odd)
+     - 2,401 (odd)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
-     - 1,454
-     - 1,458 (even)
+     - 1,499
+     - 1,501 (odd)
 
-The lengths and parities are those of release 2.0, but the inversion counts
-differ, because the chains were stitched again on the new placement. Scan
-patterns made for an earlier release must therefore be made again. A full
-load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half
-the period each way at the scan ports, with at least 4.43 ns of setup slack
-left and a worst hold slack of 17.7 ps (scan_in[2]) at FF (run r31). Inside
-the block the worst shift hold slack is 5.3 ps at FF, on a scan link
-(``u_eq.g_tap[1].u_tap.x_q[0]`` to ``u_eq.g_tap[1].u_tap.iq_low[10]``,
-run r31).
+The chains were stitched again on the new placement. The host chain holds
+1,499 flops against release 2.3's 1,477, and every chain's inversions were
+counted again, so scan patterns made for an earlier release must be made
+again. A full load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half
+the period each way at the scan ports, with at least 4.42 ns of setup slack
+left and a worst hold slack of 30.8 ps (scan_in[1]) at FF (run r38). Inside
+the block the worst shift hold slack is 4.7 ps at FF, on a scan link
+(``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``, run r38).
 
 Capture
 -------
@@ -591,7 +585,7 @@ paths into them remain bounded crossings. The tester has half the clk_scan
 period at every port. scan_en is left free with the same budget, so its tree
 to every SE pin is timed as well.
 
-The sign-off timing of capture on run r31 gives, for the two clocks of the
+The sign-off timing of capture on run r38 gives, for the two clocks of the
 block's registers:
 
 .. list-table::
@@ -601,18 +595,16 @@ block's registers:
      - setup, SS
      - hold, FF
    * - core (clk_core from clk_scan)
-     - +3,961.1 ps, scan_en to ``u_acq.u_sof_correlator.line_i[14][10]``
-     - +5.3 ps, ``u_eq.g_tap[1].u_tap.x_q[0]`` to
-       ``u_eq.g_tap[1].u_tap.iq_low[10]``
+     - +3,919.8 ps, scan_en to ``u_acq.u_hop_schedule.dlog_record[32]``
+     - +4.7 ps, ``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``
    * - host (clk_scan)
-     - +3,991.3 ps, scan_en to the parser's clock gate
-       (``u_host.u_parser.u_gate.u_icg``)
-     - +10.8 ps, ``u_host.u_crossing.bundle_addr_q`` to
-       ``u_host.u_command_queue``
+     - +3,907.2 ps, scan_en to ``u_host.u_command_queue.entry_q[2][14]``
+     - +11.1 ps, ``u_host.u_crossing.bundle_addr_q[10]`` to
+       ``u_host.u_command_queue.entry_q[2][46]``
 
-The mode's worst setup slack, +506.0 ps at SS, lies on the clock switch's
-registers on clk_a (``u_clock_switch.enable_a_q``). The core register mean
-lies 57.1 ps behind the host register mean at SS and 39.0 ps at FF (run r31,
+The mode's worst setup slack, +565.9 ps at SS, lies on the clock switch's
+registers on clk_a (``u_clock_switch.plan_sel_a_stage2_q``). The core register mean
+lies 64.1 ps behind the host register mean at SS and 44.7 ps at FF (run r38,
 *Sifaka-EVM clock report*), so a path from a host register into the core
 needs that much more delay for hold. The figures above include it.
 
@@ -636,17 +628,15 @@ Spare cells
 
 The block carries 1,425 spare cells for metal-only fixes, in 95 clusters
 spread over the core (gates, inverters, AO22 cells used as multiplexers, flops
-and tie cells, 173.1 um2 in all). Release 1.4 had used 12 of them for the
-carrier lock bits, which release 2.0 made as ordinary logic, so all 1,425
-are free again. They drive nothing. Their inputs are tied low, their outputs
-are open and their flops get no clock, so they add no port, path or scan
-flop, and the chip sees them only in the netlist and the cell count. The
-spare-cell check on the routed layout of run r29 finds every cluster
-complete (190 each of the NAND2, NOR2, inverter and flop cells, 95 of each
-other kind), no spare in use, and all 190 spare flop clocks tied low. Every
-spare flop lies within 54.9 um of an ungated clk_core leaf (7.4 um on
-average). The spares are 1.25% of the 13,841.5 um2 of logic cells (run
-r29). A later fix of the block can then keep its outline, pins and base
+and tie cells, 173.1 um2 in all), and all of them are free. They drive
+nothing. Their inputs are tied low, their outputs are open and their flops
+get no clock, so they add no port, path or scan flop, and the chip sees them
+only in the netlist and the cell count. The spare-cell check on the routed
+layout of run r38 finds every cluster complete (190 each of the NAND2, NOR2,
+inverter and flop cells, 95 of each other kind), no spare in use, and all
+190 spare flop clocks tied low. Every spare flop lies within 56.4 um of an
+ungated clk_core leaf (7.0 um on average). The spares are 1.21% of the
+14,250.4 um2 of logic cells (run r38, SLVT check). A later fix of the block can then keep its outline, pins and base
 layers and change wires and vias only (*Sifaka-EVM specification*, *Spare
 cells*).
 
@@ -657,10 +647,9 @@ The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
 estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
-the 77.4 mW on the workload, which is the specification's 3 mW for each SRAM
-plus the views' own, about 2.8 mW each (run r31). The logic and the clock tree
-take the other 36.7 mW, against 36.2 mW in release 2.0 and 37.46 mW in
-release 1.4. The activity comes from a simulation without cell delays, so
+the 76.7 mW on the workload, which is the specification's 3 mW for each SRAM
+plus the views' own, about 2.8 mW each (run r38). The logic and the clock tree
+take the other 36.0 mW, against 37.7 mW in release 2.3. The activity comes from a simulation without cell delays, so
 glitch power is left out. The drop above carries the SRAM estimate. The
 SRAMs are empty cells in the GDS. The chip must put real memories in their
 place and run timing, power and the drop again with their views.
@@ -735,7 +724,7 @@ output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
 point. The largest difference per interface over the twelve models, on the
-layout of run r31, model minus flat:
+layout of run r38, model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -759,29 +748,30 @@ layout of run r31, model minus flat:
    * - ingress (s_axis_*)
      - 67
      - -0.3 ps, late clock-to-output of s_axis_tready
-     - -0.8 ps
+     - -1.0 ps
    * - egress (m_axis_*)
      - 67
-     - -0.3 ps, late clock-to-output
-     - -1.4 ps
+     - -0.5 ps, late clock-to-output
+     - -1.5 ps
    * - scan (scan_*)
      - 18
-     - -0.3 ps, late clock-to-output
-     - -1.1 ps
+     - -0.4 ps, late clock-to-output
+     - -1.2 ps
    * - resets (rst_*)
      - 3
      - -0.1 ps, recovery
      -
 
 Every model compares 531 arcs with none missing and no arc beyond 5 ps
-(run r31). Each model sees three of the four clock pins, and the four
+(run r38). Each model sees three of the four clock pins, and the four
 functional models leave out scan_en and scan_mode, which those modes hold
 at 0.
 
-The writer's own models fail the same comparison. On func_a at SS (run r29)
-165 of its 531 arcs miss. Its late clock-to-output arcs are up to 30.2 ps
-optimistic (scan_out[0]), its latest clock arrival 16.4 ps (clk_a), and the
-recovery arcs of rst_clock_n and rst_core_n against clk_host 1,132.3 ps, where
+The writer's own models fail the same comparison. On func_a at SS (run r38)
+165 of its 531 arcs miss. Its late clock-to-output arcs are up to 33.6 ps
+optimistic (m_axis_tvalid), its latest clock arrival 15.9 ps (clk_a), and the
+recovery arcs of rst_clock_n and rst_core_n against clk_host 1,133.0 and
+1,131.0 ps, where
 the writer counted the 2.0 ns clk_host period instead of the 1.0 ns budget.
 ``make check-handoff-model-derate-bad`` runs that case and must fail.
 
@@ -799,33 +789,36 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r31
+     - r38
    * - power and static drop at grade 2
      - upper bounds scaled from the base grade's workload run, not a run of
        the workload at grade 2's clocks
-     - r31
+     - r38
    * - the testbench at grade 2's clocks
      - not run, as the locked bench runs at the base grade only. Grade 2's
        clock ratios are simulated by the plan-switch and crossing
        simulations on the RTL, without delays
-     - r31
+     - r38
    * - DRC
      - sampled on 80 of the die's 396 windows, with no marker outside the
-       13 rules that stock blocks also break (50,180 markers in those)
-     - r31
+       13 rules that stock blocks also break (49,259 markers in those)
+     - r38
    * - simulation of the routed netlist with delays
      - not run, as the sign-off command's gate simulation runs without delays
-     - r31
+     - r38
    * - clock gating of the queue entries, the capture words and the
        reducer's registers
      - gated as a whole, not entry by entry, because synthesis puts no gate
        behind a gate of the RTL, which the equivalence check cannot prove
-     - r31
-   * - the load-sized clock-tree leaves split CORDIC stage pairs one tree
-       level higher, which cost about 10 ps of func_a setup in release 1.3
+     - r38
+   * - the load-sized clock-tree leaves split CORDIC stage pairs above the
+       leaf level, which cost about 10 ps of func_a setup in release 1.3
      - not changed by any setting of the tree builder that was tried (trial
-       r29e), and func_a keeps +97.5 ps at SS (func_a_g2 +46.5 ps)
-     - r31
+       r29e). The worst path between registers is such a pair
+       (``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``,
+       +51.3 ps in func_a_g2 at SS), whose capture clock arrives 41.7 ps
+       ahead of its launch clock
+     - r38
 
 The sign-off of run r31 ended in SIGNOFF PASS, with 30 checks passed and four
 not applicable (antenna, levels, faults and record); it wrote the record.
