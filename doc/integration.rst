@@ -192,11 +192,11 @@ registers, so that is the latency that the front end and the host DMA blocks
 must be balanced against. The clock report's timing sessions give the mean
 over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
-over each clock's registers, SRAMs and clock gates left out. It extracts its own parasitics, and
-we have not traced the difference between the two further, so the chip
-should allow for both figures (ps, run r38). The grade-2 modes time the same
-tree as func_a and func_b, and the clock report gives the same arrivals for
-them.
+over each clock's registers, SRAMs and clock gates left out. It extracts its
+own parasitics, and we have not traced the difference between the two further,
+so the chip should allow for both figures (ps, run r38). The grade-2 modes
+time the same tree as func_a and func_b, and the clock report gives the same
+arrivals for them.
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +487,13 @@ Shift runs with scan_mode and scan_en at 1 and clk_scan at 100 MHz. The
 synchronized resets are then held inactive and the plan clocks may run, since
 their switch legs are held off. Eight chains run from scan_in[i] to
 scan_out[i] and hold all 18,258 scan flops, the carrier lock registers of
-release 1.4 among them. The scan flops (SDFH, in every size and threshold voltage that
-repair chose) have only QN, so a chain inverts its data once per flop and
-per inverter, and the parity below tells
-whether scan_out shows the loaded bit or its complement. The flops and
-inversions were counted by following each chain from scan_in to scan_out
-through the routed layout of run r38, with the netlist writer of the
-scan-shift simulation. The clock switch registers, the reset synchronizers
-and the spare flops are in no chain.
+release 1.4 among them. The scan flops (SDFH, in every size and threshold
+voltage that repair chose) have only QN, so a chain inverts its data once per
+flop and per inverter, and the parity below tells whether scan_out shows the
+loaded bit or its complement. The flops and inversions were counted by
+following each chain from scan_in to scan_out through the routed layout of run
+r38, with the netlist writer of the scan-shift simulation. The clock switch
+registers, the reset synchronizers and the spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -548,11 +547,11 @@ and the spare flops are in no chain.
 The chains were stitched again on the new placement. The host chain holds
 1,499 flops against release 2.3's 1,477, and every chain's inversions were
 counted again, so scan patterns made for an earlier release must be made
-again. A full load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half
-the period each way at the scan ports, with at least 4.42 ns of setup slack
-left and a worst hold slack of 30.8 ps (scan_in[1]) at FF (run r38). Inside
-the block the worst shift hold slack is 4.7 ps at FF, on a scan link
-(``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``, run r38).
+again. A full load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the
+tester has half the period each way at the scan ports, with at least 4.42 ns
+of setup slack left and a worst hold slack of 30.8 ps (scan_in[1]) at FF (run
+r38). Inside the block the worst shift hold slack is 4.7 ps at FF, on a scan
+link (``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``, run r38).
 
 Capture
 -------
@@ -603,9 +602,9 @@ block's registers:
        ``u_host.u_command_queue.entry_q[2][46]``
 
 The mode's worst setup slack, +565.9 ps at SS, lies on the clock switch's
-registers on clk_a (``u_clock_switch.plan_sel_a_stage2_q``). The core register mean
-lies 64.1 ps behind the host register mean at SS and 44.7 ps at FF (run r38,
-*Sifaka-EVM clock report*), so a path from a host register into the core
+registers on clk_a (``u_clock_switch.plan_sel_a_stage2_q``). The core register
+mean lies 64.1 ps behind the host register mean at SS and 44.7 ps at FF (run
+r38, *Sifaka-EVM clock report*), so a path from a host register into the core
 needs that much more delay for hold. The figures above include it.
 
 The patterns must treat the SRAMs as unknown sources. Their contents are not
@@ -629,16 +628,16 @@ Spare cells
 The block carries 1,425 spare cells for metal-only fixes, in 95 clusters
 spread over the core (gates, inverters, AO22 cells used as multiplexers, flops
 and tie cells, 173.1 um2 in all), and all of them are free. They drive
-nothing. Their inputs are tied low, their outputs are open and their flops
-get no clock, so they add no port, path or scan flop, and the chip sees them
-only in the netlist and the cell count. The spare-cell check on the routed
-layout of run r38 finds every cluster complete (190 each of the NAND2, NOR2,
-inverter and flop cells, 95 of each other kind), no spare in use, and all
-190 spare flop clocks tied low. Every spare flop lies within 56.4 um of an
-ungated clk_core leaf (7.0 um on average). The spares are 1.21% of the
-14,250.4 um2 of logic cells (run r38, SLVT check). A later fix of the block can then keep its outline, pins and base
-layers and change wires and vias only (*Sifaka-EVM specification*, *Spare
-cells*).
+nothing. Their inputs are tied low, their outputs are open and their flops get
+no clock, so they add no port, path or scan flop, and the chip sees them only
+in the netlist and the cell count. The spare-cell check on the routed layout
+of run r38 finds every cluster complete (190 each of the NAND2, NOR2, inverter
+and flop cells, 95 of each other kind), no spare in use, and all 190 spare
+flop clocks tied low. Every spare flop lies within 56.4 um of an ungated
+clk_core leaf (7.0 um on average). The spares are 1.21% of the 14,250.4 um2 of
+logic cells (run r38, SLVT check). A later fix of the block can then keep its
+outline, pins and base layers and change wires and vias only (*Sifaka-EVM
+specification*, *Spare cells*).
 
 SRAMs
 -----
@@ -649,10 +648,11 @@ of the cells (10%). Every path into or out of an SRAM is therefore an
 estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
 the 76.7 mW on the workload, which is the specification's 3 mW for each SRAM
 plus the views' own, about 2.8 mW each (run r38). The logic and the clock tree
-take the other 36.0 mW, against 37.7 mW in release 2.3. The activity comes from a simulation without cell delays, so
-glitch power is left out. The drop above carries the SRAM estimate. The
-SRAMs are empty cells in the GDS. The chip must put real memories in their
-place and run timing, power and the drop again with their views.
+take the other 36.0 mW, against 37.7 mW in release 2.3. The activity comes
+from a simulation without cell delays, so glitch power is left out. The drop
+above carries the SRAM estimate. The SRAMs are empty cells in the GDS. The
+chip must put real memories in their place and run timing, power and the drop
+again with their views.
 
 Hand-off
 --------
@@ -820,25 +820,22 @@ updates this table.
        ahead of its launch clock
      - r38
 
-The sign-off of run r31 ended in SIGNOFF PASS, with 30 checks passed and four
-not applicable (antenna, levels, faults and record); it wrote the record.
-The release run r32 on the same layout ended in SIGNOFF PASS with 31 checks
-passed, the lock, frozen, rebuilt and record checks among them, and so did
-release 2.2's release run r34, which rebuilt the layout byte for byte from a
-clean checkout. The kit has
-no antenna rules, and the sign-off's LVS traces the metal and vias of the
-GDS to the cells' pins without extracting devices, since ASAP7 has no LVS
-deck. The project's own checks and simulations (``make -k sim-checks
-own-checks own-checks-bad``) were run in r32 on r31's routed layout and
-passed, and each failing twin failed: scan shift through the eight chains,
-plan switch at both grades, crossings at grade 2 (both grades in r34), reset, equalizer
-comparison, insertion and skew in all six modes, SLVT (7.99% of the cells),
-outline, contacts, feed points, spares, trunks and the power breakdown.
+The sign-off of run r38 with ``--record`` ended in SIGNOFF PASS, with 30
+checks passed and four not applicable (antenna, levels, faults and record),
+and wrote the record. The kit has no antenna rules, and the sign-off's LVS
+traces the metal and vias of the GDS to the cells' pins without extracting
+devices, since ASAP7 has no LVS deck. The same make call then ran the
+project's own simulations and checks (``make -k sim-checks own-checks
+own-checks-bad``) on r38's layout and release 2.4's RTL. Every one passed
+and each failing twin failed: plan switch at both grades, four-state reset,
+equalizer comparison, scan shift through the eight chains, twelve crossing
+runs, host port at both grades, carrier cut, clock start at both grades,
+insertion and skew in all six modes, SLVT (13.76% of the cells), outline
+(starting utilization 54.14%), contacts, feed points, spares, trunks and the
+power breakdown (at grade 2 at most 40.02 mW outside the SRAMs against
+43.6 mW, and a static drop of at most 1.47% against 3%).
 
-Release 2.0 closed scan capture, the open item of release 1.4. Capture is a
-timed mode with its own constraints and models, and scan_en is timed in it.
-The carrier lock registers are ordinary scan flops now, and a fall of pilot
-lock in a dwell record's own cycle is run in the bench (the stop_at_fall
-case). The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um on M6
-and M7, and the clock report fails when a run falls back to the default width
-(*Sifaka-EVM clock report*).
+Capture is a timed mode with its own constraints and models, and scan_en is
+timed in it. The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um
+on M6 and M7, and the clock report fails when a run falls back to the
+default width (*Sifaka-EVM clock report*).
