@@ -33,8 +33,9 @@ grades, and a part's grade is set by test.
 Release 2.4's layout of record is run r38. Its flow ran from synthesis to
 GDS, and its hand-off views, clock report and sign-off with ``--record`` ran
 on that layout in the same build folder. Every figure in these notes comes
-from r38 unless it names another run, and the few that do were not taken
-again on r38. See *Open items* for what is not checked.
+from r38 unless it names another run or release. The one figure that r38's
+outputs do not give, the ideal-clock example under *Timing models*, is still
+that of run r18. See *Open items* for what is not checked.
 
 Speed grades
 ------------
@@ -443,7 +444,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide, running over the
 whole core height (y = 2.151 to 176.319 um): 19 for VDD at x = 6.704 +
 10.8 k um (k = 0 to 18) and 20 for VSS at x = 4.160 + 10.8 k um (k = 0 to
-19), centre lines. They are those of releases 1.3 to 2.0. The chip's M8 grid
+19), centre lines. They have been the same since release 1.3. The chip's M8 grid
 lands on them.
 
 The drop analysis assumed horizontal M8 straps of the chip alternating VDD and
