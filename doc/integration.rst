@@ -831,7 +831,8 @@ updates this table.
 
 The sign-off of run r38 with ``--record`` ended in SIGNOFF PASS, with 30
 checks passed and four not applicable (antenna, levels, faults and record),
-and wrote the record. The kit has no antenna rules, and the sign-off's LVS
+and wrote the record. The release-form run r39 on the same layout ended in
+SIGNOFF PASS with 31 checks passed, the record among them. The kit has no antenna rules, and the sign-off's LVS
 traces the metal and vias of the GDS to the cells' pins without extracting
 devices, since ASAP7 has no LVS deck. The same make call then ran the
 project's own simulations and checks (``make -k sim-checks own-checks

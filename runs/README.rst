@@ -530,3 +530,27 @@ something stands beside this table.
      - 0 router violations; sign-off DRC passed
      - as r36
      - 14,178.8
+   * - r38 (record: r38_release_2_4_layout.rst), release 2.4 layout of
+       record
+     - 914fa44 (layout), bca93f1 (whole sign-off)
+     - flow to GDS, ECO unchanged; whole sign-off with --record SIGNOFF PASS
+       (30 passed)
+     - +62.3 / +185.5 / +565.9, capture +565.9; func_a_g2 +12.3, func_b_g2
+       +123.0 (sign-off, SS)
+     - 0
+     - +4.7 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 91,731 placed with 1,425 spares (80,612 synthesized)
+     - 14,250.4
+   * - r39 (record: r38_release_2_4_layout.rst), release 2.4 release run
+     - 539f0c1
+     - whole sign-off in the release form on r38: SIGNOFF PASS (31 passed,
+       record 22 of 22); power breakdown with grade 2's bounds
+     - as r38
+     - 0
+     - +4.7 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - as r38
+     - 14,250.4
