@@ -10,8 +10,7 @@ module axis_slice (
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
-  input  logic        m_axis_tready,
-  output logic        empty
+  input  logic        m_axis_tready
 );
 
   logic out_valid_q;
@@ -68,6 +67,5 @@ module axis_slice (
   // Valid drops with the asynchronously asserted reset, so no word leaves while in reset
   assign m_axis_tvalid = out_valid_q & ~rst;
   assign m_axis_tlast = out_last_q;
-  assign empty = ~out_valid_q & ~skid_valid_q;
 
 endmodule

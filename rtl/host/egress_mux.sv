@@ -2,8 +2,10 @@
 // ready. A FIFO packet counts as ready when its header reaches the FIFO output, and the answers
 // queued before that go first. A FIFO packet cut by a FIFO reset or by the core going down is
 // ended with the error trailer, and so is a packet left open at the port by a host reset, which
-// the port_open flag remembers across every reset but the whole-block reset. The whole-block
-// reset instead starts a closing run of trailers, one longer than the longest payload.
+// the port_open flag remembers across every reset but the whole-block reset. Either way the
+// trailers are counted as they enter the egress slice, and no other word enters until the last
+// of them has. The whole-block reset instead starts a closing run of trailers, one longer than
+// the longest payload.
 module egress_mux (
   input  logic        clk_host,
   input  logic        rst_host,
@@ -24,7 +26,6 @@ module egress_mux (
   output logic [63:0] up_data,
   output logic        up_last,
   input  logic        up_ready,
-  input  logic        slice_empty,
 
   input  logic        port_valid,
   input  logic        port_ready,
@@ -58,7 +59,7 @@ module egress_mux (
 
   assign run_due = (run_words_q != 11'd0);
   assign port_run_due = (port_run_words_q != 11'd0);
-  assign trailer_due = cut_q | (port_open_q & slice_empty) | run_due;
+  assign trailer_due = cut_q | run_due;
   assign start_fifo = ~in_packet_q
                     & ~trailer_due
                     & ~skip_q
@@ -104,11 +105,14 @@ module egress_mux (
   assign answer_pop = send_answer & up_ready;
   assign fifo_pop = ((start_fifo | forward) & up_ready) | drop;
 
-  // Packet state
+  // Packet state. A host reset empties the egress slice, so a packet open at the port is cut
+  // there, and its trailers are due from the release on. The port does not move while the host
+  // side is in reset (its valid falls with the reset), so the port record read at the last reset
+  // edge is settled.
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       in_packet_q <= 1'b0;
-      cut_q <= 1'b0;
+      cut_q <= port_open_q & ~rst_all;
     end else if (in_packet_q & (fifo_rst_host | ~core_up)) begin
       in_packet_q <= 1'b0;
       cut_q <= 1'b1;
@@ -119,10 +123,13 @@ module egress_mux (
     end
   end
 
-  // Payload words still due from the FIFO packet, counted as they enter the slice. No payload
-  // count exceeds 1,024, so header bits 42:32 hold it.
+  // Payload words still due from the packet being sent or cut, counted as they enter the slice.
+  // After a host reset they are those still due at the port. No payload count exceeds 1,024, so
+  // header bits 42:32 hold it.
   always_ff @(posedge clk_host) begin
-    if (start_fifo & up_ready) begin
+    if (rst_host) begin
+      words_due_q <= port_words_due_q;
+    end else if (start_fifo & up_ready) begin
       words_due_q <= fifo_word[42:32];
     end else if ((forward | send_trailer) & up_ready) begin
       words_due_q <= words_due_q - 11'd1;
@@ -157,7 +164,7 @@ module egress_mux (
   end
 
   // Packet open at the port, with its payload words still due. Only the reset of all three
-  // resets together clears them, because after any other reset they decide the trailer. That
+  // resets together clears them, because after any other reset they decide the trailers. That
   // one must clear them: power-up asserts the three together from an unknown state, and the
   // block cannot tell it from the same reset in mid-traffic.
   always_ff @(posedge clk_host) begin

@@ -146,7 +146,6 @@ module host
   logic [63:0] up_data;
   logic up_last;
   logic up_ready;
-  logic slice_empty;
 
   axis_ingress u_ingress (
     .clk           (clk_host),
@@ -435,7 +434,6 @@ module host
     .up_data       (up_data),
     .up_last       (up_last),
     .up_ready      (up_ready),
-    .slice_empty   (slice_empty),
     .port_valid    (m_axis_tvalid),
     .port_ready    (m_axis_tready),
     .port_last     (m_axis_tlast),
@@ -452,8 +450,7 @@ module host
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready),
-    .empty         (slice_empty)
+    .m_axis_tready (m_axis_tready)
   );
 
 endmodule
