@@ -74,14 +74,7 @@ module egress_mux (
   // A cut packet never has its header's length, so a cut that leaves exactly one payload word
   // missing is closed by two trailers, the first without tlast. The closing run has tlast on its
   // last word only.
-  always_comb begin
-    if (run_due)
-      trailer_last = (run_words_q == 11'd1);
-    else if (cut_q)
-      trailer_last = (words_due_q != 11'd1);
-    else
-      trailer_last = (port_words_due_q != 11'd1);
-  end
+  assign trailer_last = run_due ? (run_words_q == 11'd1) : (words_due_q != 11'd1);
 
   assign answer_data = {answer_word[56] ? 8'h82 : 8'h81, answer_word[55:0]};
 
