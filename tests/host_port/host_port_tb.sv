@@ -73,16 +73,7 @@ module host_port_tb;
   int errors = 0;
   int errors_of[string];
 
-  // A listed miss is reported as open, not counted as an error
-  string listed_miss = "";
-  int open_misses = 0;
-
   function automatic void fail_in(string check, string text);
-    if (listed_miss != "" && check == area) begin
-      open_misses++;
-      $display("OPEN %0.3f ns [%s] %s (listed miss: %s)", $realtime, check, text, listed_miss);
-      return;
-    end
     errors++;
     if (!errors_of.exists(check))
       errors_of[check] = 0;
@@ -898,9 +889,10 @@ module host_port_tb;
   endtask
 
   // E: m_axis_tready held low while the port shows word shown of a readout of words payload
-  // words (0 is the header), rst_host_n alone acting there, and m_axis_tready held low for
-  // hold_cycles more after the release
-  task automatic stall_cut(int words, int shown, int hold_cycles);
+  // words (0 is the header), rst_host_n acting there alone or with rst_clock_n or rst_core_n,
+  // and m_axis_tready held low for hold_cycles more after the release
+  task automatic stall_cut(int words, int shown, int hold_cycles, bit clock, bit core);
+    string name;
     string label;
     int tag;
     int probe;
@@ -917,8 +909,9 @@ module host_port_tb;
     logic [63:0] expect_data[$];
     logic expect_last[$];
     area = CHECK_E;
-    label = shown == 0 ? $sformatf("rst_host_n with the header of a %0d-word readout stalled", words)
-                       : $sformatf("rst_host_n with payload word %0d of %0d stalled", shown, words);
+    name = {"rst_host_n", core ? " with rst_core_n" : "", clock ? " with rst_clock_n" : ""};
+    label = shown == 0 ? $sformatf("%s with the header of a %0d-word readout stalled", name, words)
+                       : $sformatf("%s with payload word %0d of %0d stalled", name, shown, words);
     label = $sformatf("%s, %0d cycles more after the release", label, hold_cycles);
     arm_capture(words - 1, ok);
     if (ok)
@@ -963,11 +956,14 @@ module host_port_tb;
                        shown_data, shown_last, m_axis_tdata, m_axis_tlast, m_axis_tvalid));
     end
 
-    // rst_host_n alone, then the port stays stalled a while after the release
+    // The resets, held and released together, then the port stays stalled a while after the release
     first = beats.size();
     @(posedge clk_host);
     #(RESET_AFTER_EDGE_NS);
-    pulse_resets(0, 0, HOST_RESET_NS);
+    if (clock || core)
+      pulse_resets(clock ? PAIR_RESET_NS : 0, core ? PAIR_RESET_NS : 0, PAIR_RESET_NS);
+    else
+      pulse_resets(0, 0, HOST_RESET_NS);
     probe = send(OP_READ, REG_PLAN_STATUS, 32'd0);
     host_cycles(hold_cycles);
     set_ready(1);
@@ -1020,6 +1016,8 @@ module host_port_tb;
       fail($sformatf("%s: no answer to READ PLAN_STATUS after the release", label));
     expect_valid = 0;
     wait_egress_quiet(20);
+    if (clock || core)
+      wait_core_up(name, ok);
   endtask
 
   // B: one packet open at the port when rst_host_n falls with one other reset or alone, 1 ns after
@@ -1198,13 +1196,15 @@ module host_port_tb;
     cut_sweep(0, 2);
     cut_sweep(0, 7);
     cut_sweep(1, 5);
-    stall_cut(8, 8, 0);
-    stall_cut(8, 4, 0);
-    listed_miss = "the egress sends the second trailer only with its register slice empty, so an answer can take its place";
-    stall_cut(8, 8, STALL_AFTER_RELEASE);
-    listed_miss = "";
-    stall_cut(8, 4, STALL_AFTER_RELEASE);
-    stall_cut(8, 0, STALL_AFTER_RELEASE);
+    stall_cut(8, 8, 0, 0, 0);
+    stall_cut(8, 4, 0, 0, 0);
+    stall_cut(8, 8, STALL_AFTER_RELEASE, 0, 0);
+    stall_cut(8, 4, STALL_AFTER_RELEASE, 0, 0);
+    stall_cut(8, 0, STALL_AFTER_RELEASE, 0, 0);
+    stall_cut(8, 8, STALL_AFTER_RELEASE, 0, 1);
+    stall_cut(8, 4, STALL_AFTER_RELEASE, 0, 1);
+    stall_cut(8, 8, STALL_AFTER_RELEASE, 1, 0);
+    stall_cut(8, 4, STALL_AFTER_RELEASE, 1, 0);
     pair_case(1, 0);
     pair_case(0, 0);
     pair_case(0, 1);
@@ -1229,9 +1229,6 @@ module host_port_tb;
     report_check(CHECK_E);
     report_check(CHECK_BENCH);
     $display("FIGURE egress_words %0d", beats.size());
-    if (open_misses > 0)
-      $display("OPEN: host port check E, %0d lines: with m_axis_tready low after rst_host_n alone, an answer takes the place of the second trailer of a packet cut with only its last payload word missing",
-               open_misses);
     if (errors > 0)
       $fatal(1, "HOST PORT FAIL %0d errors in%s", errors, failed_checks());
     $display("HOST PORT PASS");
