@@ -1,4 +1,4 @@
-// Frames cut by CTRL.run = 0 or a loss of frame lock, and a dwell-log readout cut by the three resets
+// Frames cut by CTRL.run = 0 or a loss of frame lock, and dwell-log readouts cut by resets
 `timescale 1ns/1ps
 `include "bench_setup.svh"
 module carrier_cut_tb;
@@ -47,6 +47,12 @@ module carrier_cut_tb;
   localparam real RESET_AFTER_EDGE_NS = 1.0;
   localparam int CUT_WAIT_CYCLES = 4000;
 
+  // Dwell-log readout stalled at the port and cut by rst_host_n
+  localparam int STALL_RECORDS = 33;
+  localparam int STALL_CYCLES = 4;
+  localparam int READY_CYCLES = 130;
+  localparam int ANSWER_CYCLES = 200;
+
   `SIFAKA_EVM_SIGNALS(= 1'b0)
   `SIFAKA_EVM_DUT
   `SIFAKA_EVM_CLOCKS(0)
@@ -61,7 +67,7 @@ module carrier_cut_tb;
   `SIFAKA_EVM_SAMPLE_SOURCE(0)
 
   // Verdict, counted by check
-  int errors[4];
+  int errors[5];
   string error_lines[$];
   string scene = "bench";
   int scene_check = 0;
@@ -146,6 +152,8 @@ module carrier_cut_tb;
   int payload_left = 0;
   bit payload_kept = 0;
   int run_left = 0;
+  int trailers_due = 0;
+  int trailers_cut = 0;
 
   // Every egress word as taken, and the index of the last header
   typedef struct {
@@ -178,6 +186,19 @@ module carrier_cut_tb;
       fail($sformatf("egress word %016h with tlast %b after %0d words of the closing run, expected error trailer %0d of %0d",
                      word, last, RUN_WORDS - run_left, RUN_WORDS - run_left + 1, RUN_WORDS));
       run_left = 0;
+    end
+
+    // Trailers of a packet left open at the port by a host reset: exactly trailers_cut words
+    // before any other word, tlast on the last alone
+    if (trailers_due > 0) begin
+      if (word === TRAILER_WORD && last === ((trailers_due == 1) ? 1'b1 : 1'b0)) begin
+        trailers_due--;
+        return;
+      end
+      fail($sformatf("egress word %016h with tlast %b after %0d of the %0d error trailers of the packet cut at the port, expected trailer %0d %s tlast",
+                     word, last, trailers_cut - trailers_due, trailers_cut, trailers_cut - trailers_due + 1,
+                     (trailers_due == 1) ? "with" : "without"));
+      trailers_due = 0;
     end
     if (payload_left > 0) begin
       if (word === TRAILER_WORD && last === 1'b1) begin
@@ -948,6 +969,186 @@ module carrier_cut_tb;
                      beats[answer_at].data, answer_at - header, beats[header].data));
   endtask
 
+
+  // Check 4. A DWELL_LOG_READ whose port stalls on its last record, or on a middle one, with
+  // m_axis_tready low, and rst_host_n alone or with rst_core_n or rst_clock_n acting there.
+  // m_axis_tready stays low through the release until READY_CYCLES after READ PLAN_STATUS.
+
+  // The host link holds m_axis_tready high and takes egress words at the falling edge of
+  // clk_host. The bench sets the link's own variable a quarter cycle before that edge, so that
+  // the link counts exactly the words that the port transfers at the next rising edge and keeps
+  // finding the answers to the bench's commands.
+  task automatic set_ready(bit ready);
+    @(posedge clk_host);
+    #(PERIOD_HOST / 4);
+    u_link.m_axis_tready = ready;
+  endtask
+
+  task automatic stalled_log_read(bit last_record, bit clock, bit core);
+    string label;
+    int tag;
+    int probe;
+    int header;
+    int count;
+    int stalled;
+    int first;
+    int waited;
+    int answer_at;
+    int next;
+    int packet_end;
+    logic [63:0] shown_data;
+    logic shown_last;
+    realtime limit;
+
+    label = {"rst_host_n", (clock || core) ? "" : " alone", core ? " with rst_core_n" : "",
+             clock ? " with rst_clock_n" : "", last_record ? ", last record stalled" : ", middle record stalled"};
+
+    // The count comes from the header, and m_axis_tready falls once the words before the stalled
+    // record have been taken
+    tag = u_link.push_command(OP_DWELL_LOG_READ, 16'h0000, 32'd0);
+    header = -1;
+    count = 0;
+    stalled = 0;
+    limit = $realtime + CUT_WAIT_CYCLES * PERIOD_HOST;
+    while ($realtime < limit && !u_link.answers.exists(tag)) begin
+      @(posedge clk_host);
+      #(PERIOD_HOST / 4);
+      if (header < 0 && open_index >= 0 && beats[open_index].data[63:48] == {TYPE_DWELL_LOG, 8'(tag)}) begin
+        header = open_index;
+        count = int'(beats[header].data[47:32]);
+        stalled = last_record ? count : count / 2;
+      end
+      if (header >= 0 && beats.size() - 1 - header >= stalled - 1)
+        break;
+    end
+    if (header < 0 || count < STALL_RECORDS || beats.size() - 1 - header != stalled - 1) begin
+      fail($sformatf("cannot run: %s: dwell-log packet %016h (answer %016h), %0d payload words taken, expected at least %0d records and %0d taken",
+                     label, (header < 0) ? 64'd0 : beats[header].data,
+                     u_link.answers.exists(tag) ? u_link.answers[tag] : 64'd0, (header < 0) ? 0 : beats.size() - 1 - header,
+                     STALL_RECORDS, stalled - 1));
+      u_link.idle(2 * count + 100);
+      return;
+    end
+    u_link.m_axis_tready = 1'b0;
+
+    // The port must show the stalled record and hold it
+    waited = 0;
+    do begin
+      @(negedge clk_host);
+      waited++;
+    end while (m_axis_tvalid !== 1'b1 && waited < 100);
+    shown_data = m_axis_tdata;
+    shown_last = m_axis_tlast;
+    if (m_axis_tvalid !== 1'b1 || shown_last !== last_record || shown_data[63:56] inside {TYPE_ACK, TYPE_DATA,
+        TYPE_RESULT, TYPE_CAPTURE, TYPE_DWELL_LOG, 8'hEE})
+      fail($sformatf("cannot run: %s: the port shows %016h with tlast %b (valid %b), expected record %0d of %0d with tlast %b",
+                     label, shown_data, shown_last, m_axis_tvalid, stalled, count, last_record));
+    repeat (STALL_CYCLES) begin
+      @(negedge clk_host);
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== shown_data || m_axis_tlast !== shown_last)
+        fail($sformatf("%s: stalled record %016h with tlast %b changed to %016h with tlast %b (valid %b) before the reset",
+                       label, shown_data, shown_last, m_axis_tdata, m_axis_tlast, m_axis_tvalid));
+    end
+
+    // The resets, held and released together, 1 ns after a clk_host edge
+    @(posedge clk_host);
+    #(RESET_AFTER_EDGE_NS);
+    note($sformatf("%s: dwell-log packet %016h, %0d of its %0d records taken, the port holding record %0d", label,
+                   beats[header].data, stalled - 1, count, stalled));
+    payload_left = 0;
+    trailers_cut = last_record ? 2 : 1;
+    trailers_due = trailers_cut;
+    first = beats.size();
+    pulse_resets(clock ? CUT_RESET_NS : 0, core ? CUT_RESET_NS : 0, CUT_RESET_NS);
+
+    // READ PLAN_STATUS once the ingress takes commands again, and m_axis_tready high only well
+    // after its answer is ready
+    wait (s_axis_tready === 1'b1);
+    probe = u_link.push_command(OP_READ, REG_PLAN_STATUS, 32'd0);
+    u_link.idle(READY_CYCLES);
+    set_ready(1);
+    answer_at = -1;
+    limit = $realtime + ANSWER_CYCLES * PERIOD_HOST;
+    while (answer_at < 0 && $realtime < limit) begin
+      @(posedge clk_host);
+      #(PERIOD_HOST / 4);
+      for (int i = first; i < beats.size() && answer_at < 0; i++)
+        if (beats[i].data[63:48] == {TYPE_DATA, 8'(probe)} && beats[i].last === 1'b1)
+          answer_at = i;
+    end
+    u_link.idle(20);
+    if (trailers_due > 0)
+      fail($sformatf("%s: %0d of %0d error trailers after the release", label, trailers_cut - trailers_due,
+                     trailers_cut));
+    trailers_due = 0;
+
+    // The trailers, then the answer. Only whole result packets, which may have become ready
+    // before the answer, can come between.
+    next = first + trailers_cut;
+    while (answer_at > next && beats[next].data[63:56] == TYPE_RESULT && next + int'(beats[next].data[47:32]) < answer_at)
+      next += int'(beats[next].data[47:32]) + 1;
+    if (answer_at < 0)
+      fail($sformatf("%s: no answer to READ PLAN_STATUS after the release", label));
+    else if (answer_at != next)
+      fail($sformatf("%s: the answer to READ PLAN_STATUS is egress word %0d after the resets, expected word %0d, after the %0d error trailers%s",
+                     label, answer_at - first + 1, next - first + 1, trailers_cut,
+                     (next > first + trailers_cut) ? " and the result packets" : ""));
+    else if (beats[answer_at].data[47:32] != REG_PLAN_STATUS || beats[answer_at].data[1:0] != 2'b00
+             || beats[answer_at].last !== 1'b1)
+      fail($sformatf("%s: answer %016h with tlast %b to READ PLAN_STATUS, expected plan A, no plan pending and tlast",
+                     label, beats[answer_at].data, beats[answer_at].last));
+    else
+      note($sformatf("%s: %0d error trailer%s from %0.3f ns, then %0d words of result packets and the answer %016h at %0.3f ns",
+                     label, trailers_cut, (trailers_cut == 1) ? "" : "s", beats[first].at, answer_at - first - trailers_cut,
+                     beats[answer_at].data, beats[answer_at].at));
+
+    // The host's length rule: the packet runs to its first tlast, and is whole only with its count
+    packet_end = header;
+    while (packet_end < beats.size() && beats[packet_end].last !== 1'b1)
+      packet_end++;
+    if (packet_end == beats.size())
+      fail($sformatf("%s: dwell-log packet %016h has no word with tlast", label, beats[header].data));
+    else if (packet_end - header == count)
+      fail($sformatf("%s: the length rule takes dwell-log packet %016h as whole: %0d payload words up to tlast, its count",
+                     label, beats[header].data, count));
+    else
+      note($sformatf("%s: dwell-log packet %016h cut: %0d payload words up to tlast against its count of %0d", label,
+                     beats[header].data, packet_end - header, count));
+    if (answer_at >= 0 && answer_at <= packet_end)
+      fail($sformatf("%s: the length rule takes the answer %016h as payload word %0d of dwell-log packet %016h", label,
+                     beats[answer_at].data, answer_at - header, beats[header].data));
+    if (clock || core)
+      wait_core_up();
+  endtask
+
+  // The schedule runs until the dwell log holds STALL_RECORDS records or more. rst_host_n alone
+  // keeps the log, and rst_core_n or rst_clock_n clears it, so each of them ends a scene.
+  task automatic check_stalled_log_read(int seed, string folder, bit clock);
+    logic [31:0] records;
+    int status;
+
+    start_scene(4, seed, {"16APSK stream, dwell-log readouts stalled at rst_host_n", clock ? " with rst_clock_n" : ""},
+                {folder, $sformatf("/cut_16apsk_%0d", seed)});
+    u_source.start();
+    wait_position(frame_starts[0] + STALL_RECORDS * u_source.loop_distance + u_source.frame_samples);
+    u_link.read_register(REG_DWELL_COUNT, records, status);
+    if (status != 0 || records < STALL_RECORDS) begin
+      fail($sformatf("cannot run: DWELL_COUNT %0d (status %0d) after %0d dwells, expected at least %0d", records,
+                     status, STALL_RECORDS, STALL_RECORDS));
+      u_source.stop();
+      return;
+    end
+    if (clock) begin
+      stalled_log_read(1, 1, 0);
+    end else begin
+      stalled_log_read(1, 0, 0);
+      stalled_log_read(0, 0, 0);
+      stalled_log_read(1, 0, 1);
+    end
+    u_source.stop();
+    u_link.idle(20);
+  endtask
+
   initial begin
     string folder;
     int seeds;
@@ -965,6 +1166,8 @@ module carrier_cut_tb;
       check_lock_loss(seed, folder);
       check_dwell_log_cut(seed, folder, 0);
       check_dwell_log_cut(seed, folder, 1);
+      check_stalled_log_read(seed, folder, 0);
+      check_stalled_log_read(seed, folder, 1);
     end
 
     scene = "summary";
@@ -977,11 +1180,12 @@ module carrier_cut_tb;
     $display("check 1, configuration change after CTRL.run = 0: %0d errors", errors[1]);
     $display("check 2, loss of frame lock in dwell_id 0: %0d errors", errors[2]);
     $display("check 3, dwell-log readout cut by the three resets: %0d errors", errors[3]);
+    $display("check 4, dwell-log readout stalled at a host reset: %0d errors", errors[4]);
     $display("lag of the ended lock against the relock: %0d errors", lag_errors);
     $display("bench: %0d errors", errors[0]);
-    if (errors[0] + errors[1] + errors[2] + errors[3] + lag_errors > 0)
-      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, check 3 %0d, lag %0d, bench %0d errors)", errors[1],
-             errors[2], errors[3], lag_errors, errors[0]);
+    if (errors[0] + errors[1] + errors[2] + errors[3] + errors[4] + lag_errors > 0)
+      $fatal(1, "CARRIER CUT FAIL (check 1 %0d, check 2 %0d, check 3 %0d, check 4 %0d, lag %0d, bench %0d errors)",
+             errors[1], errors[2], errors[3], errors[4], lag_errors, errors[0]);
     $display("CARRIER CUT PASS");
     $finish;
   end
