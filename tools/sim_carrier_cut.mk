@@ -1,4 +1,5 @@
-# Frames cut by CTRL.run = 0 or by a loss of frame lock, and a dwell-log readout cut by the three resets, whole block, in poppy's four-state mode.
+# Frames cut by CTRL.run = 0 or by a loss of frame lock, and dwell-log readouts cut by the three resets or by a host reset
+# while the port stalls, whole block, in poppy's four-state mode.
 # Uses sim_pass and the variables of sim.mk, which must be included first.
 CARRIER_CUT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CARRIER_CUT_FILES := $(SIM_COMMON) tests/carrier_cut/carrier_cut_tb.sv
