@@ -286,7 +286,9 @@ reset synchronizer on every clock it serves, so the chip needs no timing
 relation between a reset and any clock. Each reset works alone and at any
 time, and at power-up all three are asserted together. A packet open at the
 egress when rst_host_n is asserted is closed by the error trailer whatever
-resets come with it, with one known fault (*Open items*). After the three together the egress first sends a
+resets come with it, and whatever the receiver does with m_axis_tready after
+the release: no other word enters the egress until the last trailer has.
+After the three together the egress first sends a
 closing run of 1,025 trailer words, the last with m_axis_tlast, which a host
 discards when no packet was open (interface document, *Egress packets* and
 *Commands in flight at a reset*), so the first answer after power-up comes
@@ -788,14 +790,6 @@ updates this table.
    * - item
      - state
      - run
-   * - rst_host_n alone while m_axis_tready is low and the port shows a
-       packet's last payload word
-     - fails when m_axis_tready stays low after the release: the egress
-       sends the second trailer only with its register slice empty, so the
-       answer to the next command takes its place and the host discards it
-       with the cut packet. A host that raises m_axis_tready at the release
-       gets both trailers (host port simulation, check E, a listed miss)
-     - RTL of release 2.4
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
      - r38

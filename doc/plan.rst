@@ -227,7 +227,11 @@ state and its payload words still due in two registers that only the three
 resets together clear, through a fourth synchronizer on clk_host whose input
 is asserted only while all three are. Every other reset or pair of resets
 therefore leaves them, and the trailer follows when the host side comes out
-of reset. The three together, which power-up also uses, start instead a
+of reset. While the host side is in reset, the payload words still due are loaded into the
+count that also closes a packet cut in the FIFO, and the trailers are
+counted as they enter the egress slice. No other word enters before the
+last of them, so a receiver that holds m_axis_tready low after the release
+still gets the trailers first. The three together, which power-up also uses, start instead a
 closing run of 1,025 trailer words, one more than the longest payload, so
 that a packet open at the port at any of its words runs past its header's
 count and is seen as cut. Two 11-bit counters, loaded by the same
