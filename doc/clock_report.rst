@@ -11,18 +11,19 @@ capture. The structure and its budget are in the specification
 (*Sifaka-EVM specification*, *Clocks* and *Clock structure*).
 
 The figures below were measured by ``make clock-report`` on the routed
-database of run r38, the release 2.4 layout, with the parasitics extracted
+database of run r41, the release 2.5 layout, with the parasitics extracted
 for the hand-off. There is one timing session for each of the six modes at
 SS and at FF. The full report, with every SRAM and the cell counts, is
 ``build/clock_report/clock_report.txt``, and the same figures are in
 ``clock_report.csv`` beside it. The SRAMs have a typical view only, so their
 clock pin loads, and with them the SRAM arrivals, are estimates at SS and FF.
 
-Release 2.4 changes the RTL of the egress alone (the closing run of trailer
-words after the three resets together) and lays the block out again from
-synthesis in the same outline, pins and flow, so every figure here is new.
-Run r38 is the layout of record of release 2.4. Where a figure is compared,
-the comparison is with run r36, the layout of release 2.3.
+Release 2.5 changes the RTL of the egress alone (the error trailers after a
+host reset are counted into the egress slice before any other word) and lays
+the block out again from synthesis in the same outline, pins and flow, so
+every figure here is new. Run r41 is the layout of record of release 2.5.
+Where a figure is compared, the comparison is with run r38, the layout of
+release 2.4.
 
 The grade-2 modes func_a_g2 and func_b_g2 differ from func_a and func_b only
 in their clock periods. They time the same tree from the same pins, and their
@@ -56,22 +57,22 @@ wire.
    :header-rows: 1
 
    * - run
-     - r36 (release 2.3)
      - r38 (release 2.4)
+     - r41 (release 2.5)
    * - clk_a
-     - 109.8 um (101.3 um on M6, 7.0 um on M7)
      - 109.8 um (98.8 um on M6, 7.3 um on M7)
+     - 104.0 um (94.3 um on M6, 0.3 um on M7)
    * - clk_b
-     - 107.6 um (101.0 um on M6, 6.3 um on M7)
      - 107.6 um (100.0 um on M6, 7.4 um on M7)
+     - 102.6 um (95.5 um on M6, 5.7 um on M7)
    * - clk_scan
-     - 196.6 um (91.3 um on M6, 101.1 um on M7)
      - 202.4 um (94.3 um on M6, 106.8 um on M7)
+     - 205.1 um (94.3 um on M6, 107.6 um on M7)
 
-The rest of each run in r38 is on M4 and M5, and clk_a has the most of it
-(0.7 um on M4 and 2.9 um on M5). Every M6 and M7 segment of the three runs is
-0.160 um wide, the rule's width (the rule also sets 0.144 um spacing), in
-both layouts, so the check passes on r38.
+The rest of each run in r41 is on M2 to M5, with no more than 0.1 um on M2
+or M3, and clk_a has the most of it (2.0 um on M4 and 7.4 um on M5). Every M6
+and M7 segment of the three runs is 0.160 um wide, the rule's width (the rule
+also sets 0.144 um spacing), in both layouts, so the check passes on r41.
 
 Skew is the spread of the arrivals over a domain's registers and SRAM clock
 pins, against the specification's 80 ps. An SRAM's lead is how far its clock
@@ -97,7 +98,7 @@ arrivals are those of the mode.
 Insertion
 ---------
 
-.. list-table:: clk_core insertion from the pin, run r38 (ps)
+.. list-table:: clk_core insertion from the pin, run r41 (ps)
    :header-rows: 1
 
    * - mode
@@ -110,74 +111,74 @@ Insertion
      - tree
    * - func_a, func_a_g2
      - SS
-     - 233.3
-     - 260.2
-     - 275.1
-     - 57.6
-     - 33.1
-     - 142.5 to 184.3
+     - 236.1
+     - 261.5
+     - 279.0
+     - 58.0
+     - 34.3
+     - 143.8 to 186.7
    * - func_a, func_a_g2
      - FF
-     - 148.5
-     - 165.5
-     - 178.5
-     - 35.1
-     - 19.5
-     - 93.9 to 123.9
+     - 149.1
+     - 167.7
+     - 179.2
+     - 35.9
+     - 20.2
+     - 93.1 to 123.1
    * - func_b, func_b_g2
      - SS
-     - 234.2
-     - 261.1
-     - 276.0
-     - 57.3
-     - 34.4
-     - 142.6 to 184.3
+     - 234.3
+     - 259.6
+     - 277.1
+     - 56.2
+     - 34.2
+     - 143.9 to 186.7
    * - func_b, func_b_g2
      - FF
-     - 148.8
+     - 147.3
      - 165.8
-     - 178.7
-     - 34.6
+     - 177.3
+     - 33.9
      - 20.3
-     - 93.9 to 123.9
+     - 93.1 to 123.1
    * - shift, capture
      - SS
-     - 229.0
-     - 255.9
-     - 270.7
-     - 47.0
-     - 39.4
-     - 142.6 to 184.4
+     - 230.8
+     - 256.1
+     - 273.6
+     - 48.5
+     - 38.3
+     - 144.0 to 186.8
    * - shift, capture
      - FF
-     - 148.1
-     - 165.1
-     - 178.1
-     - 30.8
-     - 23.4
-     - 94.0 to 123.9
+     - 147.8
+     - 166.4
+     - 177.8
+     - 31.7
+     - 23.0
+     - 93.1 to 123.2
 
 Shift and capture take clk_core along the same path, and their sessions give
 the same figures to the tenth of a ps.
 
 The specification limits insertion to 350 ps in every functional mode, and
-the largest figure is 276.0 ps (func_b and func_b_g2, SS). With the 25.8 ps
-of the port driver it is 301.8 ps, 48.2 ps inside the limit. func_a has
-275.1 ps, or 300.9 ps with its driver's 25.8 ps. The report gives shift and
-capture without a limit. Their first cell is the clk_scan buffer, 30.5 ps
+the largest figure is 279.0 ps (func_a and func_a_g2, SS). With the 25.8 ps
+of the port driver it is 304.7 ps, 45.3 ps inside the limit. func_b has
+277.1 ps, or 302.9 ps with its driver's 25.8 ps. The report gives shift and
+capture without a limit. Their first cell is the clk_scan buffer, 31.0 ps
 (SS) after the driver's edge, and with the driver the latest register is
-301.3 ps behind that edge at SS.
+304.6 ps behind that edge at SS.
 
-Against r36 the latest sink moved by about a picosecond. With the driver it
-arrives at 300.9 ps in func_a (r36: 301.8 ps) and 301.8 ps in func_b (r36:
-300.7 ps) at SS. The new tree has 92 cells fewer than r36's (1,166 against
-1,258) and the same 276 clock gates, and no register has more than six cells
-above it, as in r36.
+Against r38 the latest sink arrives later by 1 to 4 ps. With the driver it
+arrives at 304.7 ps in func_a (r38: 300.9 ps) and 302.9 ps in func_b (r38:
+301.8 ps) at SS. The new tree has 76 cells more than r38's (1,242 against
+1,166) and the same 276 clock gates, and no register has more than six cells
+above it, as in r38.
 
 Skew, SRAM lead and slew
 ------------------------
 
-.. list-table:: Skew, SRAM lead and clock pin slew, run r38 (ps)
+.. list-table:: Skew, SRAM lead and clock pin slew, run r41 (ps)
    :header-rows: 1
 
    * - mode
@@ -189,85 +190,83 @@ Skew, SRAM lead and slew
      - largest slew at a clock pin
    * - func_a, func_b, func_a_g2, func_b_g2
      - SS
-     - 41.8
-     - 30.5
-     - 22.1 to 26.9
-     - 8.7 (clk_host)
-     - 49.6
+     - 42.9
+     - 33.1
+     - 18.9 to 25.4
+     - 14.0 (clk_host)
+     - 40.4
    * - func_a, func_b, func_a_g2, func_b_g2
      - FF
-     - 29.9
-     - 24.1
-     - 10.6 to 17.0
-     - 7.5 (clk_host)
-     - 30.7
+     - 30.0
+     - 25.4
+     - 5.2 to 18.6
+     - 12.2 (clk_host)
+     - 25.9
    * - shift
      - SS
-     - 41.8
-     - 30.5
-     - 22.1 to 26.9
+     - 42.9
+     - 33.1
+     - 18.9 to 25.4
      - no host domain
-     - 49.6
+     - 40.4
    * - shift
      - FF
-     - 29.9
-     - 24.1
-     - 10.6 to 17.0
+     - 30.0
+     - 25.4
+     - 5.2 to 18.6
      - no host domain
-     - 30.7
+     - 25.9
    * - capture
      - SS
-     - 41.8
-     - 30.5
-     - 22.1 to 26.9
-     - 8.7 (clk_scan)
-     - 49.6
+     - 42.9
+     - 33.1
+     - 18.9 to 25.4
+     - 14.0 (clk_scan)
+     - 40.4
    * - capture
      - FF
-     - 29.9
-     - 24.1
-     - 10.6 to 17.0
-     - 7.5 (clk_scan)
-     - 30.7
+     - 30.0
+     - 25.4
+     - 5.2 to 18.6
+     - 12.2 (clk_scan)
+     - 25.9
 
 Every domain is within 80 ps in every mode and corner, and every session of
-the report says so. In r36 clk_core had 40.8 ps at SS and 31.7 ps at FF, so
-the band is 1.0 ps wider at SS and 1.8 ps narrower at FF. clk_host is
-narrower than in r36, 8.7 ps at SS and 7.5 ps at FF against 13.6 and
-12.8 ps. Its earliest register is ``u_host.u_plan_select.u_sync_legs.stage1_q[0]``
-at both corners, and its latest is ``u_host.u_parser.first_tag_q[7]`` at SS
-and ``u_host.u_answer_queue.entry_q[7][39]`` at FF.
+the report says so. In r38 clk_core had 41.8 ps at SS and 29.9 ps at FF, so
+the band is 1.1 ps wider at SS and 0.1 ps wider at FF. clk_host is wider
+than in r38, 14.0 ps at SS and 12.2 ps at FF against 8.7 and 7.5 ps. Its
+earliest register is ``u_host.u_ingress.data_q[21]`` at SS and
+``u_host.u_egress.skid_data_q[23]`` at FF, and its latest is
+``u_host.u_answer_queue.entry_q[5][12]`` at both corners.
 
-The earliest sink is an SRAM at both corners. At SS it is capture bank 2
-(``u_host.u_capture.u_bank2.u_macro``), which leads the register mean by
-26.9 ps, and at FF capture bank 1 (``u_host.u_capture.u_bank1.u_macro``),
-17.0 ps ahead. The band with the SRAMs is 11.3 ps wider than over the
-registers alone at SS and 5.8 ps wider at FF (r36: 8.6 ps and none). Of the
-SRAMs, statistics bank 1 (``u_stat.u_bank1.u_macro``) keeps the least lead
-at SS (22.1 ps) and statistics bank 0 (``u_stat.u_bank0.u_macro``) at FF
-(10.6 ps). Every SRAM still arrives ahead of the register mean. The latest
-sink is a register of the statistics unit (``u_stat.u_frame.done_ideal_sum[17]``)
-at SS and a register of the dwell log (``u_host.u_dwell_log.hold_q[37]``) at
-FF, in every mode. The spread over the registers alone is 30.5 ps at SS
-(32.2 ps in r36), inside the 50 ps to which the tree builder is bounded.
+The earliest sink is an SRAM at both corners, capture bank 3
+(``u_host.u_capture.u_bank3.u_macro``), which leads the register mean by
+25.4 ps at SS and 18.6 ps at FF. The band with the SRAMs is 9.8 ps wider than
+over the registers alone at SS and 4.6 ps wider at FF (r38: 11.3 ps and
+5.8 ps). Of the SRAMs, statistics bank 0 (``u_stat.u_bank0.u_macro``) keeps
+the least lead at both corners (18.9 ps at SS, 5.2 ps at FF). Every SRAM
+still arrives ahead of the register mean. The latest sink is a register of
+the statistics unit (``u_stat.u_frame.done_err_sum[39]``) at SS and a
+register of the acquisition unit (``u_acq.sym_tag[50]``) at FF, in every
+mode. The spread over the registers alone is 33.1 ps at SS (30.5 ps in r38),
+inside the 50 ps to which the tree builder is bounded.
 
-The largest slew at a clock pin is 49.6 ps at SS, at an equalizer register
-(``u_eq.g_tap[3].u_tap.factor_q[15]``), and 30.7 ps at FF, at a word register
-of the result FIFO (``u_host.u_result_fifo.word_q[23][9]``). On the host
-registers the largest is 43.2 ps at SS and 26.1 ps at FF, both at
-``u_host.u_result_fifo.read_gray_q[1]``, the same from clk_host or from
-clk_scan.
+The largest slew at a clock pin is 40.4 ps at SS, at an equalizer register
+(``u_eq.g_tap[0].u_tap.correlation_q[14]``), and 25.9 ps at FF, at another
+(``u_eq.g_tap[1].u_tap.iq_low[15]``). On the host registers the largest is
+36.4 ps at SS and 22.9 ps at FF, at two entries of the command queue
+(``u_host.u_command_queue.entry_q[0][36]`` and ``entry_q[2][53]``), the same
+from clk_host or from clk_scan.
 
-Inside the trees the slew is larger. The largest is 70.6 ps at SS and
-57.3 ps at FF, each at the input of a leaf buffer (``clkbuf_leaf_23__018867_``
-and ``clkbuf_leaf_9__018870_``). In the clk_host tree it reaches 67.5 ps at
-SS at the clk_host input of the test multiplexer, and at FF 33.4 ps at a leaf
-buffer (``clkbuf_leaf_0__018872_``). Seen from clk_scan in capture, the host
-tree has 68.3 ps at SS and 53.9 ps at FF, both at the clock input of the
-switch's scan-leg gate (``u_clock_switch.u_gate_scan``), which the clk_scan
-trunk drives together with the multiplexer. In r36 the largest was 71.4 ps
-at SS, at the clock input of a clock gate. The constraints set no slew limit
-on clock paths.
+Inside the trees the slew is larger. The largest is 70.5 ps at SS and
+58.7 ps at FF, both at the input of one leaf buffer
+(``clkbuf_leaf_9__018867_``). In the clk_host tree it reaches 67.6 ps at SS
+and 30.8 ps at FF, both at the clk_host input of the test multiplexer. Seen
+from clk_scan in capture, the host tree has 69.8 ps at SS and 54.8 ps at FF,
+both at the clock input of the switch's scan-leg gate
+(``u_clock_switch.u_gate_scan``), which the clk_scan trunk drives together
+with the multiplexer. In r38 the largest was 70.6 ps at SS, at the input of
+a leaf buffer. The constraints set no slew limit on clock paths.
 
 Capture
 -------
@@ -279,7 +278,7 @@ the offset between the two trees counts directly against hold on the paths
 from the host registers into the core. The figures count from the first cell
 behind the pin:
 
-.. list-table:: clk_scan insertion to the host registers in capture, run r38 (ps)
+.. list-table:: clk_scan insertion to the host registers in capture, run r41 (ps)
    :header-rows: 1
 
    * - corner
@@ -288,48 +287,47 @@ behind the pin:
      - max
      - core register mean behind the host register mean
    * - SS
-     - 187.0
-     - 191.8
-     - 195.8
-     - 64.1 (r36: 57.7)
+     - 186.3
+     - 194.8
+     - 200.3
+     - 61.4 (r38: 64.1)
    * - FF
-     - 115.5
-     - 120.4
-     - 123.0
-     - 44.7 (r36: 41.2)
+     - 112.3
+     - 119.2
+     - 124.5
+     - 47.1 (r38: 44.7)
 
-With the port driver (30.5 ps at SS, 14.7 ps at FF) the report puts the host
-register mean 222.3 ps at SS and 135.1 ps at FF after the driver's edge. The
+With the port driver (31.0 ps at SS, 14.9 ps at FF) the report puts the host
+register mean 225.8 ps at SS and 134.1 ps at FF after the driver's edge. The
 same tree clocks the host registers in shift, but the shift session has no
-host domain and does not report it. The offset is larger than in r36. At SS
-the host register mean is 191.8 against 194.4 ps and the core register mean
-255.9 against 252.1 ps. At FF the host register mean is about the same
-(120.4 against 119.9 ps) and the core register mean is 165.1 against
-161.1 ps.
+host domain and does not report it. Against r38 the offset is 2.7 ps smaller
+at SS and 2.4 ps larger at FF. At SS the host register mean is 194.8 against
+191.8 ps and the core register mean 256.1 against 255.9 ps. At FF the host
+register mean is 119.2 against 120.4 ps and the core register mean 166.4
+against 165.1 ps.
 
 Tree
 ----
 
-Below the switch the tree is the same in every mode. It has 1,166 cells: 890
+Below the switch the tree is the same in every mode. It has 1,242 cells: 966
 SLVT buffers and 276 clock gates. 14 of the gates (ICGx2) are those of the
 ``clock_gate`` wrapper in the RTL and 262 (ICGx1) were added by synthesis from
-register enables, the same counts as in r36. The buffers are 288 BUFx4,
-497 BUFx6f, 34 BUFx8, 69 BUFx12f and 2 BUFx16f (r36: 262 BUFx4, 561 BUFx6f,
-56 BUFx8, 99 BUFx12f, 3 BUFx16f and one BUFx24). The tree reaches 16,768
-registers and the seven SRAMs. 8,316 registers have five cells above them
-and 8,452 have six. Six of the SRAMs have four cells above them and capture
-bank 0 has five, so the report, which counts the SRAMs with the registers,
-gives 8,317 sinks with five. In r36 9,397 registers had five, 7,371 had six
-and every SRAM four.
+register enables, the same counts as in r38. The buffers are 268 BUFx4,
+542 BUFx6f, 20 BUFx8, 124 BUFx12f, 10 BUFx16f and 2 BUFx24 (r38: 288 BUFx4,
+497 BUFx6f, 34 BUFx8, 69 BUFx12f and 2 BUFx16f). The tree reaches 16,768
+registers and the seven SRAMs. 8,307 registers have five cells above them
+and 8,461 have six, and every SRAM has four. In r38 8,316 registers had five
+and 8,452 had six, and capture bank 0 had five where the other SRAMs had
+four.
 
 The clk_a and clk_b trunks are one BUFx12f and one BUFx6f each, and the
-clk_scan trunk is one BUFx12f. clk_host's tree has 78 cells over 1,507
-registers: 67 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
-7 from synthesis). 1,358 of its registers have five cells above them and 149
-have six. In r36 it had 93 cells over 1,485 registers, of which 416 had four
-cells above them and 1,069 had five. Seen from the clk_scan pin in capture,
-the same tree has the clk_scan buffer above it, so 1,358 host registers have
-six cells above them and 149 have seven.
+clk_scan trunk is one BUFx12f. clk_host's tree has 101 cells over 1,507
+registers: 90 buffers, its test multiplexer and 10 clock gates (3 of the RTL,
+7 from synthesis). 438 of its registers have four cells above them and 1,069
+have five. In r38 it had 78 cells, 67 of them buffers, and 1,358 of its
+registers had five cells above them and 149 had six. Seen from the clk_scan
+pin in capture, the same tree has the clk_scan buffer above it, so 438 host
+registers have five cells above them and 1,069 have six.
 
 Plan switch
 -----------
@@ -340,7 +338,8 @@ and that the analyzer relock within 4,000 symbols. Half a clk_a period is
 0.500 ns at the base grade and 0.450 ns at grade 2. The plan-switch check
 (``make plan-switch``, and ``make plan-switch-g2`` at grade 2's clocks) runs
 the RTL with a pulse-width checker on the switch output. Both were run on
-release 2.4's RTL, with every clock gate in:
+release 2.5's RTL, with every clock gate in, by the make call of r41's
+sign-off:
 
 .. list-table::
    :header-rows: 1
