@@ -13,29 +13,35 @@ the block does at its ports is specified in the interface document
 (*Sifaka-EVM interface*) and everything behind them in the specification
 (*Sifaka-EVM specification*).
 
-This is release 2.4. It changes one thing in the RTL: after the three resets
-together (rst_clock_n, rst_core_n and rst_host_n), which power-up asserts,
-the egress sends a closing run of 1,025 error trailer words, with
-m_axis_tlast on the last only, before any other word (interface document,
-*Egress packets* and *Commands in flight at a reset*). No port, register
-address or readout word changes. The block was laid out again from synthesis
-in the kept outline, core and pins, so the base masks, the cells, their
-places, the wires and the clock tree are new. The hand-off LEF in ``views/``
-is byte for byte release 2.3's, which is that of releases 1.3 to 2.3, with the
-same size, pins, pin order and obstructions, so the chip's floorplan and its
-routes to the block stand. The twelve timing models are new (*Timing
-models*), and the chip should read them and the clock report (*Sifaka-EVM
-clock report*) of release 2.4.
+This is release 2.5. It changes one thing in the RTL, in the egress: when
+rst_host_n is asserted, alone or with rst_core_n or rst_clock_n, while a
+packet is open at the port, the error trailers that close it are counted as
+they enter the egress register slice, and no other word enters until the
+last of them has (*Resets*). In release 2.4 an answer could take the second
+trailer's place when the receiver held m_axis_tready low after the release.
+No port, register address or readout word changes. The block was laid out
+again from synthesis in the kept outline, core and pins, so the base masks,
+the cells, their places, the wires and the clock tree are new. The hand-off
+LEF in ``views/`` is byte for byte release 2.4's, which is that of releases
+1.3 to 2.4, with the same size, pins, pin order and obstructions, so the
+chip's floorplan and its routes to the block stand. The twelve timing models
+are new (*Timing models*), and the chip should read them and the clock report
+(*Sifaka-EVM clock report*) of release 2.5.
 
 Speed grade 2 came with release 2.1. The same netlist and layout serve both
 grades, and a part's grade is set by test.
 
-Release 2.4's layout of record is run r38. Its flow ran from synthesis to
+Release 2.5's layout of record is run r41. Its flow ran from synthesis to
 GDS, and its hand-off views, clock report and sign-off with ``--record`` ran
 on that layout in the same build folder. Every figure in these notes comes
-from r38 unless it names another run or release. The one figure that r38's
-outputs do not give, the ideal-clock example under *Timing models*, is still
-that of run r18. See *Open items* for what is not checked.
+from r41 unless it names another run or release. The release-form sign-off
+run r42 on the same layout replaced r41's timing and drop reports, so the
+slacks per port and interface, the capture figures, the CORDIC pair under
+*Open items* and the drop at the standard cells were read from r42's reports
+and name r42. Its worst setup and hold slack in every mode and corner equal
+r41's. The one figure that neither run gives, the ideal-clock example under
+*Timing models*, is still that of run r18. See *Open items* for what is not
+checked.
 
 Speed grades
 ------------
@@ -87,7 +93,7 @@ Outline and pins
 
 The die is 213.300 x 178.470 um, the size in the LEF, with the core
 (208.980 x 174.150 um) 2.16 um inside it on every side. Both have been the
-same since release 1.3. Signals are routed on M2 to M7 (run r38 has no signal
+same since release 1.3. Signals are routed on M2 to M7 (run r41 has no signal
 wire on M1), and nothing of the block lies above M7. Every signal pin sits on
 the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
@@ -195,7 +201,7 @@ over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
 over each clock's registers, SRAMs and clock gates left out. It extracts its
 own parasitics, and we have not traced the difference between the two further,
-so the chip should allow for both figures (ps, run r38). The grade-2 modes
+so the chip should allow for both figures (ps, run r41). The grade-2 modes
 time the same tree as func_a and func_b, and the clock report gives the same
 arrivals for them.
 
@@ -208,42 +214,42 @@ arrivals for them.
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a and func_a_g2
-     - 286.0
-     - 177.5
-     - 260.5
-     - 162.9
+     - 287.2
+     - 179.6
+     - 261.1
+     - 164.0
    * - clk_core, func_b and func_b_g2
-     - 286.9
-     - 177.7
-     - 262.4
-     - 164.2
+     - 285.4
+     - 177.8
+     - 260.2
+     - 163.2
    * - clk_core, shift and capture (from clk_scan)
-     - 286.4
-     - 179.8
-     - 266.5
-     - 171.6
+     - 287.1
+     - 181.2
+     - 269.0
+     - 174.8
    * - clk_host, functional modes
-     - 175.2
-     - 102.1
-     - 160.3
-     - 93.1
+     - 178.5
+     - 101.9
+     - 163.4
+     - 93.2
    * - clk_scan to the clk_host registers, shift and capture
-     - 222.3 (capture)
-     - 135.1 (capture)
-     - 208.4
-     - 131.6
+     - 225.8 (capture)
+     - 134.1 (capture)
+     - 213.6
+     - 133.2
 
-Over the whole tree, clk_core reaches its registers and SRAMs at 259.1 to
-300.9 ps in func_a and 260.0 to 301.8 ps in func_b at SS, and at 160.5 to
-190.4 ps (func_a) and 160.7 to 190.7 ps (func_b) at FF (run r38, clock
+Over the whole tree, clk_core reaches its registers and SRAMs at 261.8 to
+304.7 ps in func_a and 260.0 to 302.9 ps in func_b at SS, and at 161.1 to
+191.1 ps (func_a) and 159.2 to 189.2 ps (func_b) at FF (run r41, clock
 report, counted from the driver's edge). func_a_g2 and func_b_g2 have the
 same figures as func_a and func_b. The limit is 350 ps. In shift and capture
-the range is 259.5 to 301.3 ps at SS and 162.8 to 192.8 ps at FF. The skew of
-clk_core is 41.8 ps at SS and 29.9 ps at FF, against 40.8 and 31.7 ps in
-release 2.3 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
-puts the clock at every port register within 8.8 ps of the mean on clk_core
-(42 registers) and within 1.8 ps on clk_host (224 registers) in the
-functional modes (run r38).
+the range is 261.8 to 304.6 ps at SS and 162.6 to 192.7 ps at FF. The skew of
+clk_core is 42.9 ps at SS and 30.0 ps at FF, against 41.8 and 29.9 ps in
+release 2.4 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
+puts the clock at every port register within 8.3 ps of the mean on clk_core
+(42 registers) and within 6.3 ps on clk_host (224 registers) in the
+functional modes (run r41).
 
 Plan switch
 -----------
@@ -264,9 +270,9 @@ carries a pulse shorter than the shorter high phase of the two plan clocks,
 0.5 ns at the base grade and 0.45 ns at grade 2. The sample bus follows
 clk_core, so the digitizer sends samples on the new plan's clock from then
 on. The analyzer relocked after 2,863 symbols going to plan B and 2,023 going
-back to A, against a limit of 4,000 (testbench in the sign-off of run r38,
+back to A, against a limit of 4,000 (testbench in the sign-off of run r41,
 at the base grade). The plan-switch simulation runs 30 switches on the RTL of
-release 2.4. At the base grade (``make plan-switch``) the narrowest clk_core
+release 2.5. At the base grade (``make plan-switch``) the narrowest clk_core
 pulse was 0.500 ns, and the analyzer relocked within 2,493 symbols on plan A
 and 2,208 on plan B. At grade 2 (``make plan-switch-g2``) the narrowest pulse
 was 0.450 ns, and it relocked within 2,498 symbols on plan A and 2,205 on
