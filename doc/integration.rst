@@ -391,7 +391,7 @@ more than 10 fF must time those ports again with its own drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all six modes (run r38, sign-off timing):
+over all six modes (sign-off timing of run r42 on the layout of r41):
 
 .. list-table::
    :header-rows: 1
@@ -400,51 +400,51 @@ over all six modes (run r38, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +263.5 ps
-     - +32.5 ps
-   * - markers
-     - +211.5 ps
-     - +63.9 ps
-   * - host ingress (and m_axis_tready)
-     - +515.2 ps
-     - +12.7 ps (shift, capture), +18.9 ps (functional modes)
-   * - host egress (and s_axis_tready)
-     - +490.3 ps
-     - +54.7 ps
-   * - scan_in, scan_out
-     - +196.0 ps
+     - +261.7 ps
      - +30.8 ps
+   * - markers
+     - +236.4 ps
+     - +64.0 ps
+   * - host ingress (and m_axis_tready)
+     - +516.7 ps
+     - +13.8 ps (shift, capture), +20.1 ps (functional modes)
+   * - host egress (and s_axis_tready)
+     - +635.0 ps
+     - +49.8 ps
+   * - scan_in, scan_out
+     - +189.6 ps
+     - +33.8 ps
    * - scan_en (capture)
-     - +3,907.2 ps
-     - +92.7 ps
+     - +3,853.8 ps
+     - +81.8 ps
    * - resets (recovery)
-     - +12.3 ps
+     - +21.8 ps
      -
 
 The setup figures of the sample bus, the markers, the scan ports and the
 resets are those of func_a_g2, where the period is shortest. The host link
 has the same setup figures in the four functional modes, because clk_host
 keeps its period at grade 2. The recovery figure is rst_clock_n's path to the
-clock switch (``u_clock_switch.leg_a_seen_stage2_q``), and it is the worst
+clock switch (``u_clock_switch.plan_sel_b_stage2_q``), and it is the worst
 setup figure of the whole block in each of the four functional modes
-(+12.3 ps in func_a_g2, +62.3 ps in func_a). The worst path between
-registers, +51.3 ps in func_a_g2, lies in the carrier unit's CORDIC
-(``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``).
+(+21.8 ps in func_a_g2, +71.8 ps in func_a, run r41). The worst path between
+registers, +49.5 ps in func_a_g2, lies in the equalizer (``u_eq.sum_q[0]``
+to ``u_eq.square_q[26]``, run r41).
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 12.7 ps (s_axis_tdata[53] in shift
-and capture, run r38) beyond the rule that an input must not change before
-the clock reaches the port registers. We suggest that the chip treat that
-rule as its own hold constraint and keep a hold margin of its own at the top.
-Outputs change no earlier than 54.7 ps (m_axis_tdata[14], run r38) after the
-mean clock arrival at the port registers at FF, and the receiver's hold and
-clock lateness must fit in that. The worst hold slack of the whole block,
-4.7 ps at FF in every mode (run r38), lies on a scan link inside the block
-(``u_car.miss_i[8]`` to the scan input of ``u_car.miss_q_high[2]``), not at
-a port.
+the block gives the chip no more than 13.8 ps (s_axis_tdata[52] in shift
+and capture, run r42 on the layout of r41) beyond the rule that an input must
+not change before the clock reaches the port registers. We suggest that the
+chip treat that rule as its own hold constraint and keep a hold margin of its
+own at the top. Outputs change no earlier than 49.8 ps (m_axis_tdata[16],
+run r41) after the mean clock arrival at the port registers at FF, and the
+receiver's hold and clock lateness must fit in that. The worst hold slack of
+the whole block, 6.8 ps at FF in every mode (run r41), lies on a scan link
+inside the block (``u_eq.g_tap[3].u_tap.x_q[8]`` to the scan input of
+``u_eq.line_q[12][5]``), not at a port.
 
 Supply
 ------
@@ -501,7 +501,7 @@ voltage that repair chose) have only QN, so a chain inverts its data once per
 flop and per inverter, and the parity below tells whether scan_out shows the
 loaded bit or its complement. The flops and inversions were counted by
 following each chain from scan_in to scan_out through the routed layout of run
-r38, with the netlist writer of the scan-shift simulation. The clock switch
+r41, with the netlist writer of the scan-shift simulation. The clock switch
 registers, the reset synchronizers and the spare flops are in no chain.
 
 .. list-table::
@@ -516,22 +516,22 @@ registers, the reset synchronizers and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,484 (even)
+     - 2,492 (even)
    * - 1
      - clk_core
      - analyzer
      - 2,394
-     - 2,470 (even)
+     - 2,486 (even)
    * - 2
      - clk_core
      - analyzer
      - 2,394
-     - 2,500 (even)
+     - 2,552 (even)
    * - 3
      - clk_core
      - analyzer
      - 2,394
-     - 2,474 (even)
+     - 2,460 (even)
    * - 4
      - clk_core
      - analyzer
@@ -541,26 +541,26 @@ registers, the reset synchronizers and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,424 (even)
+     - 2,430 (even)
    * - 6
      - clk_core
      - analyzer
      - 2,395
-     - 2,401 (odd)
+     - 2,399 (odd)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,499
-     - 1,501 (odd)
+     - 1,503 (odd)
 
-The chains were stitched again on the new placement. The host chain holds
-1,499 flops against release 2.3's 1,477, and every chain's inversions were
-counted again, so scan patterns made for an earlier release must be made
-again. A full load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the
-tester has half the period each way at the scan ports, with at least 4.42 ns
-of setup slack left and a worst hold slack of 30.8 ps (scan_in[1]) at FF (run
-r38). Inside the block the worst shift hold slack is 4.7 ps at FF, on a scan
-link (``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``, run r38).
+The chains were stitched again on the new placement. They hold as many
+flops as in release 2.4, but their order and inversions are new, so scan
+patterns made for an earlier release must be made again. A full load takes
+2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half the period
+each way at the scan ports, with at least 4.46 ns of setup slack left and a
+worst hold slack of 33.8 ps (scan_in[5]) at FF (run r42 on the layout of
+r41). Inside the block the worst shift hold slack is 6.8 ps at FF, on a scan
+link (``u_eq.g_tap[3].u_tap.x_q[8]`` to ``u_eq.line_q[12][5]``, run r41).
 
 Capture
 -------
@@ -593,8 +593,8 @@ paths into them remain bounded crossings. The tester has half the clk_scan
 period at every port. scan_en is left free with the same budget, so its tree
 to every SE pin is timed as well.
 
-The sign-off timing of capture on run r38 gives, for the two clocks of the
-block's registers:
+The sign-off timing of capture (run r42 on the layout of r41) gives, for the
+two clocks of the block's registers:
 
 .. list-table::
    :header-rows: 1
@@ -603,18 +603,21 @@ block's registers:
      - setup, SS
      - hold, FF
    * - core (clk_core from clk_scan)
-     - +3,919.8 ps, scan_en to ``u_acq.u_hop_schedule.dlog_record[32]``
-     - +4.7 ps, ``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``
+     - +3,853.8 ps, scan_en to ``u_stat.u_packer.held_frame_seq[6]``
+     - +6.8 ps, ``u_eq.g_tap[3].u_tap.x_q[8]`` to the scan input of
+       ``u_eq.line_q[12][5]``
    * - host (clk_scan)
-     - +3,907.2 ps, scan_en to ``u_host.u_command_queue.entry_q[2][14]``
-     - +11.1 ps, ``u_host.u_crossing.bundle_addr_q[10]`` to
-       ``u_host.u_command_queue.entry_q[2][46]``
+     - +3,990.3 ps, scan_en to ``u_host.u_answer_queue.entry_q[7][30]``
+     - +10.4 ps, ``u_host.u_crossing.bundle_data_q[1]`` to the scan input of
+       ``u_host.u_command_queue.entry_q[6][57]``
 
-The mode's worst setup slack, +565.9 ps at SS, lies on the clock switch's
-registers on clk_a (``u_clock_switch.plan_sel_a_stage2_q``). The core register
-mean lies 64.1 ps behind the host register mean at SS and 44.7 ps at FF (run
-r38, *Sifaka-EVM clock report*), so a path from a host register into the core
-needs that much more delay for hold. The figures above include it.
+The mode's worst setup slack, +590.4 ps at SS (run r41), lies on the clock
+switch's registers on clk_a (``u_clock_switch.leg_b_seen_stage2_q``), and the
+paths from the switch legs into the host side's synchronizers have at least
++768.3 ps. The core register mean lies 61.4 ps behind the host register mean
+at SS and 47.1 ps at FF (run r41, *Sifaka-EVM clock report*), so a path from a
+host register into the core needs that much more delay for hold. The figures
+above include it.
 
 The patterns must treat the SRAMs as unknown sources. Their contents are not
 scanned, and the macro model leaves the read data undefined after an edge
