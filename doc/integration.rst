@@ -465,29 +465,30 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r38, static, 0.7 V, on the workload)
+   * - figure (run r41, static, 0.7 V, on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.4 mV (1.20%), inside capture bank 0, at (26.50, 23.33) um
-     - 9.3 mV (1.32%), inside capture bank 1, at (43.22, 22.94) um
-   * - worst drop at a standard cell
-     - 6.4 mV, at a clock buffer near the west edge, at (4.43, 28.35) um
-     - 8.0 mV, at a clock buffer near the bottom edge, at (61.56, 7.02) um
+     - 8.4 mV (1.19%), inside capture bank 0, at (26.50, 23.33) um
+     - 9.0 mV (1.29%), inside capture bank 1, at (43.22, 22.94) um
+   * - worst drop at a standard cell (run r42)
+     - 6.1 mV, at a clock buffer near the west edge, at (7.18, 31.05) um
+     - 6.8 mV, at a clock buffer just above capture bank 0, at
+       (30.56, 48.06) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.80% (12.6 mV)
-     - 1.68% (11.7 mV)
+     - 1.81% (12.6 mV)
+     - 1.71% (12.0 mV)
 
 The two capture banks at the west end of the south edge set the worst drop,
-bank 0 on VDD and bank 1 on VSS, and on VDD bank 1 comes within 0.1 mV of
+bank 0 on VDD and bank 1 on VSS, and on VDD bank 1 comes within 0.2 mV of
 bank 0. These figures rest on the estimated SRAM power (see *SRAMs*). The
-standard-cell figures were read from the sign-off's node voltages with the
-SRAMs and the fill, tap and end cells left out. The drop was computed at the
-typical supply of 0.7 V. Against the slow corner's 0.63 V the same 9.3 mV is
-1.47%.
+standard-cell figures were read from the node voltages of the sign-off run
+r42, whose worst drop on each rail equals r41's, with the SRAMs and the fill,
+tap and end cells left out. The drop was computed at the typical supply of
+0.7 V. Against the slow corner's 0.63 V the VSS drop of 9.05 mV is 1.44%.
 
 Scan
 ----
@@ -643,11 +644,11 @@ and tie cells, 173.1 um2 in all), and all of them are free. They drive
 nothing. Their inputs are tied low, their outputs are open and their flops get
 no clock, so they add no port, path or scan flop, and the chip sees them only
 in the netlist and the cell count. The spare-cell check on the routed layout
-of run r38 finds every cluster complete (190 each of the NAND2, NOR2, inverter
+of run r41 finds every cluster complete (190 each of the NAND2, NOR2, inverter
 and flop cells, 95 of each other kind), no spare in use, and all 190 spare
-flop clocks tied low. Every spare flop lies within 56.4 um of an ungated
-clk_core leaf (7.0 um on average). The spares are 1.21% of the 14,250.4 um2 of
-logic cells (run r38, SLVT check). A later fix of the block can then keep its
+flop clocks tied low. Every spare flop lies within 62.5 um of an ungated
+clk_core leaf (7.4 um on average). The spares are 1.21% of the 14,279.5 um2 of
+logic cells (run r41, SLVT check). A later fix of the block can then keep its
 outline, pins and base layers and change wires and vias only (*Sifaka-EVM
 specification*, *Spare cells*).
 
@@ -658,9 +659,9 @@ The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
 estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
-the 76.7 mW on the workload, which is the specification's 3 mW for each SRAM
-plus the views' own, about 2.8 mW each (run r38). The logic and the clock tree
-take the other 36.0 mW, against 37.7 mW in release 2.3. The activity comes
+the 77.1 mW on the workload, which is the specification's 3 mW for each SRAM
+plus the views' own, about 2.8 mW each (run r41). The logic and the clock tree
+take the other 36.3 mW, against 36.0 mW in release 2.4. The activity comes
 from a simulation without cell delays, so glitch power is left out. The drop
 above carries the SRAM estimate. The SRAMs are empty cells in the GDS. The
 chip must put real memories in their place and run timing, power and the drop
