@@ -737,7 +737,7 @@ output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
 point. The largest difference per interface over the twelve models, on the
-layout of run r38, model minus flat:
+layout of run r41, model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -761,31 +761,32 @@ layout of run r38, model minus flat:
    * - ingress (s_axis_*)
      - 67
      - -0.3 ps, late clock-to-output of s_axis_tready
-     - -1.0 ps
+     - -0.8 ps
    * - egress (m_axis_*)
      - 67
-     - -0.5 ps, late clock-to-output
-     - -1.5 ps
+     - -0.3 ps, late clock-to-output
+     - -1.4 ps
    * - scan (scan_*)
      - 18
-     - -0.4 ps, late clock-to-output
-     - -1.2 ps
+     - -0.3 ps, late clock-to-output
+     - -1.1 ps
    * - resets (rst_*)
      - 3
      - -0.1 ps, recovery
      -
 
 Every model compares 531 arcs with none missing and no arc beyond 5 ps
-(run r38). Each model sees three of the four clock pins, and the four
+(run r41). Each model sees three of the four clock pins, and the four
 functional models leave out scan_en and scan_mode, which those modes hold
 at 0.
 
-The writer's own models fail the same comparison. On func_a at SS (run r38)
-165 of its 531 arcs miss. Its late clock-to-output arcs are up to 33.6 ps
-optimistic (m_axis_tvalid), its latest clock arrival 15.9 ps (clk_a), and the
-recovery arcs of rst_clock_n and rst_core_n against clk_host 1,133.0 and
-1,131.0 ps, where
-the writer counted the 2.0 ns clk_host period instead of the 1.0 ns budget.
+The writer's own models fail the same comparison. On func_a at SS (run r41,
+the model as written compared again with the flat timing of the hand-off)
+165 of its 531 arcs miss. Its late clock-to-output arcs are up to 28.7 ps
+optimistic (scan_out[6]), its latest clock arrival 16.2 ps (clk_a), and the
+recovery arcs of rst_clock_n and rst_core_n against clk_host 1,130.9 and
+1,130.7 ps, where the writer counted the 2.0 ns clk_host period instead of
+the 1.0 ns budget.
 ``make check-handoff-model-derate-bad`` runs that case and must fail.
 
 Open items
