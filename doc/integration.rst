@@ -803,52 +803,53 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r38
+     - r41
    * - power and static drop at grade 2
      - upper bounds scaled from the base grade's workload run, not a run of
        the workload at grade 2's clocks
-     - r38
+     - r41
    * - the testbench at grade 2's clocks
      - not run, as the locked bench runs at the base grade only. Grade 2's
        clock ratios are simulated by the plan-switch and crossing
        simulations on the RTL, without delays
-     - r38
+     - r41
    * - DRC
      - sampled on 80 of the die's 396 windows, with no marker outside the
-       13 rules that stock blocks also break (49,259 markers in those)
-     - r38
+       15 rules that stock blocks also break (49,380 markers in those)
+     - r41
    * - simulation of the routed netlist with delays
      - not run, as the sign-off command's gate simulation runs without delays
-     - r38
+     - r41
    * - clock gating of the queue entries, the capture words and the
        reducer's registers
      - gated as a whole, not entry by entry, because synthesis puts no gate
        behind a gate of the RTL, which the equivalence check cannot prove
-     - r38
+     - r41
    * - the load-sized clock-tree leaves split CORDIC stage pairs above the
        leaf level, which cost about 10 ps of func_a setup in release 1.3
      - not changed by any setting of the tree builder that was tried (trial
-       r29e). The worst path between registers is such a pair
-       (``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``,
-       +51.3 ps in func_a_g2 at SS), whose capture clock arrives 41.7 ps
-       ahead of its launch clock
-     - r38
+       r29e). In r41 the worst path between registers is not such a pair but
+       an equalizer path (*Port budgets*), and the worst CORDIC stage pair
+       (``u_car.u_cordic.y_stage[0][2]`` to ``u_car.u_cordic.y_stage[1][16]``)
+       has +76.9 ps in func_a_g2 at SS
+     - r41, r42
 
-The sign-off of run r38 with ``--record`` ended in SIGNOFF PASS, with 30
+The sign-off of run r41 with ``--record`` ended in SIGNOFF PASS, with 30
 checks passed and four not applicable (antenna, levels, faults and record),
-and wrote the record. The release-form run r39 on the same layout ended in
-SIGNOFF PASS with 31 checks passed, the record among them. The kit has no antenna rules, and the sign-off's LVS
-traces the metal and vias of the GDS to the cells' pins without extracting
-devices, since ASAP7 has no LVS deck. The same make call then ran the
-project's own simulations and checks (``make -k sim-checks own-checks
-own-checks-bad``) on r38's layout and release 2.4's RTL. Every one passed
-and each failing twin failed: plan switch at both grades, four-state reset,
-equalizer comparison, scan shift through the eight chains, twelve crossing
-runs, host port at both grades, carrier cut, clock start at both grades,
-insertion and skew in all six modes, SLVT (13.76% of the cells), outline
-(starting utilization 54.14%), contacts, feed points, spares, trunks and the
-power breakdown (at grade 2 at most 40.02 mW outside the SRAMs against
-43.6 mW, and a static drop of at most 1.47% against 3%).
+and wrote the record. The release-form run r42 signs off the same layout.
+R42_VERDICT
+The kit has no antenna rules, and the sign-off's LVS traces the metal and
+vias of the GDS to the cells' pins without extracting devices, since ASAP7
+has no LVS deck. The same make call as r41's sign-off then ran the project's
+own simulations and checks (``make -k sim-checks own-checks own-checks-bad``)
+on r41's layout and release 2.5's RTL. Every one passed and each failing twin
+failed: plan switch at both grades, four-state reset, equalizer comparison,
+scan shift through the eight chains, twelve crossing runs, host port at both
+grades, carrier cut, clock start at both grades, insertion and skew in all
+six modes, SLVT (14.02% of the cells), outline (starting utilization
+54.09%), contacts, feed points, spares, trunks and the power breakdown (at
+grade 2 at most 40.37 mW outside the SRAMs against 43.6 mW, and a static
+drop of at most 1.44% against 3%).
 
 Capture is a timed mode with its own constraints and models, and scan_en is
 timed in it. The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um
