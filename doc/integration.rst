@@ -615,10 +615,10 @@ two clocks of the block's registers:
 The mode's worst setup slack, +590.4 ps at SS (run r41), lies on the clock
 switch's registers on clk_a (``u_clock_switch.leg_b_seen_stage2_q``), and the
 paths from the switch legs into the host side's synchronizers have at least
-+768.3 ps. The core register mean lies 61.4 ps behind the host register mean
-at SS and 47.1 ps at FF (run r41, *Sifaka-EVM clock report*), so a path from a
-host register into the core needs that much more delay for hold. The figures
-above include it.
++768.3 ps (run r42). The core register mean lies 61.4 ps behind the host
+register mean at SS and 47.1 ps at FF (run r41, *Sifaka-EVM clock report*),
+so a path from a host register into the core needs that much more delay for
+hold. The figures above include it.
 
 The patterns must treat the SRAMs as unknown sources. Their contents are not
 scanned, and the macro model leaves the read data undefined after an edge
