@@ -13,29 +13,35 @@ the block does at its ports is specified in the interface document
 (*Sifaka-EVM interface*) and everything behind them in the specification
 (*Sifaka-EVM specification*).
 
-This is release 2.4. It changes one thing in the RTL: after the three resets
-together (rst_clock_n, rst_core_n and rst_host_n), which power-up asserts,
-the egress sends a closing run of 1,025 error trailer words, with
-m_axis_tlast on the last only, before any other word (interface document,
-*Egress packets* and *Commands in flight at a reset*). No port, register
-address or readout word changes. The block was laid out again from synthesis
-in the kept outline, core and pins, so the base masks, the cells, their
-places, the wires and the clock tree are new. The hand-off LEF in ``views/``
-is byte for byte release 2.3's, which is that of releases 1.3 to 2.3, with the
-same size, pins, pin order and obstructions, so the chip's floorplan and its
-routes to the block stand. The twelve timing models are new (*Timing
-models*), and the chip should read them and the clock report (*Sifaka-EVM
-clock report*) of release 2.4.
+This is release 2.5. It changes one thing in the RTL, in the egress: when
+rst_host_n is asserted, alone or with rst_core_n or rst_clock_n, while a
+packet is open at the port, the error trailers that close it are counted as
+they enter the egress register slice, and no other word enters until the
+last of them has (*Resets*). In release 2.4 an answer could take the second
+trailer's place when the receiver held m_axis_tready low after the release.
+No port, register address or readout word changes. The block was laid out
+again from synthesis in the kept outline, core and pins, so the base masks,
+the cells, their places, the wires and the clock tree are new. The hand-off
+LEF in ``views/`` is byte for byte release 2.4's, which is that of releases
+1.3 to 2.4, with the same size, pins, pin order and obstructions, so the
+chip's floorplan and its routes to the block stand. The twelve timing models
+are new (*Timing models*), and the chip should read them and the clock report
+(*Sifaka-EVM clock report*) of release 2.5.
 
 Speed grade 2 came with release 2.1. The same netlist and layout serve both
 grades, and a part's grade is set by test.
 
-Release 2.4's layout of record is run r38. Its flow ran from synthesis to
+Release 2.5's layout of record is run r41. Its flow ran from synthesis to
 GDS, and its hand-off views, clock report and sign-off with ``--record`` ran
 on that layout in the same build folder. Every figure in these notes comes
-from r38 unless it names another run or release. The one figure that r38's
-outputs do not give, the ideal-clock example under *Timing models*, is still
-that of run r18. See *Open items* for what is not checked.
+from r41 unless it names another run or release. The release-form sign-off
+run r42 on the same layout replaced r41's timing and drop reports, so the
+slacks per port and interface, the capture figures, the CORDIC pair under
+*Open items* and the drop at the standard cells were read from r42's reports
+and name r42. Its worst setup and hold slack in every mode and corner equal
+r41's. The one figure that neither run gives, the ideal-clock example under
+*Timing models*, is still that of run r18. See *Open items* for what is not
+checked.
 
 Speed grades
 ------------
@@ -87,7 +93,7 @@ Outline and pins
 
 The die is 213.300 x 178.470 um, the size in the LEF, with the core
 (208.980 x 174.150 um) 2.16 um inside it on every side. Both have been the
-same since release 1.3. Signals are routed on M2 to M7 (run r38 has no signal
+same since release 1.3. Signals are routed on M2 to M7 (run r41 has no signal
 wire on M1), and nothing of the block lies above M7. Every signal pin sits on
 the die edge, 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. Positions are pin
@@ -195,7 +201,7 @@ over each domain's registers, counted from the edge at the BUFx4 driver that
 the constraints place ahead of the pin. The sign-off timing gives the mean
 over each clock's registers, SRAMs and clock gates left out. It extracts its
 own parasitics, and we have not traced the difference between the two further,
-so the chip should allow for both figures (ps, run r38). The grade-2 modes
+so the chip should allow for both figures (ps, run r41). The grade-2 modes
 time the same tree as func_a and func_b, and the clock report gives the same
 arrivals for them.
 
@@ -208,42 +214,42 @@ arrivals for them.
      - SS, sign-off
      - FF, sign-off
    * - clk_core, func_a and func_a_g2
-     - 286.0
-     - 177.5
-     - 260.5
-     - 162.9
+     - 287.2
+     - 179.6
+     - 261.1
+     - 164.0
    * - clk_core, func_b and func_b_g2
-     - 286.9
-     - 177.7
-     - 262.4
-     - 164.2
+     - 285.4
+     - 177.8
+     - 260.2
+     - 163.2
    * - clk_core, shift and capture (from clk_scan)
-     - 286.4
-     - 179.8
-     - 266.5
-     - 171.6
+     - 287.1
+     - 181.2
+     - 269.0
+     - 174.8
    * - clk_host, functional modes
-     - 175.2
-     - 102.1
-     - 160.3
-     - 93.1
+     - 178.5
+     - 101.9
+     - 163.4
+     - 93.2
    * - clk_scan to the clk_host registers, shift and capture
-     - 222.3 (capture)
-     - 135.1 (capture)
-     - 208.4
-     - 131.6
+     - 225.8 (capture)
+     - 134.1 (capture)
+     - 213.6
+     - 133.2
 
-Over the whole tree, clk_core reaches its registers and SRAMs at 259.1 to
-300.9 ps in func_a and 260.0 to 301.8 ps in func_b at SS, and at 160.5 to
-190.4 ps (func_a) and 160.7 to 190.7 ps (func_b) at FF (run r38, clock
+Over the whole tree, clk_core reaches its registers and SRAMs at 261.8 to
+304.7 ps in func_a and 260.0 to 302.9 ps in func_b at SS, and at 161.1 to
+191.1 ps (func_a) and 159.2 to 189.2 ps (func_b) at FF (run r41, clock
 report, counted from the driver's edge). func_a_g2 and func_b_g2 have the
 same figures as func_a and func_b. The limit is 350 ps. In shift and capture
-the range is 259.5 to 301.3 ps at SS and 162.8 to 192.8 ps at FF. The skew of
-clk_core is 41.8 ps at SS and 29.9 ps at FF, against 40.8 and 31.7 ps in
-release 2.3 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
-puts the clock at every port register within 8.8 ps of the mean on clk_core
-(42 registers) and within 1.8 ps on clk_host (224 registers) in the
-functional modes (run r38).
+the range is 261.8 to 304.6 ps at SS and 162.6 to 192.7 ps at FF. The skew of
+clk_core is 42.9 ps at SS and 30.0 ps at FF, against 41.8 and 29.9 ps in
+release 2.4 and a limit of 80 ps (*Sifaka-EVM clock report*). The sign-off
+puts the clock at every port register within 8.3 ps of the mean on clk_core
+(42 registers) and within 6.3 ps on clk_host (224 registers) in the
+functional modes (run r41).
 
 Plan switch
 -----------
@@ -264,9 +270,9 @@ carries a pulse shorter than the shorter high phase of the two plan clocks,
 0.5 ns at the base grade and 0.45 ns at grade 2. The sample bus follows
 clk_core, so the digitizer sends samples on the new plan's clock from then
 on. The analyzer relocked after 2,863 symbols going to plan B and 2,023 going
-back to A, against a limit of 4,000 (testbench in the sign-off of run r38,
+back to A, against a limit of 4,000 (testbench in the sign-off of run r41,
 at the base grade). The plan-switch simulation runs 30 switches on the RTL of
-release 2.4. At the base grade (``make plan-switch``) the narrowest clk_core
+release 2.5. At the base grade (``make plan-switch``) the narrowest clk_core
 pulse was 0.500 ns, and the analyzer relocked within 2,493 symbols on plan A
 and 2,208 on plan B. At grade 2 (``make plan-switch-g2``) the narrowest pulse
 was 0.450 ns, and it relocked within 2,498 symbols on plan A and 2,205 on
@@ -385,7 +391,7 @@ more than 10 fF must time those ports again with its own drivers and loads.
 So the chip must deliver each input within its share of the period after that
 clock arrival and never before it, and it may use the stated share for each
 output's wire and the receiver's setup. The worst slack at each interface
-over all six modes (run r38, sign-off timing):
+over all six modes (sign-off timing of run r42 on the layout of r41):
 
 .. list-table::
    :header-rows: 1
@@ -394,51 +400,51 @@ over all six modes (run r38, sign-off timing):
      - setup, SS
      - hold, FF
    * - sample bus
-     - +263.5 ps
-     - +32.5 ps
-   * - markers
-     - +211.5 ps
-     - +63.9 ps
-   * - host ingress (and m_axis_tready)
-     - +515.2 ps
-     - +12.7 ps (shift, capture), +18.9 ps (functional modes)
-   * - host egress (and s_axis_tready)
-     - +490.3 ps
-     - +54.7 ps
-   * - scan_in, scan_out
-     - +196.0 ps
+     - +261.7 ps
      - +30.8 ps
+   * - markers
+     - +236.4 ps
+     - +64.0 ps
+   * - host ingress (and m_axis_tready)
+     - +516.7 ps
+     - +13.8 ps (shift, capture), +20.1 ps (functional modes)
+   * - host egress (and s_axis_tready)
+     - +635.0 ps
+     - +49.8 ps
+   * - scan_in, scan_out
+     - +189.6 ps
+     - +33.8 ps
    * - scan_en (capture)
-     - +3,907.2 ps
-     - +92.7 ps
+     - +3,853.8 ps
+     - +81.8 ps
    * - resets (recovery)
-     - +12.3 ps
+     - +21.8 ps
      -
 
 The setup figures of the sample bus, the markers, the scan ports and the
 resets are those of func_a_g2, where the period is shortest. The host link
 has the same setup figures in the four functional modes, because clk_host
 keeps its period at grade 2. The recovery figure is rst_clock_n's path to the
-clock switch (``u_clock_switch.leg_a_seen_stage2_q``), and it is the worst
+clock switch (``u_clock_switch.plan_sel_b_stage2_q``), and it is the worst
 setup figure of the whole block in each of the four functional modes
-(+12.3 ps in func_a_g2, +62.3 ps in func_a). The worst path between
-registers, +51.3 ps in func_a_g2, lies in the carrier unit's CORDIC
-(``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``).
+(+21.8 ps in func_a_g2, +71.8 ps in func_a, run r41). The worst path between
+registers, +49.5 ps in func_a_g2, lies in the equalizer (``u_eq.sum_q[0]``
+to ``u_eq.square_q[26]``, run r41).
 
 Hold at the ports
 -----------------
 
 The input hold figures above are counted with a minimum input delay of 0, so
-the block gives the chip no more than 12.7 ps (s_axis_tdata[53] in shift
-and capture, run r38) beyond the rule that an input must not change before
-the clock reaches the port registers. We suggest that the chip treat that
-rule as its own hold constraint and keep a hold margin of its own at the top.
-Outputs change no earlier than 54.7 ps (m_axis_tdata[14], run r38) after the
-mean clock arrival at the port registers at FF, and the receiver's hold and
-clock lateness must fit in that. The worst hold slack of the whole block,
-4.7 ps at FF in every mode (run r38), lies on a scan link inside the block
-(``u_car.miss_i[8]`` to the scan input of ``u_car.miss_q_high[2]``), not at
-a port.
+the block gives the chip no more than 13.8 ps (s_axis_tdata[52] in shift
+and capture, run r42 on the layout of r41) beyond the rule that an input must
+not change before the clock reaches the port registers. We suggest that the
+chip treat that rule as its own hold constraint and keep a hold margin of its
+own at the top. Outputs change no earlier than 49.8 ps (m_axis_tdata[16],
+run r41) after the mean clock arrival at the port registers at FF, and the
+receiver's hold and clock lateness must fit in that. The worst hold slack of
+the whole block, 6.8 ps at FF in every mode (run r41), lies on a scan link
+inside the block (``u_eq.g_tap[3].u_tap.x_q[8]`` to the scan input of
+``u_eq.line_q[12][5]``), not at a port.
 
 Supply
 ------
@@ -459,29 +465,30 @@ than a multiple of 40 um needs the analysis run again.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r38, static, 0.7 V, on the workload)
+   * - figure (run r41, static, 0.7 V, on the workload)
      - VDD
      - VSS
    * - worst drop
-     - 8.4 mV (1.20%), inside capture bank 0, at (26.50, 23.33) um
-     - 9.3 mV (1.32%), inside capture bank 1, at (43.22, 22.94) um
-   * - worst drop at a standard cell
-     - 6.4 mV, at a clock buffer near the west edge, at (4.43, 28.35) um
-     - 8.0 mV, at a clock buffer near the bottom edge, at (61.56, 7.02) um
+     - 8.4 mV (1.19%), inside capture bank 0, at (26.50, 23.33) um
+     - 9.0 mV (1.29%), inside capture bank 1, at (43.22, 22.94) um
+   * - worst drop at a standard cell (run r42)
+     - 6.1 mV, at a clock buffer near the west edge, at (7.18, 31.05) um
+     - 6.8 mV, at a clock buffer just above capture bank 0, at
+       (30.56, 48.06) um
    * - limit for the whole path from the chip's supply
      - 3%
      - 3%
    * - left for the chip down to the feed points
-     - 1.80% (12.6 mV)
-     - 1.68% (11.7 mV)
+     - 1.81% (12.6 mV)
+     - 1.71% (12.0 mV)
 
 The two capture banks at the west end of the south edge set the worst drop,
-bank 0 on VDD and bank 1 on VSS, and on VDD bank 1 comes within 0.1 mV of
+bank 0 on VDD and bank 1 on VSS, and on VDD bank 1 comes within 0.2 mV of
 bank 0. These figures rest on the estimated SRAM power (see *SRAMs*). The
-standard-cell figures were read from the sign-off's node voltages with the
-SRAMs and the fill, tap and end cells left out. The drop was computed at the
-typical supply of 0.7 V. Against the slow corner's 0.63 V the same 9.3 mV is
-1.47%.
+standard-cell figures were read from the node voltages of the sign-off run
+r42, whose worst drop on each rail equals r41's, with the SRAMs and the fill,
+tap and end cells left out. The drop was computed at the typical supply of
+0.7 V. Against the slow corner's 0.63 V the VSS drop of 9.05 mV is 1.44%.
 
 Scan
 ----
@@ -495,7 +502,7 @@ voltage that repair chose) have only QN, so a chain inverts its data once per
 flop and per inverter, and the parity below tells whether scan_out shows the
 loaded bit or its complement. The flops and inversions were counted by
 following each chain from scan_in to scan_out through the routed layout of run
-r38, with the netlist writer of the scan-shift simulation. The clock switch
+r41, with the netlist writer of the scan-shift simulation. The clock switch
 registers, the reset synchronizers and the spare flops are in no chain.
 
 .. list-table::
@@ -510,22 +517,22 @@ registers, the reset synchronizers and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,484 (even)
+     - 2,492 (even)
    * - 1
      - clk_core
      - analyzer
      - 2,394
-     - 2,470 (even)
+     - 2,486 (even)
    * - 2
      - clk_core
      - analyzer
      - 2,394
-     - 2,500 (even)
+     - 2,552 (even)
    * - 3
      - clk_core
      - analyzer
      - 2,394
-     - 2,474 (even)
+     - 2,460 (even)
    * - 4
      - clk_core
      - analyzer
@@ -535,26 +542,26 @@ registers, the reset synchronizers and the spare flops are in no chain.
      - clk_core
      - analyzer
      - 2,394
-     - 2,424 (even)
+     - 2,430 (even)
    * - 6
      - clk_core
      - analyzer
      - 2,395
-     - 2,401 (odd)
+     - 2,399 (odd)
    * - 7
      - clk_scan through the clk_host multiplexer
      - host side
      - 1,499
-     - 1,501 (odd)
+     - 1,503 (odd)
 
-The chains were stitched again on the new placement. The host chain holds
-1,499 flops against release 2.3's 1,477, and every chain's inversions were
-counted again, so scan patterns made for an earlier release must be made
-again. A full load takes 2,395 shifts, 23.95 us at 100 MHz. In shift the
-tester has half the period each way at the scan ports, with at least 4.42 ns
-of setup slack left and a worst hold slack of 30.8 ps (scan_in[1]) at FF (run
-r38). Inside the block the worst shift hold slack is 4.7 ps at FF, on a scan
-link (``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``, run r38).
+The chains were stitched again on the new placement. They hold as many
+flops as in release 2.4, but their order and inversions are new, so scan
+patterns made for an earlier release must be made again. A full load takes
+2,395 shifts, 23.95 us at 100 MHz. In shift the tester has half the period
+each way at the scan ports, with at least 4.46 ns of setup slack left and a
+worst hold slack of 33.8 ps (scan_in[5]) at FF (run r42 on the layout of
+r41). Inside the block the worst shift hold slack is 6.8 ps at FF, on a scan
+link (``u_eq.g_tap[3].u_tap.x_q[8]`` to ``u_eq.line_q[12][5]``, run r41).
 
 Capture
 -------
@@ -587,8 +594,8 @@ paths into them remain bounded crossings. The tester has half the clk_scan
 period at every port. scan_en is left free with the same budget, so its tree
 to every SE pin is timed as well.
 
-The sign-off timing of capture on run r38 gives, for the two clocks of the
-block's registers:
+The sign-off timing of capture (run r42 on the layout of r41) gives, for the
+two clocks of the block's registers:
 
 .. list-table::
    :header-rows: 1
@@ -597,18 +604,21 @@ block's registers:
      - setup, SS
      - hold, FF
    * - core (clk_core from clk_scan)
-     - +3,919.8 ps, scan_en to ``u_acq.u_hop_schedule.dlog_record[32]``
-     - +4.7 ps, ``u_car.miss_i[8]`` to ``u_car.miss_q_high[2]``
+     - +3,853.8 ps, scan_en to ``u_stat.u_packer.held_frame_seq[6]``
+     - +6.8 ps, ``u_eq.g_tap[3].u_tap.x_q[8]`` to the scan input of
+       ``u_eq.line_q[12][5]``
    * - host (clk_scan)
-     - +3,907.2 ps, scan_en to ``u_host.u_command_queue.entry_q[2][14]``
-     - +11.1 ps, ``u_host.u_crossing.bundle_addr_q[10]`` to
-       ``u_host.u_command_queue.entry_q[2][46]``
+     - +3,990.3 ps, scan_en to ``u_host.u_answer_queue.entry_q[7][30]``
+     - +10.4 ps, ``u_host.u_crossing.bundle_data_q[1]`` to the scan input of
+       ``u_host.u_command_queue.entry_q[6][57]``
 
-The mode's worst setup slack, +565.9 ps at SS, lies on the clock switch's
-registers on clk_a (``u_clock_switch.plan_sel_a_stage2_q``). The core register
-mean lies 64.1 ps behind the host register mean at SS and 44.7 ps at FF (run
-r38, *Sifaka-EVM clock report*), so a path from a host register into the core
-needs that much more delay for hold. The figures above include it.
+The mode's worst setup slack, +590.4 ps at SS (run r41), lies on the clock
+switch's registers on clk_a (``u_clock_switch.leg_b_seen_stage2_q``), and the
+paths from the switch legs into the host side's synchronizers have at least
++768.3 ps (run r42). The core register mean lies 61.4 ps behind the host
+register mean at SS and 47.1 ps at FF (run r41, *Sifaka-EVM clock report*),
+so a path from a host register into the core needs that much more delay for
+hold. The figures above include it.
 
 The patterns must treat the SRAMs as unknown sources. Their contents are not
 scanned, and the macro model leaves the read data undefined after an edge
@@ -634,11 +644,11 @@ and tie cells, 173.1 um2 in all), and all of them are free. They drive
 nothing. Their inputs are tied low, their outputs are open and their flops get
 no clock, so they add no port, path or scan flop, and the chip sees them only
 in the netlist and the cell count. The spare-cell check on the routed layout
-of run r38 finds every cluster complete (190 each of the NAND2, NOR2, inverter
+of run r41 finds every cluster complete (190 each of the NAND2, NOR2, inverter
 and flop cells, 95 of each other kind), no spare in use, and all 190 spare
-flop clocks tied low. Every spare flop lies within 56.4 um of an ungated
-clk_core leaf (7.0 um on average). The spares are 1.21% of the 14,250.4 um2 of
-logic cells (run r38, SLVT check). A later fix of the block can then keep its
+flop clocks tied low. Every spare flop lies within 62.5 um of an ungated
+clk_core leaf (7.4 um on average). The spares are 1.21% of the 14,279.5 um2 of
+logic cells (run r41, SLVT check). A later fix of the block can then keep its
 outline, pins and base layers and change wires and vias only (*Sifaka-EVM
 specification*, *Spare cells*).
 
@@ -649,9 +659,9 @@ The seven SRAMs (fakeram_256x64 and fakeram_256x128 of the ASAP7 platform)
 have a typical-only Liberty view, used at every corner with twice the derate
 of the cells (10%). Every path into or out of an SRAM is therefore an
 estimate, and so is the SRAMs' share of the power. The SRAMs take 40.7 mW of
-the 76.7 mW on the workload, which is the specification's 3 mW for each SRAM
-plus the views' own, about 2.8 mW each (run r38). The logic and the clock tree
-take the other 36.0 mW, against 37.7 mW in release 2.3. The activity comes
+the 77.1 mW on the workload, which is the specification's 3 mW for each SRAM
+plus the views' own, about 2.8 mW each (run r41). The logic and the clock tree
+take the other 36.3 mW, against 36.0 mW in release 2.4. The activity comes
 from a simulation without cell delays, so glitch power is left out. The drop
 above carries the SRAM estimate. The SRAMs are empty cells in the GDS. The
 chip must put real memories in their place and run timing, power and the drop
@@ -727,7 +737,7 @@ output slew. A model fails when one arc is optimistic by more than 5 ps, or
 when a port has no arc where flat timing checks it. The reports in
 ``build/handoff/lib/*.compare`` list every arc of every port at its worst
 point. The largest difference per interface over the twelve models, on the
-layout of run r38, model minus flat:
+layout of run r41, model minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -751,31 +761,32 @@ layout of run r38, model minus flat:
    * - ingress (s_axis_*)
      - 67
      - -0.3 ps, late clock-to-output of s_axis_tready
-     - -1.0 ps
+     - -0.8 ps
    * - egress (m_axis_*)
      - 67
-     - -0.5 ps, late clock-to-output
-     - -1.5 ps
+     - -0.3 ps, late clock-to-output
+     - -1.4 ps
    * - scan (scan_*)
      - 18
-     - -0.4 ps, late clock-to-output
-     - -1.2 ps
+     - -0.3 ps, late clock-to-output
+     - -1.1 ps
    * - resets (rst_*)
      - 3
      - -0.1 ps, recovery
      -
 
 Every model compares 531 arcs with none missing and no arc beyond 5 ps
-(run r38). Each model sees three of the four clock pins, and the four
+(run r41). Each model sees three of the four clock pins, and the four
 functional models leave out scan_en and scan_mode, which those modes hold
 at 0.
 
-The writer's own models fail the same comparison. On func_a at SS (run r38)
-165 of its 531 arcs miss. Its late clock-to-output arcs are up to 33.6 ps
-optimistic (m_axis_tvalid), its latest clock arrival 15.9 ps (clk_a), and the
-recovery arcs of rst_clock_n and rst_core_n against clk_host 1,133.0 and
-1,131.0 ps, where
-the writer counted the 2.0 ns clk_host period instead of the 1.0 ns budget.
+The writer's own models fail the same comparison. On func_a at SS (run r41,
+the model as written compared again with the flat timing of the hand-off)
+165 of its 531 arcs miss. Its late clock-to-output arcs are up to 28.7 ps
+optimistic (scan_out[6]), its latest clock arrival 16.2 ps (clk_a), and the
+recovery arcs of rst_clock_n and rst_core_n against clk_host 1,130.9 and
+1,130.7 ps, where the writer counted the 2.0 ns clk_host period instead of
+the 1.0 ns budget.
 ``make check-handoff-model-derate-bad`` runs that case and must fail.
 
 Open items
@@ -792,52 +803,53 @@ updates this table.
      - run
    * - paths through the SRAMs, SRAM power and the drop at the SRAMs
      - estimates on typical-only views
-     - r38
+     - r41
    * - power and static drop at grade 2
      - upper bounds scaled from the base grade's workload run, not a run of
        the workload at grade 2's clocks
-     - r38
+     - r41
    * - the testbench at grade 2's clocks
      - not run, as the locked bench runs at the base grade only. Grade 2's
        clock ratios are simulated by the plan-switch and crossing
        simulations on the RTL, without delays
-     - r38
+     - r41
    * - DRC
      - sampled on 80 of the die's 396 windows, with no marker outside the
-       13 rules that stock blocks also break (49,259 markers in those)
-     - r38
+       15 rules that stock blocks also break (49,380 markers in those)
+     - r41
    * - simulation of the routed netlist with delays
      - not run, as the sign-off command's gate simulation runs without delays
-     - r38
+     - r41
    * - clock gating of the queue entries, the capture words and the
        reducer's registers
      - gated as a whole, not entry by entry, because synthesis puts no gate
        behind a gate of the RTL, which the equivalence check cannot prove
-     - r38
+     - r41
    * - the load-sized clock-tree leaves split CORDIC stage pairs above the
        leaf level, which cost about 10 ps of func_a setup in release 1.3
      - not changed by any setting of the tree builder that was tried (trial
-       r29e). The worst path between registers is such a pair
-       (``u_car.u_cordic.y_stage[0][0]`` to ``u_car.u_cordic.y_stage[1][16]``,
-       +51.3 ps in func_a_g2 at SS), whose capture clock arrives 41.7 ps
-       ahead of its launch clock
-     - r38
+       r29e). In r41 the worst path between registers is not such a pair but
+       an equalizer path (*Port budgets*), and the worst CORDIC stage pair
+       (``u_car.u_cordic.y_stage[0][2]`` to ``u_car.u_cordic.y_stage[1][16]``)
+       has +76.9 ps in func_a_g2 at SS
+     - r41, r42
 
-The sign-off of run r38 with ``--record`` ended in SIGNOFF PASS, with 30
+The sign-off of run r41 with ``--record`` ended in SIGNOFF PASS, with 30
 checks passed and four not applicable (antenna, levels, faults and record),
-and wrote the record. The release-form run r39 on the same layout ended in
-SIGNOFF PASS with 31 checks passed, the record among them. The kit has no antenna rules, and the sign-off's LVS
-traces the metal and vias of the GDS to the cells' pins without extracting
-devices, since ASAP7 has no LVS deck. The same make call then ran the
-project's own simulations and checks (``make -k sim-checks own-checks
-own-checks-bad``) on r38's layout and release 2.4's RTL. Every one passed
-and each failing twin failed: plan switch at both grades, four-state reset,
-equalizer comparison, scan shift through the eight chains, twelve crossing
-runs, host port at both grades, carrier cut, clock start at both grades,
-insertion and skew in all six modes, SLVT (13.76% of the cells), outline
-(starting utilization 54.14%), contacts, feed points, spares, trunks and the
-power breakdown (at grade 2 at most 40.02 mW outside the SRAMs against
-43.6 mW, and a static drop of at most 1.47% against 3%).
+and wrote the record. The release-form run r42 signs off the same layout.
+R42_VERDICT
+The kit has no antenna rules, and the sign-off's LVS traces the metal and
+vias of the GDS to the cells' pins without extracting devices, since ASAP7
+has no LVS deck. The same make call as r41's sign-off then ran the project's
+own simulations and checks (``make -k sim-checks own-checks own-checks-bad``)
+on r41's layout and release 2.5's RTL. Every one passed and each failing twin
+failed: plan switch at both grades, four-state reset, equalizer comparison,
+scan shift through the eight chains, twelve crossing runs, host port at both
+grades, carrier cut, clock start at both grades, insertion and skew in all
+six modes, SLVT (14.02% of the cells), outline (starting utilization
+54.09%), contacts, feed points, spares, trunks and the power breakdown (at
+grade 2 at most 40.37 mW outside the SRAMs against 43.6 mW, and a static
+drop of at most 1.44% against 3%).
 
 Capture is a timed mode with its own constraints and models, and scan_en is
 timed in it. The clk_a, clk_b and clk_scan trunk runs are routed at 0.160 um
