@@ -554,3 +554,39 @@ something stands beside this table.
      - 0 router violations; sign-off DRC passed
      - as r38
      - 14,250.4
+   * - r40 (record: r41_release_2_5_layout.rst), first layout of the
+       trailer repair
+     - 881213b
+     - detailed routing, stopped by the machine's memory limit when a
+       second flow ran beside it; superseded by r41
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - r41 (record: r41_release_2_5_layout.rst), release 2.5 layout of
+       record
+     - 1c7c7be (layout), f53fb34 (whole sign-off)
+     - flow to GDS, ECO unchanged; whole sign-off with --record SIGNOFF PASS
+       (30 passed)
+     - +71.8 / +197.8 / +590.4, capture +590.4; func_a_g2 +21.8, func_b_g2
+       +135.3 (sign-off, SS)
+     - 0
+     - +6.8 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 91,622 placed with 1,425 spares (80,088 synthesized)
+     - 14,279.5
+   * - r42 (record: r41_release_2_5_layout.rst), release 2.5 release run
+     - b4fcac2
+     - whole sign-off in the release form on r41: SIGNOFF PASS (31 passed,
+       record 22 of 22); power breakdown with grade 2's bounds
+     - as r41
+     - 0
+     - +6.8 (every mode, FF)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - as r41
+     - 14,279.5
