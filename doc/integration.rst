@@ -836,8 +836,8 @@ updates this table.
 
 The sign-off of run r41 with ``--record`` ended in SIGNOFF PASS, with 30
 checks passed and four not applicable (antenna, levels, faults and record),
-and wrote the record. The release-form run r42 signs off the same layout.
-R42_VERDICT
+and wrote the record. The release-form run r42 on the same layout ended in SIGNOFF PASS with 31
+checks passed, the record among them.
 The kit has no antenna rules, and the sign-off's LVS traces the metal and
 vias of the GDS to the cells' pins without extracting devices, since ASAP7
 has no LVS deck. The same make call as r41's sign-off then ran the project's
